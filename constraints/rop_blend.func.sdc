@@ -1,0 +1,69 @@
+# rop_blend, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Scan enable is low in functional mode, so the scan muxes and the clock
+# gates' test inputs are inactive.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The SRAMs have a typical view only, so they get 10% in place of 5%
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Port loads and drivers
+# Every port is taken to face a BUFx4 (drive 4) on the other side, with about
+# 50 um of M4/M5 wire to it (0.17 fF/um), hence 10 fF on each output. The
+# drivers are left out when the flow writes this level's timing views, because
+# the timing model would add the clock driver's delay to every arc.
+set_load 10 [all_outputs]
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Port budgets, from the mean clock arrival at our registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Dispatch, slot, reset and done are registered on both sides. The top's
+# register needs about 70 ps from clock to output at SS with derate, and up to
+# 100 um of buffered wire across the spine and channel takes about 120 ps
+# (1.1 ps/um with BUFx4 every 50 um). 300 ps leaves a stage for fanout.
+set registered_inputs [get_ports {rst_n slot disp_*}]
+set_input_delay {*}$outside -max 300 $registered_inputs
+set_input_delay {*}$outside -min 0 $registered_inputs
+set_output_delay {*}$outside -max 300 [get_ports done_*]
+set_output_delay {*}$outside -min 0 [get_ports done_*]
+
+# The tile paths have no register at the top, since the bank SRAM stands in
+# for it. A read takes about 565 ps there at SS: 240 ps of access (218 ps with
+# 10% derate), about 90 ps in the pair select and 4:1 slot mux, and about
+# 220 ps of buffered wire for up to 200 um from the far bank. A write takes
+# about 375 ps: the same wire, the 4:1 mux that picks the owner of the pair,
+# a fanout to both macros of the pair and 55 ps of derated SRAM setup. Our
+# side is one port register by the pin (about 100 ps), so of the 1210 ps
+# after uncertainty the top gets 810 ps each way. What it does not use is
+# room for skew between the bank clock pins and our registers.
+set_input_delay {*}$outside -max 810 [get_ports tile_rd_data]
+set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
+set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
+set_output_delay {*}$outside -min 0 [get_ports tile_wr_*]
+
+# Scan ports have no budget in the specification and get half a cycle
+set_input_delay {*}$outside -max 625 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 625 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,51 @@
+# rop_slice, scan shift mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Scan enable is held high for the whole shift, so every flop takes its scan
+# input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The SRAMs have a typical view only, so they get 10% in place of 5%
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Port loads and drivers, as in functional mode
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Port budgets, from the mean clock arrival at our registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Functional ports keep their functional budgets, which belong to the
+# neighbouring blocks and do not scale with the period.
+set_input_delay {*}$outside -max 560 [get_ports {frag_valid frag_data}]
+set_input_delay {*}$outside -max 810 [get_ports kill_*]
+set_input_delay {*}$outside -max 500 [get_ports rsv_ready]
+set_input_delay {*}$outside -max 625 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports {frag_valid frag_data kill_* rsv_ready rst_n}]
+set_output_delay {*}$outside -max 560 [get_ports frag_ready]
+set_output_delay {*}$outside -max 810 [get_ports retire_*]
+set_output_delay {*}$outside -max 500 [get_ports {rsv_valid rsv_last rsv_data rsv_restart}]
+set_output_delay {*}$outside -min 0 [get_ports {frag_ready retire_* rsv_valid rsv_last rsv_data rsv_restart}]
+
+# Scan chains, half a cycle each way
+set_input_delay {*}$outside -max 5000 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
