@@ -1,0 +1,38 @@
+include = "signoff/rop_blend.limits.toml"
+design = "designs/rop_blend.json"
+
+[files]
+synth = "build/rop_blend/synth.v"
+def = "build/rop_blend/final.def"
+gds = "build/rop_blend/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_blend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_blend.shift.sdc"]
+
+# The kit's SRAM models do not match their LEF pins, so ours stand in. Their
+# Liberty is typical-only and serves every corner, with the SDC's 10% derate.
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# The bench instantiates the whole slice, whose color queue uses this one
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
