@@ -49,20 +49,24 @@ set_output_delay {*}$outside -max 300 [get_ports done_*]
 set_output_delay {*}$outside -min 0 [get_ports done_*]
 
 # The tile paths have no register at the top, since the bank SRAM stands in
-# for it. A read takes about 565 ps there at SS: 240 ps of access (218 ps with
-# 10% derate), about 90 ps in the pair select and 4:1 slot mux, and about
+# for it. A read takes about 555 ps there at SS: 240 ps of access (218 ps with
+# 10% derate), about 95 ps in the pair select and 4:1 slot mux, and about
 # 220 ps of buffered wire for up to 200 um from the far bank. A write takes
-# about 375 ps: the same wire, the 4:1 mux that picks the owner of the pair,
-# a fanout to both macros of the pair and 55 ps of derated SRAM setup. Our
+# about 375 ps: the same wire, about 100 ps in the 4:1 owner mux and the
+# fanout to both macros of the pair, and 55 ps of derated SRAM setup. Our
 # side is one port register by the pin (about 100 ps), so of the 1210 ps
 # after uncertainty the top gets 810 ps each way. What it does not use is
 # room for skew between the bank clock pins and our registers.
 set_input_delay {*}$outside -max 810 [get_ports tile_rd_data]
 set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
 set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
-set_output_delay {*}$outside -min 0 [get_ports tile_wr_*]
 
-# Scan ports have no budget in the specification and get half a cycle
+# The write data must hold for the SRAM's hold time (50 ps, 55 ps derated)
+# after the clock. The delay for it is put here, because hold buffers at the
+# bank write pins would stand in the crowded spine.
+set_output_delay {*}$outside -min -60 [get_ports tile_wr_*]
+
+# Scan ports, half a cycle each way
 set_input_delay {*}$outside -max 625 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 625 [get_ports scan_out]

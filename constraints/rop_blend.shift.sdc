@@ -42,7 +42,9 @@ set_output_delay {*}$outside -min 0 [get_ports done_*]
 set_input_delay {*}$outside -max 810 [get_ports tile_rd_data]
 set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
 set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
-set_output_delay {*}$outside -min 0 [get_ports tile_wr_*]
+
+# The write data must hold for the SRAM's hold time in any mode
+set_output_delay {*}$outside -min -60 [get_ports tile_wr_*]
 
 # Scan chains, half a cycle each way
 set_input_delay {*}$outside -max 5000 [get_ports scan_in]

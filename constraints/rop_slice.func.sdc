@@ -60,8 +60,8 @@ set_output_delay {*}$outside -min 0 $resolve_outputs
 set_input_delay {*}$outside -max 500 [get_ports rsv_ready]
 set_input_delay {*}$outside -min 0 [get_ports rsv_ready]
 
-# Reset and scan ports have no budget in the specification and get half a
-# cycle. rst_n goes straight into the first reset register.
+# Reset and scan ports, half a cycle each way. rst_n goes straight into the
+# first reset register.
 set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in}]
 set_output_delay {*}$outside -max 625 [get_ports scan_out]
