@@ -1,0 +1,224 @@
+Maroua-ROP design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked concrete cases through it (rows R1 to R11). A second review
+added five cases at the ports (S1 to S5). Rows D1 to D3 came up while the
+cases of the plan were worked again for the specification, and they stay
+open until the run named in the row has been made. Bench runs are named by
+their plusargs. A test or run that does not exist yet is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The register file was to take source and destination on arrival. An
+       N-instruction pixel then needs N writes in N cycles, and at N = 2 the
+       arrival writes of quad B (edges 8 to 11) meet the results of quad A
+       (9 to 12) on one write port that cannot wait.
+     - high
+     - Source and destination stay in the thread's own flops (16 x 128
+       bits). The write port carries results only, N-1 a pixel.
+     - ``+test=rate_n2``, ``+test=rate_n3`` (95% of 4/N)
+     - fixed
+   * - R2
+     - The write-slot rule was stated from the destination register, which
+       the latency table puts 7 edges before the write. A pipeline built
+       with 8, or a top flop on ``tile_rd_data`` or ``tile_wr_*``, puts
+       pixel 0 on another partition's slot. It waits to edge 14, and pixel 3
+       lands at 17 against the limit of 14.
+     - high
+     - Bank read edge to bank write edge is 4k, and 8 for one instruction.
+       The SRAM is the top-side register of both tile paths, which are
+       timed flat as one-cycle paths.
+     - slot assertions in the RTL, ``+test=latency`` (writes at edges 10
+       to 13), flat timing script (not written yet)
+     - fixed
+   * - R3
+     - With ``done`` registered beside pixel 3's write register (edge 12),
+       the top's done register (13), a done bit (14) and the credit (15),
+       the latency is 15 against 14.
+     - high
+     - ``done_valid`` is set at edge 11 while pixel 3 is in pack, and the
+       credit is set from the top's done register at edge 13.
+     - ``+test=workload`` (``quad_latency_cycles`` at most 14),
+       ``+test=latency`` (exactly 13)
+     - fixed
+   * - R4
+     - The first instruction read its operands back through the register
+       file. Writing r0 at edge 4 puts the write register at 11 and the bank
+       write at 12, off the slot, and pixel 3 lands at 17.
+     - medium
+     - The first instruction takes its operands from the port registers,
+       and its microcode word is fetched ahead from the program start.
+     - ``+test=latency``
+     - fixed
+   * - R5
+     - A quad captured at edge 0 into an empty queue is bypassed, but its
+       second pixel is read from the queue SRAM at edge 1, the edge that
+       writes it, and comes back stale.
+     - medium
+     - The bypassed quad's later pixels wait in a staging register until
+       the queue can be read.
+     - ``+test=latency`` (back-to-back quads into an empty queue at full
+       rate, against the model)
+     - fixed
+   * - R6
+     - Tags 0 to 9 issued and 0 to 2 retired, then a reset of three cycles
+       while the depth unit keeps running. Kills 7 to 9 are dropped, the
+       head waits for tag 0 forever, and seven credits never return.
+     - high
+     - After reset the slice raises ``retire_restart`` for one cycle. The
+       depth unit takes back all 64 credits and restarts its tags at 0, and
+       ``frag_ready`` stays low until then.
+     - Murphi tag protocol model (``make model``), ``+test=reset``
+     - fixed
+   * - R7
+     - A second tile command behind a resolve that ``rsv_ready`` holds back
+       is applied while the first still owns the read ports. Rows go out
+       twice or are cut short, and two ``rsv_last`` beats appear.
+     - medium
+     - A packet waits until every earlier quad has retired and any resolve
+       has made its last clear write.
+     - ``+test=drain``
+     - fixed
+   * - R8
+     - With the top registering reset once and the partitions twice, a
+       one-cycle reset pulse lets a partition's ``done`` from before the
+       reset into a top that is already running. Its credit count passes 16
+       threads, and a tag retires before it is issued.
+     - medium
+     - The reset pipeline has the same depth to every register at both
+       levels.
+     - ``+test=reset`` (one-cycle pulse in mid-traffic)
+     - fixed
+   * - R9
+     - The spine draws 19.2 mW of SRAM power in about 6,600 um2
+       (2.9 W/mm2). Scaled from a 1.6 W/mm2 case on this kit with 50 um
+       bumps, the top alone drops about 2.4% against a share of 1.5%.
+     - high
+     - The 2.5% limit is split as 0.5% in a partition and 2.0% at the top.
+       The widest M8 and M9 straps run over the spine, and bumps are
+       modelled as 16 um pads.
+     - drop run on the first top floorplan with macro power alone (not run
+       yet), then sign-off's drop check at both levels. See D1
+     - fixed
+   * - R10
+     - The plan's own units hold about 4,000 top flops (1,440 um2 as scan
+       flops), so the top needs about 2,300 um2 of cells, not 2,000. A
+       40 um spine would then be about 70% full.
+     - medium
+     - Kill masks and queue coverage are merged into one mask a tag. The
+       spine is about 44 um and the die about 248 x 165 um, both sized again
+       from the synthesized top.
+     - ``checks/floorplan_check.py`` on the first placed top, against 54%
+       (not run yet). See D3
+     - fixed
+   * - R11
+     - Partition straps and pins on M6 block M6 over every partition. All
+       east-west top wiring, about 360 wires, must then pass the 12 um west
+       channel, which fills 82% of its tracks.
+     - medium
+     - The partition's grid and power pins end at M5. M6 and M7 stay open
+       over the partitions, and the top joins the M5 pins from sparse M6 and
+       M7 straps.
+     - ``checks/floorplan_check.py`` on the partition's layers, global
+       routing of the top (neither run yet)
+     - fixed
+   * - S1
+     - After ``retire_restart`` the senders still have quads and kills of
+       the old tag sequence in their pipelines. Accepted in the cycles
+       after the restart, an old kill completes a new quad of the same tag
+       with the wrong mask.
+     - high
+     - The slice keeps ``frag_ready`` low and drops kills up to and
+       including edge R + 4. The senders stop old traffic by then, and the
+       first transfer is at R + 5.
+     - ``+test=reset``, Murphi tag protocol model
+     - fixed
+   * - S2
+     - No rule said that every tag is sent, in order. A source that skips
+       the tag of a quad the shader discarded leaves a hole that the retire
+       head waits on forever.
+     - high
+     - Every tag is sent once and in tag order. A discarded quad is sent
+       with zero coverage. The RTL asserts tag order at the port.
+     - port assertion in the RTL, ``+test=hazards``
+     - fixed
+   * - S3
+     - The polarity of ``kill_mask`` was not stated. Read the other way, a
+       kill draws exactly the samples that the depth test rejected.
+     - high
+     - A 1 means killed. The stored coverage is ``coverage & ~kill_mask``,
+       and bit k matches ``frag_data[256+k]``.
+     - ``+test=hazards``
+     - fixed
+   * - S4
+     - The tile was not cleared after reset, so the first tile blends with
+       whatever the banks held before.
+     - medium
+     - After reset the slice writes zero to all 256 rows of the four pairs
+       in 128 cycles before the restart.
+     - ``+test=reset``
+     - fixed
+   * - S5
+     - The resolve consumer was not told of a reset. A reset in mid-resolve
+       leaves it waiting for rows that never come, and it takes the next
+       tile's row 0 for the row it expected.
+     - medium
+     - ``rsv_restart`` pulses with ``retire_restart``. The consumer drops
+       the unfinished tile and expects row 0 next.
+     - ``+test=reset`` (reset in mid-resolve)
+     - fixed
+   * - D1
+     - R9's own scaling, applied to the 44 um spine. 19.2 mW in 7,260 um2 is
+       2.6 W/mm2, and 1.3% (16 um pads at 1.6 W/mm2) scales to about 2.1%
+       against the top's 2.0%, before the spine's logic power is added.
+     - high
+     - None yet. The shares are locked, so the M8 and M9 strap widths and
+       pitch over the spine are set from the first drop run.
+     - drop run on the first top floorplan with macro power alone (not run
+       yet), sign-off's drop check
+     - open
+   * - D2
+     - The skew limit allows a tile SRAM clock 100 ps after a partition's
+       tile-write register. At FF each of the 576 tile write pins then
+       needs 50 ps hold, 8 ps uncertainty and 100 ps skew against a shortest
+       path of about 70 ps, so about five BUFx2 a pin. That is about 2,900
+       buffers and 210 um2. With the other 376 SRAM inputs of the top (two
+       buffers each) and the shift paths (one buffer for every four flops,
+       assumed), hold buffers come to about 13% of the top's cell area
+       against the 10% target. All figures are estimates.
+     - medium
+     - The partition holds ``tile_wr_*`` for the SRAM's hold time (-60 ps
+       minimum output delay in its SDC), and the clock plan puts the tile
+       SRAM clock pins no later than the partitions' mean leaf arrival.
+     - flat hold at FF and the hold-buffer area script (neither written
+       yet)
+     - open
+   * - D3
+     - With 1 um halos, the 12 spine macros take about 640 um2 more of the
+       spine, and its free area drops to about 3,440 um2. The top's
+       2,300 um2 of cells then fill 67% of it before the clock tree, repair
+       and hold buffers, close to the fill that R10 rejected at 40 um.
+     - medium
+     - Proposed. Place the fragment port register and the resolve skid
+       buffer in the west and east channels in front of their pins (about
+       300 um2 of flops), and size the spine from the first synthesis with
+       halos and buffers counted.
+     - utilization of the spine alone on the first placed top (the
+       floorplan check does not report it yet)
+     - open
+
+One point was raised and not taken. It held that ``retire_credit`` misses
+its 810 ps output budget because the flops are clocked about 350 ps after the
+port. Port budgets count from the mean clock arrival at the registers, so the
+tree's latency cancels. The kill and retire ports keep about 400 ps for the
+clock-to-output or setup and the wire, and were recomputed to hold.

@@ -1,0 +1,662 @@
+Maroua-ROP specification
+========================
+
+Maroua-ROP is the blend engine of one render-output slice of a mobile GPU.
+Shaded quads arrive from the west and wait in a color queue until their late
+coverage kill has arrived and no older quad is still writing the same pixels.
+They are then issued in tag order to four blend partitions. Each partition is
+a small VLIW processor that runs the blend program one pixel per instruction
+per cycle, takes the destination pixel from the tile buffer and writes the
+result back. At the end of a tile the resolve engine streams the 32x32 tile
+out to the east and clears it. The slice is delivered to the chip as one hard
+macro in ASAP7 at 800 MHz.
+
+Everything that can be seen at the ports is specified in *Maroua-ROP
+interface*: the port tables, packet formats, instruction set, FP16 arithmetic
+(section Arithmetic), the slot rule and the reset sequence. This document is
+the plan that the block is built to. Figures marked as estimates are replaced
+as the flow measures them.
+
+Levels
+------
+
+The slice has two levels. The partition is hardened once and placed four
+times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``rop_slice``
+     - one
+     - ingress, kill table, color queue, dispatcher, retire, tile buffer,
+       crossbar, resolve, and 12 SRAMs (about 14,000 cells of its own,
+       estimate)
+   * - partition
+     - ``rop_blend``
+     - ``u_blend_sw``, ``u_blend_nw``, ``u_blend_ne``, ``u_blend_se``,
+       index *p* = 0 to 3 in that order
+     - port registers, 16 threads, microcode, register file, execute units,
+       blend state, write-back, and 3 SRAMs (about 24,000 cells, estimate)
+
+The number of FP16 FMA lanes in a partition is the parameter ``LANES``. It is
+4, set as the default in ``rop_blend`` and never overridden. The requirements
+accept 2 to 4 lanes. We build 4, because 2 lanes halve the peak rate.
+
+Units
+~~~~~
+
+========= ===================== ==============================================================
+level     unit                  job
+========= ===================== ==============================================================
+top       ``rop_ingress``       fragment port register, packet decode, drain for in-band packets
+top       ``rop_kill_table``    kill port register, one 16-bit coverage mask a tag with quad and kill flags
+top       ``rop_color_queue``   four 64x64 SRAMs (pixel *j* of every quad in SRAM *j*), positions in flops, bypass
+top       ``rop_dispatch``      head pointer, 16-entry in-flight position table, partition credits, slots
+top       ``rop_retire``        done bits for each tag, in-order ``retire_credit``
+top       ``rop_tile_buffer``   eight 128x64 SRAMs as four bank pairs, with their address and data registers
+top       ``rop_xbar``          the rotating 4x4 crossbar in both directions, slot counters
+top       ``rop_resolve``       resolve cursor, clear writes, two-entry output skid buffer, ``rsv_*`` registers
+partition ``blend_port``        port registers
+partition ``blend_thread``      16 threads with their source and destination colors, scheduler, scoreboard
+partition ``blend_ucode``       256x64 microcode SRAM, fetch, in-band writes
+partition ``blend_regfile``     two 128x64 copies of the thread registers, one for each read port
+partition ``blend_fma``         ``LANES`` FP16 fused multiply-add lanes
+partition ``blend_minmax``      min and max
+partition ``blend_rcp``         reciprocal seed
+partition ``blend_pack``        unorm8, unorm10 and FP16 pack and unpack, logic ops
+partition ``blend_state``       blend state registers
+partition ``blend_writeback``   result routing and the write-slot buffer
+========= ===================== ==============================================================
+
+Every SRAM and clock gate is instantiated through a wrapper
+(``rop_sram_2p_64x64``, ``rop_sram_2p_128x64``, ``rop_sram_1p_256x64``,
+``rop_clock_gate``).
+
+================ ====================== ================= =====
+use              kit macro              level             count
+================ ====================== ================= =====
+color queue      ``fakeregfile_64x64``  top                   4
+tile buffer      ``fakeregfile_128x64`` top                   8
+thread registers ``fakeregfile_128x64`` partition, 2 each     8
+microcode        ``fakeram_256x64``     partition, 1 each     4
+================ ====================== ================= =====
+
+The 24 macros have typical Liberty only. Timing derates them by 10% in place
+of 5%, and figures that rest on them are estimates.
+
+Clocks, corners and modes
+-------------------------
+
+================= ============================================================
+item              value
+================= ============================================================
+clock             ``clk``, one port, 1.25 ns (800 MHz), both clocks of every two-port SRAM
+setup             SS, 0.63 V, 100 C
+hold              SS and FF
+variation         5% early and late on cells and nets, 10% on the SRAM macros
+uncertainty       40 ps setup, 8 ps hold
+reset             ``rst_n``, active low, synchronous to ``clk``
+mode ``func``     ``scan_en`` = 0, 1.25 ns
+mode ``shift``    ``scan_en`` = 1, scan shift at 100 MHz (10 ns)
+================= ============================================================
+
+Reset is synchronous throughout because ASAP7 has no scan flop with an
+asynchronous reset. The slice has one clock domain and no synchronizer or
+crossing.
+
+The top's port budgets count from the mean clock arrival at the registers, so
+the clock tree's latency does not come out of them. A ready signal shares its
+interface's budget.
+
+================================================ ========= =========== ============ ===============
+ports                                            direction input delay output delay side
+================================================ ========= =========== ============ ===============
+``frag_valid``, ``frag_data``, ``frag_ready``    in, out   560 ps      560 ps       west, middle
+``kill_valid``, ``kill_tag``, ``kill_mask``      in        810 ps                   west, south end
+``retire_credit``, ``retire_restart``            out                   810 ps       west, south end
+``rsv_valid``, ``rsv_last``, ``rsv_data``,       out, in   500 ps      500 ps       east, middle
+``rsv_restart``, ``rsv_ready``
+``clk``, ``rst_n``, ``scan_en``, ``scan_*``      in, out                            west, middle
+================================================ ========= =========== ============ ===============
+
+Minimum delays are 0 on every port. The requirements give no drivers or loads.
+Both levels take a BUFx4 (drive 4) on every input and 10 fF on every output,
+which stands for about 50 um of wire to a BUFx4 on the other side.
+
+Quad flow
+---------
+
+A quad is accepted at the fragment port and its color is written into the
+queue slot named by its tag. The kill table keeps one coverage mask for each
+tag, and the quad becomes ready to issue when both the quad and its kill have
+arrived. The dispatcher compares the head quad's position with all quads in
+flight and holds it while any matches. An issued quad goes whole to one
+partition, one pixel a cycle, and the four partitions together take one quad a
+cycle.
+
+The crossbar is time-slotted and has no arbitration and no bank conflicts. At
+bank edge *n* (edges counted from reset), partition *p* owns bank pair (*p* +
+*n*) mod 4 for both reading and writing. Pixel *j* of a quad always lives in
+bank pair *j*. A partition therefore receives its quad's pixels in the order
+in which it owns their pairs. The dispatcher reads each pixel's destination in
+the same slot in which it sends the source color. The destination read is
+therefore done by the top, and the partition does not ask for one.
+
+For example, partition 1 given a quad whose first read is at bank edge 6 owns
+pair 3 there, so it receives pixels 3, 0, 1 and 2 at edges 6 to 9. A
+one-instruction program writes them back at edges 14 to 17, where partition 1
+owns pairs 3, 0, 1 and 2 again.
+
+The slot rule follows from this. A pixel's bank write edge is a multiple of
+four edges after its bank read edge, and exactly eight for a one-instruction
+program, which then does not wait for its slot. Longer programs hold their
+results in the write-slot buffer until the slot comes round. The RTL asserts
+both.
+
+On the two tile paths the SRAM is the top-side register. Read data goes from
+the macro through the pair select and the 4:1 slot mux straight to the
+partition's ``tile_rd_data`` port register. The partition's tile-write
+register drives the macros' write pins through the other direction of the
+crossbar. Both are one-cycle paths across the boundary and are timed flat.
+Every other partition port is registered on both sides.
+
+The first instruction of a pixel takes its operands from the port registers
+and issues in the cycle after the destination arrives, with its microcode
+word fetched ahead from the program start address. Each thread keeps its
+source and destination colors in its own flops (16 threads of 128 bits).
+
+Latency
+~~~~~~~
+
+The table follows one quad of a one-instruction program without contention.
+Pixel *i* of the quad runs *i* edges behind pixel 0.
+
+====== ========================================================================
+edge   event
+====== ========================================================================
+0      quad captured in the fragment port register, its kill already in the
+       kill table or arriving at this edge
+1      issue, with pixel 0 in the dispatch register and its bank read address
+       registered. The queue is written in parallel. Into an empty queue the
+       quad is bypassed, and its later pixels wait in a staging register
+2      bank read of pixel 0, its source color in the partition's port register
+3      destination of pixel 0 in the partition's ``tile_rd_data`` register
+4      first instruction issues, operand select and unpack
+5 to 7 FMA, three stages
+8      pack and logic op
+9      pixel 0 in the partition's ``tile_wr_*`` register
+10     bank write of pixel 0, eight edges after its read
+11     partition sets ``done_valid``, with pixel 3 in the pack stage
+12     top's done register. The quad leaves the in-flight table and the
+       partition's credit returns
+13     bank write of pixel 3, and ``retire_credit`` set for the quad at the
+       retire head
+====== ========================================================================
+
+The latency is 13 edges against the limit of 14, with one edge to spare.
+Because ``retire_credit`` never rises before the quad's last tile write, the
+testbench can measure the latency at the ports. A longer program raises
+``done_valid`` from the write-slot buffer two edges ahead of its last write,
+which keeps the same distance from done to credit. A quad whose coverage is
+all killed is not issued, but it still retires in tag order.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file has one write port in each copy, and both copies take every
+write because each copy serves one read port. An N-instruction pixel makes N-1
+register writes in its N issue cycles, since the last result goes to the tile.
+A partition runs 1/N pixels a cycle at the peak rate, so its write port is
+busy (N-1)/N of the cycles (half of them at N = 2 and two thirds at N = 3).
+Source and destination do not pass through the register file.
+
+Throughput
+----------
+
+The peak rate is one quad a cycle for a one-instruction program, with each
+partition taking a quad every fourth cycle. An N-instruction program runs at
+4/N pixels a cycle, because each partition issues one instruction a cycle and
+takes a new quad only when four of its threads are free.
+
+Each partition has four quad credits at the dispatcher. A credit is taken at
+issue (edge 1) and comes back with the done register (edge 12), and the next
+issue can use it at edge 13. That is three quads in flight for a
+one-instruction stream, so one credit is spare.
+
+Quads at the same position are serialized. The younger quad is held until the
+older quad's done register is set and issues 12 edges after it. A run of quads
+at one position therefore goes at one quad every 12 cycles, and since issue is
+in order, the quads behind it wait too. This is why the 14-cycle latency limit
+matters.
+
+The testbench holds the rates to these bounds:
+
+============================== ================================= ==============
+run                            figure                            bound
+============================== ================================= ==============
+``+test=workload``             ``quad_rate_pct``                 98 or more
+``+test=workload``             ``quad_latency_cycles``           14 or less
+``+test=latency``              latency of an isolated quad       exactly 13
+``+test=rate_n2``              pixels a cycle, N = 2             1.90 or more
+``+test=rate_n3``              pixels a cycle, N = 3             1.267 or more
+============================== ================================= ==============
+
+The bounds at N = 2 and N = 3 are 95% of 4/N. They are our own, since the
+requirements give the rate only as 4/N.
+
+In-band packets
+~~~~~~~~~~~~~~~
+
+Microcode words, state words and tile commands arrive on the fragment port.
+Each one waits in the port register until all earlier quads have retired and
+any running resolve or clear has made its last write, and is then applied. The
+dispatcher sends no quad in the four cycles after a microcode or state word.
+These drains cost the stream some cycles. The figures below are derived from
+the latency table for a stream of one-instruction quads and have not been
+measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - packet
+     - what it waits for
+     - cycles without issue
+   * - microcode or state word
+     - the last earlier quad's credit, 13 edges after it was accepted, then
+       four quiet cycles
+     - about 17 for the first word, about one more for each further word
+   * - tile command 0 (resolve)
+     - the drain, 256 beats, and the clear of row 255 one edge after its read
+     - about 13 + 256 + 2 = 271
+   * - tile command 1 (clear)
+     - the drain, then 128 cycles of clear writes
+     - about 13 + 128 + 2 = 143
+   * - tile command 2 or 3
+     - the drain, then it is dropped
+     - about 13
+
+The hand-off between the ingress and the dispatcher may add a cycle to each
+line, and that is for the RTL to settle. A resolve that ``rsv_ready`` holds
+back is longer by each cycle that a beat waits. A longer program writes its
+pixels later than the eight edges after the read of a one-instruction
+program, always by a multiple of four, and its drain grows with it.
+
+The port accepts again once the tile command is applied. Up to 64 quads of
+the next tile can queue during the resolve before the source sees
+back-pressure. For example, a tile that is drawn four times over takes 1,024
+issue cycles, and its resolve adds about 271, which leaves the stream about
+79% of the peak rate.
+
+Reset and restart
+-----------------
+
+The top registers ``rst_n`` twice (``rst_q1``, then ``rst_q2``, which resets
+the top's logic). Each partition's ``rst_n`` port is driven from ``rst_q1`` and
+registered once at the port, and that register resets the partition's logic.
+Both levels thus leave reset at the same edge.
+
+A reset of any length loses all quads, kills and packets in flight. The slice
+then clears the tile and signals the restart to the depth unit and the
+resolve consumer. Blend state and clear color reset to zero. The microcode
+SRAM is not cleared, and the source must load the program again before it
+sends a quad.
+
+================== ========================== =========================================
+step               cycles                     ports
+================== ========================== =========================================
+``rst_n`` low      one or more                ``frag_ready``, ``rsv_valid`` and
+                                              ``retire_credit`` low, kills dropped
+reset registers    2                          as above
+tile clear to zero 128                        as above, two rows of each pair a cycle
+restart            1, ending at edge *R*      ``retire_restart`` and ``rsv_restart`` high
+quiet window       edges *R* + 1 to *R* + 4   ``frag_ready`` low, kills dropped
+first transfer     edge *R* + 5               first quad or kill accepted
+================== ========================== =========================================
+
+The first quad can be accepted about 136 edges after the first edge at which
+``rst_n`` is sampled high. The senders see the restart at edge *R* and have
+four cycles to stop the traffic that is already in their pipelines. The
+slice ignores everything up to *R* + 4, so no old quad or kill can land in the
+new tag sequence. A reset while ``rst_n`` is already low, or during the clear,
+starts the sequence again.
+
+With one clock and one reset, a reset of the slice alone means a reset
+while the depth unit and the resolve consumer keep running. The restart
+handshake covers that case. The depth unit takes all 64 credits back and
+restarts its tags at 0, and the resolve consumer drops the unfinished tile.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, long side east-west. A vertical spine in the
+middle runs the full height and holds the tile banks, the crossbar, the color
+queue and the dispatcher. The four partitions sit two on each side, separated
+by a plain channel of 12 um at mid-height on each side. The fragment bus
+enters mid-west and crosses the west channel to the dispatcher in the middle
+of the spine. The resolve bus leaves through the east channel. A strip of top
+rows along the west edge holds the port buffers of the kill and retire ports
+at its south end. Top signals run over the partitions on M6 and M7, which the
+partition leaves free.
+
+We chose a vertical spine because of the tile banks. A 128x64 macro is 8.36
+um wide and 33.6 um tall and must stand upright, since its pins are on M4. A
+horizontal spine would need at least 38 um of the die's height across its
+full width and would leave the top near 42% utilization. In a vertical spine
+the macros stack along its length, and the top comes to about 54%.
+
+============== =========== ========== ===================
+instance       orientation position   spine-facing edge
+============== =========== ========== ===================
+``u_blend_sw`` R0          south-west east
+``u_blend_nw`` MX          north-west east
+``u_blend_ne`` R180        north-east west
+``u_blend_se`` MY          south-east west
+============== =========== ========== ===================
+
+The partition carries all its signal pins on its spine-facing edge (east at
+R0), with the clock pin at the middle of that edge. Its 244 signal pins take
+about 23 um of the 76 um edge at two M4 tracks a pin. Because one outline
+serves all four placements, its height is a multiple of 2.16 um (the 0.27 um
+row and the 0.048 um M4 pitch) and its width a multiple of 0.432 um (the 0.054
+um site and the 0.048 um M5 pitch). The mirrored copies then keep their pins
+and rows on the top's grid.
+
+In the spine the tile banks fill the two outer columns, four macros each,
+with their pins facing inward. The queue macros stand in the centre column
+beside the middle band, where the dispatcher, ingress and resolve logic sit.
+Inside the partition the microcode SRAM and the two register-file copies are
+placed with their pins toward the logic.
+
+The partition routes M1 to M5 and the top M1 to M7. M8 and M9 carry power
+only. In the GDS the partition is one cell referenced four times, and the
+cell names of partition, top and SRAM abstracts are unique. Pin labels are
+kept for LVS.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+These are the plan's first estimates. They are replaced by the first
+synthesis of each level. Utilization is standard cells and macros over the
+core, and for the top over its own area, which is the core less the four
+partition outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - figure
+     - estimate
+     - derivation
+   * - partition cells
+     - 2,900 um2
+     - 24,000 cells at 0.12 um2 each, with scan
+   * - partition macros
+     - 1,264 um2
+     - 702 um2 (256x64) and 2 x 281 um2 (128x64)
+   * - partition outline
+     - 101 x 76 um
+     - (2,900 + 1,264) / 0.54, about 7,700 um2
+   * - top cells
+     - 2,300 um2
+     - about 4,000 scan flops at 0.36 um2 and 10,000 other cells at 0.085 um2
+   * - top macros
+     - 3,184 um2
+     - 8 x 281 um2 (128x64) and 4 x 234 um2 (64x64)
+   * - top area
+     - 10,200 um2
+     - (2,300 + 3,184) / 0.54
+   * - channels, strip and edge
+     - about 2,950 um2
+     - two channels of 12 x 101 um, a west strip of 2 x 165 um, and about
+       1 um along the north or south edge
+   * - spine
+     - 44 x 165 um
+     - the rest of the top area, about 7,250 um2 over the full height
+   * - die
+     - 248 x 165 um
+     - 2 + 101 + 44 + 101 um wide and 76 + 12 + 76 + 1 um tall, 1.50:1. As a
+       check, 40,920 um2 less four outlines of 101 x 76 um leaves 10,216 um2
+       for the top
+
+The floorplan check holds both levels to 54% within 3 points. With all top
+cells in the spine, the spine's free area (7,260 - 3,184 um2) is 56% full
+before halos, the clock tree and repair buffers. The first synthesis decides
+the spine width, and the die follows from it at 1.5:1.
+
+The integrator fills in this table from the first synthesis and placement of
+each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - estimate
+     - synthesized
+     - run
+   * - partition cells
+     - 24,000
+     - not yet synthesized
+     -
+   * - partition cell area
+     - 2,900 um2
+     - not yet synthesized
+     -
+   * - partition flops
+     - 4,400 at most
+     - not yet synthesized
+     -
+   * - partition outline
+     - 101 x 76 um
+     - not yet placed
+     -
+   * - top cells of its own
+     - 14,000
+     - not yet synthesized
+     -
+   * - top cell area
+     - 2,300 um2
+     - not yet synthesized
+     -
+   * - top flops
+     - 4,000
+     - not yet synthesized
+     -
+   * - spine width
+     - 44 um
+     - not yet placed
+     -
+   * - die
+     - 248 x 165 um
+     - not yet placed
+     -
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's SDC takes its port budgets from this table. Like the top's,
+they count from the mean clock arrival at the registers. The estimates of the
+top's side are for SS with the 5% derate, and assume up to 100 um of buffered
+wire for the registered ports and up to 200 um from the farthest bank for the
+tile paths, at about 1.1 ps/um with a BUFx4 every 50 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - ports
+     - dir
+     - max
+     - min
+     - top's side
+   * - ``disp_*``, ``slot``, ``rst_n``
+     - in
+     - 300 ps
+     - 0 ps
+     - top register's clock to output (70 to 100 ps) and 120 ps of wire
+   * - ``done_*``
+     - out
+     - 300 ps
+     - 0 ps
+     - 120 ps of wire and the top register's setup
+   * - ``tile_rd_data``
+     - in
+     - 810 ps
+     - 0 ps
+     - SRAM access 218 ps with 10% derate (240 ps), pair select and 4:1 slot
+       mux (about 95 ps), and the channel crossing (about 220 ps), about 555
+       ps in all
+   * - ``tile_wr_*``
+     - out
+     - 810 ps
+     - -60 ps
+     - the crossing (about 220 ps), the 4:1 owner mux and the fanout to both
+       macros of the pair (about 100 ps), and SRAM setup, 50 ps with 10%
+       derate, about 375 ps in all
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - half the period
+     - 0 ps
+     - a short wire to the next chain segment
+
+The partition's side of each path is one port register by the pin, which
+needs about 100 ps. Of the 1,210 ps left after uncertainty, the top gets
+810 ps on each tile path and keeps about 255 ps (read) and 435 ps (write) as
+room for skew between the bank clock pins and the partition's registers. The
+registered ports are easy on both sides.
+
+The -60 ps minimum on ``tile_wr_*`` makes the partition hold its write data
+for the SRAM's 50 ps hold time (55 ps with derate) after its clock. We put
+that delay inside the partition, where there is room, because hold buffers at
+the tile write pins would have to stand in the crowded spine. The design
+review works out what those pins cost at the top when their clock comes
+late.
+
+Clock
+-----
+
+The clock enters mid-west and runs on a buffered trunk along the west channel
+to the centre of the spine, about 125 um. There it splits as an H-tree to the
+four partition clock pins and the spine's leaf clusters. The partition pins
+lie about 65 um from the centre, at the middle of each spine-facing edge. The
+SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Each partition has its own tree with a latency L of about 150 to 200 ps. The
+top delivers each partition's clock pin L earlier than its own leaves, so
+every flop and SRAM clock pin of both levels lands near 350 ps.
+
+============================== ================= ==================
+sink                           top tree          total (estimate)
+============================== ================= ==================
+top flops and top SRAMs        about 350 ps      about 350 ps
+partition clock pins           350 ps - L        150 to 200 ps
+partition flops and SRAMs      350 ps - L        about 350 ps
+============================== ================= ==================
+
+The limits are 600 ps of insertion delay from the ``clk`` port to any flop or
+SRAM clock pin, and 100 ps of skew between any partition flop and any top
+flop or SRAM. The plan leaves 250 ps under the cap and allows 50 ps either
+side of the mean. Both levels use the same buffer family and layers, so the
+balance holds at SS and at FF. L is read from the routed partition, and the
+top's branch to each partition pin is trimmed to it.
+
+The tile paths are where skew matters most. Each bank talks to all four
+partitions, whose leaf latency differs from that of the top's macros. Skew
+that helps setup in one direction then costs hold in the other. We keep the
+tile SRAMs' clock pins no later than the partitions' mean leaf arrival. That
+eases hold at the SRAM write pins and gives the read path more time, at the
+cost of a little setup on the short paths from top registers into the SRAMs.
+
+Register groups with an enable are clocked through ``rop_clock_gate``, whose
+test enable is ``scan_en``.
+
+Scan
+----
+
+Every flop is a scan flop. There are 22 chains, each of at most 1,100 flops,
+and the top brings all of them out mid-west. The RTL ties the scan outputs
+low, and the chains are stitched by location after placement. ASAP7's scan
+flops have an inverting output only. A chain may therefore invert, and the
+shift test allows for it.
+
+=============== ============== ===================================
+chains          owner          ports
+=============== ============== ===================================
+0 to 5          top            ``scan_in[5:0]``, ``scan_out[5:0]``
+6 to 9          ``u_blend_sw`` ``scan_in[9:6]``, ``scan_out[9:6]``
+10 to 13        ``u_blend_nw`` ``scan_in[13:10]``, ``scan_out[13:10]``
+14 to 17        ``u_blend_ne`` ``scan_in[17:14]``, ``scan_out[17:14]``
+18 to 21        ``u_blend_se`` ``scan_in[21:18]``, ``scan_out[21:18]``
+=============== ============== ===================================
+
+The top's 4,000 flops (estimate) fill its six chains to about 670 each. A
+partition's four chains hold at most 4,400 flops. The thread colors alone are
+2,048 flops and the port registers 234, which leaves about 2,100 for the
+pipeline, scoreboard and thread control. The first synthesis must confirm
+that it fits. A full load at 100 MHz takes 11 us per 1,100 flops.
+
+Power
+-----
+
+========= ============================ ============================== =================
+level     rails                        straps                         power pins
+========= ============================ ============================== =================
+partition M1 and M2                    M5                             its M5 straps
+top       M1 and M2                    sparse M6 and M7, wide M8 and  its M9 straps
+                                       M9, widest over the spine
+========= ============================ ============================== =================
+
+The partition's grid stops at M5 and leaves M6 and M7 free over it for the
+top's signals. The top's M6 and M7 straps also join the partitions' M5 pins.
+The chip's bumps land on M9. We assume 16 um pads on a 50 um pitch for each
+rail, with the rails offset by 25 um, which gives about 16 pads a rail on the
+estimated die. Sign-off feeds the grid at the straps under each pad.
+
+The SRAM powers are fixed by the requirements and locked as macro power.
+
+================== ========= ===== ========= ==========
+macro              power     top   partition total
+================== ========= ===== ========= ==========
+128x64 two-port    1.8 mW    8     2 each    28.8 mW
+64x64 two-port     1.2 mW    4               4.8 mW
+256x64 single-port 1.5 mW          1 each    6.0 mW
+total                        19.2  5.1 each  39.6 mW
+================== ========= ===== ========= ==========
+
+The spine draws 19.2 mW of SRAM power in 7,260 um2, 2.6 W/mm2, about four
+times the 0.66 W/mm2 of a partition. Because the drops of the two levels add,
+the 2.5% static IR limit is split as 0.5% inside a partition and 2.0% at the
+top, and the widest M8 and M9 straps run over the spine. At the 0.7 V supply
+of the power corner that is 3.5 mV and 14 mV. The first top floorplan is
+checked for drop with the macro power alone, before any logic is placed.
+Scaled from the drop that a 1.6 W/mm2 block on this kit showed with 16 um pads
+(1.3%), the spine would reach about 2.1%. The strap widths over the spine are
+therefore set from that first run.
+
+Verification
+------------
+
+The reference model in ``model/rop_model`` defines the expected results, and
+its FP16 arithmetic follows *Maroua-ROP interface*, section Arithmetic. The
+top-level testbench is self-checking, written from the interface document, and
+compares each resolve beat and the count and order of retire credits with the
+model. It tests each partition where it stands.
+
+The tag, kill and credit protocol and the dispatcher's issue cycle are
+model-checked in Murphi (``make model``). Their results and what they leave
+out are recorded with the models, and each counterexample becomes a bench
+run.
+
+Sign-off checks function, equivalence, timing at both corners in both modes,
+layout, drop, DRC and LVS. The project's own scripts cover the rest: a scan
+shift simulation through each chain, a short four-state simulation in which
+no control output is unknown after reset, flat timing across both levels,
+and the targets that sign-off does not measure (SLVT share, insertion delay
+and skew across the levels, hold-buffer area, utilization).
