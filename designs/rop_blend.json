@@ -1,10 +1,10 @@
 {
   "top": "rop_blend",
   "files": [
+    "rtl/blend/blend_pkg.sv",
     "rtl/common/rop_clock_gate.sv",
     "rtl/common/rop_sram_1p_256x64.sv",
     "rtl/common/rop_sram_2p_128x64.sv",
-    "rtl/blend/blend_pkg.sv",
     "rtl/blend/blend_port.sv",
     "rtl/blend/blend_state.sv",
     "rtl/blend/blend_ucode.sv",
@@ -18,14 +18,25 @@
     "rtl/blend/rop_blend.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rop_slice_tb",
     "instance": "dut.u_blend_sw",
     "files": [
-      "rtl/common/rop_sram_2p_64x64.sv",
       "rtl/top/rop_pkg.sv",
+      "rtl/common/rop_sram_2p_64x64.sv",
+      "rtl/top/rop_reset.sv",
       "rtl/top/rop_ingress.sv",
       "rtl/top/rop_kill_table.sv",
       "rtl/top/rop_color_queue.sv",
@@ -38,15 +49,41 @@
       "tb/rop_slice_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_n2",
+      "+test=rate_n3",
+      "+test=latency",
+      "+test=reset",
+      "+test=drain",
+      "+test=hazards",
+      "+test=programs",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rop_model",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rop_blend.tcl", "sdc": ["constraints/rop_blend.func.sdc"]},
+  "flow": {
+    "config": "flow/rop_blend.tcl",
+    "sdc": [
+      "constraints/rop_blend.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
