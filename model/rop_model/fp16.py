@@ -81,38 +81,49 @@ def _parts(x):
     return x >> 15, 1024 | (x & 0x3FF), biased - 25
 
 
+# operand classes, decoded once for all 65536 patterns
+_ZERO, _NORMAL, _INF, _NAN = range(4)
+
+
+def _classify(x):
+    if is_nan(x):
+        return _NAN, 0, 0, 0
+    if is_inf(x):
+        return _INF, x >> 15, 0, 0
+    if is_zero(x):
+        return _ZERO, x >> 15, 0, 0
+    return (_NORMAL,) + _parts(x)
+
+
+_DECODED = [_classify(x) for x in range(1 << 16)]
+
+
 def fma(a, b, c):
     """a * b + c with one rounding."""
-    a, b, c = _flush(a), _flush(b), _flush(c)
-    if a == NAN or b == NAN or c == NAN:
+    a_class, a_sign, a_mant, a_exp = _DECODED[a]
+    b_class, b_sign, b_mant, b_exp = _DECODED[b]
+    c_class, c_sign, c_mant, c_exp = _DECODED[c]
+    if a_class == _NAN or b_class == _NAN or c_class == _NAN:
         return NAN
 
-    product_sign = (a ^ b) >> 15
-    c_sign = c >> 15
-    if is_inf(a) or is_inf(b):
-        if is_zero(a) or is_zero(b):
+    product_sign = a_sign ^ b_sign
+    if a_class == _INF or b_class == _INF:
+        if a_class == _ZERO or b_class == _ZERO:
             return NAN
-        if is_inf(c) and c_sign != product_sign:
+        if c_class == _INF and c_sign != product_sign:
             return NAN
         return (product_sign << 15) | POS_INF
-    if is_inf(c):
+    if c_class == _INF:
         return c
 
-    product_zero = is_zero(a) or is_zero(b)
-    if product_zero and is_zero(c):
-        return SIGN if product_sign and c_sign else 0
-
-    if not product_zero:
-        _, a_mant, a_exp = _parts(a)
-        _, b_mant, b_exp = _parts(b)
-        product = a_mant * b_mant
-        product_exp = a_exp + b_exp
-    if not is_zero(c):
-        _, c_mant, c_exp = _parts(c)
-
+    product_zero = a_class == _ZERO or b_class == _ZERO
     if product_zero:
+        if c_class == _ZERO:
+            return SIGN if product_sign and c_sign else 0
         return _round(c_sign, c_mant, c_exp)
-    if is_zero(c):
+    product = a_mant * b_mant
+    product_exp = a_exp + b_exp
+    if c_class == _ZERO:
         return _round(product_sign, product, product_exp)
 
     # align both terms to the smaller exponent and add as integers
