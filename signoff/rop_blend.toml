@@ -14,6 +14,37 @@ sdc = ["constraints/rop_blend.func.sdc"]
 name = "shift"
 sdc = ["constraints/rop_blend.shift.sdc"]
 
+# Port budgets, drivers and loads of the partition, from the specification's
+# table. Every port faces a BUFx4 on the other side, with 10 fF of load.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["disp_*", "slot*", "rst_n"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["done_*"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["tile_rd_data*"]
+input_ns = [0.0, 0.81]
+
+[[timing.port]]
+name = ["tile_wr_*"]
+output_ns = [-0.06, 0.81]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 50]
+
 # The kit's SRAM models do not match their LEF pins, so ours stand in. Their
 # Liberty is typical-only and serves every corner, with the SDC's 10% derate.
 [[macro]]
