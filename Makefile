@@ -1,0 +1,154 @@
+# Maroua-ROP implementation flow. One level at a time:
+#   make LEVEL=rop_blend place
+#   make LEVEL=rop_slice floorplan
+
+LEVEL ?= rop_blend
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/$(LEVEL)
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+export LEVEL THREADS FLOW_HOME
+export BUILD_DIR := $(BUILD)
+
+# RTL, packages first. The top reads the partition only for its ports, as a
+# black box that its own views stand for.
+rtl_of = $(sort $(wildcard rtl/$(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/$(1)/*.sv)))
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_rop_blend := $(call rtl_of,blend) $(RTL_COMMON)
+RTL_rop_slice := $(call rtl_of,blend) $(call rtl_of,top) $(RTL_COMMON)
+export RTL_FILES := $(RTL_$(LEVEL))
+
+# Functional constraints; a clock-only stand-in until the level has its own
+SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(BUILD)/clock.sdc)
+export SDC_FILE
+
+# Stage inputs are stamped by content, not by date, because the build folder
+# outlives the checkout. A stamp is rewritten only when the hash of its files,
+# its settings sections and its tool version changes.
+SECTIONS := Views|Synthesis|Floorplan|Power|Scan|Placement
+section = awk '/^\# ($(SECTIONS))/ { keep = ($$0 ~ /^\# ($(1))/) } keep' flow/$(LEVEL).tcl
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(call section,$(2)); echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(name).lib)
+SS_LIBS := $(filter-out %FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+export EQUIV_LIBS := $(SS_LIBS) $(SRAM_LIBS)
+
+STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
+PNR_LOG = 2>&1 | tee $(BUILD)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1).log; exit 1; }
+
+# Synthesis
+$(BUILD)/clock.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' 'create_clock -name clk -period 1250 [get_ports clk]' \
+		'set_clock_uncertainty -setup 40 [get_clocks clk]' \
+		'set_clock_uncertainty -hold 8 [get_clocks clk]' > $@
+
+$(BUILD)/synth.stamp: FORCE | $(SDC_FILE)
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/platform.tcl,Views|Synthesis,$(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	rm -rf $(BUILD)/synth_stages
+	$(RUN_SYNTH) $(call PNR_LOG,synth)
+	@grep -h "^cells\|^area\|^worst\|^total" $(BUILD)/synth.results.rpt
+
+# Floorplan: outline, macros, pins, taps, power grid, scan flops
+$(BUILD)/floorplan.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pdn.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp
+	$(RUN_PNR) flow/floorplan.tcl $(call PNR_LOG,floorplan)
+
+# Global placement and scan stitching, where CI stops
+$(BUILD)/global_place.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl,Views|Scan|Placement,$(PNR_VERSION))
+
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/global_place.stamp
+	$(RUN_PNR) flow/global_place.tcl $(call PNR_LOG,global_place)
+
+# Repair and legal placement
+$(BUILD)/place.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/place.tcl,Views|Placement,$(PNR_VERSION))
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.stamp
+	$(RUN_PNR) flow/place.tcl $(call PNR_LOG,place)
+	@cat $(BUILD)/place.summary.rpt
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+
+# Partition views for the top, from the placed partition: an abstract, and a
+# timing model per corner, each in a session of its own
+VIEW_CORNERS := SS FF
+$(BUILD)/views.sdc: $(SDC_FILE)
+	{ echo 'set ::skip_port_drivers 1'; cat $<; } > $@
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/place.odb $(BUILD)/views.sdc flow/views.tcl
+	CORNER=$* SDC_FILE=$(BUILD)/views.sdc $(RUN_PNR) flow/views.tcl $(call PNR_LOG,views_$*)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
+
+# Checks on the placed level
+check-%: $(BUILD)/%.odb
+	CHECK_STAGE=$* $(RUN_PNR) flow/check_place.tcl $(call PNR_LOG,check_$*)
+	@grep -h "^FAULT\|^check_place" $(BUILD)/check_$*.log
+
+# Picture of the placed level for the documents
+IMAGE_PNG := doc/images/$(LEVEL).png
+$(IMAGE_PNG): $(BUILD)/place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
+		IMAGE_LAYERS=false $(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
+IMAGE_RESOLUTION_rop_blend := 0.12
+IMAGE_RESOLUTION_rop_slice := 0.3
+image: $(IMAGE_PNG)
+
+# Equivalence of the globally placed partition netlist with its RTL
+equiv: $(BUILD)/global_place.odb
+	tools/equiv.sh $(BUILD) global_place $(call PNR_LOG,equiv)
+
+# CI entry points
+ci-place:
+	$(MAKE) LEVEL=rop_blend THREADS=8 check-global_place
+
+ci-equiv:
+	$(MAKE) LEVEL=rop_blend THREADS=8 equiv
+
+early:
+	for level in rop_blend rop_slice; do \
+		if [ -f build/$$level/global_place.def ]; then input=build/$$level/global_place.def; \
+		else input=build/$$level/synth.v; fi; \
+		signoff run signoff/$$level.toml --early $$input || exit 1; \
+	done
+
+bench:
+	signoff run signoff/rop_slice.toml --only lock,design,bench
+
+checks: $(BUILD)/place.odb
+	python3 checks/floorplan_check.py $(LEVEL) --def $(BUILD)/place.def
+
+test: bench early ci-place ci-equiv checks
+
+model:
+	$(MAKE) -C model/murphi
+
+# Stages that are not built yet
+cts route finish signoff:
+	@echo "$@: this stage is not in the flow yet" >&2
+	@exit 1
+
+FORCE:
+.PHONY: FORCE synth floorplan global_place place views image equiv ci-place ci-equiv early bench checks test model \
+	cts route finish signoff

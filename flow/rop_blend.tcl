@@ -1,0 +1,65 @@
+# Blend partition settings, by stage
+
+# Views of hardened blocks inside this level
+set block_lefs {}
+set block_libs {}
+
+# Synthesis
+set synth_blackboxes {}
+set synth_keep_modules {}
+set synth_effort medium
+
+# Floorplan (microns). Standard cells and SRAMs fill 54% of the core. The
+# outline is shared by all four copies, so its width is a multiple of 0.432
+# (sites, M3 and M5 pitches) and its height of 2.16 (rows and M4).
+set core_utilization 54
+set min_routing_layer M2
+set max_routing_layer M5
+set die_size {114.912 86.4}
+set core_margin {1.08 1.08 1.08 1.08}
+set macro_halo 1.5
+set regfile_gap 18.0
+set tap_distance 25
+
+set pin_layer M4
+set clock_keepout 1.0
+set pin_end_margin 2.0
+set pins_north {
+    scan_en scan_in scan_out rst_n slot
+    disp_valid disp_kind disp_pixel disp_last disp_tag disp_row disp_cov disp_data
+    done_valid done_tag
+}
+set pins_south {
+    tile_wr_valid tile_wr_row {tile_rd_data tile_wr_data}
+}
+
+# Power grid: M1 and M2 rails, M5 straps that are also the supply pins, so that
+# M6 and M7 stay free over the partition for the top's wires. A ring in the
+# core margin joins the straps over the macros to the rest.
+set pdn_pin_layers {M5}
+set pdn_ring {{M5 M4} 0.12 0.072 0.3}
+set pdn_straps {
+    {M5 0.12 0.24 4.32 1.2}
+}
+set pdn_connects {
+    {M1 M2}
+    {M2 M5}
+    {M4 M5}
+}
+
+# Scan
+set scan_chains 4
+set scan_chain_offset 0
+set scan_max_flops 1100
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set global_place_options {-timing_driven -routability_driven}
+set port_buffer_master BUFx4_ASAP7_75t_R
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 0
+set repair_tns_percent 100
+set scan_enable_max_fanout 48
+set report_path_count 20
