@@ -1,0 +1,66 @@
+// Done port registers, per-tag done bits and the in-order retire credit
+module rop_retire (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic [3:0]      part_done_valid,
+  input  logic [3:0][5:0] part_done_tag,
+  output logic [3:0]      done_valid,
+  output logic [3:0][5:0] done_tag,
+
+  input  logic            skip_valid,
+  input  logic [5:0]      skip_tag,
+
+  output logic            retire_credit,
+  output logic [6:0]      retire_ptr,
+  output logic            retire_fire,
+  output logic [5:0]      retire_tag
+);
+
+  logic [63:0] done_bits;
+  logic [63:0] done_set;
+  logic [63:0] retire_clear;
+  logic        done_at_head;
+
+  // Done port registers
+  always_ff @(posedge clk) begin
+    if (reset)
+      done_valid <= '0;
+    else
+      done_valid <= part_done_valid;
+  end
+
+  always_ff @(posedge clk)
+    done_tag <= part_done_tag;
+
+  // Completions from the partitions and skipped quads
+  always_comb begin
+    done_set = {63'd0, skip_valid} << skip_tag;
+    for (int p = 0; p < 4; p++)
+      done_set = done_set | ({63'd0, done_valid[p]} << done_tag[p]);
+  end
+
+  // The head of the retire order also retires straight from a done register
+  always_comb begin
+    done_at_head = done_bits[retire_tag];
+    for (int p = 0; p < 4; p++)
+      done_at_head = done_at_head | (done_valid[p] & (done_tag[p] == retire_tag));
+  end
+
+  assign retire_tag   = retire_ptr[5:0];
+  assign retire_fire  = done_at_head;
+  assign retire_clear = {63'd0, retire_fire} << retire_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_bits     <= '0;
+      retire_ptr    <= 7'd0;
+      retire_credit <= 1'b0;
+    end else begin
+      done_bits     <= (done_bits | done_set) & ~retire_clear;
+      retire_ptr    <= retire_ptr + {6'd0, retire_fire};
+      retire_credit <= retire_fire;
+    end
+  end
+
+endmodule
