@@ -1,0 +1,46 @@
+// Reset pipeline and the restart after the reset clear
+module rop_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear_last,
+  output logic rst_q1,
+  output logic reset,
+  output logic frag_open,
+  output logic kill_open,
+  output logic retire_restart,
+  output logic rsv_restart
+);
+
+  logic       rst_q2;
+  logic       cleared;
+  logic [2:0] wake_count;
+
+  // The partitions take rst_q1 and register it once, so both levels leave reset together
+  always_ff @(posedge clk) begin
+    rst_q1 <= rst_n;
+    rst_q2 <= rst_q1;
+  end
+
+  assign reset = !rst_q2;
+
+  // Restart pulse at the end of the reset clear (seen by the senders at edge R). frag_ready may
+  // rise at R+4 and kills count from R+5 on.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cleared        <= 1'b0;
+      wake_count     <= 3'd0;
+      retire_restart <= 1'b0;
+      rsv_restart    <= 1'b0;
+    end else begin
+      cleared        <= cleared | clear_last;
+      retire_restart <= clear_last & !cleared;
+      rsv_restart    <= clear_last & !cleared;
+      if (cleared && wake_count != 3'd6)
+        wake_count <= wake_count + 3'd1;
+    end
+  end
+
+  assign frag_open = cleared & (wake_count >= 3'd4);
+  assign kill_open = cleared & (wake_count == 3'd6);
+
+endmodule
