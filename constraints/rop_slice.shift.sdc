@@ -32,20 +32,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Functional ports keep their functional budgets, which belong to the
-# neighbouring blocks and do not scale with the period.
-set_input_delay {*}$outside -max 560 [get_ports {frag_valid frag_data}]
-set_input_delay {*}$outside -max 810 [get_ports kill_*]
-set_input_delay {*}$outside -max 500 [get_ports rsv_ready]
-set_input_delay {*}$outside -max 625 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports {frag_valid frag_data kill_* rsv_ready rst_n}]
-set_output_delay {*}$outside -max 560 [get_ports frag_ready]
-set_output_delay {*}$outside -max 810 [get_ports retire_*]
-set_output_delay {*}$outside -max 500 [get_ports {rsv_valid rsv_last rsv_data rsv_restart}]
-set_output_delay {*}$outside -min 0 [get_ports {frag_ready retire_* rsv_valid rsv_last rsv_data rsv_restart}]
-
-# Scan chains, half a cycle each way
-set_input_delay {*}$outside -max 5000 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 5000 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# During shift every port is driven and sampled by the tester, so all of
+# them get half a cycle each way.
+set inputs [get_ports {rst_n scan_in frag_valid frag_data kill_* rsv_ready}]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

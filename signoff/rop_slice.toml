@@ -15,6 +15,15 @@ sdc = ["constraints/rop_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rop_slice.shift.sdc"]
 
+# Every port faces a BUFx4 in the neighbouring block, with 10 fF of load.
+# Reset and scan ports get half a cycle, and in shift mode every port does.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # The partition, hardened once and placed four times. Its views are written
 # by the flow from the routed partition.
 [[macro]]
