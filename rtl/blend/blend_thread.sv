@@ -1,0 +1,457 @@
+// Threads, instruction scheduler and register scoreboard of the blend partition.
+// A quad takes a free quad slot and pixel j of it runs in thread {slot, j},
+// which keeps the source and stored destination words, pc and coverage. The
+// first instruction of a pixel goes down the pipe straight from the ports and
+// always takes the operand stage, so the fetch pipe stalls in that cycle.
+// Later instructions are picked round-robin, fetched, and checked a cycle
+// later against the thread's pending register writes. One that would read or
+// overwrite a pending register is dropped, and its thread is tried again
+// once one of its writes has landed.
+module blend_thread (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    test_enable,
+
+  // Pixels from the dispatch port
+  input  logic                    pixel_valid,
+  input  logic [1:0]              pixel_index,
+  input  logic                    pixel_last,
+  input  logic [5:0]              pixel_tag,
+  input  logic [7:0]              pixel_row,
+  input  logic [3:0]              pixel_coverage,
+  input  logic [63:0]             pixel_source,
+  input  logic [63:0]             pixel_destination,
+
+  // Program
+  input  logic [7:0]              program_start,
+  input  blend_pkg::instruction_t first_word,
+
+  // Fetch
+  input  logic                    fetch_ready,
+  output logic                    fetch_valid,
+  output logic [7:0]              fetch_address,
+  input  blend_pkg::instruction_t fetched_word,
+
+  // Register file read
+  output logic                    register_read,
+  output logic [3:0]              register_thread,
+  output logic [2:0]              register_a,
+  output logic [2:0]              register_b,
+
+  // Operand stage
+  output logic                    operand_valid,
+  output logic                    operand_first,
+  output blend_pkg::instruction_t operand_word,
+  output logic [3:0]              operand_thread,
+  output logic [63:0]             operand_source,
+  output logic [63:0]             operand_destination,
+
+  // Pipeline feedback
+  input  logic                    single_done,
+  input  logic [3:0]              single_thread,
+  input  logic                    result_write,
+  input  logic [3:0]              result_thread,
+  input  logic [2:0]              result_register,
+  input  logic [3:0]              logic_thread,
+  output logic [63:0]             logic_destination,
+
+  // Write slots
+  input  logic                    park_valid,
+  input  logic [3:0]              park_thread,
+  input  logic [63:0]             park_word,
+  input  logic                    tile_load,
+  input  logic                    tile_load_single,
+  input  logic [3:0]              tile_load_thread,
+  output logic [15:0]             waiting,
+  output logic [15:0][63:0]       parked_word,
+  output logic [15:0]             covered,
+  output logic [3:0][7:0]         quad_row,
+
+  // Quad completion
+  output logic                    done_next,
+  output logic [5:0]              done_tag_next
+);
+
+  import blend_pkg::*;
+
+  logic [15:0]      busy;
+  logic [15:0]      ready;
+  logic [15:0]      blocked;
+  logic [15:0]      complete;
+  logic [15:0][7:0] pc;
+  logic [15:0][7:0] pending;
+  logic [3:0]       done_pending;
+  logic [3:0][5:0]  quad_tag;
+
+  // Quad slot of an arriving pixel
+  logic [3:0] slot_free;
+  logic [1:0] free_slot;
+  logic       quad_open;
+  logic [1:0] open_slot;
+  logic       quad_start;
+  logic [1:0] pixel_slot;
+  logic [3:0] pixel_thread;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      slot_free[q] = ~|busy[4*q +: 4] & ~done_pending[q];
+  end
+
+  always_comb begin
+    free_slot = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (slot_free[q])
+        free_slot = 2'(q);
+    end
+  end
+
+  assign quad_start = pixel_valid & ~quad_open;
+  assign pixel_slot = quad_open ? open_slot : free_slot;
+  assign pixel_thread = {pixel_slot, pixel_index};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      quad_open <= 1'b0;
+    else if (pixel_valid)
+      quad_open <= ~pixel_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_valid)
+      open_slot <= pixel_slot;
+  end
+
+  // Tag and row, shared by the four pixels of a quad
+  for (genvar q = 0; q < 4; q++) begin : g_quad
+    logic quad_clk;
+
+    rop_clock_gate u_quad_gate (
+      .clk         (clk),
+      .enable      (quad_start & (free_slot == 2'(q))),
+      .test_enable (test_enable),
+      .gated_clk   (quad_clk)
+    );
+
+    logic [5:0] tag;
+    logic [7:0] row;
+
+    always_ff @(posedge quad_clk) begin
+      tag <= pixel_tag;
+      row <= pixel_row;
+    end
+
+    assign quad_tag[q] = tag;
+    assign quad_row[q] = row;
+  end
+
+  // First-instruction stage, one cycle behind the pixel
+  logic       first_valid;
+  logic [3:0] first_thread;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      first_valid <= 1'b0;
+    else
+      first_valid <= pixel_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    first_thread <= pixel_thread;
+  end
+
+  // Round-robin issue
+  logic [15:0] eligible;
+  logic        stall;
+  logic        issue;
+  logic [3:0]  issue_pointer;
+  logic [15:0] rotated;
+  logic [3:0]  issue_offset;
+  logic [3:0]  issue_thread;
+
+  assign eligible = busy & ready & ~blocked;
+  assign stall = first_valid;
+  assign issue = ~stall & fetch_ready & (|eligible);
+  assign rotated = 16'({eligible, eligible} >> issue_pointer);
+
+  always_comb begin
+    issue_offset = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (rotated[i])
+        issue_offset = 4'(i);
+    end
+  end
+
+  assign issue_thread = issue_pointer + issue_offset;
+  assign fetch_valid = issue;
+  assign fetch_address = pc[issue_thread];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      issue_pointer <= 4'd0;
+    else if (issue)
+      issue_pointer <= issue_thread + 4'd1;
+  end
+
+  // Fetch stage: the word is at the SRAM output
+  logic       fetch_stage_valid;
+  logic [3:0] fetch_stage_thread;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      fetch_stage_valid <= 1'b0;
+    else if (!stall)
+      fetch_stage_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      fetch_stage_thread <= issue_thread;
+  end
+
+  // Scoreboard check
+  logic       reads_a;
+  logic       reads_b;
+  logic [7:0] thread_pending;
+  logic       hazard;
+  logic       advance;
+  logic       pass;
+  logic       replay;
+
+  assign reads_a = fetched_word.opa[3:0] == OPERAND_RA || fetched_word.opb[3:0] == OPERAND_RA
+                || fetched_word.opc[3:0] == OPERAND_RA || fetched_word.opd[3:0] == OPERAND_RA
+                || fetched_word.ope[3:0] == OPERAND_RA;
+  assign reads_b = fetched_word.opa[3:0] == OPERAND_RB || fetched_word.opb[3:0] == OPERAND_RB
+                || fetched_word.opc[3:0] == OPERAND_RB || fetched_word.opd[3:0] == OPERAND_RB
+                || fetched_word.ope[3:0] == OPERAND_RB;
+  assign thread_pending = pending[fetch_stage_thread];
+  assign hazard = (reads_a & thread_pending[fetched_word.ra])
+                | (reads_b & thread_pending[fetched_word.rb])
+                | (fetched_word.write & thread_pending[fetched_word.rd]);
+  assign advance = fetch_stage_valid & ~stall;
+  assign pass = advance & ~hazard;
+  assign replay = advance & hazard;
+
+  assign register_read = advance;
+  assign register_thread = fetch_stage_thread;
+  assign register_a = fetched_word.ra;
+  assign register_b = fetched_word.rb;
+
+  // Read stage: register data at the register file outputs
+  logic         read_stage_valid;
+  logic         read_stage_clk;
+  instruction_t read_stage_word;
+  logic [3:0]   read_stage_thread;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      read_stage_valid <= 1'b0;
+    else if (!stall)
+      read_stage_valid <= pass;
+  end
+
+  rop_clock_gate u_read_stage_gate (
+    .clk         (clk),
+    .enable      (pass),
+    .test_enable (test_enable),
+    .gated_clk   (read_stage_clk)
+  );
+
+  always_ff @(posedge read_stage_clk) begin
+    read_stage_word <= fetched_word;
+    read_stage_thread <= fetch_stage_thread;
+  end
+
+  // Source and destination words
+  logic [15:0][63:0] source_word;
+  logic [15:0][63:0] destination_word;
+
+  assign operand_valid = first_valid | read_stage_valid;
+  assign operand_first = first_valid;
+  assign operand_word = first_valid ? first_word : read_stage_word;
+  assign operand_thread = first_valid ? first_thread : read_stage_thread;
+  assign operand_source = source_word[operand_thread];
+  assign operand_destination = first_valid ? pixel_destination : destination_word[read_stage_thread];
+  assign logic_destination = destination_word[logic_thread];
+  assign parked_word = source_word;
+
+  // Per-thread events
+  logic [15:0] allocate;
+  logic [15:0] issued;
+  logic [15:0] passed;
+  logic [15:0] replayed;
+  logic [15:0] written;
+  logic [15:0] freed;
+  logic [15:0] parked;
+  logic [15:0] finished;
+  logic [15:0] first_issued;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      allocate[i] = pixel_valid & (pixel_thread == 4'(i));
+      issued[i] = issue & (issue_thread == 4'(i));
+      passed[i] = pass & (fetch_stage_thread == 4'(i));
+      replayed[i] = replay & (fetch_stage_thread == 4'(i));
+      written[i] = result_write & (result_thread == 4'(i));
+      freed[i] = tile_load & (tile_load_thread == 4'(i));
+      parked[i] = park_valid & (park_thread == 4'(i));
+      first_issued[i] = first_valid & (first_thread == 4'(i));
+      finished[i] = (single_done & (single_thread == 4'(i)))
+                  | (tile_load & ~tile_load_single & (tile_load_thread == 4'(i)));
+    end
+  end
+
+  // Thread state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy <= 16'd0;
+      ready <= 16'd0;
+      blocked <= 16'd0;
+      complete <= 16'd0;
+      waiting <= 16'd0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (allocate[i]) begin
+          busy[i] <= 1'b1;
+          ready[i] <= ~first_word.last;
+          blocked[i] <= 1'b0;
+          complete[i] <= 1'b0;
+          waiting[i] <= 1'b0;
+        end else begin
+          if (freed[i]) begin
+            busy[i] <= 1'b0;
+            waiting[i] <= 1'b0;
+          end else if (parked[i]) begin
+            waiting[i] <= 1'b1;
+          end
+          if (issued[i])
+            ready[i] <= 1'b0;
+          else if (passed[i])
+            ready[i] <= ~fetched_word.last;
+          else if (replayed[i])
+            ready[i] <= 1'b1;
+          if (replayed[i])
+            blocked[i] <= ~written[i];
+          else if (written[i])
+            blocked[i] <= 1'b0;
+          if (finished[i])
+            complete[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (allocate[i])
+        covered[i] <= |pixel_coverage;
+    end
+  end
+
+  // Scoreboard: one bit per thread register with a write in flight
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        for (int r = 0; r < 8; r++) begin
+          if (passed[i] & fetched_word.write & (fetched_word.rd == 3'(r)))
+            pending[i][r] <= 1'b1;
+          else if (first_issued[i] & first_word.write & (first_word.rd == 3'(r)))
+            pending[i][r] <= 1'b1;
+          else if (written[i] & (result_register == 3'(r)))
+            pending[i][r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Thread storage, clock-gated per thread
+  for (genvar i = 0; i < 16; i++) begin : g_thread
+    logic source_clk;
+    logic destination_clk;
+    logic pc_clk;
+
+    rop_clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      (allocate[i] | parked[i]),
+      .test_enable (test_enable),
+      .gated_clk   (source_clk)
+    );
+
+    rop_clock_gate u_destination_gate (
+      .clk         (clk),
+      .enable      (first_issued[i]),
+      .test_enable (test_enable),
+      .gated_clk   (destination_clk)
+    );
+
+    rop_clock_gate u_pc_gate (
+      .clk         (clk),
+      .enable      (allocate[i] | passed[i]),
+      .test_enable (test_enable),
+      .gated_clk   (pc_clk)
+    );
+
+    logic [63:0] source;
+    logic [63:0] destination;
+    logic [7:0]  count;
+
+    // A parked result reuses the source word, which its thread no longer reads
+    always_ff @(posedge source_clk) begin
+      source <= allocate[i] ? pixel_source : park_word;
+    end
+
+    always_ff @(posedge destination_clk) begin
+      destination <= pixel_destination;
+    end
+
+    always_ff @(posedge pc_clk) begin
+      count <= allocate[i] ? program_start + 8'd1 : count + 8'd1;
+    end
+
+    assign source_word[i] = source;
+    assign destination_word[i] = destination;
+    assign pc[i] = count;
+  end
+
+  // Quad completion, one done a cycle
+  logic [3:0] quad_finished;
+  logic [3:0] done_candidates;
+  logic [1:0] done_slot;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      quad_finished[q] = (|finished[4*q +: 4]) & (&(complete[4*q +: 4] | finished[4*q +: 4]));
+  end
+
+  assign done_candidates = done_pending | quad_finished;
+
+  always_comb begin
+    done_slot = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (done_candidates[q])
+        done_slot = 2'(q);
+    end
+  end
+
+  assign done_next = |done_candidates;
+  assign done_tag_next = quad_tag[done_slot];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      done_pending <= 4'd0;
+    else
+      done_pending <= done_candidates & ~(4'd1 << done_slot);
+  end
+
+  // Checks
+  no_thread_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+    !quad_start || (|slot_free));
+
+  thread_free_on_arrival: assert property (@(posedge clk) disable iff (!reset_n)
+    !pixel_valid || (!busy[pixel_thread] && pending[pixel_thread] == 8'd0));
+
+  quad_row_shared: assert property (@(posedge clk) disable iff (!reset_n)
+    !(pixel_valid && quad_open) || (pixel_row == quad_row[open_slot]));
+
+endmodule
