@@ -436,7 +436,7 @@ def is_buffer(master):
     return master.name.startswith(("BUF", "INV", "HB"))
 
 
-def check_scan(report, design, masters, level):
+def check_scan(report, design, masters, level, settings):
     sinks = defaultdict(list)
     drivers = {}
     for net, connections in design.nets.items():
@@ -537,6 +537,10 @@ def check_scan(report, design, masters, level):
     longest = max(lengths, default=0)
     if longest > MAX_CHAIN_FLOPS:
         problems.append(f"a chain of {longest} flops")
+    if settings.get("scan_chains") not in (None, str(own)):
+        problems.append(f"the settings ask for {settings['scan_chains']} chains")
+    if settings.get("scan_max_flops") is not None and int(settings["scan_max_flops"]) > MAX_CHAIN_FLOPS:
+        problems.append(f"the settings allow {settings['scan_max_flops']} flops a chain")
     report.item("scan_chains", not problems,
                 f"{len(lengths)} own chains of {', '.join(map(str, lengths))} flops (at most {MAX_CHAIN_FLOPS})"
                 + (": " + "; ".join(problems[:4]) if problems else ""))
@@ -577,7 +581,7 @@ def main():
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
     masters = {}
     for name in sorted(os.listdir(lef_dir)):
-        if name.endswith(".lef") and (name.startswith("asap7sc7p5t_28") or name.startswith("fakere")):
+        if name.endswith(".lef") and (name.startswith(("asap7sc7p5t_28", "fake"))):
             read_lef(os.path.join(lef_dir, name), masters)
     lefs = list(args.lef)
     if args.level == "rop_slice" and not lefs:
@@ -585,7 +589,8 @@ def main():
     for path in lefs:
         read_lef(path, masters)
 
-    names = ["core_utilization", "macro_halo", "min_routing_layer", "max_routing_layer", "row_height"]
+    names = ["core_utilization", "macro_halo", "min_routing_layer", "max_routing_layer", "row_height",
+             "scan_chains", "scan_max_flops"]
     if args.settings:
         with open(args.settings) as handle:
             settings = {k: str(v) for k, v in json.load(handle).items()}
@@ -604,7 +609,7 @@ def main():
     check_keepouts(report, design, masters, settings)
     check_pins(report, design, args.level)
     check_orientation(report, design, masters, core)
-    check_scan(report, design, masters, args.level)
+    check_scan(report, design, masters, args.level, settings)
     check_layers(report, design, args.level, settings)
     print(f"{'FLOORPLAN CHECK PASS' if not report.failed else 'FLOORPLAN CHECK FAIL'} {args.level}")
     return 1 if report.failed else 0
