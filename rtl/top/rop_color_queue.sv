@@ -62,7 +62,10 @@ module rop_color_queue (
   );
 
   // Position slots
-  assign position_load = {63'd0, quad_valid} << quad_tag;
+  always_comb begin
+    for (int t = 0; t < 64; t++)
+      position_load[t] = quad_valid & (quad_tag == 6'(t));
+  end
 
   for (genvar t = 0; t < 64; t++) begin : g_slot
     logic       slot_clk;
@@ -82,12 +85,12 @@ module rop_color_queue (
   end
 
   // Head position
-  assign head_select = 64'd1 << head_tag;
-
   always_comb begin
     head_pos = 8'd0;
-    for (int t = 0; t < 64; t++)
-      head_pos = head_pos | ({8{head_select[t]}} & position[t]);
+    for (int t = 0; t < 64; t++) begin
+      head_select[t] = (head_tag == 6'(t));
+      head_pos       = head_pos | ({8{head_select[t]}} & position[t]);
+    end
   end
 
 endmodule

@@ -147,6 +147,6 @@ module rop_ingress
 
   assign config_quiet = (quiet_count != 3'd0);
 
-  tag_order : assert property (@(posedge clk) disable iff (reset) !quad_valid || (quad_tag == next_ptr[5:0]));
+  tag_order : assert property (@(posedge clk) disable iff (reset !== 1'b0) !quad_valid || (quad_tag == next_ptr[5:0]));
 
 endmodule

@@ -51,10 +51,14 @@ module rop_kill_table (
   assign kill_fire = kill_valid_q & kill_open;
 
   // Tag decoders
-  assign quad_hit    = {63'd0, quad_valid} << quad_tag;
-  assign kill_hit    = {63'd0, kill_fire} << kill_tag_q;
-  assign retire_hit  = {63'd0, retire_fire} << retire_tag;
-  assign head_select = 64'd1 << head_tag;
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      quad_hit[t]    = quad_valid & (quad_tag == 6'(t));
+      kill_hit[t]    = kill_fire & (kill_tag_q == 6'(t));
+      retire_hit[t]  = retire_fire & (retire_tag == 6'(t));
+      head_select[t] = (head_tag == 6'(t));
+    end
+  end
 
   // One entry per tag. The mask starts at all ones and takes the coverage and the inverted kill
   // as they arrive, so either order or the same edge gives coverage & ~kill_mask.

@@ -35,9 +35,12 @@ module rop_retire (
 
   // Completions from the partitions and skipped quads
   always_comb begin
-    done_set = {63'd0, skip_valid} << skip_tag;
-    for (int p = 0; p < 4; p++)
-      done_set = done_set | ({63'd0, done_valid[p]} << done_tag[p]);
+    for (int t = 0; t < 64; t++) begin
+      done_set[t] = skip_valid & (skip_tag == 6'(t));
+      for (int p = 0; p < 4; p++)
+        done_set[t] = done_set[t] | (done_valid[p] & (done_tag[p] == 6'(t)));
+      retire_clear[t] = retire_fire & (retire_tag == 6'(t));
+    end
   end
 
   // The head of the retire order also retires straight from a done register
@@ -47,9 +50,8 @@ module rop_retire (
       done_at_head = done_at_head | (done_valid[p] & (done_tag[p] == retire_tag));
   end
 
-  assign retire_tag   = retire_ptr[5:0];
-  assign retire_fire  = done_at_head;
-  assign retire_clear = {63'd0, retire_fire} << retire_tag;
+  assign retire_tag  = retire_ptr[5:0];
+  assign retire_fire = done_at_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -150,11 +150,11 @@ module rop_tile_buffer (
   );
 
   // One writer per pair at a time
-  single_writer : assert property (@(posedge clk) disable iff (reset) !(clear_valid && (part_write_valid != 4'd0)));
+  single_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_valid && (part_write_valid != 4'd0)));
 
   // A read never meets a write of the same row of the same macro
   for (genvar j = 0; j < 4; j++) begin : g_hazard
-    read_after_write : assert property (@(posedge clk) disable iff (reset)
+    read_after_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(read_valid[j] && (write_low[j] || write_high[j]) && (read_row[j][7] ? write_high[j] : write_low[j]) && (read_row[j][6:0] == write_addr[j])));
   end
 
