@@ -89,7 +89,8 @@ The depth unit hands out tags 0, 1, 2, ... 63, 0, 1, ... and holds a credit
 for each (64 in all). The fragment source sends every tag exactly once and
 in tag order, whether or not the quad is visible. A quad that the shader
 discards entirely is still sent, with zero coverage. The depth unit sends
-exactly one kill for every tag, before, with or after its quad. A new use
+exactly one kill for every tag, before, with or after its quad. Kills of
+different tags may arrive in any order. A new use
 of a tag is sent only after ``retire_credit`` has returned the credit of the
 old use. A quad whose tag is out of order is a protocol error. The RTL
 asserts against it, and the slice's behaviour after one is undefined.
@@ -167,7 +168,9 @@ program start address is 0 and the format is FP16. The microcode SRAM is
 not cleared, so the source must load the program again after every reset
 before it sends a quad.
 
-While ``rst_n`` is low and until the restart, the slice holds
+Because ``rst_n`` passes two registers at the top, the outputs follow it
+from the third edge after it is first sampled low. From then on, and until
+the restart, the slice holds
 ``frag_ready``, ``rsv_valid`` and ``retire_credit`` low and drops every
 kill. After reset the slice first writes zero to all 256 rows of the four
 bank pairs (the tile is cleared to transparent black, 128 cycles). It
@@ -176,7 +179,9 @@ one cycle.
 
 The senders see the restart at the edge that ends that cycle (edge *R*).
 The slice keeps ``frag_ready`` low and drops kills up to and including edge
-*R* + 4, so the first quad or kill can be accepted at edge *R* + 5. Both
+*R* + 4, so the first quad or kill can be accepted at edge *R* + 5, where
+``frag_ready`` is 1. The restart comes at least 128 cycles after ``rst_n``
+is released. Both
 senders must stop old traffic by edge *R* + 4. The depth unit takes all 64
 credits back and restarts its tags at 0. The resolve consumer discards any
 unfinished tile and expects the next beat to be row 0. A reset while
