@@ -56,6 +56,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
-# Bump feed points on M9 follow once the die and the M9 straps are fixed:
-# 16 um pads on a 50 um pitch for each rail, VSS offset from VDD by 25 um,
-# with one point on each strap under a pad.
+# The chip's bumps, 16 um pads 50 um apart for each rail with VSS 25 um east
+# of VDD, in four rows centred on the 186.84 um die height. Each pad feeds the
+# M9 straps of its rail that run under it.
+[power.sources]
+VDD = [
+  ["M9", 38.596, 18.42], ["M9", 38.596, 68.42], ["M9", 38.596, 118.42], ["M9", 38.596, 168.42],
+  ["M9", 88.676, 18.42], ["M9", 88.676, 68.42], ["M9", 88.676, 118.42], ["M9", 88.676, 168.42],
+  ["M9", 138.756, 18.42], ["M9", 138.756, 68.42], ["M9", 138.756, 118.42], ["M9", 138.756, 168.42],
+  ["M9", 145.796, 18.42], ["M9", 145.796, 68.42], ["M9", 145.796, 118.42], ["M9", 145.796, 168.42],
+  ["M9", 188.836, 18.42], ["M9", 188.836, 68.42], ["M9", 188.836, 118.42], ["M9", 188.836, 168.42],
+  ["M9", 238.916, 18.42], ["M9", 238.916, 68.42], ["M9", 238.916, 118.42], ["M9", 238.916, 168.42],
+]
+VSS = [
+  ["M9", 13.556, 18.42], ["M9", 13.556, 68.42], ["M9", 13.556, 118.42], ["M9", 13.556, 168.42],
+  ["M9", 63.636, 18.42], ["M9", 63.636, 68.42], ["M9", 63.636, 118.42], ["M9", 63.636, 168.42],
+  ["M9", 113.716, 18.42], ["M9", 113.716, 68.42], ["M9", 113.716, 118.42], ["M9", 113.716, 168.42],
+  ["M9", 157.796, 18.42], ["M9", 157.796, 68.42], ["M9", 157.796, 118.42], ["M9", 157.796, 168.42],
+  ["M9", 163.796, 18.42], ["M9", 163.796, 68.42], ["M9", 163.796, 118.42], ["M9", 163.796, 168.42],
+  ["M9", 213.876, 18.42], ["M9", 213.876, 68.42], ["M9", 213.876, 118.42], ["M9", 213.876, 168.42],
+  ["M9", 263.956, 18.42], ["M9", 263.956, 68.42], ["M9", 263.956, 118.42], ["M9", 263.956, 168.42],
+]
