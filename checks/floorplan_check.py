@@ -16,14 +16,15 @@ EDGE_TOLERANCE_UM = 0.5
 
 PARTITIONS = ["u_blend_sw", "u_blend_nw", "u_blend_ne", "u_blend_se"]
 
+# The partition is drawn as its SW copy (R0), with the spine to the east
 LEVELS = {
     "rop_blend": {
         "top_layer": "M5",
         "own_chains": 4,
         "pin_rules": [
-            ("*", "spine", "any"),
+            ("*", "E", "any"),
         ],
-        "clock_side": "spine",
+        "clock_side": "E",
     },
     "rop_slice": {
         "top_layer": "M7",
@@ -346,14 +347,12 @@ def check_pins(report, design, level):
               if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None}
     unplaced = [name for name, pin in design.pins.items()
                 if pin["use"] not in ("POWER", "GROUND") and pin["x"] is None]
-    spine = "E"
     wrong = []
     groups = defaultdict(list)
     for name, pin in signal.items():
         edge = pin_edge(pin, die)
         for prefix, side, place in rules:
-            if prefix == "*" or name == prefix or name.startswith(prefix):
-                side = spine if side == "spine" else side
+            if prefix == "*" or name.startswith(prefix):
                 if edge != side:
                     wrong.append(f"{name} on {edge}")
                 groups[(prefix, side, place)].append(pin)
@@ -388,7 +387,6 @@ def check_pins(report, design, level):
     position = clock["y"] - die[1] if side in ("W", "E") else clock["x"] - die[0]
     offset = abs(position - length / 2) / length
     expected = LEVELS[level]["clock_side"]
-    expected = spine if expected == "spine" else expected
     report.item("clock_pin", side == expected and offset <= CLOCK_PIN_TOLERANCE,
                 f"on {side} at {100 * position / length:.0f}% of the edge")
 
