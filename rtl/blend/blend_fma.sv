@@ -1,10 +1,10 @@
 // One lane of the blend multiply-add, t = a * b + c rounded once to FP16.
 // Stage 1 multiplies the significands exactly and shifts the addend into a
 // 37-bit window whose bottom bit collects whatever falls below it. Stage 2
-// adds or subtracts and counts leading zeros, and stage 3 normalizes, rounds
-// to nearest even and flushes results below 2^-14 to signed zero. NaN,
-// infinity, zero operands and an addend that swamps the product skip the
-// datapath with a result fixed in stage 1.
+// adds or subtracts, and stage 3 counts leading zeros, normalizes and decides
+// the round to nearest even. The increment itself is added after the stage 3
+// register. NaN, infinity, zero operands and an addend that swamps
+// the product skip the datapath with a result fixed in stage 1.
 module blend_fma (
   input  logic        clk,
   input  logic        test_enable,
@@ -68,22 +68,41 @@ module blend_fma (
       special_value = c;
   end
 
-  // Exact product and aligned addend
-  logic [21:0] product;
+  // Exact product in two parts, summed with the addend in stage 2, and the
+  // aligned addend
+  logic [16:0] product_low;
+  logic [15:0] product_high;
   logic [10:0] addend_mantissa;
-  logic [73:0] addend_wide;
+  logic [35:0] addend_kept;
+  logic [5:0]  lost_bits;
+  logic [10:0] lost_mask;
   logic [36:0] addend_aligned;
 
-  assign product = 22'({1'b1, a[9:0]}) * 22'({1'b1, b[9:0]});
+  assign product_low = 17'({1'b1, a[9:0]}) * 17'(b[5:0]);
+  assign product_high = 16'({1'b1, a[9:0]}) * 16'({1'b1, b[9:6]});
   assign addend_mantissa = c_zero ? 11'd0 : {1'b1, c[9:0]};
-  assign addend_wide = {addend_mantissa, 63'd0} >> alignment[5:0];
-  assign addend_aligned = {addend_wide[73:38], |addend_wide[37:0]};
+  assign addend_kept = 36'({addend_mantissa, 25'd0} >> alignment[5:0]);
+
+  // Addend bits below window bit 1 only set the sticky bit. There are
+  // alignment - 25 of them, found from the count rather than the shifter.
+  always_comb begin
+    if (alignment[5:0] <= 6'd25)
+      lost_bits = 6'd0;
+    else if (alignment[5:0] >= 6'd36)
+      lost_bits = 6'd11;
+    else
+      lost_bits = alignment[5:0] - 6'd25;
+  end
+
+  assign lost_mask = 11'((12'd1 << lost_bits) - 12'd1);
+  assign addend_aligned = {addend_kept, |(addend_mantissa & lost_mask)};
 
   // Stage 1 registers
   logic        stage1_clk;
   logic        stage1_special;
   logic [15:0] stage1_special_value;
-  logic [21:0] stage1_product;
+  logic [16:0] stage1_product_low;
+  logic [15:0] stage1_product_high;
   logic [36:0] stage1_addend;
   logic        stage1_product_sign;
   logic        stage1_addend_sign;
@@ -99,44 +118,50 @@ module blend_fma (
   always_ff @(posedge stage1_clk) begin
     stage1_special <= special;
     stage1_special_value <= special_value;
-    stage1_product <= product;
+    stage1_product_low <= product_low;
+    stage1_product_high <= product_high;
     stage1_addend <= addend_aligned;
     stage1_product_sign <= product_sign;
     stage1_addend_sign <= c[15];
     stage1_exponent_sum <= 6'(a[14:10]) + 6'(b[14:10]);
   end
 
-  // Add or subtract in the window
-  logic [36:0] product_window;
+  // Add or subtract in the window. The product is at bits 24:3, and both
+  // differences are formed at once so that no negation follows the adder.
+  logic [36:0] high_window;
+  logic [36:0] low_window;
   logic        effective_subtract;
-  logic [37:0] raw_sum;
+  logic [36:0] sum;
+  logic [37:0] product_minus_addend;
+  logic [36:0] addend_minus_product;
   logic        negative;
   logic [36:0] magnitude;
   logic        sum_sign;
-  logic [5:0]  leading;
 
-  assign product_window = {12'd0, stage1_product, 3'd0};
+  assign high_window = 37'({stage1_product_high, 9'd0});
+  assign low_window = 37'({stage1_product_low, 3'd0});
   assign effective_subtract = stage1_product_sign ^ stage1_addend_sign;
-  assign raw_sum = {1'b0, product_window}
-                 + ({38{effective_subtract}} ^ {1'b0, stage1_addend})
-                 + 38'(effective_subtract);
-  assign negative = effective_subtract & raw_sum[37];
-  assign magnitude = negative ? 37'(38'd0 - raw_sum) : raw_sum[36:0];
-  assign sum_sign = negative ? stage1_addend_sign : stage1_product_sign;
+  assign sum = high_window + low_window + stage1_addend;
+  assign product_minus_addend = {1'b0, high_window} + {1'b0, low_window} - {1'b0, stage1_addend};
+  assign addend_minus_product = stage1_addend - high_window - low_window;
+  assign negative = effective_subtract & product_minus_addend[37];
 
   always_comb begin
-    leading = 6'd37;
-    for (int i = 0; i < 37; i++) begin
-      if (magnitude[i])
-        leading = 6'(36 - i);
-    end
+    if (!effective_subtract)
+      magnitude = sum;
+    else if (negative)
+      magnitude = addend_minus_product;
+    else
+      magnitude = product_minus_addend[36:0];
   end
 
-  // Only exact cancellation reaches a zero sum here, and it gives +0
+  assign sum_sign = negative ? stage1_addend_sign : stage1_product_sign;
+
+  // Only exact cancellation gives a zero sum here, and that is +0
   logic        sum_zero;
   logic [15:0] stage2_value_next;
 
-  assign sum_zero = magnitude == 37'd0;
+  assign sum_zero = effective_subtract & (product_minus_addend == 38'd0);
   assign stage2_value_next = stage1_special ? stage1_special_value : FP16_ZERO;
 
   // Stage 2 registers
@@ -144,7 +169,6 @@ module blend_fma (
   logic        stage2_special;
   logic [15:0] stage2_special_value;
   logic [36:0] stage2_magnitude;
-  logic [5:0]  stage2_leading;
   logic        stage2_sign;
   logic [5:0]  stage2_exponent_sum;
 
@@ -159,46 +183,59 @@ module blend_fma (
     stage2_special <= stage1_special | sum_zero;
     stage2_special_value <= stage2_value_next;
     stage2_magnitude <= magnitude;
-    stage2_leading <= leading;
     stage2_sign <= sum_sign;
     stage2_exponent_sum <= stage1_exponent_sum;
   end
 
-  // Normalize and round, dropping the leading one
+  // Normalize, dropping the leading one, and decide the rounding
+  logic [5:0]  leading;
   logic [35:0] normalized;
   logic        round_bit;
   logic        sticky;
   logic        increment;
-  logic [10:0] rounded;
   logic [7:0]  biased;
-  logic        overflow;
-  logic        underflow;
-  logic [15:0] result;
+  logic [15:0] unrounded;
+  logic        unrounded_increment;
 
-  assign normalized = 36'(stage2_magnitude << stage2_leading);
+  always_comb begin
+    leading = 6'd37;
+    for (int i = 0; i < 37; i++) begin
+      if (stage2_magnitude[i])
+        leading = 6'(36 - i);
+    end
+  end
+
+  assign normalized = 36'(stage2_magnitude << leading);
   assign round_bit = normalized[25];
   assign sticky = |normalized[24:0];
   assign increment = round_bit & (sticky | normalized[26]);
-  assign rounded = {1'b0, normalized[35:26]} + 11'(increment);
 
-  // Biased exponent of the MSB is exponent_sum - 2 - leading
-  assign biased = 8'(stage2_exponent_sum) - 8'(stage2_leading) - 8'd2 + 8'(rounded[10]);
-  assign overflow = ~biased[7] & (biased[6:0] >= 7'd31);
-  assign underflow = biased[7] | (biased == 8'd0);
+  // Biased exponent of the leading one, before a carry out of rounding
+  assign biased = 8'(stage2_exponent_sum) - 8'(leading) - 8'd2;
 
+  // Overflow and results far below 2^-14 are settled here. An exponent of
+  // 0 is kept with its fraction, because rounding may still lift it to 2^-14.
   always_comb begin
-    if (stage2_special)
-      result = stage2_special_value;
-    else if (overflow)
-      result = {stage2_sign, FP16_INF[14:0]};
-    else if (underflow)
-      result = {stage2_sign, 15'd0};
-    else
-      result = {stage2_sign, biased[4:0], rounded[9:0]};
+    unrounded = {stage2_sign, biased[4:0], normalized[35:26]};
+    unrounded_increment = increment;
+    if (!biased[7] && biased[6:0] >= 7'd31) begin
+      unrounded = {stage2_sign, FP16_INF[14:0]};
+      unrounded_increment = 1'b0;
+    end
+    if (biased[7]) begin
+      unrounded = {stage2_sign, 15'd0};
+      unrounded_increment = 1'b0;
+    end
+    if (stage2_special) begin
+      unrounded = stage2_special_value;
+      unrounded_increment = 1'b0;
+    end
   end
 
-  // Stage 3 register
-  logic stage3_clk;
+  // Stage 3 registers
+  logic        stage3_clk;
+  logic [15:0] stage3_value;
+  logic        stage3_increment;
 
   rop_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -208,7 +245,16 @@ module blend_fma (
   );
 
   always_ff @(posedge stage3_clk) begin
-    t <= result;
+    stage3_value <= unrounded;
+    stage3_increment <= unrounded_increment;
   end
+
+  // The rounding carry finishes after the register, in the post-operation
+  // cycle, which has time to spare. An exponent of 30 that carries becomes
+  // infinity, and an exponent left at 0 flushes to signed zero.
+  logic [14:0] rounded;
+
+  assign rounded = stage3_value[14:0] + 15'(stage3_increment);
+  assign t = (rounded[14:10] == 5'd0) ? {stage3_value[15], 15'd0} : {stage3_value[15], rounded};
 
 endmodule

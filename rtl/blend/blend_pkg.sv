@@ -112,11 +112,11 @@ package blend_pkg;
     logic [4:0]  near_exponent;
     logic        x_is_big;
     logic [4:0]  big_exponent;
-    logic [10:0] big_mantissa;
-    logic [10:0] small_mantissa;
-    logic [4:0]  distance;
-    logic [29:0] small_wide;
-    logic [13:0] small_aligned;
+    logic [29:0] x_wide;
+    logic [13:0] x_aligned;
+    logic [14:0] below_one;
+    logic [13:0] one_aligned;
+    logic [14:0] above_one;
     logic [14:0] sum;
     logic [9:0]  fraction;
     logic        round_bit;
@@ -141,18 +141,28 @@ package blend_pkg;
     near_fraction = 10'(near_value[10:0] << near_zeros);
     near_exponent = (exponent == 5'd15 ? 5'd15 : 5'd14) - 5'(near_zeros);
 
-    // Far path: align the smaller operand with a sticky bit
-    x_is_big = exponent >= 5'd15;
-    big_exponent = x_is_big ? exponent : 5'd15;
-    big_mantissa = x_is_big ? mantissa : 11'h400;
-    small_mantissa = x_is_big ? 11'h400 : mantissa;
-    distance = x_is_big ? exponent - 5'd15 : 5'd15 - exponent;
-    small_wide = {small_mantissa, 19'd0} >> distance;
-    small_aligned = {small_wide[29:17], |small_wide[16:0]};
+    // Far path. Below 1.0, x is shifted under a fixed 1.0 with a sticky bit.
+    // From 1.0 up, the 1.0 is a single bit under x. Both sums are formed, so
+    // no operand swap comes before the shifter.
+    x_wide = {mantissa, 19'd0} >> (5'd15 - exponent);
+    x_aligned = {x_wide[29:17], |x_wide[16:0]};
     if (subtract)
-      sum = {1'b0, big_mantissa, 3'd0} - {1'b0, small_aligned};
+      below_one = 15'h2000 - {1'b0, x_aligned};
     else
-      sum = {1'b0, big_mantissa, 3'd0} + {1'b0, small_aligned};
+      below_one = 15'h2000 + {1'b0, x_aligned};
+
+    if (exponent <= 5'd28)
+      one_aligned = 14'h2000 >> (exponent - 5'd15);
+    else
+      one_aligned = 14'd1;
+    if (subtract)
+      above_one = {1'b0, mantissa, 3'd0} - {1'b0, one_aligned};
+    else
+      above_one = {1'b0, mantissa, 3'd0} + {1'b0, one_aligned};
+
+    x_is_big = exponent >= 5'd15;
+    sum = x_is_big ? above_one : below_one;
+    big_exponent = x_is_big ? exponent : 5'd15;
 
     // Normalize by one bit either way, the leading one is dropped
     if (sum[14]) begin

@@ -60,6 +60,29 @@ def fma_vectors(rng, count):
         else:
             c = random_half(rng)
         yield a, b, c
+    # products that are exact ties at FP16 precision, plus an addend so small
+    # that only the sticky bit tells the round
+    ties = []
+    while len(ties) < 400:
+        mantissa_a = 1024 | rng.getrandbits(10)
+        mantissa_b = 1024 | rng.getrandbits(10)
+        product = mantissa_a * mantissa_b
+        round_position = product.bit_length() - 12
+        if product & ((2 << round_position) - 1) == 1 << round_position:
+            ties.append((mantissa_a, mantissa_b))
+    for mantissa_a, mantissa_b in ties:
+        exponent_a = rng.randint(14, 24)
+        exponent_b = rng.randint(14, 24)
+        for alignment in range(24, 42):
+            exponent_c = exponent_a + exponent_b - 2 - alignment
+            if not 1 <= exponent_c <= 30:
+                continue
+            sign = rng.getrandbits(1) << 15
+            a = rng.getrandbits(1) << 15 | exponent_a << 10 | (mantissa_a - 1024)
+            b = rng.getrandbits(1) << 15 | exponent_b << 10 | (mantissa_b - 1024)
+            c = sign | exponent_c << 10 | rng.choice([0, 0, 1, 2, 0x200, rng.getrandbits(10)])
+            yield a, b, c
+
     # products near the flush boundary 2^-14
     for _ in range(count // 8):
         a = rng.getrandbits(1) << 15 | rng.randint(1, 14) << 10 | rng.getrandbits(10)
