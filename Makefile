@@ -41,7 +41,8 @@ endef
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(name).lib)
-SS_LIBS := $(filter-out %FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
 export EQUIV_LIBS := $(SS_LIBS) $(SRAM_LIBS)
 
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
@@ -91,14 +92,24 @@ place: $(BUILD)/place.odb
 
 # Partition views for the top, from the placed partition: an abstract, and a
 # timing model per corner, each in a session of its own
-VIEW_CORNERS := SS FF
+VIEW_CORNER_slow := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast := FF
 $(BUILD)/views.sdc: $(SDC_FILE)
 	{ echo 'set ::skip_port_drivers 1'; cat $<; } > $@
 
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/place.odb $(BUILD)/views.sdc flow/views.tcl
-	CORNER=$* SDC_FILE=$(BUILD)/views.sdc $(RUN_PNR) flow/views.tcl $(call PNR_LOG,views_$*)
+	CORNER=$(VIEW_CORNER_$*) VIEW_NAME=$(@F:.lib=) SDC_FILE=$(BUILD)/views.sdc \
+		$(RUN_PNR) flow/views.tcl $(call PNR_LOG,views_$*)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
+$(BUILD)/$(LEVEL).lef: $(BUILD)/$(LEVEL)_slow.lib
+
+views: $(foreach role,slow typical fast,$(BUILD)/$(LEVEL)_$(role).lib) $(BUILD)/$(LEVEL).lef
+
+# Static drop of the floorplan's grid with the SRAM power alone
+ir: $(BUILD)/floorplan.odb
+	$(RUN_PNR) flow/ir.tcl $(call PNR_LOG,ir)
+	@grep -h "bumps\|IR drop\|Worstcase\|Average" $(BUILD)/ir.log
 
 # Checks on the placed level
 check-%: $(BUILD)/%.odb
@@ -109,10 +120,10 @@ check-%: $(BUILD)/%.odb
 IMAGE_PNG := doc/images/$(LEVEL).png
 $(IMAGE_PNG): $(BUILD)/place.odb flow/image.tcl
 	@mkdir -p $(@D)
-	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
-		IMAGE_LAYERS=false $(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
-IMAGE_RESOLUTION_rop_blend := 0.12
-IMAGE_RESOLUTION_rop_slice := 0.3
+	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
+		$(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
+IMAGE_RESOLUTION_rop_blend := 0.25
+IMAGE_RESOLUTION_rop_slice := 0.4
 image: $(IMAGE_PNG)
 
 # Equivalence of the globally placed partition netlist with its RTL
@@ -150,5 +161,5 @@ cts route finish signoff:
 	@exit 1
 
 FORCE:
-.PHONY: FORCE synth floorplan global_place place views image equiv ci-place ci-equiv early bench checks test model \
+.PHONY: FORCE synth floorplan global_place place views ir image equiv ci-place ci-equiv early bench checks test model \
 	cts route finish signoff

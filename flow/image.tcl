@@ -1,4 +1,4 @@
-# Layout picture from a DEF, for the open GUI in its offscreen mode
+# Layout picture from a DEF: cells and macros without the power grid
 
 source flow/platform.tcl
 set level $::env(LEVEL)
@@ -10,7 +10,6 @@ foreach file [concat $cell_lefs $sram_lefs $block_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible $::env(IMAGE_LAYERS)
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Misc/Detailed view} true} $::env(IMAGE_PNG)

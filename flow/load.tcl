@@ -15,7 +15,8 @@ proc load_design {from} {
 
     # One corner a session: SS unless a view for another is being written
     set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-    foreach file [concat [kit_libs $corner] $sram_libs [string map [list CORNER $corner] $block_libs]] {
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    foreach file [concat [kit_libs $corner] $sram_libs [string map [list CORNER $role] $block_libs]] {
         read_liberty $file
     }
 
@@ -28,6 +29,7 @@ proc load_design {from} {
 
     read_sdc $::env(SDC_FILE)
     source $rc_script
+    set_dont_use $::dont_use_cells
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     }

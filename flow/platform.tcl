@@ -8,8 +8,8 @@ proc kit_libs {corner} {
     global lib_dir vts
     set files {}
     foreach vt $vts {
-        foreach group {INVBUF SIMPLE AO OA} {
-            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release.lib.gz
         }
         lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
     }

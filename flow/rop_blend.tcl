@@ -15,7 +15,7 @@ set synth_effort medium
 set core_utilization 54
 set min_routing_layer M2
 set max_routing_layer M5
-set die_size {114.912 86.4}
+set die_size {113.616 86.4}
 set core_margin {1.08 1.08 1.08 1.08}
 set macro_halo 1.5
 set regfile_gap 18.0
@@ -46,6 +46,7 @@ set pdn_connects {
     {M2 M5}
     {M4 M5}
 }
+set pdn_block_connects {}
 
 # Scan
 set scan_chains 4
@@ -61,5 +62,5 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 0
 set repair_tns_percent 100
-set scan_enable_max_fanout 48
+set scan_enable_max_fanout 80
 set report_path_count 20

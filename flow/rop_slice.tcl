@@ -1,6 +1,6 @@
 # Slice top settings, by stage
 
-# Views of hardened blocks inside this level (CORNER is replaced by the session's)
+# Views of hardened blocks inside this level (CORNER becomes slow, typical or fast)
 set block_lefs {build/rop_blend/rop_blend.lef}
 set block_libs {build/rop_blend/rop_blend_CORNER.lib}
 
@@ -8,3 +8,90 @@ set block_libs {build/rop_blend/rop_blend_CORNER.lib}
 set synth_blackboxes {rop_blend}
 set synth_keep_modules {}
 set synth_effort medium
+
+# Floorplan (microns). Standard cells and SRAMs fill 54% of the top's own area,
+# the core less the four partition outlines. The die is 1.5 to 1.
+set core_utilization 54
+set min_routing_layer M2
+set max_routing_layer M7
+set die_size {280.26 186.84}
+set core_margin {1.08 1.08 1.08 1.08}
+set west_strip 5.4
+set max_channel 12.0
+set spine_pin_gap 2.16
+set bank_gap 0.54
+set queue_gap 0.54
+set macro_halo 1.0
+set tap_distance 25
+
+set clock_keepout 1.0
+set pin_end_margin 3.0
+set west_pin_layer M4
+set west_middle_span 100.0
+set west_south_span 20.0
+set pins_west_middle {
+    scan_in scan_out scan_en rst_n frag_valid frag_ready frag_data
+}
+set pins_west_south {
+    kill_valid kill_tag kill_mask retire_credit retire_restart
+}
+set east_pin_layer M6
+set east_middle_span 100.0
+set pins_east_middle {
+    rsv_valid rsv_last rsv_ready rsv_restart rsv_data
+}
+
+# Power grid: M1 and M2 rails, M5 straps over the top's rows and SRAMs, sparse M6
+# and M7 straps that also join the partitions' M5 pins, and wide M8 and M9
+# straps. The M9 straps lie under the bumps (16 um pads, 50 um apart for each
+# rail, VSS 25 um east of VDD), with a further pair over the spine.
+set pdn_pin_layers {M9}
+set pdn_ring {}
+set pdn_straps {
+    {M5 0.12 0.24 4.32 1.2}
+    {M6 0.288 0.096 10.8 2.0}
+    {M7 0.288 0.096 10.8 2.0}
+    {M8 1.6 10.9 25.0 6.0}
+    {M9 2.0 23.0 50.0 12.5}
+}
+set pdn_spine_straps {
+    {M5 0.12 0.24 2.16}
+    {M7 0.288 0.096 2.7}
+    {M9 2.0 2.0 8.0}
+}
+set pdn_connects {
+    {M1 M2}
+    {M2 M5}
+    {M5 M6}
+    {M6 M7 -cut_pitch 0.078}
+    {M7 M8}
+    {M8 M9 -cut_pitch 0.114}
+}
+set pdn_block_connects {
+    {M5 M6}
+}
+
+# Drop with the SRAM power alone, at the SS supply. A partition holds one
+# 256x64 and two 128x64 SRAMs.
+set supply_voltage 0.63
+set bump_pitch 50.0
+set bump_size 16.0
+set sram_power_mw [dict create fakeregfile_128x64 1.8 fakeregfile_64x64 1.2 fakeram_256x64 1.5]
+dict set sram_power_mw rop_blend [expr {1.5 + 2 * 1.8}]
+
+# Scan: the top's own six chains; ports 6 to 21 are the partitions' chains
+set scan_chains 6
+set scan_chain_offset 0
+set scan_max_flops 1100
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set global_place_options {-routability_driven}
+set port_buffer_master BUFx4_ASAP7_75t_R
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 0
+set repair_tns_percent 100
+set scan_enable_max_fanout 80
+set report_path_count 20
