@@ -13,12 +13,16 @@ module rop_color_queue (
   output logic [3:0][63:0] read_pixels,
 
   input  logic [5:0]       head_tag,
+  input  logic             head_advance,
   output logic [7:0]       head_pos
 );
 
   logic [63:0]      position_load;
-  logic [63:0]      head_select;
   logic [63:0][7:0] position;
+  logic [63:0]      next_select;
+  logic [5:0]       next_tag;
+  logic [7:0]       next_pos;
+  logic [7:0]       head_pos_q;
 
   // Queue SRAMs
   rop_sram_2p_64x64 u_queue_0 (
@@ -84,13 +88,26 @@ module rop_color_queue (
     assign position[t] = slot_pos;
   end
 
-  // Head position
+  // Head position, kept in flops and moved on with the head like the kill table's head entry
+  assign next_tag = head_tag + 6'd1;
+
   always_comb begin
-    head_pos = 8'd0;
+    next_pos = 8'd0;
     for (int t = 0; t < 64; t++) begin
-      head_select[t] = (head_tag == 6'(t));
-      head_pos       = head_pos | ({8{head_select[t]}} & position[t]);
+      next_select[t] = (next_tag == 6'(t));
+      next_pos       = next_pos | ({8{next_select[t]}} & position[t]);
     end
+    if (quad_valid && quad_tag == next_tag)
+      next_pos = quad_pos;
+  end
+
+  assign head_pos = (quad_valid && quad_tag == head_tag) ? quad_pos : head_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (head_advance)
+      head_pos_q <= next_pos;
+    else
+      head_pos_q <= head_pos;
   end
 
 endmodule

@@ -17,8 +17,8 @@ module rop_dispatch
   input  logic                 head_kill,
   input  logic                 head_in_port,
   input  logic [15:0]          head_mask,
-  input  logic [7:0]           port_pos,
-  input  logic [7:0]           table_pos,
+  input  logic [7:0]           head_pos,
+  output logic                 head_advance,
   input  logic [5:0]           next_tag,
 
   input  logic [255:0]         port_pixels,
@@ -57,7 +57,6 @@ module rop_dispatch
 );
 
   logic [5:0]           head_next;
-  logic [7:0]           head_pos;
   logic                 head_ready;
   logic                 head_killed;
   logic                 head_staged;
@@ -65,7 +64,6 @@ module rop_dispatch
   logic                 blocked;
   logic                 issue;
   logic                 skip;
-  logic                 advance;
   logic                 broadcast;
 
   logic [3:0][3:0]      flight_valid;
@@ -96,7 +94,6 @@ module rop_dispatch
 
   // Head of the queue
   assign head_next   = head_tag + 6'd1;
-  assign head_pos    = head_in_port ? port_pos : table_pos;
   assign head_ready  = head_quad & head_kill;
   assign head_killed = (head_mask == 16'd0);
   assign head_staged = stage_valid & (stage_tag == head_tag);
@@ -126,7 +123,7 @@ module rop_dispatch
   assign blocked    = tile_busy | config_quiet;
   assign issue      = head_ready & !head_killed & !conflict & (free != 4'd0) & !blocked;
   assign skip       = head_ready & head_killed & !blocked;
-  assign advance    = issue | skip;
+  assign head_advance = issue | skip;
   assign start      = chosen & {4{issue}};
   assign broadcast  = ucode_apply | state_apply;
   assign skip_valid = skip;
@@ -135,7 +132,7 @@ module rop_dispatch
   always_ff @(posedge clk) begin
     if (reset)
       head_tag <= 6'd0;
-    else if (advance)
+    else if (head_advance)
       head_tag <= head_next;
   end
 
@@ -165,7 +162,7 @@ module rop_dispatch
 
       rop_clock_gate u_gate (
         .clk         (clk),
-        .enable      (flight_alloc[p][k]),
+        .enable      (chosen[p] & flight_empty[p][k]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -251,6 +248,9 @@ module rop_dispatch
     end
   end
 
+  // The register groups below load whenever a partition is chosen, issued or not. They only
+  // matter while the partition is sending a quad, and the early choice keeps the issue decision
+  // off the clock-gate enables.
   for (genvar p = 0; p < 4; p++) begin : g_partition
     logic        quad_clk;
     logic        pixel_clk;
@@ -263,21 +263,21 @@ module rop_dispatch
 
     rop_clock_gate u_quad_gate (
       .clk         (clk),
-      .enable      (start[p] | broadcast),
+      .enable      (chosen[p] | broadcast),
       .test_enable (scan_en),
       .gated_clk   (quad_clk)
     );
 
     rop_clock_gate u_pixel_gate (
       .clk         (clk),
-      .enable      (start[p] | !idle[p] | broadcast),
+      .enable      (chosen[p] | !idle[p] | broadcast),
       .test_enable (scan_en),
       .gated_clk   (pixel_clk)
     );
 
     rop_clock_gate u_mask_gate (
       .clk         (clk),
-      .enable      (start[p]),
+      .enable      (chosen[p]),
       .test_enable (scan_en),
       .gated_clk   (mask_clk)
     );
@@ -347,7 +347,7 @@ module rop_dispatch
       else if (ahead_chosen)
         queue_read_tag[k] = skip ? head_next : head_tag;
       else
-        queue_read_tag[k] = advance ? head_next : head_tag;
+        queue_read_tag[k] = head_advance ? head_next : head_tag;
       queue_read_enable[k] = ahead_busy | (head_tag != next_tag);
     end
   end

@@ -12,15 +12,16 @@ module rop_retire (
   input  logic [5:0]      skip_tag,
 
   output logic            retire_credit,
-  output logic [6:0]      retire_ptr,
-  output logic            retire_fire,
-  output logic [5:0]      retire_tag
+  output logic [5:0]      retired_tag,
+  output logic [6:0]      retire_ptr
 );
 
   logic [63:0] done_bits;
   logic [63:0] done_set;
   logic [63:0] retire_clear;
   logic        done_at_head;
+  logic        retire_fire;
+  logic [5:0]  retire_tag;
 
   // Done port registers
   always_ff @(posedge clk) begin
@@ -63,6 +64,11 @@ module rop_retire (
       retire_ptr    <= retire_ptr + {6'd0, retire_fire};
       retire_credit <= retire_fire;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_fire)
+      retired_tag <= retire_tag;
   end
 
 endmodule

@@ -55,7 +55,8 @@ module rop_slice (
   logic                head_kill;
   logic                head_in_port;
   logic [15:0]         head_mask;
-  logic [7:0]          table_pos;
+  logic [7:0]          head_pos;
+  logic                head_advance;
   logic [3:0]          queue_read_enable;
   logic [3:0][5:0]     queue_read_tag;
   logic [3:0][63:0]    queue_pixels;
@@ -68,8 +69,7 @@ module rop_slice (
   logic                skip_valid;
   logic [5:0]          skip_tag;
   logic [6:0]          retire_ptr;
-  logic                retire_fire;
-  logic [5:0]          retire_tag;
+  logic [5:0]          retired_tag;
 
   // Dispatch registers
   logic [3:0]          disp_valid;
@@ -157,9 +157,10 @@ module rop_slice (
     .quad_valid   (quad_valid),
     .quad_tag     (quad_tag),
     .quad_cov     (quad_cov),
-    .retire_fire  (retire_fire),
-    .retire_tag   (retire_tag),
+    .retired      (retire_credit),
+    .retired_tag  (retired_tag),
     .head_tag     (head_tag),
+    .head_advance (head_advance),
     .head_quad    (head_quad),
     .head_kill    (head_kill),
     .head_in_port (head_in_port),
@@ -167,17 +168,18 @@ module rop_slice (
   );
 
   rop_color_queue u_color_queue (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .quad_valid  (quad_valid),
-    .quad_tag    (quad_tag),
-    .quad_pos    (quad_pos),
-    .quad_pixels (quad_pixels),
-    .read_enable (queue_read_enable),
-    .read_tag    (queue_read_tag),
-    .read_pixels (queue_pixels),
-    .head_tag    (head_tag),
-    .head_pos    (table_pos)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .quad_valid   (quad_valid),
+    .quad_tag     (quad_tag),
+    .quad_pos     (quad_pos),
+    .quad_pixels  (quad_pixels),
+    .read_enable  (queue_read_enable),
+    .read_tag     (queue_read_tag),
+    .read_pixels  (queue_pixels),
+    .head_tag     (head_tag),
+    .head_advance (head_advance),
+    .head_pos     (head_pos)
   );
 
   rop_dispatch u_dispatch (
@@ -189,8 +191,8 @@ module rop_slice (
     .head_kill         (head_kill),
     .head_in_port      (head_in_port),
     .head_mask         (head_mask),
-    .port_pos          (quad_pos),
-    .table_pos         (table_pos),
+    .head_pos          (head_pos),
+    .head_advance      (head_advance),
     .next_tag          (next_tag),
     .port_pixels       (quad_pixels),
     .stage_valid       (stage_valid),
@@ -232,9 +234,8 @@ module rop_slice (
     .skip_valid      (skip_valid),
     .skip_tag        (skip_tag),
     .retire_credit   (retire_credit),
-    .retire_ptr      (retire_ptr),
-    .retire_fire     (retire_fire),
-    .retire_tag      (retire_tag)
+    .retired_tag     (retired_tag),
+    .retire_ptr      (retire_ptr)
   );
 
   rop_tile_buffer u_tile_buffer (
