@@ -109,6 +109,10 @@ module rop_slice_unit_tb;
         tile[pos][j] = tile[pos][j] + pixels[64*j +: 64];
   endfunction
 
+  function automatic logic [255:0] random_pixels();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
   // Send one packet, holding it until frag_ready takes it
   task automatic send(logic [287:0] packet);
     frag_valid = 1'b1;
@@ -173,7 +177,7 @@ module rop_slice_unit_tb;
         pos = (first_pos + (n / same_position_every) * position_step) % 256;
       else
         pos = (first_pos + n * position_step) % 256;
-      pixels = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      pixels = random_pixels();
       cov = 16'($urandom);
       kill = (n % 7 == 3) ? 16'hffff : 16'($urandom) & 16'($urandom);
       while (accepted - credits >= 64)
@@ -215,7 +219,7 @@ module rop_slice_unit_tb;
   // One quad with its kill at the same edge
   task automatic send_quad(int pos, logic [15:0] cov, logic [15:0] kill);
     logic [255:0] pixels;
-    pixels = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    pixels = random_pixels();
     kill_valid = 1'b1;
     kill_tag   = 6'(sent % 64);
     kill_mask  = kill;
@@ -367,6 +371,28 @@ module rop_slice_unit_tb;
       send_quad(8'h50 + n, 16'hffff, 16'h0000);
     end
     wait_credits(40);
+    resolve_and_check(64'd0, 100);
+
+    // Kills that land while a held head moves on to their quad
+    $display("phase: kill at the head change at edge %0d", edge_count);
+    for (int d = 0; d < 16; d++) begin
+      logic [255:0] late_pixels;
+      int           late_tag;
+      send_quad(8'h60 + d, 16'hffff, 16'h0000);
+      send_quad(8'h60 + d, 16'hffff, 16'h0000);
+      late_pixels = random_pixels();
+      late_tag = sent % 64;
+      send(quad_packet(late_tag, 8'h80 + d, 16'hffff, late_pixels));
+      model_quad(8'h80 + d, 16'hffff, 16'h0ff0, late_pixels);
+      sent = sent + 1;
+      repeat (d) tick();
+      kill_valid = 1'b1;
+      kill_tag   = 6'(late_tag);
+      kill_mask  = 16'h0ff0;
+      tick();
+      kill_valid = 1'b0;
+      wait_credits(60);
+    end
     resolve_and_check(64'd0, 100);
 
     $display("phase: reset at edge %0d", edge_count);
