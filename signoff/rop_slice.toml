@@ -31,7 +31,23 @@ name = "rop_blend"
 lef = "build/rop_blend/rop_blend.lef"
 gds = "build/rop_blend/final.gds"
 lib = { slow = "build/rop_blend/rop_blend_slow.lib", typical = "build/rop_blend/rop_blend_typical.lib", fast = "build/rop_blend/rop_blend_fast.lib" }
-model = ["rtl/blend/rop_blend.sv"]
+model = [
+  "rtl/blend/blend_pkg.sv",
+  "rtl/common/rop_clock_gate.sv",
+  "rtl/common/rop_sram_1p_256x64.sv",
+  "rtl/common/rop_sram_2p_128x64.sv",
+  "rtl/blend/blend_port.sv",
+  "rtl/blend/blend_state.sv",
+  "rtl/blend/blend_ucode.sv",
+  "rtl/blend/blend_regfile.sv",
+  "rtl/blend/blend_thread.sv",
+  "rtl/blend/blend_fma.sv",
+  "rtl/blend/blend_minmax.sv",
+  "rtl/blend/blend_rcp.sv",
+  "rtl/blend/blend_pack.sv",
+  "rtl/blend/blend_writeback.sv",
+  "rtl/blend/rop_blend.sv",
+]
 
 # The kit's SRAM models do not match their LEF pins, so ours stand in. Their
 # Liberty is typical-only and serves every corner, with the SDC's 10% derate.
