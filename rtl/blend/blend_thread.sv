@@ -2,7 +2,8 @@
 // A quad takes a free quad slot and pixel j of it runs in thread {slot, j},
 // which keeps the source and stored destination words, pc and coverage. The
 // first instruction of a pixel goes down the pipe straight from the ports and
-// always takes the operand stage, so the fetch pipe stalls in that cycle.
+// always takes the operand stage, so later instructions wait in the fetch
+// pipe in that cycle.
 // Later instructions are picked round-robin, fetched, and checked a cycle
 // later against the thread's pending register writes. One that would read or
 // overwrite a pending register is dropped, and its thread is tried again
@@ -159,19 +160,37 @@ module blend_thread (
     first_thread <= pixel_thread;
   end
 
-  // Round-robin issue
+  // A first instruction takes the operand stage, so the read stage holds its
+  // instruction and the fetch stage holds behind it. Empty stages still fill,
+  // so the pipe is full when the first instructions stop.
+  logic read_hold;
+  logic fetch_hold;
+  logic fetch_stage_valid;
+  logic read_stage_valid;
+
+  assign read_hold = read_stage_valid & first_valid;
+  assign fetch_hold = fetch_stage_valid & read_hold;
+
+  // Round-robin issue. Threads with no register write in flight go first,
+  // since the others are likely to be sent back by the scoreboard.
   logic [15:0] eligible;
-  logic        stall;
+  logic [15:0] clear;
+  logic [15:0] candidates;
   logic        issue;
   logic [3:0]  issue_pointer;
   logic [15:0] rotated;
   logic [3:0]  issue_offset;
   logic [3:0]  issue_thread;
 
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      clear[i] = pending[i] == 8'd0;
+  end
+
   assign eligible = busy & ready & ~blocked;
-  assign stall = first_valid;
-  assign issue = ~stall & fetch_ready & (|eligible);
-  assign rotated = 16'({eligible, eligible} >> issue_pointer);
+  assign candidates = |(eligible & clear) ? eligible & clear : eligible;
+  assign issue = ~fetch_hold & fetch_ready & (|eligible);
+  assign rotated = 16'({candidates, candidates} >> issue_pointer);
 
   always_comb begin
     issue_offset = 4'd0;
@@ -193,13 +212,12 @@ module blend_thread (
   end
 
   // Fetch stage: the word is at the SRAM output
-  logic       fetch_stage_valid;
   logic [3:0] fetch_stage_thread;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       fetch_stage_valid <= 1'b0;
-    else if (!stall)
+    else if (!fetch_hold)
       fetch_stage_valid <= issue;
   end
 
@@ -227,7 +245,7 @@ module blend_thread (
   assign hazard = (reads_a & thread_pending[fetched_word.ra])
                 | (reads_b & thread_pending[fetched_word.rb])
                 | (fetched_word.write & thread_pending[fetched_word.rd]);
-  assign advance = fetch_stage_valid & ~stall;
+  assign advance = fetch_stage_valid & ~read_hold;
   assign pass = advance & ~hazard;
   assign replay = advance & hazard;
 
@@ -237,7 +255,6 @@ module blend_thread (
   assign register_b = fetched_word.rb;
 
   // Read stage: register data at the register file outputs
-  logic         read_stage_valid;
   logic         read_stage_clk;
   instruction_t read_stage_word;
   logic [3:0]   read_stage_thread;
@@ -245,7 +262,7 @@ module blend_thread (
   always_ff @(posedge clk) begin
     if (!reset_n)
       read_stage_valid <= 1'b0;
-    else if (!stall)
+    else if (!read_hold)
       read_stage_valid <= pass;
   end
 
