@@ -53,13 +53,19 @@ $(BUILD)/vectors/fma.hex: gen_vectors.py $(wildcard $(ROOT)/model/rop_model/*.py
 units: $(BUILD)/blend_unit.f $(BUILD)/vectors/fma.hex
 	$(call RUN_SIM,blend_unit_tb,$(BUILD)/blend_unit.f,+vectors=$(BUILD)/vectors)
 
-# The directed case, then random cases with more and more gaps between quads
+# The directed case, random cases with more and more gaps between quads, and
+# the rate of programs of one to five instructions
 smoke: $(BUILD)/blend_smoke.f
 	$(PYTHON) gen_smoke.py $(BUILD)/directed.txt directed
 	$(call RUN_SIM,blend_smoke_tb,$(BUILD)/blend_smoke.f,+scenario=$(BUILD)/directed.txt)
 	for seed in $(SEEDS); do \
 		$(PYTHON) gen_smoke.py $(BUILD)/random$$seed.txt random $$seed && \
 		$(call RUN_SIM,blend_smoke_tb,$(BUILD)/blend_smoke.f,+scenario=$(BUILD)/random$$seed.txt +gap=$$((seed * 7 % 50))) \
+		|| exit 1; \
+	done
+	for length in 1 2 3 4 5; do \
+		$(PYTHON) gen_smoke.py $(BUILD)/rate$$length.txt rate $$length && \
+		$(call RUN_SIM,blend_smoke_tb,$(BUILD)/blend_smoke.f,+scenario=$(BUILD)/rate$$length.txt +rate=$$length) \
 		|| exit 1; \
 	done
 

@@ -293,6 +293,7 @@ module blend_smoke_tb;
   initial begin
     string path;
     int    limit;
+    int    length;
     for (int pair = 0; pair < 4; pair++) begin
       for (int row = 0; row < 256; row++) begin
         owner[pair][row] = -1;
@@ -351,6 +352,16 @@ module blend_smoke_tb;
     if (done_count != quads.size())
       fail($sformatf("%0d quads sent, %0d done", quads.size(), done_count));
     $display("%0d quads, %0d edges", quads.size(), edge_count);
+
+    // With +rate=N every quad is expected to cost 4N operand cycles, and the
+    // bench allows 3% and the pipeline's fill and drain on top
+    if ($value$plusargs("rate=%d", length)) begin
+      real per_quad;
+      per_quad = real'(quads[quads.size()-1].done_edge - quads[0].read_edge[0]) / real'(quads.size());
+      $display("rate: %.2f cycles a quad for N = %0d, ideal %0d", per_quad, length, 4 * length);
+      if (per_quad > 1.03 * 4 * length + 30.0 / quads.size())
+        fail($sformatf("N = %0d takes %.2f cycles a quad", length, per_quad));
+    end
     if (errors != 0)
       $fatal(1, "SMOKE FAIL, %0d errors", errors);
     $display("SMOKE PASS");

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Write a stimulus file for the partition smoke bench.
 
-Usage: gen_smoke.py OUTPUT directed|random [SEED]
+Usage: gen_smoke.py OUTPUT directed|random|rate [SEED or LENGTH]
 
 The directed case checks hand-computed words: a one-instruction replace,
 the two-instruction alpha blend, an UNORM8 XOR and a pixel with no
 coverage. The random case runs the project's blend programs and random
-programs against the reference model. Each line of the output is one
-command for the bench:
+programs against the reference model. The rate case streams 200 quads at
+distinct positions through the first project program of the given length.
+Each line of the output is one command for the bench:
 
     P p                          partition index
     C kind index data            microcode (kind 1) or state (kind 2) word
@@ -177,14 +178,30 @@ def random_case(scenario, rng):
             scenario.quad(row, [random_word(rng) for _ in range(4)], coverage)
 
 
+def rate_case(scenario, rng, length):
+    for path in sorted((ROOT / "tests/cases/programs").glob("*.asm")):
+        program = asm.assemble_file(path)
+        if program["length"] == length:
+            break
+    else:
+        sys.exit(f"no program of length {length}")
+    scenario.load(program)
+    for row in range(200):
+        for pixel in range(4):
+            scenario.set_initial(pixel, row, random_word(rng))
+        scenario.quad(row, [random_word(rng) for _ in range(4)], 0xFFFF)
+
+
 def main():
     output = sys.argv[1]
     mode = sys.argv[2]
-    seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
-    rng = random.Random(seed)
-    scenario = Scenario(seed % 4)
+    number = int(sys.argv[3]) if len(sys.argv) > 3 else 1
+    rng = random.Random(number)
+    scenario = Scenario(number % 4)
     if mode == "directed":
         directed(scenario)
+    elif mode == "rate":
+        rate_case(scenario, rng, number)
     else:
         random_case(scenario, rng)
     scenario.write(output)
