@@ -19,7 +19,7 @@ module rop_dispatch
   input  logic [15:0]          head_mask,
   input  logic [7:0]           head_pos,
   output logic                 head_advance,
-  input  logic [5:0]           next_tag,
+  input  logic [6:0]           next_ptr,
 
   input  logic [255:0]         port_pixels,
   input  logic                 stage_valid,
@@ -56,6 +56,7 @@ module rop_dispatch
   output logic [3:0][7:0]      bank_read_row
 );
 
+  logic [6:0]           head_ptr;
   logic [5:0]           head_next;
   logic                 head_ready;
   logic                 head_killed;
@@ -129,12 +130,15 @@ module rop_dispatch
   assign skip_valid = skip;
   assign skip_tag   = head_tag;
 
+  // The wrap bit tells a full queue from an empty one
   always_ff @(posedge clk) begin
     if (reset)
-      head_tag <= 6'd0;
+      head_ptr <= 7'd0;
     else if (head_advance)
-      head_tag <= head_next;
+      head_ptr <= head_ptr + 7'd1;
   end
+
+  assign head_tag = head_ptr[5:0];
 
   // In-flight table, four entries per partition, which are also its quad credits
   always_comb begin
@@ -348,7 +352,7 @@ module rop_dispatch
         queue_read_tag[k] = skip ? head_next : head_tag;
       else
         queue_read_tag[k] = head_advance ? head_next : head_tag;
-      queue_read_enable[k] = ahead_busy | (head_tag != next_tag);
+      queue_read_enable[k] = ahead_busy | (head_ptr != next_ptr);
     end
   end
 

@@ -19,7 +19,7 @@ module rop_ingress
   output logic [7:0]   quad_pos,
   output logic [15:0]  quad_cov,
   output logic [255:0] quad_pixels,
-  output logic [5:0]   next_tag,
+  output logic [6:0]   next_ptr,
 
   output logic         stage_valid,
   output logic [5:0]   stage_tag,
@@ -43,7 +43,6 @@ module rop_ingress
   logic         packet_waiting;
   logic         packet_apply;
   logic         drained;
-  logic [6:0]   next_ptr;
   logic         stage_clk;
   logic [2:0]   quiet_count;
   logic         port_open;
@@ -97,7 +96,6 @@ module rop_ingress
   assign quad_cov    = port_data[271:256];
   assign quad_pos    = port_data[279:272];
   assign quad_tag    = port_data[285:280];
-  assign next_tag    = next_ptr[5:0];
 
   // Tags that have left the port register, with a wrap bit for the drain test
   always_ff @(posedge clk) begin

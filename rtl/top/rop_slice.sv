@@ -37,7 +37,7 @@ module rop_slice (
   logic [7:0]          quad_pos;
   logic [15:0]         quad_cov;
   logic [255:0]        quad_pixels;
-  logic [5:0]          next_tag;
+  logic [6:0]          next_ptr;
   logic                stage_valid;
   logic [5:0]          stage_tag;
   logic [255:0]        stage_pixels;
@@ -133,7 +133,7 @@ module rop_slice (
     .quad_pos        (quad_pos),
     .quad_cov        (quad_cov),
     .quad_pixels     (quad_pixels),
-    .next_tag        (next_tag),
+    .next_ptr        (next_ptr),
     .stage_valid     (stage_valid),
     .stage_tag       (stage_tag),
     .stage_pixels    (stage_pixels),
@@ -193,7 +193,7 @@ module rop_slice (
     .head_mask         (head_mask),
     .head_pos          (head_pos),
     .head_advance      (head_advance),
-    .next_tag          (next_tag),
+    .next_ptr          (next_ptr),
     .port_pixels       (quad_pixels),
     .stage_valid       (stage_valid),
     .stage_tag         (stage_tag),

@@ -395,6 +395,29 @@ module rop_slice_unit_tb;
     end
     resolve_and_check(64'd0, 100);
 
+    // A full queue of 64 quads whose kills come last, in reverse order
+    $display("phase: full queue at edge %0d", edge_count);
+    begin
+      int first_tag;
+      first_tag = sent;
+      for (int n = 0; n < 64; n++) begin
+        pixels = random_pixels();
+        send(quad_packet(sent % 64, 8'h90 + n, 16'hffff, pixels));
+        model_quad(8'h90 + n, 16'hffff, 16'h0000, pixels);
+        sent = sent + 1;
+      end
+      repeat (20) tick();
+      for (int n = 63; n >= 0; n--) begin
+        kill_valid = 1'b1;
+        kill_tag   = 6'((first_tag + n) % 64);
+        kill_mask  = 16'h0000;
+        tick();
+      end
+      kill_valid = 1'b0;
+      wait_credits(200);
+    end
+    resolve_and_check(64'd0, 100);
+
     $display("phase: reset at edge %0d", edge_count);
     // One-cycle reset in mid-stream; the tile must come back cleared to zero
     stream(30, 0, 1, 0, 0);
