@@ -121,14 +121,14 @@ module rop_dispatch
   assign chosen = free & ~(free - 4'd1);
 
   // Issue decision
-  assign blocked    = tile_busy | config_quiet;
-  assign issue      = head_ready & !head_killed & !conflict & (free != 4'd0) & !blocked;
-  assign skip       = head_ready & head_killed & !blocked;
+  assign blocked      = tile_busy | config_quiet;
+  assign issue        = head_ready & !head_killed & !conflict & (free != 4'd0) & !blocked;
+  assign skip         = head_ready & head_killed & !blocked;
   assign head_advance = issue | skip;
-  assign start      = chosen & {4{issue}};
-  assign broadcast  = ucode_apply | state_apply;
-  assign skip_valid = skip;
-  assign skip_tag   = head_tag;
+  assign start        = chosen & {4{issue}};
+  assign broadcast    = ucode_apply | state_apply;
+  assign skip_valid   = skip;
+  assign skip_tag     = head_tag;
 
   // The wrap bit tells a full queue from an empty one
   always_ff @(posedge clk) begin
@@ -158,6 +158,7 @@ module rop_dispatch
       flight_valid <= flight_alloc | (flight_valid & ~flight_release);
   end
 
+  // Tag and position load on the early partition choice; only the valid bit waits for the issue
   for (genvar p = 0; p < 4; p++) begin : g_flight_partition
     for (genvar k = 0; k < 4; k++) begin : g_entry
       logic       entry_clk;
