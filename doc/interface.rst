@@ -105,6 +105,12 @@ accepts again. ``frag_ready`` is low while a packet waits. Microcode words
 and state words are broadcast to all four partitions. The dispatcher issues
 no quad in the four cycles after it has sent a microcode or state word.
 
+``frag_ready`` is also low while a resolve or clear is running and for three
+cycles after a microcode or state word is applied. Quads that arrive then
+would only wait in the queue, and every quad behind them would inherit the
+wait, so we hold them at the port instead. This costs no rate, because the
+dispatcher could not issue them any earlier.
+
 Kills
 -----
 
