@@ -1,13 +1,12 @@
 // Threads, instruction scheduler and register scoreboard of the blend partition.
-// A quad takes a free quad slot and pixel j of it runs in thread {slot, j},
-// which keeps the source and stored destination words, pc and coverage. The
-// first instruction of a pixel goes down the pipe straight from the ports and
-// always takes the operand stage, so later instructions wait in the fetch
-// pipe in that cycle.
-// Later instructions are picked round-robin, fetched, and checked a cycle
-// later against the thread's pending register writes. One that would read or
-// overwrite a pending register is dropped, and its thread is tried again
-// once one of its writes has landed.
+// Pixel j of a quad runs in thread {quad slot, j}, which keeps the source and
+// stored destination words, pc and coverage. A pixel's first instruction takes
+// the operand stage straight from the ports while later instructions wait in
+// the fetch pipe. Those are picked round-robin and checked against the thread's
+// pending register writes a cycle after the fetch. One that would read or
+// overwrite a pending register is dropped and retried after the thread's next
+// write lands, because a replay lets other threads use the slot where a stall
+// would hold them all.
 module blend_thread (
   input  logic                    clk,
   input  logic                    reset_n,
