@@ -15,8 +15,11 @@ EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 # SDC_FILE and THREADS
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
+SYNTH_SUMMARY = grep -h "^cells\|^area\|^worst\|^total"
+
 # Place and route: one stage script a session
 RUN_PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+CONGESTION_SUMMARY = grep -h "GRT-9011\|^Total  "
 
 # Pictures from DEF (the place-and-route database can't be read by the GUI)
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
