@@ -61,7 +61,7 @@ $(BUILD)/synth.stamp: FORCE | $(SDC_FILE)
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth_stages
 	$(RUN_SYNTH) $(call PNR_LOG,synth)
-	@grep -h "^cells\|^area\|^worst\|^total" $(BUILD)/synth.results.rpt
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.results.rpt
 
 # Floorplan: outline, macros, pins, taps, power grid, scan flops
 $(BUILD)/floorplan.stamp: FORCE
@@ -110,6 +110,11 @@ views: $(foreach role,slow typical fast,$(BUILD)/$(LEVEL)_$(role).lib) $(BUILD)/
 ir: $(BUILD)/floorplan.odb
 	$(RUN_PNR) flow/ir.tcl $(call PNR_LOG,ir)
 	@grep -h "bumps\|IR drop\|Worstcase\|Average" $(BUILD)/ir.log
+
+# Congestion of the placed level after global routing (nothing is saved)
+congestion: $(BUILD)/place.odb
+	$(RUN_PNR) flow/congestion.tcl $(call PNR_LOG,congestion)
+	@$(CONGESTION_SUMMARY) $(BUILD)/congestion.log
 
 # Checks on the placed level
 check-%: $(BUILD)/%.odb
@@ -161,5 +166,5 @@ cts route finish signoff:
 	@exit 1
 
 FORCE:
-.PHONY: FORCE synth floorplan global_place place views ir image equiv ci-place ci-equiv early bench checks test model \
+.PHONY: FORCE synth floorplan global_place place views ir congestion image equiv ci-place ci-equiv early bench checks test model \
 	cts route finish signoff

@@ -5,7 +5,7 @@ load_design $build/global_place.odb
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $port_buffer_master
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 check_placement -verbose
