@@ -450,8 +450,9 @@ module blend_thread (
     end
   end
 
+  // The tag reads 0 without a done, so it is known from reset on
   assign done_next = |done_candidates;
-  assign done_tag_next = quad_tag[done_slot];
+  assign done_tag_next = done_next ? quad_tag[done_slot] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
