@@ -107,11 +107,12 @@ def test_addresses_wrap():
     "fma out, src, one, 1-dst",                      # 1- on operand C
     "min out, src, one, zero, -dst",                 # negate on operand D
     "fma out, src, one",                             # operand count
-    "foo out, src",                                  # mnemonic
+    "foo out, src, one, zero",                       # mnemonic
     "mov out, r8",                                   # register range
     "mov r0, src\n.org 4\nmov out, r0",              # late origin
     ".format unorm12\nmov out, src",
     ".const0 1, 2, 3\nmov out, src",
+    ".const0 0, 0, 0, 0x10000\nmov out, src",
     ".logic_op 16\nmov out, src",
     ".bogus\nmov out, src",
 ])

@@ -87,10 +87,11 @@ def test_constant_selects():
 
 
 def test_unused_selects_read_zero():
+    src = color(5, 5, 5, 5)
     for select in range(10, 16):
-        word, _ = run({"opa": isa.ONE, "opb": isa.ONE, "opc": select, "last": 1})
+        word, _ = run({"opa": isa.ONE, "opb": isa.ONE, "opc": select, "last": 1}, src=src)
         assert word == isa.join([ONE] * 4)
-        word, _ = run({"opa": select, "opb": isa.ONE, "opc": isa.ONE, "last": 1})
+        word, _ = run({"opa": select, "opb": isa.ONE, "opc": isa.ONE, "last": 1}, src=src)
         assert word == isa.join([ONE] * 4)
 
 
@@ -187,9 +188,10 @@ def test_undefined_microcode_fails():
         isa.run_pixel([None] * 256, state())
 
 
-def test_reserved_bits_fail():
-    ucode = program({"opa": isa.SRC, "opb": isa.ONE, "last": 1})
-    ucode[0] |= 1 << 60
+@pytest.mark.parametrize("bit", range(49, 64))
+def test_reserved_bits_fail(bit):
+    ucode = program({"opa": isa.SRC, "opb": isa.ONE, "opc": isa.ZERO, "last": 1})
+    ucode[0] |= 1 << bit
     with pytest.raises(isa.ProgramError):
         isa.run_pixel(ucode, state())
 
