@@ -297,7 +297,12 @@ counter wraps from 255 to 0. A program has no branches. Each thread keeps
 the source color (FP16) and the destination word (as stored) in its own
 registers, and has eight 64-bit registers r0 to r7 in the register file.
 The first instruction of a program must not read r0 to r7, since a new
-thread's registers hold values from earlier pixels.
+thread's registers hold values from earlier pixels. The result is undefined
+(and the reference model stops with an error) when a program reads a
+register before writing it, sets reserved bits, runs 256 instructions
+without ``last``, or runs from microcode never written since reset. Pixels
+with zero coverage in a partly covered quad run the program like the
+others. CTRL keeps bits 14:0 only.
 
 Instruction word
 ~~~~~~~~~~~~~~~~
@@ -388,10 +393,18 @@ All arithmetic is bit exact, and the reference model is its definition.
   above 1.0.
 * SEL takes t < 0 only for a negative nonzero number; -0 and a NaN select
   E.
+* "Rounded magnitude" means rounded to 11 significant bits with an
+  unbounded exponent. So 2^-14 - 2^-25 becomes zero, while 2^-14 - 2^-26
+  rounds up to 0x0400.
+* MIN, MAX, SAT and SEL take a subnormal input as a zero of the same sign
+  and return that zero. No unit ever outputs a subnormal or a NaN other
+  than 0x7E00. NEG only flips the sign of a subnormal, and the unit that
+  uses it flushes it.
 * RCP of a normal x with biased exponent e and fraction f gives sign of x,
   biased exponent 29 - e, and fraction ``RCP_TABLE[f[9:5]]``, where
   entry *i* is round(1024 x (2 / (1 + (i + 0.5) / 32) - 1)), capped at
-  1023. An exponent below 1 gives zero. RCP of zero gives infinity of the
+  1023. An exponent below 1 gives zero with the sign of x. RCP of zero
+  gives infinity of the
   same sign, of infinity gives zero of the same sign, and of a NaN gives
   0x7E00.
 
