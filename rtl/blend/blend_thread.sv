@@ -253,10 +253,16 @@ module blend_thread (
   assign register_a = fetched_word.ra;
   assign register_b = fetched_word.rb;
 
-  // Read stage: register data at the register file outputs
-  logic         read_stage_clk;
-  instruction_t read_stage_word;
-  logic [3:0]   read_stage_thread;
+  // Read stage: register data at the register file outputs. The thread's
+  // source and destination words are read here too, which keeps the 16-way
+  // select out of the operand cycle.
+  logic              read_stage_clk;
+  instruction_t      read_stage_word;
+  logic [3:0]        read_stage_thread;
+  logic [63:0]       read_stage_source;
+  logic [63:0]       read_stage_destination;
+  logic [15:0][63:0] source_word;
+  logic [15:0][63:0] destination_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -275,18 +281,32 @@ module blend_thread (
   always_ff @(posedge read_stage_clk) begin
     read_stage_word <= fetched_word;
     read_stage_thread <= fetch_stage_thread;
+    read_stage_source <= source_word[fetch_stage_thread];
+    read_stage_destination <= destination_word[fetch_stage_thread];
   end
 
-  // Source and destination words
-  logic [15:0][63:0] source_word;
-  logic [15:0][63:0] destination_word;
+  // The first instruction's source, a copy of the new thread's
+  logic        first_source_clk;
+  logic [63:0] first_source;
 
+  rop_clock_gate u_first_source_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (test_enable),
+    .gated_clk   (first_source_clk)
+  );
+
+  always_ff @(posedge first_source_clk) begin
+    first_source <= pixel_source;
+  end
+
+  // Operand stage
   assign operand_valid = first_valid | read_stage_valid;
   assign operand_first = first_valid;
   assign operand_word = first_valid ? first_word : read_stage_word;
   assign operand_thread = first_valid ? first_thread : read_stage_thread;
-  assign operand_source = source_word[operand_thread];
-  assign operand_destination = first_valid ? pixel_destination : destination_word[read_stage_thread];
+  assign operand_source = first_valid ? first_source : read_stage_source;
+  assign operand_destination = first_valid ? pixel_destination : read_stage_destination;
   assign logic_destination = destination_word[logic_thread];
   assign parked_word = source_word;
 
