@@ -9,7 +9,6 @@ PICTURE_TOOL := openroad
 # Versions go into the stage stamps, so a new tool release redoes the stages
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
-EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 
 # Synthesis: the script reads its inputs from LEVEL, BUILD_DIR, RTL_FILES,
 # SDC_FILE and THREADS
@@ -24,8 +23,5 @@ CONGESTION_SUMMARY = grep -h "GRT-9011\|^Total  "
 # Pictures from DEF (the place-and-route database can't be read by the GUI)
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
 
-# Equivalence of a placed netlist against the RTL. The reference leaves out the
-# scan outputs, which the RTL ties low and the flow stitches.
-EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	--remove-port scan_out -o $(1) $(RTL_FILES)
-RUN_EQUIV = $(EQUIV_TOOL) --config $(1)
+# Equivalence of a stage's netlist with the RTL: $(RUN_EQUIV) BUILD_DIR STAGE
+RUN_EQUIV = tools/equiv.sh
