@@ -133,7 +133,7 @@ image: $(IMAGE_PNG)
 
 # Equivalence of the globally placed partition netlist with its RTL
 equiv: $(BUILD)/global_place.odb
-	tools/equiv.sh $(BUILD) global_place $(call PNR_LOG,equiv)
+	$(RUN_EQUIV) $(BUILD) global_place $(call PNR_LOG,equiv)
 
 # CI entry points
 ci-place:
@@ -142,14 +142,16 @@ ci-place:
 ci-equiv:
 	$(MAKE) LEVEL=rop_blend THREADS=8 equiv
 
+# The partition is judged on its placed DEF, the top, which CI doesn't place,
+# on its netlist
 early:
-	for level in rop_blend rop_slice; do \
-		if [ -f build/$$level/global_place.def ]; then input=build/$$level/global_place.def; \
-		else input=build/$$level/synth.v; fi; \
-		signoff run signoff/$$level.toml --early $$input || exit 1; \
-	done
+	$(MAKE) LEVEL=rop_blend THREADS=8 global_place
+	$(MAKE) LEVEL=rop_slice THREADS=8 synth
+	signoff run signoff/rop_blend.toml --early build/rop_blend/global_place.def
+	signoff run signoff/rop_slice.toml --early build/rop_slice/synth.v
 
 bench:
+	signoff run signoff/rop_blend.toml --only lock,design,bench
 	signoff run signoff/rop_slice.toml --only lock,design,bench
 
 checks: $(BUILD)/place.odb
