@@ -14,8 +14,8 @@ sdc = ["constraints/rop_blend.func.sdc"]
 name = "shift"
 sdc = ["constraints/rop_blend.shift.sdc"]
 
-# Port budgets, drivers and loads of the partition, from the specification's
-# table. Every port faces a BUFx4 on the other side, with 10 fF of load.
+# Port budgets of the partition, as the top's paths leave them. Every port
+# faces a BUFx4 on the other side, with 10 fF of load.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
