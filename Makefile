@@ -45,6 +45,13 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
 export EQUIV_LIBS := $(SS_LIBS) $(SRAM_LIBS)
 
+# The top reads the partition's views, which the partition's own run writes
+ifeq ($(LEVEL),rop_slice)
+BLOCK_VIEWS := build/rop_blend/rop_blend.lef $(foreach role,slow typical fast,build/rop_blend/rop_blend_$(role).lib)
+$(BLOCK_VIEWS) &: FORCE
+	$(MAKE) LEVEL=rop_blend views
+endif
+
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
 PNR_LOG = 2>&1 | tee $(BUILD)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
@@ -67,7 +74,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 $(BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pdn.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp $(BLOCK_VIEWS)
 	$(RUN_PNR) flow/floorplan.tcl $(call PNR_LOG,floorplan)
 
 # Global placement and scan stitching, where CI stops

@@ -1,6 +1,9 @@
 # Static drop of the grid with the SRAM power alone, fed at the bumps
 
 source flow/load.tcl
+if {![info exists bump_pitch]} {
+    error "$level has no bumps: its drop is judged from its supply pins at sign-off"
+}
 load_design $build/floorplan.odb
 
 # The platform gives M8 and M9 no resistance, which stops the analysis
