@@ -164,7 +164,8 @@ bench:
 checks: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py $(LEVEL) --def $(BUILD)/place.def
 
-test: bench early ci-place ci-equiv checks
+test:
+	bash tests/run_ci.sh
 
 model:
 	$(MAKE) -C model/murphi
