@@ -4,7 +4,8 @@
 // adds or subtracts, and stage 3 counts leading zeros, normalizes and decides
 // the round to nearest even. The increment itself is added after the stage 3
 // register. NaN, infinity, zero operands and an addend that swamps
-// the product skip the datapath with a result fixed in stage 1.
+// the product skip the datapath with a result fixed in stage 1, which rides
+// in the addend and sum registers since those are not needed then.
 module blend_fma (
   input  logic        clk,
   input  logic        test_enable,
@@ -97,10 +98,22 @@ module blend_fma (
   assign lost_mask = 11'((12'd1 << lost_bits) - 12'd1);
   assign addend_aligned = {addend_kept, |(addend_mantissa & lost_mask)};
 
+  // A special result takes window bits 19:4 of the addend and then of the
+  // sum. Bits 3:0 are left alone because the sticky bit and the low sum
+  // bits are the late ones.
+  localparam int SPECIAL_LSB = 4;
+
+  logic [36:0] addend_or_special;
+
+  always_comb begin
+    addend_or_special = addend_aligned;
+    if (special)
+      addend_or_special[SPECIAL_LSB +: 16] = special_value;
+  end
+
   // Stage 1 registers
   logic        stage1_clk;
   logic        stage1_special;
-  logic [15:0] stage1_special_value;
   logic [16:0] stage1_product_low;
   logic [15:0] stage1_product_high;
   logic [36:0] stage1_addend;
@@ -117,10 +130,9 @@ module blend_fma (
 
   always_ff @(posedge stage1_clk) begin
     stage1_special <= special;
-    stage1_special_value <= special_value;
     stage1_product_low <= product_low;
     stage1_product_high <= product_high;
-    stage1_addend <= addend_aligned;
+    stage1_addend <= addend_or_special;
     stage1_product_sign <= product_sign;
     stage1_addend_sign <= c[15];
     stage1_exponent_sum <= 6'(a[14:10]) + 6'(b[14:10]);
@@ -157,17 +169,22 @@ module blend_fma (
 
   assign sum_sign = negative ? stage1_addend_sign : stage1_product_sign;
 
-  // Only exact cancellation gives a zero sum here, and that is +0
+  // Only exact cancellation gives a zero sum here, and that is +0. Its
+  // magnitude is all zeros, so it reads as +0 from the special field too.
   logic        sum_zero;
-  logic [15:0] stage2_value_next;
+  logic [36:0] magnitude_or_special;
 
   assign sum_zero = effective_subtract & (product_minus_addend == 38'd0);
-  assign stage2_value_next = stage1_special ? stage1_special_value : FP16_ZERO;
+
+  always_comb begin
+    magnitude_or_special = magnitude;
+    if (stage1_special)
+      magnitude_or_special[SPECIAL_LSB +: 16] = stage1_addend[SPECIAL_LSB +: 16];
+  end
 
   // Stage 2 registers
   logic        stage2_clk;
   logic        stage2_special;
-  logic [15:0] stage2_special_value;
   logic [36:0] stage2_magnitude;
   logic        stage2_sign;
   logic [5:0]  stage2_exponent_sum;
@@ -181,8 +198,7 @@ module blend_fma (
 
   always_ff @(posedge stage2_clk) begin
     stage2_special <= stage1_special | sum_zero;
-    stage2_special_value <= stage2_value_next;
-    stage2_magnitude <= magnitude;
+    stage2_magnitude <= magnitude_or_special;
     stage2_sign <= sum_sign;
     stage2_exponent_sum <= stage1_exponent_sum;
   end
@@ -227,7 +243,7 @@ module blend_fma (
       unrounded_increment = 1'b0;
     end
     if (stage2_special) begin
-      unrounded = stage2_special_value;
+      unrounded = stage2_magnitude[SPECIAL_LSB +: 16];
       unrounded_increment = 1'b0;
     end
   end
