@@ -2,11 +2,11 @@
 // Pixel j of a quad runs in thread {quad slot, j}, which keeps the source and
 // stored destination words, pc and coverage. A pixel's first instruction takes
 // the operand stage straight from the ports while later instructions wait in
-// the fetch pipe. Those are picked round-robin and checked against the thread's
-// pending register writes a cycle after the fetch. One that would read or
-// overwrite a pending register is dropped and retried after the thread's next
-// write lands, because a replay lets other threads use the slot where a stall
-// would hold them all.
+// the fetch pipe. Those are picked round-robin and checked a cycle after the
+// fetch against the thread's register writes still in the pipeline. One that
+// would read or overwrite such a register is dropped and retried after the
+// thread's next write lands, because a replay lets other threads use the slot
+// where a stall would hold them all.
 module blend_thread (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -52,6 +52,9 @@ module blend_thread (
   input  logic                    result_write,
   input  logic [3:0]              result_thread,
   input  logic [2:0]              result_register,
+  input  logic [3:0]              execute_write,
+  input  logic [3:0][3:0]         execute_thread,
+  input  logic [3:0][2:0]         execute_register,
   input  logic [3:0]              logic_thread,
   output logic [63:0]             logic_destination,
 
@@ -79,7 +82,7 @@ module blend_thread (
   logic [15:0]      blocked;
   logic [15:0]      complete;
   logic [15:0][7:0] pc;
-  logic [15:0][7:0] pending;
+  logic [15:0]      writing;
   logic [3:0]       done_pending;
   logic [3:0][5:0]  quad_tag;
 
@@ -181,11 +184,7 @@ module blend_thread (
   logic [3:0]  issue_offset;
   logic [3:0]  issue_thread;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++)
-      clear[i] = pending[i] == 8'd0;
-  end
-
+  assign clear = ~writing;
   assign eligible = busy & ready & ~blocked;
   assign candidates = |(eligible & clear) ? eligible & clear : eligible;
   assign issue = ~fetch_hold & fetch_ready & (|eligible);
@@ -240,7 +239,6 @@ module blend_thread (
   assign reads_b = fetched_word.opa[3:0] == OPERAND_RB || fetched_word.opb[3:0] == OPERAND_RB
                 || fetched_word.opc[3:0] == OPERAND_RB || fetched_word.opd[3:0] == OPERAND_RB
                 || fetched_word.ope[3:0] == OPERAND_RB;
-  assign thread_pending = pending[fetch_stage_thread];
   assign hazard = (reads_a & thread_pending[fetched_word.ra])
                 | (reads_b & thread_pending[fetched_word.rb])
                 | (fetched_word.write & thread_pending[fetched_word.rd]);
@@ -283,6 +281,24 @@ module blend_thread (
     read_stage_thread <= fetch_stage_thread;
     read_stage_source <= source_word[fetch_stage_thread];
     read_stage_destination <= destination_word[fetch_stage_thread];
+  end
+
+  // Scoreboard: registers of the fetched thread with a write in flight, from
+  // the read stage (entry 0) to the post-operation stage (entry 5)
+  logic [5:0]      flight_write;
+  logic [5:0][3:0] flight_thread;
+  logic [5:0][2:0] flight_register;
+
+  assign flight_write = {result_write, execute_write, read_stage_valid & read_stage_word.write};
+  assign flight_thread = {result_thread, execute_thread, read_stage_thread};
+  assign flight_register = {result_register, execute_register, read_stage_word.rd};
+
+  always_comb begin
+    thread_pending = 8'd0;
+    for (int s = 0; s < 6; s++) begin
+      if (flight_write[s] && flight_thread[s] == fetch_stage_thread)
+        thread_pending[flight_register[s]] = 1'b1;
+    end
   end
 
   // The first instruction's source, a copy of the new thread's
@@ -383,22 +399,27 @@ module blend_thread (
     end
   end
 
-  // Scoreboard: one bit per thread register with a write in flight
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pending <= '0;
-    end else begin
-      for (int i = 0; i < 16; i++) begin
-        for (int r = 0; r < 8; r++) begin
-          if (passed[i] & fetched_word.write & (fetched_word.rd == 3'(r)))
-            pending[i][r] <= 1'b1;
-          else if (first_issued[i] & first_word.write & (first_word.rd == 3'(r)))
-            pending[i][r] <= 1'b1;
-          else if (written[i] & (result_register == 3'(r)))
-            pending[i][r] <= 1'b0;
-        end
-      end
+  // Threads with a register write in flight next cycle: whatever enters the
+  // read or operand stage, and all but the post-operation stage moving on
+  logic [15:0] writing_next;
+
+  always_comb begin
+    writing_next = 16'd0;
+    if (pass & fetched_word.write)
+      writing_next[fetch_stage_thread] = 1'b1;
+    if (first_valid & first_word.write)
+      writing_next[first_thread] = 1'b1;
+    for (int s = 0; s < 5; s++) begin
+      if (flight_write[s])
+        writing_next[flight_thread[s]] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      writing <= 16'd0;
+    else
+      writing <= writing_next;
   end
 
   // Thread storage, clock-gated per thread
@@ -486,7 +507,7 @@ module blend_thread (
     !quad_start || (|slot_free));
 
   thread_free_on_arrival: assert property (@(posedge clk) disable iff (!reset_n)
-    !pixel_valid || (!busy[pixel_thread] && pending[pixel_thread] == 8'd0));
+    !pixel_valid || (!busy[pixel_thread] && !writing[pixel_thread]));
 
   quad_row_shared: assert property (@(posedge clk) disable iff (!reset_n)
     !(pixel_valid && quad_open) || (pixel_row == quad_row[open_slot]));

@@ -186,6 +186,9 @@ module rop_blend #(
   logic                stage3_valid;
   logic                post_valid;
   logic [63:0]         post_result;
+  logic [3:0]          execute_write;
+  logic [3:0][3:0]     execute_thread;
+  logic [3:0][2:0]     execute_register;
 
   assign single_done = stage3_valid & stage3_control.single;
   assign result_write = post_valid & post_control.write;
@@ -223,6 +226,9 @@ module rop_blend #(
     .result_write        (result_write),
     .result_thread       (post_control.thread),
     .result_register     (post_control.rd),
+    .execute_write       (execute_write),
+    .execute_thread      (execute_thread),
+    .execute_register    (execute_register),
     .logic_thread        (post_control.thread),
     .logic_destination   (logic_destination),
     .park_valid          (park_valid),
@@ -421,6 +427,12 @@ module rop_blend #(
     stage3_d <= stage2_d;
     stage3_e <= stage2_e;
   end
+
+  // Register writes in stages 0 to 3, for the scoreboard
+  assign execute_write = {stage3_valid & stage3_control.write, stage2_valid & stage2_control.write,
+                          stage1_valid & stage1_control.write, stage0_valid & stage0_control.write};
+  assign execute_thread = {stage3_control.thread, stage2_control.thread, stage1_control.thread, stage0_control.thread};
+  assign execute_register = {stage3_control.rd, stage2_control.rd, stage1_control.rd, stage0_control.rd};
 
   // Lanes
   logic [63:0] post_value;
