@@ -252,12 +252,11 @@ module blend_thread (
   assign register_b = fetched_word.rb;
 
   // Read stage: register data at the register file outputs. The thread's
-  // source and destination words are read here too, which keeps the 16-way
-  // select out of the operand cycle.
+  // destination word is read here too, which keeps the 16-way select out of
+  // the operand cycle.
   logic              read_stage_clk;
   instruction_t      read_stage_word;
   logic [3:0]        read_stage_thread;
-  logic [63:0]       read_stage_source;
   logic [63:0]       read_stage_destination;
   logic [15:0][63:0] source_word;
   logic [15:0][63:0] destination_word;
@@ -279,7 +278,6 @@ module blend_thread (
   always_ff @(posedge read_stage_clk) begin
     read_stage_word <= fetched_word;
     read_stage_thread <= fetch_stage_thread;
-    read_stage_source <= source_word[fetch_stage_thread];
     read_stage_destination <= destination_word[fetch_stage_thread];
   end
 
@@ -301,19 +299,24 @@ module blend_thread (
     end
   end
 
-  // The first instruction's source, a copy of the new thread's
-  logic        first_source_clk;
-  logic [63:0] first_source;
+  // Operand source, loaded for the next operand cycle: a new pixel's source,
+  // or that of the instruction then in the read stage. While first
+  // instructions hold the read stage the select is idle, so the held
+  // instruction's source is read again in each cycle without a new pixel.
+  logic       operand_source_clk;
+  logic [3:0] source_thread;
 
-  rop_clock_gate u_first_source_gate (
+  assign source_thread = read_hold ? read_stage_thread : fetch_stage_thread;
+
+  rop_clock_gate u_operand_source_gate (
     .clk         (clk),
-    .enable      (pixel_valid),
+    .enable      (pixel_valid | read_hold | pass),
     .test_enable (test_enable),
-    .gated_clk   (first_source_clk)
+    .gated_clk   (operand_source_clk)
   );
 
-  always_ff @(posedge first_source_clk) begin
-    first_source <= pixel_source;
+  always_ff @(posedge operand_source_clk) begin
+    operand_source <= pixel_valid ? pixel_source : source_word[source_thread];
   end
 
   // Operand stage
@@ -321,7 +324,6 @@ module blend_thread (
   assign operand_first = first_valid;
   assign operand_word = first_valid ? first_word : read_stage_word;
   assign operand_thread = first_valid ? first_thread : read_stage_thread;
-  assign operand_source = first_valid ? first_source : read_stage_source;
   assign operand_destination = first_valid ? pixel_destination : read_stage_destination;
   assign logic_destination = destination_word[logic_thread];
   assign parked_word = source_word;
