@@ -23,5 +23,10 @@ CONGESTION_SUMMARY = grep -h "GRT-9011\|^Total  "
 # Pictures from DEF (the place-and-route database can't be read by the GUI)
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
 
+# Simulation from all unknown, in four states: $(call RUN_SIM,TOP,FILES,LISTS)
+# with LISTS of further files. Gate-level runs leave out the cells' timing.
+RUN_SIM = $(SIM_TOOL) sim --seed 1 --top $(1) $(2) $(addprefix -f ,$(3))
+RUN_GATE_SIM = $(SIM_TOOL) sim --seed 1 -nospecify --top $(1) $(2) $(addprefix -f ,$(3))
+
 # Equivalence of a stage's netlist with the RTL: $(RUN_EQUIV) BUILD_DIR STAGE
 RUN_EQUIV = tools/equiv.sh
