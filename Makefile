@@ -178,3 +178,108 @@ cts route finish signoff:
 FORCE:
 .PHONY: FORCE synth floorplan global_place place views ir congestion image equiv ci-place ci-equiv early bench checks test model \
 	cts route finish signoff
+
+# Own checks: what sign-off does not measure, on the final layouts of both
+# levels. Each input can be given on the command line, and a check whose
+# input is missing fails.
+CHECKS_DIR := build/checks
+FINAL_BLOCK ?= build/rop_blend/final.v
+FINAL_TOP ?= build/rop_slice/final.v
+FLAT_OUT ?= $(CHECKS_DIR)/flat
+CLOCK_TABLE ?= doc/clock_latency.rst
+CONGESTION_DB ?= build/rop_slice/place.odb
+SCAN_LEVELS ?= rop_blend rop_slice
+FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
+FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
+SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
+OWN_CHECKS := check-flat check-clocks check-budgets check-vt check-hold check-congestion check-scan check-four-state
+export FLAT_OUT
+
+check-flat check-clocks check-budgets check-congestion: THREADS = 4
+
+# Flat setup at SS and hold at FF, in both modes
+check-flat:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for run in func_SS func_FF shift_SS shift_FF; do \
+		FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} $(RUN_PNR) checks/flat_timing.tcl \
+			> $(FLAT_OUT)/timing_$$run.log 2>&1 || status=1; \
+		grep -h "^FAIL\|^FAULT\|^FLAT TIMING" $(FLAT_OUT)/timing_$$run.log || status=1; \
+	done; exit $$status
+
+# Insertion delay and skew at SS and FF, and the hand-off table
+check-clocks:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in SS FF; do \
+		FLAT_CORNER=$$corner $(RUN_PNR) checks/clock_report.tcl > $(FLAT_OUT)/clocks_$$corner.log 2>&1 || status=1; \
+		grep -h "^FAIL\|^FAULT\|^insertion\|^skew\|^CLOCK CHECK" $(FLAT_OUT)/clocks_$$corner.log || status=1; \
+	done; \
+	python3 checks/clock_table.py --tsv $(FLAT_OUT)/clocks_CORNER.tsv --output $(CLOCK_TABLE) || status=1; \
+	exit $$status
+
+# Partition port budgets against the flat paths, late at SS and early at FF
+check-budgets:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in SS FF; do \
+		FLAT_CORNER=$$corner $(RUN_PNR) checks/budgets.tcl > $(FLAT_OUT)/budgets_$$corner.log 2>&1 || status=1; \
+		grep -h "^FAIL\|^FAULT\|^BUDGET CHECK" $(FLAT_OUT)/budgets_$$corner.log || status=1; \
+	done; exit $$status
+
+check-vt:
+	python3 checks/vt_share.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)
+
+check-hold:
+	python3 checks/hold_buffers.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)
+
+# The top's global routing over the partitions, routed as the congestion step does
+check-congestion:
+	@mkdir -p $(CHECKS_DIR)/congestion
+	@LEVEL=rop_slice BUILD_DIR=$(CHECKS_DIR)/congestion SDC_FILE=constraints/rop_slice.func.sdc \
+		CONGESTION_DB=$(CONGESTION_DB) $(RUN_PNR) checks/congestion.tcl > $(CHECKS_DIR)/congestion/check.log 2>&1; \
+	status=$$?; sed -n '/^Global-route congestion/,$$p; /^FAIL/p' $(CHECKS_DIR)/congestion/check.log; exit $$status
+
+# A shift through every chain of each level's final netlist
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@python3 checks/cell_models.py --out $(CHECKS_DIR)/cells > /dev/null
+	@status=0; for level in $(SCAN_LEVELS); do \
+		python3 checks/scan_shift.py $$level --block $(FINAL_BLOCK) --top $(FINAL_TOP) --out $(CHECKS_DIR)/scan \
+			|| { status=1; continue; }; \
+		$(call RUN_GATE_SIM,scan_shift_tb,$(SIM_MACROS),$(CHECKS_DIR)/cells/models.f $(CHECKS_DIR)/scan/$$level/files.f) \
+			> $(CHECKS_DIR)/scan/$$level/sim.log 2>&1 || status=1; \
+		grep -h "^chain\|^SCAN SHIFT" $(CHECKS_DIR)/scan/$$level/sim.log | head -12; \
+		grep -q "^SCAN SHIFT PASS" $(CHECKS_DIR)/scan/$$level/sim.log || status=1; \
+	done; exit $$status
+
+# Reset from all unknown, on the RTL and then on the final netlists
+check-four-state:
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@status=0; \
+	$(call RUN_SIM,four_state_tb,$(SIM_MACROS) $(FOUR_STATE_RTL) checks/four_state_tb.sv) \
+		> $(CHECKS_DIR)/four_state/rtl.log 2>&1 || status=1; \
+	echo "RTL:"; grep -h "^edge" $(CHECKS_DIR)/four_state/rtl.log | head -5; \
+	grep -h "ERROR" $(CHECKS_DIR)/four_state/rtl.log | sort | uniq -c | head -10; \
+	grep -h "^FOUR STATE" $(CHECKS_DIR)/four_state/rtl.log; \
+	grep -q "^FOUR STATE PASS" $(CHECKS_DIR)/four_state/rtl.log || status=1; \
+	if [ -n "$(strip $(FOUR_STATE_NETLISTS))" ]; then \
+		for file in $(FOUR_STATE_NETLISTS); do \
+			[ -f $$file ] || { echo "FAIL  missing final netlist: $$file"; exit 1; }; \
+		done; \
+		python3 checks/cell_models.py --out $(CHECKS_DIR)/cells > /dev/null; \
+		$(call RUN_GATE_SIM,four_state_tb,$(SIM_MACROS) $(FOUR_STATE_NETLISTS) checks/four_state_tb.sv,$(CHECKS_DIR)/cells/models.f) \
+			> $(CHECKS_DIR)/four_state/netlist.log 2>&1 || status=1; \
+		echo "final netlists:"; grep -h "^edge" $(CHECKS_DIR)/four_state/netlist.log | head -5; \
+		grep -h "ERROR" $(CHECKS_DIR)/four_state/netlist.log | sort | uniq -c | head -10; \
+		grep -h "^FOUR STATE" $(CHECKS_DIR)/four_state/netlist.log; \
+		grep -q "^FOUR STATE PASS" $(CHECKS_DIR)/four_state/netlist.log || status=1; \
+	fi; exit $$status
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; echo "own checks failed:$${failed:- none}"; [ -z "$$failed" ]
+
+# Each own check must fail on a bad input, and for the fault it was given
+own-checks-selftest:
+	tests/checks/selftest.sh
+
+.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Each own check on a bad input, where it must fail for the fault it was given
+set -u
+cd "$(dirname "$0")/../.."
+
+out=build/checks/selftest
+rm -rf "$out"
+mkdir -p "$out"
+failures=0
+
+# case NAME pass|fail TEXT MAKE_ARGUMENTS...
+case_of() {
+    local name=$1 expect=$2 text=$3
+    shift 3
+    make --no-print-directory "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    if [ "$expect" = fail ] && [ $status -eq 0 ]; then
+        echo "FAIL  $name: the check passed on a bad input"
+        failures=$((failures + 1))
+    elif [ "$expect" = pass ] && [ $status -ne 0 ]; then
+        echo "FAIL  $name: the check failed on a good input, see $out/$name.log"
+        failures=$((failures + 1))
+    elif ! grep -q -- "$text" "$out/$name.log"; then
+        echo "FAIL  $name: no line with '$text', see $out/$name.log"
+        failures=$((failures + 1))
+    else
+        echo "PASS  $name: $(grep -m 1 -- "$text" "$out/$name.log")"
+    fi
+}
+
+# Flat checks on the two-level stand-in, which must also pass without a fault
+tiny=$out/tiny
+python3 tests/checks/tiny_slice.py --out "$tiny"
+flat=(FLAT_TOP_NETLIST=$tiny/rop_slice.v FLAT_BLOCK_NETLIST=$tiny/rop_blend.v FLAT_SDC=$tiny/tiny.sdc)
+good=("${flat[@]}" FLAT_TOP_SPEF=$tiny/rop_slice.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef)
+
+case_of flat_good pass "FLAT TIMING PASS func SS" check-flat "${good[@]}" FLAT_OUT=$out/flat_good
+case_of flat_slow_net fail "FAULT worst setup slack" check-flat "${flat[@]}" FLAT_OUT=$out/flat_slow \
+    FLAT_TOP_SPEF=$tiny/rop_slice_slow_net.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef
+case_of clocks_good pass "CLOCK TABLE PASS" check-clocks "${good[@]}" FLAT_OUT=$out/clocks_good \
+    CLOCK_TABLE=$out/clock_latency_good.rst
+case_of clocks_heavy_tree fail "FAULT skew" check-clocks "${flat[@]}" FLAT_OUT=$out/clocks_heavy \
+    FLAT_TOP_SPEF=$tiny/rop_slice.spef FLAT_BLOCK_SPEF=$tiny/rop_blend_heavy_clock.spef \
+    CLOCK_TABLE=$out/clock_latency_heavy.rst
+case_of budgets_good pass "BUDGET CHECK PASS func SS" check-budgets "${good[@]}" FLAT_OUT=$out/budgets_good
+case_of budgets_slow_net fail "disp_\* over its max budget" check-budgets "${flat[@]}" FLAT_OUT=$out/budgets_slow \
+    FLAT_TOP_SPEF=$tiny/rop_slice_slow_net.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef
+
+# Cell counts: a partition of SLVT hold buffers
+cells=(FINAL_BLOCK=tests/cases/checks/cells_rop_blend.v FINAL_TOP=tests/cases/checks/cells_rop_slice.v)
+case_of vt_slvt_cells fail "VT CHECK FAIL" check-vt "${cells[@]}"
+case_of hold_buffers fail "HOLD CHECK FAIL" check-hold "${cells[@]}"
+
+# Congestion of the placed top with M6 and M7 blocked over the partitions
+case_of congestion_blocked fail "CONGESTION CHECK FAIL" check-congestion CHECKS_DIR=$out/checks \
+    CONGESTION_EDIT=tests/cases/checks/congestion_blocked.tcl
+
+# Scan: a chain with one flop whose scan enable is tied low
+case_of scan_enable_tied fail "SCAN SHIFT FAIL" check-scan CHECKS_DIR=$out/checks SCAN_LEVELS=rop_blend \
+    FINAL_BLOCK=tests/cases/checks/scan_rop_blend.v
+
+# Four-state: the retire credit register without its reset
+sed '/retire_credit <= 1.b0;/d' rtl/top/rop_retire.sv > "$out/rop_retire.sv"
+case_of four_state_no_reset fail "FOUR STATE FAIL" check-four-state CHECKS_DIR=$out/checks FOUR_STATE_NETLISTS= \
+    "FOUR_STATE_RTL=\$(subst rtl/top/rop_retire.sv,$out/rop_retire.sv,\$(RTL_rop_slice)) sim/ICGx1_ASAP7_75t_R.v"
+
+echo "OWN CHECKS SELFTEST $([ $failures -eq 0 ] && echo PASS || echo "FAIL ($failures)")"
+[ $failures -eq 0 ]
