@@ -147,8 +147,10 @@ module blend_thread (
     assign quad_row[q] = row;
   end
 
-  // First-instruction stage, one cycle behind the pixel
+  // First-instruction stage, one cycle behind the pixel. Its quad slot is
+  // the open slot, which was loaded at the same edge.
   logic       first_valid;
+  logic [1:0] first_index;
   logic [3:0] first_thread;
 
   always_ff @(posedge clk) begin
@@ -159,8 +161,10 @@ module blend_thread (
   end
 
   always_ff @(posedge clk) begin
-    first_thread <= pixel_thread;
+    first_index <= pixel_index;
   end
+
+  assign first_thread = {open_slot, first_index};
 
   // A first instruction takes the operand stage, so the read stage holds its
   // instruction and the fetch stage holds behind it. Empty stages still fill,
@@ -360,7 +364,6 @@ module blend_thread (
       busy <= 16'd0;
       ready <= 16'd0;
       blocked <= 16'd0;
-      complete <= 16'd0;
       waiting <= 16'd0;
     end else begin
       for (int i = 0; i < 16; i++) begin
@@ -368,7 +371,6 @@ module blend_thread (
           busy[i] <= 1'b1;
           ready[i] <= ~first_word.last;
           blocked[i] <= 1'b0;
-          complete[i] <= 1'b0;
           waiting[i] <= 1'b0;
         end else begin
           if (freed[i]) begin
@@ -387,8 +389,6 @@ module blend_thread (
             blocked[i] <= ~written[i];
           else if (written[i])
             blocked[i] <= 1'b0;
-          if (finished[i])
-            complete[i] <= 1'b1;
         end
       end
     end
@@ -477,6 +477,15 @@ module blend_thread (
   logic [3:0] quad_finished;
   logic [3:0] done_candidates;
   logic [1:0] done_slot;
+
+  // A thread counts as complete once it is free again, or while its
+  // single-instruction result is in the post-operation stage. A quad's four
+  // pixels arrive on consecutive cycles, long before any of them finishes,
+  // so a free thread in a finishing quad has always finished.
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      complete[i] = ~busy[i] | (tile_load & tile_load_single & (tile_load_thread == 4'(i)));
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++)
