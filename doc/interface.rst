@@ -139,7 +139,10 @@ Retire
 ------
 
 ``retire_credit`` is 1 for one cycle for each quad, in tag order, and never
-before the edge at which the quad's last tile write is made. For a
+before the edge at which the quad's last tile write is made. The last
+write is the pixel with the latest write edge, which is not always pixel 3,
+and a pixel whose write is suppressed counts at the edge where it would
+have been written. For a
 one-instruction program without contention, the credit of a quad accepted
 at edge 0 rises at edge 13 (the latency limit is 14).
 
@@ -187,7 +190,9 @@ The senders see the restart at the edge that ends that cycle (edge *R*).
 The slice keeps ``frag_ready`` low and drops kills up to and including edge
 *R* + 4, so the first quad or kill can be accepted at edge *R* + 5, where
 ``frag_ready`` is 1. The restart comes at least 128 cycles after ``rst_n``
-is released. Both
+is released. The depth unit drives its first new kill no earlier than the
+cycle that ends at edge *R* + 5, since a kill sampled at *R* + 4 or before
+is dropped and its tag would never retire. Both
 senders must stop old traffic by edge *R* + 4. The depth unit takes all 64
 credits back and restarts its tags at 0. The resolve consumer discards any
 unfinished tile and expects the next beat to be row 0. A reset while
