@@ -95,6 +95,21 @@ def rgba(channels):
 SPECIAL = [0x0000, 0x8000, 0x3C00, 0xBC00, 0x3800, 0x3BFF, 0x7C00, 0xFC00, 0x7E00,
            0x0001, 0x03FF, 0x0400, 0x7BFF, 0x4000, 0x1400]
 
+# Other NaN patterns, subnormals of both signs, and values next to 1.0
+ODD = [0x7C01, 0xFE00, 0x7FFF, 0xFC01, 0x8001, 0x83FF, 0x8400, 0x3C01, 0xBBFF, 0x0401, 0xFBFF, 0x3400]
+
+# One-line programs that show a single unit or field on the tile word
+PROBES = {
+    "rcp": "rcp out, src, one, -zero",
+    "sel": "sel out, src, -src, -zero, c0, c1",
+    "min": "min out, src, one, zero, c0",
+    "max": "max out, src, one, zero, c1",
+    "sat": "sat out, src, two, -half",
+    "constants": "fma out, c0, one, c1",
+    "modifiers": "fma out, 1-src.a, -(1-c0), -dst.a",
+    "negated": "sel out, -(1-dst), -c1.a, src.a, c0.a, dst",
+}
+
 
 class Program:
     """An assembled program moved to its own microcode address."""
@@ -114,6 +129,10 @@ class Program:
             fmt = state.get("format", FMT_FP16)
         return (self.base | fmt << 8 | int(bool(state.get("logic_op_enable", 0))) << 10
                 | (state.get("logic_op", 0) & 0xF) << 11)
+
+
+def probe_programs():
+    return {name: asm.assemble(text) for name, text in PROBES.items()}
 
 
 def load_programs():
@@ -338,6 +357,23 @@ class Vectors:
             else:
                 channels.append(half(self.rng.uniform(-0.25, 1.5)))
         return rgba(channels)
+
+    def edge_channel(self, near):
+        """A channel for the probes: specials, values a few ulp from near, tiny or any bits."""
+        choice = self.rng.random()
+        if choice < 0.2:
+            return self.rng.choice(SPECIAL + ODD)
+        if choice < 0.5:
+            return (near + self.rng.randrange(-40, 41)) & 0xFFFF
+        if choice < 0.65:
+            return self.rng.randrange(1, 8) << 10 | self.rng.getrandbits(10) | self.rng.getrandbits(1) << 15
+        if choice < 0.8:
+            return self.rng.getrandbits(16)
+        return half(self.rng.uniform(-2.0, 2.0))
+
+    def edge_pixels(self, near):
+        channels = [(near >> (16 * channel)) & 0xFFFF for channel in range(4)]
+        return [rgba([self.edge_channel(value) for value in channels]) for _ in range(4)]
 
     def pixels(self, wild=False):
         source = self.wild_color if wild else self.color
@@ -671,6 +707,39 @@ def run_programs(programs):
     longest = max(stems, key=lambda stem: programs[stem]["length"])
     vectors.load(longest, 254)
     batch(40)
+    vectors.tile(0)
+
+    # Probes at distinct positions, resolved before any position is used twice. The
+    # fixed constants put NaNs, -0 and values next to the probe sources in every lane.
+    probes = probe_programs()
+    base = 100
+    for name in sorted(probes):
+        program = Program(name, probes[name], base)
+        for address, word in program.words:
+            vectors.ucode(address, word)
+        vectors.loaded[name] = program
+        base += program.length
+    constant_sets = [
+        (rgba([0x3CA5, 0x3A3F, 0x7C01, 0xB8E0]), rgba([0x2E80, 0x3BE7, 0x8000, 0xFE00])),
+        (rgba([0x7FFF, 0x0000, 0x2C3A, 0x4D21]), rgba([0x3560, 0x7C01, 0x7BFF, 0x7E00])),
+        (vectors.wild_color(), vectors.wild_color()),
+    ]
+    spot = 0
+    for constant0, constant1 in constant_sets:
+        for name in sorted(probes):
+            if spot + 24 > QUADS_PER_TILE:
+                vectors.tile(0, vectors.wild_color())
+                spot = 0
+            vectors.state(STATE_CTRL, vectors.loaded[name].ctrl())
+            vectors.state(STATE_CONST0, constant0)
+            vectors.state(STATE_CONST1, constant1)
+            near = constant1 if name == "max" else constant0
+            for index in range(24):
+                qx, qy = vectors.position(spot + index)
+                vectors.quad(vectors.edge_pixels(near), FULL, qx, qy)
+            spot += 24
+    vectors.tile(0, vectors.wild_color())
+
     vectors.tile(0)
     vectors.finish()
     return vectors
