@@ -514,13 +514,13 @@ module blend_thread (
   end
 
   // Checks
-  no_thread_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  no_thread_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !quad_start || (|slot_free));
 
-  thread_free_on_arrival: assert property (@(posedge clk) disable iff (!reset_n)
+  thread_free_on_arrival: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !pixel_valid || (!busy[pixel_thread] && !writing[pixel_thread]));
 
-  quad_row_shared: assert property (@(posedge clk) disable iff (!reset_n)
+  quad_row_shared: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pixel_valid && quad_open) || (pixel_row == quad_row[open_slot]));
 
 endmodule

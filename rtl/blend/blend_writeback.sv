@@ -66,10 +66,10 @@ module blend_writeback (
   assign park_thread = post_thread;
 
   // Checks
-  tile_write_in_own_pair: assert property (@(posedge clk) disable iff (!reset_n)
+  tile_write_in_own_pair: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !tile_load || (tile_load_thread[1:0] == write_pair));
 
-  single_never_parks: assert property (@(posedge clk) disable iff (!reset_n)
+  single_never_parks: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(post_result && post_single) || (direct && !(|pair_waiting)));
 
 endmodule

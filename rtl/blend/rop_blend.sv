@@ -515,10 +515,10 @@ module rop_blend #(
   // Slot checks. A pixel's index is the pair owned at its bank read edge, and
   // its write leaves in that pair's slot, so write and read edges differ by a
   // multiple of four.
-  pixel_in_read_pair: assert property (@(posedge clk) disable iff (!reset_n)
+  pixel_in_read_pair: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !pixel_valid || (disp_pixel_q == slot_q - 2'd1));
 
-  single_written_after_eight: assert property (@(posedge clk) disable iff (!reset_n)
+  single_written_after_eight: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(tile_load && tile_load_single)
     || ($past(pixel_valid, 6) && $past(operand_first, 5) && $past(operand_thread, 5) == tile_load_thread));
 
