@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from rop_model import asm  # noqa: E402
+from rop_model import isa  # noqa: E402
 from rop_model import slice as slice_model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -110,6 +111,20 @@ PROBES = {
     "negated": "sel out, -(1-dst), -c1.a, src.a, c0.a, dst",
 }
 
+# Every register r0 to r7 through both read ports, each read soon after its write
+REGISTER_PROGRAM = """
+        mul   r5, src, dst
+        fma   r6, r5, two, -src
+        fma   r7, r6, r5, c0
+        max   r4, r7, half, zero, r6
+        sel   r3, r4, -one, half, r7, r4
+        fma   r2, r3, r3, -c1.a
+        min   r1, r2, one, r5, c0
+        fma   r0, r1, 1-r4, zero
+        fma   r5, r0, r5, c1
+        fma   out, r5, half, r0
+"""
+
 
 class Program:
     """An assembled program moved to its own microcode address."""
@@ -131,8 +146,34 @@ class Program:
                 | (state.get("logic_op", 0) & 0xF) << 11)
 
 
+def encoded(*instructions):
+    """A program written as field values, for encodings that the assembler refuses."""
+    words = []
+    for address, fields in enumerate(instructions):
+        words.append((address, isa.encode(fields)))
+    state = {"format": FMT_FP16, "logic_op_enable": 0, "logic_op": 0, "const0": 0, "const1": 0}
+    return {"words": words, "state": state, "length": len(words)}
+
+
 def probe_programs():
-    return {name: asm.assemble(text) for name, text in PROBES.items()}
+    found = {name: asm.assemble(text) for name, text in PROBES.items()}
+    found["registers"] = asm.assemble(REGISTER_PROGRAM)
+
+    # Selects 10 to 15 read as 0.0, modifiers outside their operands are ignored,
+    # and posts 6 and 7 pass t. The ra and rb fields of a word that reads no
+    # register name registers that this program never writes.
+    found["fields"] = encoded(
+        {"opa": isa.SRC | isa.NEG, "opb": isa.C1 | isa.ALPHA, "opc": isa.DST | isa.ONE_MINUS | isa.NEG,
+         "opd": 10, "ope": 11, "ra": 6, "rb": 4, "post": 6, "wr": 1, "rd": 7},
+        {"opa": isa.RA | isa.ONE_MINUS, "opb": isa.ONE | isa.NEG | isa.ALPHA, "opc": 12,
+         "opd": isa.SRC | isa.NEG | isa.ONE_MINUS, "ra": 7, "post": isa.POST_MIN, "wr": 1, "rd": 2},
+        {"opa": isa.RB, "opb": isa.TWO, "opc": 13, "opd": 14,
+         "ope": isa.SRC | isa.NEG | isa.ONE_MINUS | isa.ALPHA, "rb": 2, "ra": 5,
+         "post": isa.POST_SEL, "wr": 1, "rd": 3, "last": 1})
+    found["post7"] = encoded(
+        {"opa": isa.SRC, "opb": 15, "opc": isa.C0 | isa.ONE_MINUS, "opd": isa.C1, "ope": 10,
+         "post": 7, "last": 1})
+    return found
 
 
 def load_programs():
@@ -740,6 +781,14 @@ def run_programs(programs):
             spot += 24
     vectors.tile(0, vectors.wild_color())
 
+    # every logic op, with the formats in turn
+    replace = vectors.load(pick(programs, "replace", "copy", length=1), base, select=False)
+    for op in range(16):
+        fmt = op % 4
+        vectors.state(STATE_CTRL, replace.base | fmt << 8 | 1 << 10 | op << 11)
+        for index in range(8):
+            qx, qy = vectors.position(8 * op + index)
+            vectors.quad(vectors.pixels(wild=True), vectors.random_coverage(), qx, qy)
     vectors.tile(0)
     vectors.finish()
     return vectors
