@@ -158,8 +158,8 @@ early:
 	signoff run signoff/rop_slice.toml --early build/rop_slice/synth.v
 
 bench:
-	signoff run signoff/rop_blend.toml --only lock,design,bench
-	signoff run signoff/rop_slice.toml --only lock,design,bench
+	signoff run signoff/rop_blend.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/rop_blend
+	signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/rop_slice
 
 checks: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py $(LEVEL) --def $(BUILD)/place.def
