@@ -1,10 +1,11 @@
 # Maroua-ROP implementation flow. One level at a time:
-#   make LEVEL=rop_blend place
-#   make LEVEL=rop_slice floorplan
+#   make LEVEL=rop_blend finish views
+#   make LEVEL=rop_slice finish
 
 LEVEL ?= rop_blend
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 BUILD := build/$(LEVEL)
 
 SHELL := bash
@@ -31,7 +32,7 @@ export SDC_FILE
 # Stage inputs are stamped by content, not by date, because the build folder
 # outlives the checkout. A stamp is rewritten only when the hash of its files,
 # its settings sections and its tool version changes.
-SECTIONS := Views|Synthesis|Floorplan|Power|Scan|Placement
+SECTIONS := Views|Synthesis|Floorplan|Power|Scan|Placement|Clock tree|Routing|Finish
 section = awk '/^\# ($(SECTIONS))/ { keep = ($$0 ~ /^\# ($(1))/) } keep' flow/$(LEVEL).tcl
 define stamp
 	@mkdir -p $(@D)
@@ -47,9 +48,10 @@ export EQUIV_LIBS := $(SS_LIBS) $(SRAM_LIBS)
 
 # The top reads the partition's views, which the partition's own run writes
 ifeq ($(LEVEL),rop_slice)
-BLOCK_VIEWS := build/rop_blend/rop_blend.lef $(foreach role,slow typical fast,build/rop_blend/rop_blend_$(role).lib)
+BLOCK_VIEWS := build/rop_blend/rop_blend.lef $(foreach role,slow typical fast,build/rop_blend/rop_blend_$(role).lib) \
+	build/rop_blend/final.gds
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=rop_blend views
+	$(MAKE) LEVEL=rop_blend views finish
 endif
 
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
@@ -97,7 +99,52 @@ floorplan: $(BUILD)/floorplan.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 
-# Partition views for the top, from the placed partition: an abstract, and a
+# Clock tree, then setup repair at SS and hold repair at FF, one session with
+# both corners from here on
+$(BUILD)/cts.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl,Views|Clock tree|Placement,$(PNR_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
+	CORNERS="SS FF" $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)
+	@cat $(BUILD)/cts.summary.rpt
+
+# Global routing, repair on its estimates, detailed routing
+$(BUILD)/route.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl,Views|Clock tree|Placement|Routing,$(PNR_VERSION))
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
+	CORNERS="SS FF" $(RUN_PNR) flow/route.tcl $(call PNR_LOG,route)
+	@cat $(BUILD)/route.summary.rpt
+
+# Extraction, routed repair where needed, fill, final database and reports
+$(BUILD)/finish.stamp: FORCE
+	$(call stamp,$(STAGE_SCRIPTS) flow/finish.tcl $(ROUTED_REPAIR_SCRIPT),Views|Clock tree|Placement|Routing|Finish,$(PNR_VERSION))
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.stamp
+	CORNERS="SS FF" ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) $(RUN_PNR) flow/finish.tcl $(call PNR_LOG,finish)
+	@cat $(BUILD)/final.timing.rpt $(BUILD)/final.summary.rpt
+
+# GDS: the level's DEF with the kit's cells and, at the top, the partition's
+# GDS. The SRAMs have no layout in the kit and stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS_rop_slice := build/rop_blend/final.gds
+BLOCK_LEFS_rop_slice := build/rop_blend/rop_blend.lef
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py $(BLOCK_GDS_$(LEVEL))
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --top $(LEVEL) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(BLOCK_LEFS_$(LEVEL)) \
+		--gds $(KIT_GDS) $(BLOCK_GDS_$(LEVEL)) --allow-empty 'fake.*' --out $@ $(call PNR_LOG,gds)
+	@tail -1 $(BUILD)/gds.log
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+
+# Partition views for the top, from the routed partition: an abstract, and a
 # timing model per corner, each in a session of its own
 VIEW_CORNER_slow := SS
 VIEW_CORNER_typical := TT
@@ -105,7 +152,7 @@ VIEW_CORNER_fast := FF
 $(BUILD)/views.sdc: $(SDC_FILE)
 	{ echo 'set ::skip_port_drivers 1'; cat $<; } > $@
 
-$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/place.odb $(BUILD)/views.sdc flow/views.tcl
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.odb $(BUILD)/views.sdc flow/views.tcl
 	CORNER=$(VIEW_CORNER_$*) VIEW_NAME=$(@F:.lib=) SDC_FILE=$(BUILD)/views.sdc \
 		$(RUN_PNR) flow/views.tcl $(call PNR_LOG,views_$*)
 
@@ -130,9 +177,9 @@ check-%: $(BUILD)/%.odb
 
 # Picture of the placed level for the documents
 IMAGE_PNG := doc/images/$(LEVEL).png
-$(IMAGE_PNG): $(BUILD)/place.odb flow/image.tcl
+$(IMAGE_PNG): $(BUILD)/final.odb flow/image.tcl
 	@mkdir -p $(@D)
-	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
 		$(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
 IMAGE_RESOLUTION_rop_blend := 0.25
 IMAGE_RESOLUTION_rop_slice := 0.4
@@ -170,14 +217,18 @@ test:
 model:
 	$(MAKE) -C model/murphi
 
-# Stages that are not built yet
-cts route finish signoff:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+# Both levels to GDS and through sign-off, the partition first. The top runs
+# even when the partition fails, and the target fails if either does.
+signoff:
+	$(MAKE) LEVEL=rop_blend finish views
+	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) || status=1; \
+	$(MAKE) LEVEL=rop_slice finish || exit 1; \
+	signoff run signoff/rop_slice.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 FORCE:
-.PHONY: FORCE synth floorplan global_place place views ir congestion image equiv ci-place ci-equiv early bench checks test model \
-	cts route finish signoff
+.PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
+	early bench checks test model signoff
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose

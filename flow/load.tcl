@@ -13,11 +13,22 @@ proc load_design {from} {
         read_lef $file
     }
 
-    # One corner a session: SS unless a view for another is being written
-    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-    set role [dict get {SS slow TT typical FF fast} $corner]
-    foreach file [concat [kit_libs $corner] $sram_libs [string map [list CORNER $role] $block_libs]] {
-        read_liberty $file
+    # One corner a session, SS unless a view for another is being written.
+    # Stages from the clock tree on load SS and FF together (CORNERS).
+    if {[info exists ::env(CORNERS)]} {
+        define_corners {*}[lmap corner $::env(CORNERS) { dict get {SS slow TT typical FF fast} $corner }]
+        foreach corner $::env(CORNERS) {
+            set role [dict get {SS slow TT typical FF fast} $corner]
+            foreach file [concat [kit_libs $corner] $sram_libs [string map [list CORNER $role] $block_libs]] {
+                read_liberty -corner $role $file
+            }
+        }
+    } else {
+        set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+        set role [dict get {SS slow TT typical FF fast} $corner]
+        foreach file [concat [kit_libs $corner] $sram_libs [string map [list CORNER $role] $block_libs]] {
+            read_liberty $file
+        }
     }
 
     if {[file extension $from] eq ".v"} {

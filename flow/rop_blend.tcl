@@ -64,3 +64,27 @@ set setup_margin 0
 set repair_tns_percent 100
 set scan_enable_max_fanout 80
 set report_path_count 20
+
+# Clock tree. Both levels build from the same LVT buffers on M5 wire, so that
+# the partition's latency tracks the top's over the corners.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_tree_options {}
+set hold_margin 10
+set hold_buffer_percent 10
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_lead 0
+set sram_clock_reach 80
+set sram_clock_buffer_delay 60
+set sram_clock_wire_delay 0.5
+
+# Routing: signals and clocks stay on M2 to M5
+set min_clock_layer M2
+set routing_adjustment 0.25
+set droute_iterations 64
+
+# Finish
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

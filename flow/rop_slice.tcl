@@ -95,3 +95,29 @@ set setup_margin 0
 set repair_tns_percent 100
 set scan_enable_max_fanout 80
 set report_path_count 20
+
+# Clock tree: the partition's buffers and wire layer. The partitions' models
+# carry their own tree's latency, which the builder takes off their branch.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+# The tile banks talk to all four partitions, whose flops land about 20 ps
+# ahead of the top's mean, so the SRAMs aim 30 ps ahead of it.
+set sram_clock_lead 30
+set sram_clock_reach 80
+set sram_clock_buffer_delay 60
+set sram_clock_wire_delay 0.5
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_tree_options {}
+set hold_margin 5
+set hold_buffer_percent 10
+
+# Routing: signals on M2 to M7, over the partitions on M6 and M7
+set min_clock_layer M2
+set routing_adjustment 0.25
+set droute_iterations 64
+
+# Finish
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,149 @@
+# Clock tree, then setup and hold repair against it
+
+source flow/load.tcl
+load_design $build/place.odb
+set block [ord::get_db_block]
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins come off the net here and are
+# hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            dict lappend sram_clock_pins [$inst getName] $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    {*}$clock_tree_options
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each
+# SRAM gets a BUFx12 of its own beside its pins. The buffer hangs on the tree
+# net within reach whose arrival best puts the SRAM at the flops' mean
+# arrival less sram_clock_lead. The new buffer is counted as a fixed delay and
+# the wire to it as a delay per micron, both at SS.
+proc arrival_at {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Candidates are the buffers of the ungated part of the tree only, since a
+# branch behind a clock gate would stop the SRAM's clock with it
+set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
+set dbu [$block getDbUnitsPerMicron]
+set tree_nets {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        set arrival [arrival_at [get_pins [$inst getName]/Y] slow]
+        if {$arrival ne ""} {
+            lappend tree_nets [list [$output getName] {*}[$inst getLocation] $arrival]
+        }
+    }
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The tree net within reach whose arrival, plus the buffer's delay and the
+# wire to it, comes nearest the target
+proc choose_tree_net {iterm buffer_delay} {
+    global tree_nets dbu sram_clock_reach sram_clock_wire_delay target
+    lassign [pin_center $iterm] pin_x pin_y
+    set chosen ""
+    set best 1e12
+    foreach candidate $tree_nets {
+        lassign $candidate net x y arrival
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $sram_clock_reach} continue
+        set miss [expr {abs($arrival + $buffer_delay + $sram_clock_wire_delay * $distance - $target)}]
+        if {$miss < $best} {
+            set best $miss
+            set chosen [list {*}$candidate $distance]
+        }
+    }
+    if {$chosen eq ""} {
+        error "no clock tree net within $sram_clock_reach um of [[$iterm getInst] getName]"
+    }
+    return $chosen
+}
+
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+dict for {name iterms} $sram_clock_pins {
+    set chosen [choose_tree_net [lindex $iterms 0] $sram_clock_buffer_delay]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_[string map {. _} $name]"]
+    $buffer setLocation {*}[pin_center [lindex $iterms 0]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet [lindex $chosen 0]]
+    set net [odb::dbNet_create $block "clknet_sram_[string map {. _} $name]"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    dict set sram_buffers $name [list $buffer $chosen]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Second pass: each SRAM's own buffer delay is now measured, and its buffer
+# moves to another tree net where that lands nearer the target
+dict for {name entry} $sram_buffers {
+    lassign $entry buffer chosen
+    set iterm [lindex [dict get $sram_clock_pins $name] 0]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set buffer_delay [expr {[arrival_at $pin slow] - [lindex $chosen 3] - $sram_clock_wire_delay * [lindex $chosen 4]}]
+    set better [choose_tree_net $iterm $buffer_delay]
+    if {[lindex $better 0] ne [lindex $chosen 0]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [$block findNet [lindex $better 0]]
+        set chosen $better
+    }
+    puts "clock tree: $name on [lindex $chosen 0], [format %.1f [lindex $chosen 3]] ps there,\
+        buffer [format %.1f $buffer_delay] ps, aiming at [format %.1f $target] ps"
+}
+detailed_placement
+estimate_parasitics -placement
+
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+file delete $build/cts.clock.rpt
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1 >> $build/cts.clock.rpt
+    report_clock_skew -corner $corner -digits 1 >> $build/cts.clock.rpt
+}
+report_checks -path_delay max -group_path_count $report_path_count -fields {fanout cap slew} \
+    -digits 1 > $build/cts.paths.rpt
+report_checks -path_delay min -group_path_count $report_path_count -digits 1 > $build/cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts.electrical.rpt
+report_stage cts
+save_stage cts
