@@ -9,15 +9,32 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins come off the net here and are
 # hung on the register tree once it is built.
-set sram_clock_pins {}
+set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            dict lappend sram_clock_pins [$inst getName] $iterm
+            dict lappend macro_clock_pins [$inst getName] $iterm
             $iterm disconnect
         }
     }
+}
+
+# A partition's own latency, midway between the earliest and the latest flop
+# of its slow model
+proc block_latency {master} {
+    global block_libs
+    foreach file [string map {CORNER slow} $block_libs] {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
+        set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) *\{\s*values\("([0-9.]+)}
+        if {[regexp [format $pattern min] $text -> early] && [regexp [format $pattern max] $text -> late]} {
+            return [expr {($early + $late) / 2}]
+        }
+    }
+    error "no clock tree latency for $master in $block_libs"
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -31,9 +48,9 @@ estimate_parasitics -placement
 
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each
 # SRAM gets a BUFx12 of its own beside its pins. The buffer hangs on the tree
-# net within reach whose arrival best puts the SRAM at the flops' mean
-# arrival less sram_clock_lead. The new buffer is counted as a fixed delay and
-# the wire to it as a delay per micron, both at SS.
+# net within reach whose arrival best puts the SRAM at the flops' mean arrival
+# less sram_clock_lead. The new buffer is counted as a fixed delay and the wire to it as a
+# delay per micron, both at SS.
 proc arrival_at {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -44,7 +61,7 @@ proc arrival_at {pin corner} {
 
 # Candidates are the buffers of the ungated part of the tree only, since a
 # branch behind a clock gate would stop the SRAM's clock with it
-set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
+set flop_mean [mean_clock_arrival clk slow]
 set dbu [$block getDbUnitsPerMicron]
 set tree_nets {}
 set nets [list [[$block findBTerm clk] getNet]]
@@ -70,8 +87,8 @@ proc pin_center {iterm} {
 
 # The tree net within reach whose arrival, plus the buffer's delay and the
 # wire to it, comes nearest the target
-proc choose_tree_net {iterm buffer_delay} {
-    global tree_nets dbu sram_clock_reach sram_clock_wire_delay target
+proc choose_tree_net {iterm buffer_delay target} {
+    global tree_nets dbu sram_clock_reach sram_clock_wire_delay
     lassign [pin_center $iterm] pin_x pin_y
     set chosen ""
     set best 1e12
@@ -92,32 +109,33 @@ proc choose_tree_net {iterm buffer_delay} {
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set sram_buffers {}
-dict for {name iterms} $sram_clock_pins {
-    set chosen [choose_tree_net [lindex $iterms 0] $sram_clock_buffer_delay]
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_[string map {. _} $name]"]
+set macro_buffers {}
+dict for {name iterms} $macro_clock_pins {
+    set target [expr {$flop_mean - $sram_clock_lead}]
+    set chosen [choose_tree_net [lindex $iterms 0] $sram_clock_buffer_delay $target]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[string map {. _} $name]"]
     $buffer setLocation {*}[pin_center [lindex $iterms 0]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [$block findNet [lindex $chosen 0]]
-    set net [odb::dbNet_create $block "clknet_sram_[string map {. _} $name]"]
+    set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
     }
-    dict set sram_buffers $name [list $buffer $chosen]
+    dict set macro_buffers $name [list $buffer $chosen $target]
 }
 detailed_placement
 estimate_parasitics -placement
 
 # Second pass: each SRAM's own buffer delay is now measured, and its buffer
 # moves to another tree net where that lands nearer the target
-dict for {name entry} $sram_buffers {
-    lassign $entry buffer chosen
-    set iterm [lindex [dict get $sram_clock_pins $name] 0]
+dict for {name entry} $macro_buffers {
+    lassign $entry buffer chosen target
+    set iterm [lindex [dict get $macro_clock_pins $name] 0]
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
     set buffer_delay [expr {[arrival_at $pin slow] - [lindex $chosen 3] - $sram_clock_wire_delay * [lindex $chosen 4]}]
-    set better [choose_tree_net $iterm $buffer_delay]
+    set better [choose_tree_net $iterm $buffer_delay $target]
     if {[lindex $better 0] ne [lindex $chosen 0]} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$block findNet [lindex $better 0]]
@@ -126,8 +144,30 @@ dict for {name entry} $sram_buffers {
     puts "clock tree: $name on [lindex $chosen 0], [format %.1f [lindex $chosen 3]] ps there,\
         buffer [format %.1f $buffer_delay] ps, aiming at [format %.1f $target] ps"
 }
-detailed_placement
+
+# The builder balances a partition by the latest flop of its model, which
+# leaves the partition's flops early against the top's. Buffers go in front of
+# such a partition's clock pin, one at a time, until its flops' mean is within
+# half a buffer of the top's.
 estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $sram_masters} continue
+    set name [$inst getName]
+    set latency [block_latency [[$inst getMaster] getName]]
+    lassign [pin_center [$inst findITerm clk]] pin_x pin_y
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set step 0.0
+    for {set count 0} {$count < $block_clock_buffers} {incr count} {
+        set early [expr {$flop_mean - $latency - [arrival_at [get_pins $name/clk] slow]}]
+        if {$early <= max($step / 2, $block_clock_tolerance)} break
+        set before [arrival_at [get_pins $name/clk] slow]
+        insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $name/clk] -location $location \
+            -buffer_name clkdelay_[string map {. _} $name]_$count -net_name clknet_delay_[string map {. _} $name]_$count
+        estimate_parasitics -placement
+        set step [expr {[arrival_at [get_pins $name/clk] slow] - $before}]
+    }
+    puts "clock tree: $name behind $count buffers, flops land [format %.1f $early] ps ahead of the mean"
+}
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent

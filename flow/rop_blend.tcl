@@ -39,7 +39,7 @@ set pins_south {
 set pdn_pin_layers {M5}
 set pdn_ring {{M5 M4} 0.12 0.072 0.3}
 set pdn_straps {
-    {M5 0.12 0.24 4.32 1.2}
+    {M5 0.12 0.24 2.16 1.2}
 }
 set pdn_connects {
     {M1 M2}

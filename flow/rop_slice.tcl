@@ -108,6 +108,11 @@ set sram_clock_lead 30
 set sram_clock_reach 80
 set sram_clock_buffer_delay 60
 set sram_clock_wire_delay 0.5
+# A partition's flops land about 30 ps ahead of the top's when the builder
+# balances its model's latest flop, and BUFx4 steps bring them back.
+set block_clock_buffer BUFx4_ASAP7_75t_L
+set block_clock_buffers 8
+set block_clock_tolerance 5
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
