@@ -10,6 +10,7 @@
 module blend_thread (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    reset_settled,
   input  logic                    test_enable,
 
   // Pixels from the dispatch port
@@ -514,13 +515,13 @@ module blend_thread (
   end
 
   // Checks
-  no_thread_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  no_thread_overflow: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !quad_start || (|slot_free));
 
-  thread_free_on_arrival: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  thread_free_on_arrival: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !pixel_valid || (!busy[pixel_thread] && !writing[pixel_thread]));
 
-  quad_row_shared: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  quad_row_shared: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !(pixel_valid && quad_open) || (pixel_row == quad_row[open_slot]));
 
 endmodule

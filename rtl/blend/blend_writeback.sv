@@ -6,7 +6,7 @@
 // parked results come next and a later-instruction result takes the slot
 // only if none of them wants it.
 module blend_writeback (
-  input  logic              reset_n,
+  input  logic              reset_settled,
   input  logic              clk,
   input  logic [1:0]        slot,
   input  logic              post_valid,
@@ -66,10 +66,10 @@ module blend_writeback (
   assign park_thread = post_thread;
 
   // Checks
-  tile_write_in_own_pair: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  tile_write_in_own_pair: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !tile_load || (tile_load_thread[1:0] == write_pair));
 
-  single_never_parks: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  single_never_parks: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !(post_result && post_single) || (direct && !(|pair_waiting)));
 
 endmodule

@@ -48,6 +48,8 @@ module rop_blend #(
 
   // Ports
   logic        reset_n;
+  logic        reset_settled;
+  logic [1:0]  edges_seen;
   logic [1:0]  slot_q;
   logic        disp_valid_q;
   logic [1:0]  disp_kind_q;
@@ -196,6 +198,7 @@ module rop_blend #(
   blend_thread u_thread (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .reset_settled       (reset_settled),
     .test_enable         (scan_en),
     .pixel_valid         (pixel_valid),
     .pixel_index         (disp_pixel_q),
@@ -485,7 +488,7 @@ module rop_blend #(
 
   // Write slot
   blend_writeback u_writeback (
-    .reset_n          (reset_n),
+    .reset_settled    (reset_settled),
     .clk              (clk),
     .slot             (slot_q),
     .post_valid       (post_valid),
@@ -512,13 +515,22 @@ module rop_blend #(
 
   assign unused_bits = ^{scan_in, fetched_word[63:INSTRUCTION_BITS], operand_word.ra, operand_word.rb, post_control.post};
 
+  // Assertion guard only, which synthesis drops. A random start leaves reset_n unknown until
+  // the top's rst_n has reached it, so the checks also wait out the first two edges.
+  initial edges_seen = 2'b00;
+
+  always @(posedge clk)
+    edges_seen <= {edges_seen[0], 1'b1};
+
+  assign reset_settled = edges_seen[1] & reset_n;
+
   // Slot checks. A pixel's index is the pair owned at its bank read edge, and
   // its write leaves in that pair's slot, so write and read edges differ by a
   // multiple of four.
-  pixel_in_read_pair: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  pixel_in_read_pair: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !pixel_valid || (disp_pixel_q == slot_q - 2'd1));
 
-  single_written_after_eight: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  single_written_after_eight: assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
     !(tile_load && tile_load_single)
     || ($past(pixel_valid, 6) && $past(operand_first, 5) && $past(operand_thread, 5) == tile_load_thread));
 

@@ -4,6 +4,7 @@ module rop_ingress
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_settled,
   input  logic         scan_en,
   input  logic         frag_open,
 
@@ -145,6 +146,6 @@ module rop_ingress
 
   assign config_quiet = (quiet_count != 3'd0);
 
-  tag_order : assert property (@(posedge clk) disable iff (reset !== 1'b0) !quad_valid || (quad_tag == next_ptr[5:0]));
+  tag_order : assert property (@(posedge clk) disable iff (reset_settled !== 1'b1) !quad_valid || (quad_tag == next_ptr[5:0]));
 
 endmodule

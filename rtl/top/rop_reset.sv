@@ -5,6 +5,7 @@ module rop_reset (
   input  logic clear_last,
   output logic rst_q1,
   output logic reset,
+  output logic reset_settled,
   output logic frag_open,
   output logic kill_open,
   output logic retire_restart,
@@ -14,6 +15,7 @@ module rop_reset (
   logic       rst_q2;
   logic       cleared;
   logic [2:0] wake_count;
+  logic [1:0] edges_seen;
 
   // The partitions take rst_q1 and register it once, so both levels leave reset together
   always_ff @(posedge clk) begin
@@ -22,6 +24,15 @@ module rop_reset (
   end
 
   assign reset = !rst_q2;
+
+  // Assertion guard only, which synthesis drops. A random start leaves rst_q2 unknown until
+  // rst_n has passed both registers, so the checks also wait out the first two edges.
+  initial edges_seen = 2'b00;
+
+  always @(posedge clk)
+    edges_seen <= {edges_seen[0], 1'b1};
+
+  assign reset_settled = edges_seen[1] & rst_q2;
 
   // Restart pulse at the end of the reset clear (seen by the senders at edge R). frag_ready may
   // rise at R+4 and kills count from R+5 on.

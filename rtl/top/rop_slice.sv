@@ -27,6 +27,7 @@ module rop_slice (
   // Reset and restart
   logic                rst_q1;
   logic                reset;
+  logic                reset_settled;
   logic                frag_open;
   logic                kill_open;
   logic                clear_last;
@@ -112,6 +113,7 @@ module rop_slice (
     .clear_last     (clear_last),
     .rst_q1         (rst_q1),
     .reset          (reset),
+    .reset_settled  (reset_settled),
     .frag_open      (frag_open),
     .kill_open      (kill_open),
     .retire_restart (retire_restart),
@@ -121,6 +123,7 @@ module rop_slice (
   rop_ingress u_ingress (
     .clk             (clk),
     .reset           (reset),
+    .reset_settled   (reset_settled),
     .scan_en         (scan_en),
     .frag_open       (frag_open),
     .frag_valid      (frag_valid),
@@ -240,7 +243,7 @@ module rop_slice (
 
   rop_tile_buffer u_tile_buffer (
     .clk                 (clk),
-    .reset               (reset),
+    .reset_settled       (reset_settled),
     .dispatch_read_valid (bank_read_valid),
     .dispatch_read_row   (bank_read_row),
     .resolve_read_valid  (resolve_read_valid),

@@ -1,7 +1,7 @@
 // Tile buffer: eight 128x64 SRAMs as four bank pairs, row bit 7 picks the macro of a pair
 module rop_tile_buffer (
   input  logic             clk,
-  input  logic             reset,
+  input  logic             reset_settled,
 
   input  logic [3:0]       dispatch_read_valid,
   input  logic [3:0][7:0]  dispatch_read_row,
@@ -150,11 +150,11 @@ module rop_tile_buffer (
   );
 
   // One writer per pair at a time
-  single_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(clear_valid && (part_write_valid != 4'd0)));
+  single_writer : assert property (@(posedge clk) disable iff (reset_settled !== 1'b1) !(clear_valid && (part_write_valid != 4'd0)));
 
   // A read never meets a write of the same row of the same macro
   for (genvar j = 0; j < 4; j++) begin : g_hazard
-    read_after_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    read_after_write : assert property (@(posedge clk) disable iff (reset_settled !== 1'b1)
       !(read_valid[j] && (write_low[j] || write_high[j]) && (read_row[j][7] ? write_high[j] : write_low[j]) && (read_row[j][6:0] == write_addr[j])));
   end
 
