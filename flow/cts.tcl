@@ -169,6 +169,9 @@ foreach inst [$block getInsts] {
     puts "clock tree: $name behind $count buffers, flops land [format %.1f $early] ps ahead of the mean"
 }
 
+# Repair's own fan-out trees are kept small. On a 51-load net the flow's timer
+# read 114 ps of slew where sign-off read 372 ps against a limit of 320.
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

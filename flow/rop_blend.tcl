@@ -73,6 +73,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
+set repair_max_fanout 24
 set hold_margin 10
 set hold_buffer_percent 10
 set sram_clock_buffer BUFx12_ASAP7_75t_L

@@ -116,6 +116,7 @@ set block_clock_tolerance 5
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
+set repair_max_fanout 24
 set hold_margin 5
 set hold_buffer_percent 10
 

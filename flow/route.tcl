@@ -32,6 +32,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/route.con
 # global routing at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
