@@ -15,3 +15,24 @@ blend-place-1,rop_blend,place,0.0496,0,,0,,5242,26766,2bda815
 slice-synth-2,rop_slice,synth,,,,,,5352.8,14090,2bda815
 slice-place-5,rop_slice,place,0.1056,0,,0,,6465,20548,2bda815
 ci-gates-1,rop_blend,global_place,,,,,,,,2bda815
+blend-route-1,rop_blend,finish,0.0409,0,0.0102,0,0,5483,,none
+blend-route-2,rop_blend,route,0.0398,0,0.0090,0,3,,,none
+blend-route-3,rop_blend,route,,,,0,19,,,none
+blend-route-3b,rop_blend,route,0.0190,0,0.0090,0,3,,,none
+blend-route-4,rop_blend,finish,0.0166,0,0.0098,0,0,,,none
+blend-final-1,rop_blend,finish,0.0205,0,0.0089,0,0,,,none
+blend-signoff-1,rop_blend,signoff,0.0274,0,0.0087,,0,,,none
+blend-final-2,rop_blend,finish,0.0293,0,0.0117,0,0,5285,27710,6711414
+slice-cts-1,rop_slice,cts,0.0684,0,,,,45769,,none
+slice-cts-2,rop_slice,cts,0.0724,0,,,,45753,,none
+slice-cts-3,rop_slice,cts,0.0771,0,,,,45699,,none
+slice-cts-4,rop_slice,cts,0.0935,0,,,,45727,,none
+slice-final-1,rop_slice,finish,0.0998,0,0.0061,0,0,46404,28491,6711414
+blend-signoff-2,rop_blend,signoff,0.0372,0,0.0107,,0,5285,27710,6711414
+blend-final-3,rop_blend,finish,0.0295,0,0.0100,0,0,5273,,none
+blend-signoff-3,rop_blend,signoff,0.0393,0,0.0099,,0,5273,,none
+blend-final-4,rop_blend,finish,0.0320,0,0.0103,0,0,5283,,dc12e75
+slice-final-2,rop_slice,finish,0.0580,0,0.0090,0,0,46398,,none
+slice-cts-5,rop_slice,finish,0.0736,0,0.0057,0,0,46409,,none
+slice-cts-6,rop_slice,finish,0.0316,0,0.0088,0,0,46394,,none
+slice-final-3,rop_slice,finish,0.1100,0,0.0084,0,0,46438,,dc12e75
