@@ -1,6 +1,7 @@
 """Stream a level's DEF to GDS with the layouts of its cells and blocks."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -21,9 +22,11 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    # LEF paths in the .lyt count from the DEF's folder, so they are given here
-    # in full and the DEF's own LEF lookup is turned off.
-    options.lefdef_config.lef_files = args.lef
+    # LEF paths count from the DEF's folder, and a LEF that is not found there
+    # is left out with only a warning, which places a mirrored block at the
+    # wrong spot. So every path is made absolute, and the DEF's own LEF lookup
+    # is turned off.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
