@@ -69,3 +69,16 @@ partition's ``tile_wr_valid`` high together. Some register on the partition's
 write path is left out of reset, or leaves it a cycle late, and holds its
 random start value. This is for the RTL to settle and stays on the pending
 list.
+
+Result
+------
+
+The fourth whole run (``blend-signoff-4``, on ``blend-final-4`` at commit
+dc12e75, with the RTL's reset-pipeline fix for the assertions in place) gave
+``SIGNOFF PASS rop_blend: 27 passed``, with these figures::
+
+    setup_slack_ns=0.044171 hold_slack_ns=0.00928 ir_drop_pct=0.294 clock_latency_ns=0.247
+    clock_skew_ns=0.037 utilisation_pct=56.27 power_mw=22.953
+
+It was run with ``--record``, which wrote the partition's rows of
+``runs/signoff.csv``.

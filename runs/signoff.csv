@@ -1,0 +1,18 @@
+name,figure,value
+rop_blend,bench_cycles,3631
+rop_blend,bench_quad_latency_cycles,13
+rop_blend,bench_quad_rate_pct,100
+rop_blend,bench_rate_n2_pct,99.88
+rop_blend,bench_rate_n3_pct,99.53
+rop_blend,cell_area_um2,3979.25
+rop_blend,core_area_um2,9389.05
+rop_blend,die_area_um2,9816.42
+rop_blend,excepted_endpoints,0
+rop_blend,exceptions,2
+rop_blend,hold_slack_ns,0.00928
+rop_blend,period_ns,1.25
+rop_blend,power_mw,22.9525
+rop_blend,setup_slack_ns,0.044171
+rop_blend,synth_cells,24522
+rop_blend,timed_endpoints,18126
+rop_blend,wire_length_um,179120
