@@ -37,4 +37,5 @@ slice-cts-5,rop_slice,finish,0.0736,0,0.0057,0,0,46409,,none
 slice-cts-6,rop_slice,finish,0.0316,0,0.0088,0,0,46394,,none
 slice-final-3,rop_slice,finish,0.1100,0,0.0084,0,0,46438,,dc12e75
 blend-signoff-4,rop_blend,signoff,0.0442,0,0.0093,,0,5283,,dc12e75
-slice-signoff-1,rop_slice,signoff,,,,,,,,dc12e75
+slice-signoff-1,rop_slice,signoff,0.1226,0,0.0082,,0,46438,,dc12e75
+slice-signoff-2,rop_slice,signoff,,,,,,46438,,5cc7e02
