@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-PHYSICAL_CELLS = ["TAPCELL_ASAP7_75t_R", "TAPCELL_ASAP7_75t_L", "TAPCELL_ASAP7_75t_SL"]
+PHYSICAL_CELLS = [f"{cell}_ASAP7_75t_{flavor}"
+                  for cell in ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
+                  for flavor in ("R", "L", "SL")]
 PRIMITIVE = re.compile(r"^primitive\b.*?^endprimitive\b[^\n]*\n", re.S | re.M)
 
 
