@@ -430,8 +430,9 @@ cells in the spine, the spine's free area (7,260 - 3,184 um2) is 56% full
 before halos, the clock tree and repair buffers. The first synthesis decides
 the spine width, and the die follows from it at 1.5:1.
 
-The integrator fills in this table from the first synthesis and placement of
-each level.
+The first synthesis and placement of each level replaced the estimates as
+follows. Synthesized areas include the SRAMs. Each figure names the run in
+``runs/runs.csv`` that made it.
 
 .. list-table::
    :header-rows: 1
@@ -439,44 +440,50 @@ each level.
 
    * - figure
      - estimate
-     - synthesized
+     - measured
      - run
    * - partition cells
      - 24,000
-     - not yet synthesized
-     -
+     - 24,525
+     - blend-synth-3
    * - partition cell area
      - 2,900 um2
-     - not yet synthesized
-     -
+     - 3,343 um2 (4,607 with SRAMs)
+     - blend-synth-3
    * - partition flops
      - 4,400 at most
-     - not yet synthesized
-     -
+     - 4,335
+     - blend-synth-3
    * - partition outline
      - 101 x 76 um
-     - not yet placed
-     -
+     - 113.616 x 86.4 um
+     - blend-final-4
    * - top cells of its own
      - 14,000
-     - not yet synthesized
-     -
+     - 14,090
+     - slice-synth-2
    * - top cell area
      - 2,300 um2
-     - not yet synthesized
-     -
+     - 2,169 um2 (5,353 with SRAMs)
+     - slice-synth-2
    * - top flops
      - 4,000
-     - not yet synthesized
-     -
+     - 3,976
+     - slice-synth-2
    * - spine width
      - 44 um
-     - not yet placed
-     -
+     - 45.5 um, channels 11.88 um
+     - slice-final-3
    * - die
      - 248 x 165 um
-     - not yet placed
-     -
+     - 280.26 x 186.84 um
+     - slice-final-3
+
+The partition came out 12% larger than its outline estimate, because its
+placed cells need 3,979 um2 and the SRAM halos take rows. The die grew with
+it at 1.5:1. The first synthesis of the partition had 4,657 flops, more than
+its four chains can hold, and registers that carried constants or duplicated
+pipeline state were removed to reach 4,335 (four chains of 1,083 and 1,084).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -596,11 +603,11 @@ chains          owner          ports
 18 to 21        ``u_blend_se`` ``scan_in[21:18]``, ``scan_out[21:18]``
 =============== ============== ===================================
 
-The top's 4,000 flops (estimate) fill its six chains to about 670 each. A
-partition's four chains hold at most 4,400 flops. The thread colors alone are
-2,048 flops and the port registers 234, which leaves about 2,100 for the
-pipeline, scoreboard and thread control. The first synthesis must confirm
-that it fits. A full load at 100 MHz takes 11 us per 1,100 flops.
+The top's 3,976 flops fill its six chains to 661 to 663 each. A partition's
+4,335 flops fill its four chains to 1,083 and 1,084, against 1,100. The
+thread colors alone are 2,048 flops and the port registers 234. A full load
+at 100 MHz takes 11 us per 1,100 flops. Every chain was shifted through on
+the routed netlists (``make check-scan``).
 
 Power
 -----
@@ -660,3 +667,19 @@ shift simulation through each chain, a short four-state simulation in which
 no control output is unknown after reset, flat timing across both levels,
 and the targets that sign-off does not measure (SLVT share, insertion delay
 and skew across the levels, hold-buffer area, utilization).
+
+The Murphi models ran with no error: the tag protocol in 959,624 states and
+the dispatcher's issue cycle in 2,678,088 (``model/murphi/README.rst`` gives
+their sizes, what they leave out and each counterexample found while the
+rules above were being settled). The testbench has twelve runs, which reach
+100% of the RTL's lines and branches at both levels and catch 26 and 28 of 30
+drawn mutants and 20 of 20 in control logic (``make bench``).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 98946f8, after the partition lost its surplus
+flops and the assertions were made safe for random-start gate simulation.
+From then on an RTL change needs a reason from a report, a review row or a
+failing test. The whole rebuild from a clean checkout (``make signoff``) has
+not been recorded yet.
