@@ -224,6 +224,7 @@ signoff:
 	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) || status=1; \
 	$(MAKE) LEVEL=rop_slice finish || exit 1; \
 	signoff run signoff/rop_slice.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 FORCE:
