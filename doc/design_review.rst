@@ -39,7 +39,8 @@ their plusargs. A test or run that does not exist yet is marked so.
        The SRAM is the top-side register of both tile paths, which are
        timed flat as one-cycle paths.
      - slot assertions in the RTL, ``+test=latency`` (writes at edges 10
-       to 13), flat timing script (not written yet)
+       to 13), flat timing script ``make check-flat`` (written, not run
+       on the final layouts yet)
      - fixed
    * - R3
      - With ``done`` registered beside pixel 3's write register (edge 12),
@@ -182,10 +183,11 @@ their plusargs. A test or run that does not exist yet is marked so.
        2.6 W/mm2, and 1.3% (16 um pads at 1.6 W/mm2) scales to about 2.1%
        against the top's 2.0%, before the spine's logic power is added.
      - high
-     - None yet. The shares are locked, so the M8 and M9 strap widths and
-       pitch over the spine are set from the first drop run.
-     - drop run on the first top floorplan with macro power alone (not run
-       yet), sign-off's drop check
+     - Denser M5, M7 and M9 straps over the spine, set from the first
+       drop run (19.7 mV before, 9.6 mV after).
+     - drop run with macro power alone, ``slice-ir-4``: 1.14% on VDD and
+       1.52% on VSS. Sign-off's drop check of the top cannot run (see
+       ``signoff/pending``)
      - open
    * - D2
      - The skew limit allows a tile SRAM clock 100 ps after a partition's
@@ -200,9 +202,9 @@ their plusargs. A test or run that does not exist yet is marked so.
      - The partition holds ``tile_wr_*`` for the SRAM's hold time (-60 ps
        minimum output delay in its SDC), and the clock plan puts the tile
        SRAM clock pins no later than the partitions' mean leaf arrival.
-     - flat hold at FF and the hold-buffer area script (neither written
-       yet)
-     - open
+     - ``make check-hold`` on the final netlists: 4.20% of the top's cell
+       area, 2.62% over the slice. Flat hold at FF not run yet
+     - fixed
    * - D3
      - With 1 um halos, the 12 spine macros take about 640 um2 more of the
        spine, and its free area drops to about 3,440 um2. The top's
@@ -213,9 +215,10 @@ their plusargs. A test or run that does not exist yet is marked so.
        buffer in the west and east channels in front of their pins (about
        300 um2 of flops), and size the spine from the first synthesis with
        halos and buffers counted.
-     - utilization of the spine alone on the first placed top (the
-       floorplan check does not report it yet)
-     - open
+     - floorplan check on the placed top (``slice-place-5``): 53.5% of the
+       top's own area, with the whole spine's logic in the spine. The
+       channel placement was not needed
+     - not taken
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the
