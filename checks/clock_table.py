@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 MAX_INSERTION_PS = 600.0
-WINDOW_PS = 50.0
+MAX_SKEW_PS = 100.0
 CORNERS = ["SS", "FF"]
 PARTITIONS = ["u_blend_sw", "u_blend_nw", "u_blend_ne", "u_blend_se"]
 
@@ -55,9 +55,19 @@ def main():
     pins = defaultdict(dict)
     leaves = defaultdict(lambda: defaultdict(list))
     latest = defaultdict(dict)
+    top_range = {}
+    partition_range = {}
     for corner, rows in corners.items():
         sinks = [row["middle_ps"] for row in rows if row["kind"] in ("flop", "sram")]
         mean[corner] = statistics.fmean(sinks)
+        top_sinks = [row["middle_ps"] for row in rows
+                     if row["kind"] == "sram" or (row["kind"] == "flop" and row["owner"] not in PARTITIONS)]
+        partition_sinks = [row["middle_ps"] for row in rows if row["kind"] == "flop" and row["owner"] in PARTITIONS]
+        if not top_sinks or not partition_sinks:
+            print(f"FAIL  no top or partition sinks at {corner}")
+            return 2
+        top_range[corner] = (min(top_sinks), max(top_sinks))
+        partition_range[corner] = (min(partition_sinks), max(partition_sinks))
         for row in rows:
             if row["kind"] == "flop" and row["owner"] in PARTITIONS:
                 leaves[row["owner"]][corner].append(row["middle_ps"])
@@ -76,11 +86,12 @@ def main():
                 print(f"FAIL  no arrivals for {instance} at {corner}")
                 return 2
             leaf_mean = statistics.fmean(values)
-            offset = leaf_mean - mean[corner]
-            ok = latest[instance][corner] <= MAX_INSERTION_PS and abs(offset) <= WINDOW_PS
+            low, high = top_range[corner]
+            skew = max(max(values) - low, high - min(values))
+            ok = latest[instance][corner] <= MAX_INSERTION_PS and skew <= MAX_SKEW_PS
             misses += not ok
             cells += [f"{pin['late_ps']:.0f}", f"{min(values):.0f} / {leaf_mean:.0f} / {max(values):.0f}",
-                      f"{offset:+.0f}", "met" if ok else "missed"]
+                      f"{skew:.0f}", "met" if ok else "missed"]
         partition_rows.append(cells)
 
     sram_rows = []
@@ -94,10 +105,11 @@ def main():
             if row is None:
                 print(f"FAIL  no arrival for {name} at {corner}")
                 return 2
-            offset = row["middle_ps"] - mean[corner]
-            ok = row["late_ps"] <= MAX_INSERTION_PS and abs(offset) <= WINDOW_PS
+            low, high = partition_range[corner]
+            skew = max(high - row["middle_ps"], row["middle_ps"] - low)
+            ok = row["late_ps"] <= MAX_INSERTION_PS and skew <= MAX_SKEW_PS
             misses += not ok
-            cells += [f"{row['late_ps']:.0f}", f"{offset:+.0f}", "met" if ok else "missed"]
+            cells += [f"{row['late_ps']:.0f}", f"{skew:.0f}", "met" if ok else "missed"]
         sram_rows.append(cells)
 
     lines = [
@@ -113,11 +125,12 @@ def main():
         "    " + inputs["SS"].replace("SS.spef", "CORNER.spef"),
         "",
         "Latency is the arrival of the clock's rising edge after the ``clk`` port of",
-        "``rop_slice``. The budget is the specification's 600 ps of insertion delay",
-        "at every flop and SRAM clock pin, and a window of 50 ps either side of the",
-        "mean arrival over all flops and SRAMs of both levels, which keeps any two of",
-        "them within the 100 ps skew limit. The offset is taken from that mean, on the",
-        "middle of the early and late arrival.",
+        "``rop_slice``. The budget is the specification's: at most 600 ps of",
+        "insertion delay at every flop and SRAM clock pin, and at most 100 ps of skew",
+        "between any partition flop and any top flop or SRAM. The skew column gives",
+        "the worst such pair for the row (a partition's flops against every top flop",
+        "and SRAM, or an SRAM against every partition flop), on the middle of the",
+        "early and late arrival.",
         "",
         "The mean arrival is " + " and ".join(f"{mean[c]:.0f} ps at {c}" for c in CORNERS) + ".",
         "",
@@ -130,12 +143,12 @@ def main():
     ]
     header = ["instance"]
     for corner in CORNERS:
-        header += [f"pin {corner} (ps)", f"leaves {corner} (ps)", f"offset {corner}", f"budget {corner}"]
+        header += [f"pin {corner} (ps)", f"leaves {corner} (ps)", f"skew {corner} (ps)", f"budget {corner}"]
     lines += table(header, partition_rows)
     lines += ["", "SRAMs", "-----", ""]
     header = ["clock pin"]
     for corner in CORNERS:
-        header += [f"latency {corner} (ps)", f"offset {corner}", f"budget {corner}"]
+        header += [f"latency {corner} (ps)", f"skew {corner} (ps)", f"budget {corner}"]
     lines += table(header, sram_rows)
 
     with open(args.output, "w") as handle:
