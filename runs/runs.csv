@@ -40,3 +40,4 @@ blend-signoff-4,rop_blend,signoff,0.0442,0,0.0093,,0,5283,,dc12e75
 slice-signoff-1,rop_slice,signoff,0.1226,0,0.0082,,0,46438,,dc12e75
 slice-signoff-2,rop_slice,signoff,,,,,,46438,,5cc7e02
 blend-synth-3,rop_blend,synth,,,,,,4607.2,24525,dc12e75
+slice-signoff-3,rop_slice,signoff,0.1226,0,0.0082,,0,46438,,392e703

@@ -2,8 +2,31 @@ Sign-off of rop_slice
 =====================
 
 Excerpts of the sign-off reports of the routed top, ``slice-final-3``. The
-whole run was stopped during ``drc`` because the merged GDS placed three
-partition copies wrongly. LVS and DRC then ran again on the corrected GDS.
+first whole run was stopped during ``drc`` because the merged GDS placed three
+partition copies wrongly. The whole run on the corrected GDS
+(``slice-signoff-3``) is the one that stands.
+
+Whole run slice-signoff-3
+-------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row rop_slice:drc: remove the row
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+            note: 108072 markers lie in 13 rules that stock blocks break too, and are not judged
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3877.2 period_ns=1.25 setup_slack_ns=0.1226 hold_slack_ns=0.008157
+    SIGNOFF FAIL rop_slice (not signed off): 26 passed; failed: drc, record; open: power, ir
+
+The drc and record failures were stale pending rows and were removed after
+this run.
 
 Whole run, stopped during drc
 -----------------------------
