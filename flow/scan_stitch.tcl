@@ -87,7 +87,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
-    set out_net [odb::dbNet_create $block "[$scan_out getName].net"]
+    # A plain name: escaped names are not matched when parasitics are read
+    # under a hierarchical path
+    set out_net [odb::dbNet_create $block "scan_out_net_[expr {$chain + $scan_chain_offset}]"]
     [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
     puts "scan chain [expr {$chain + $scan_chain_offset}]: $position flops"
