@@ -42,11 +42,21 @@ set outside [at_mean_arrival clk]
 # register needs about 70 ps from clock to output at SS with derate, and up to
 # 100 um of buffered wire across the spine and channel takes about 120 ps
 # (1.1 ps/um with BUFx4 every 50 um). 300 ps leaves a stage for fanout.
-set registered_inputs [get_ports {rst_n slot disp_*}]
+set registered_inputs [get_ports {slot disp_*}]
 set_input_delay {*}$outside -max 300 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 300 [get_ports done_*]
-set_output_delay {*}$outside -min 0 [get_ports done_*]
+
+# The top's capture registers for done_* are clocked up to about 5 ps after
+# the partition's mean at FF (first flat run of the routed levels), so our
+# outputs hold 20 ps past our own clock.
+set_output_delay {*}$outside -min -20 [get_ports done_*]
+
+# The top's reset synchronizer sits in the spine and drives all four
+# partitions, so the far ones see its output up to about 330 ps after the
+# edge (first flat run of the routed levels). 360 ps leaves 30 ps for that.
+set_input_delay {*}$outside -max 360 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The tile paths have no register at the top, since the bank SRAM stands in
 # for it. A read takes about 555 ps there at SS: 240 ps of access (218 ps with
@@ -56,8 +66,11 @@ set_output_delay {*}$outside -min 0 [get_ports done_*]
 # fanout to both macros of the pair, and 55 ps of derated SRAM setup. Our
 # side is one port register by the pin (about 100 ps), so of the 1210 ps
 # after uncertainty the top gets 810 ps each way. What it does not use is
-# room for skew between the bank clock pins and our registers.
-set_input_delay {*}$outside -max 810 [get_ports tile_rd_data]
+# room for skew between the bank clock pins and our registers. The first
+# flat run of the routed levels measured reads of up to 820 ps at the top,
+# since the bank clock pins come early, so reads get 840 ps and our port
+# registers the remaining 370 ps.
+set_input_delay {*}$outside -max 840 [get_ports tile_rd_data]
 set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
 set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
 
@@ -66,8 +79,13 @@ set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
 # bank write pins would stand in the crowded spine.
 set_output_delay {*}$outside -min -60 [get_ports tile_wr_*]
 
-# Scan ports, half a cycle each way
-set_input_delay {*}$outside -max 625 [get_ports scan_in]
+# Scan ports. The chains run straight to the top's own scan ports, which
+# get half a cycle (625 ps) at the top, and then up to about 300 ps of
+# buffered wire across the die to the far partitions: up to 917 ps in the
+# flat runs of the routed levels. 1000 ps each way leaves our side 210 ps for
+# the pin's buffer and the wire to the first or last flop of the chain. In
+# this mode scan_en is held low, so these paths carry no data.
+set_input_delay {*}$outside -max 1000 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 625 [get_ports scan_out]
+set_output_delay {*}$outside -max 1000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -34,12 +34,14 @@ set outside [at_mean_arrival clk]
 
 # Functional ports keep their functional budgets, which are set by wire and
 # logic at the top and do not scale with the period.
-set registered_inputs [get_ports {rst_n slot disp_*}]
+set registered_inputs [get_ports {slot disp_*}]
 set_input_delay {*}$outside -max 300 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
+set_input_delay {*}$outside -max 360 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max 300 [get_ports done_*]
-set_output_delay {*}$outside -min 0 [get_ports done_*]
-set_input_delay {*}$outside -max 810 [get_ports tile_rd_data]
+set_output_delay {*}$outside -min -20 [get_ports done_*]
+set_input_delay {*}$outside -max 840 [get_ports tile_rd_data]
 set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
 set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
 

@@ -503,23 +503,28 @@ tile paths, at about 1.1 ps/um with a BUFx4 every 50 um.
      - max
      - min
      - top's side
-   * - ``disp_*``, ``slot``, ``rst_n``
+   * - ``disp_*``, ``slot``
      - in
      - 300 ps
      - 0 ps
      - top register's clock to output (70 to 100 ps) and 120 ps of wire
+   * - ``rst_n``
+     - in
+     - 360 ps
+     - 0 ps
+     - the spine's reset synchronizer, fanned out to all four partitions
    * - ``done_*``
      - out
      - 300 ps
-     - 0 ps
+     - -20 ps
      - 120 ps of wire and the top register's setup
    * - ``tile_rd_data``
      - in
-     - 810 ps
+     - 840 ps
      - 0 ps
      - SRAM access 218 ps with 10% derate (240 ps), pair select and 4:1 slot
        mux (about 95 ps), and the channel crossing (about 220 ps), about 555
-       ps in all
+       ps in all, and the bank clock pins' lead on the partition's registers
    * - ``tile_wr_*``
      - out
      - 810 ps
@@ -529,15 +534,33 @@ tile paths, at about 1.1 ps/um with a BUFx4 every 50 um.
        derate, about 375 ps in all
    * - ``scan_in``, ``scan_out``
      - in, out
-     - half the period
+     - 1,000 ps (func), half the period (shift)
      - 0 ps
-     - a short wire to the next chain segment
+     - the top's own scan port (half the period at the top) and the wire
+       through the channels
 
 The partition's side of each path is one port register by the pin, which
 needs about 100 ps. Of the 1,210 ps left after uncertainty, the top gets
-810 ps on each tile path and keeps about 255 ps (read) and 435 ps (write) as
-room for skew between the bank clock pins and the partition's registers. The
-registered ports are easy on both sides.
+840 ps for reads and 810 ps for writes. The registered ports are easy on both
+sides.
+
+The first flat run of the two routed levels (``make check-budgets`` on the
+layouts of slice-signoff-3 and blend-signoff-4) found four budgets that the
+top could not keep, although flat timing met on all of their paths. Four
+rows of the table were widened to what that run measured, with margin, and
+the partition was closed again against them:
+
+- ``tile_rd_data`` from 810 to 840 ps: reads took up to 819.5 ps, because
+  the bank clock pins are clocked ahead of the partition's registers.
+- ``rst_n`` from 300 to 360 ps: the far partitions saw the reset up to
+  326.9 ps after the edge.
+- ``scan_in`` and ``scan_out`` in functional mode from half the period to
+  1,000 ps: the chains run straight to the top's scan ports, which have half
+  the period at the top, and the wire across the die added up to 217 ps in
+  that run and 292 ps in a later one. These paths carry no data in
+  functional mode, where ``scan_en`` is held low.
+- ``done_*`` minimum from 0 to -20 ps: the top's capture registers were
+  clocked up to 4.9 ps after the partition's mean at FF.
 
 The -60 ps minimum on ``tile_wr_*`` makes the partition hold its write data
 for the SRAM's 50 ps hold time (55 ps with derate) after its clock. We put

@@ -22,28 +22,33 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["disp_*", "slot*", "rst_n"]
+name = ["disp_*", "slot*"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
 name = ["done_*"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = ["tile_rd_data*"]
-input_ns = [0.0, 0.81]
+input_ns = [0.0, 0.84]
 
 [[timing.port]]
 name = ["tile_wr_*"]
 output_ns = [-0.06, 0.81]
 
+# Scan ports: the top's half cycle and the wire from its scan ports
 [[timing.port]]
 name = ["scan_in*"]
-input_pct = [0, 50]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_pct = [0, 50]
+output_ns = [0.0, 1.0]
 
 # The kit's SRAM models do not match their LEF pins, so ours stand in. Their
 # Liberty is typical-only and serves every corner, with the SDC's 10% derate.
