@@ -55,6 +55,8 @@ $(BLOCK_VIEWS) &: FORCE
 endif
 
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
+# The top's repair also keeps to the partition's port budgets
+BUDGET_SCRIPTS := flow/block_budgets.tcl constraints/rop_blend.func.sdc
 PNR_LOG = 2>&1 | tee $(BUILD)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
 # Synthesis
@@ -102,7 +104,7 @@ place: $(BUILD)/place.odb
 # Clock tree, then setup repair at SS and hold repair at FF, one session with
 # both corners from here on
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl,Views|Clock tree|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl $(BUDGET_SCRIPTS),Views|Clock tree|Placement,$(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 	CORNERS="SS FF" $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)
@@ -110,7 +112,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 
 # Global routing, repair on its estimates, detailed routing
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl,Views|Clock tree|Placement|Routing,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl $(BUDGET_SCRIPTS),Views|Clock tree|Placement|Routing,$(PNR_VERSION))
 
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
 	CORNERS="SS FF" $(RUN_PNR) flow/route.tcl $(call PNR_LOG,route)
@@ -219,11 +221,13 @@ model:
 
 # Both levels to GDS and through sign-off, the partition first. The top runs
 # even when the partition fails, and the target fails if either does.
+# SIGNOFF_ARGS=--record also renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) LEVEL=rop_blend finish views
-	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) || status=1; \
+	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) LEVEL=rop_slice finish || exit 1; \
-	signoff run signoff/rop_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -169,6 +169,12 @@ foreach inst [$block getInsts] {
     puts "clock tree: $name behind $count buffers, flops land [format %.1f $early] ps ahead of the mean"
 }
 
+# The partitions' port budgets bind the top's repair
+if {[llength $block_libs]} {
+    source flow/block_budgets.tcl
+    apply_block_budgets $block_budget_sdc [string map {CORNER slow} [lindex $block_libs 0]] $block_budget_margin
+}
+
 # Repair's own fan-out trees are kept small. On a 51-load net the flow's timer
 # read 114 ps of slew where sign-off read 372 ps against a limit of 320.
 set_max_fanout $repair_max_fanout [current_design]

@@ -118,6 +118,10 @@ set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
 set hold_margin 5
+# The partitions' port budgets, less 10 ps for the estimate of their flops'
+# mean arrival, are path constraints of the repair from the tree on
+set block_budget_sdc constraints/rop_blend.func.sdc
+set block_budget_margin 10
 set hold_buffer_percent 10
 
 # Routing: signals on M2 to M7, over the partitions on M6 and M7

@@ -31,6 +31,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/route.con
 # Repair against the global routes. Cells that move take their wires back to
 # global routing at the end of the incremental session.
 estimate_parasitics -global_routing
+if {[llength $block_libs]} {
+    source flow/block_budgets.tcl
+    apply_block_budgets $block_budget_sdc [string map {CORNER slow} [lindex $block_libs 0]] $block_budget_margin
+}
 global_route -start_incremental
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
