@@ -1,10 +1,26 @@
-# Static drop of the grid with the SRAM power alone, fed at the bumps
+# Static drop of the grid, fed at the bumps. On the floorplan (IR_STAGE
+# floorplan, the default) only the SRAMs draw power, as the specification
+# asks of the first floorplan. On the routed level (IR_STAGE final) the
+# partitions draw their own sign-off power, the SRAMs theirs, and the top's
+# cells what the timer's power analysis gives them at the typical corner,
+# with its default activity and the extracted wires.
 
 source flow/load.tcl
 if {![info exists bump_pitch]} {
     error "$level has no bumps: its drop is judged from its supply pins at sign-off"
 }
-load_design $build/floorplan.odb
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "floorplan"}]
+if {$stage eq "final"} {
+    load_design $build/final.odb
+    read_spef $build/final.spef
+} else {
+    load_design $build/floorplan.odb
+}
+if {[info exists ::env(IR_SUPPLY_V)]} {
+    set supply_voltage $::env(IR_SUPPLY_V)
+}
+# A partition's own power in mW by master, where given, in place of its SRAMs'
+set block_power_mw [expr {[info exists ::env(IR_BLOCK_POWER_MW)] ? $::env(IR_BLOCK_POWER_MW) : {}}]
 
 # The platform gives M8 and M9 no resistance, which stops the analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -55,16 +71,51 @@ foreach net {VDD VSS} voltage [list $supply_voltage 0.0] {
     puts "$net: $pads bumps, $points feed points"
 }
 
-# SRAM power by macro as the specification states it, and none elsewhere.
-# A partition draws its own three SRAMs through its M5 pins.
+# SRAM power by macro as the specification states it. On the floorplan
+# nothing else draws power, and a partition draws its own three SRAMs through
+# its M5 pins. On the routed level a partition draws its sign-off power and
+# the standard cells keep the timer's figures.
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set macro_total 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    set power [expr {[dict exists $sram_power_mw $master] ? [dict get $sram_power_mw $master] : 0.0}]
+    if {[dict exists $block_power_mw $master]} {
+        set power [dict get $block_power_mw $master]
+    } elseif {[dict exists $sram_power_mw $master]} {
+        set power [dict get $sram_power_mw $master]
+    } elseif {$stage eq "final"} {
+        continue
+    } else {
+        set power 0.0
+    }
+    set macro_total [expr {$macro_total + $power}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
 }
+puts "macro power [format %.1f $macro_total] mW at [format %.2f $supply_voltage] V"
+if {$stage eq "final"} {
+    report_power
+}
 
-foreach net {VDD VSS} {
+# The worst node of each net, from the voltage file: the drop below the
+# supply on VDD, the rise above ground on VSS
+foreach net {VDD VSS} reference [list $supply_voltage 0.0] {
     analyze_power_grid -net $net -vsrc $build/bumps_$net.vsrc \
         -voltage_file $build/ir_$net.csv
+    set channel [open $build/ir_$net.csv]
+    gets $channel
+    set worst -1.0
+    set where ""
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        set drop [expr {abs([lindex $fields end] - $reference)}]
+        if {$drop > $worst} {
+            set worst $drop
+            set where "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
+        }
+    }
+    close $channel
+    if {$worst < 0} {
+        error "no node in $build/ir_$net.csv"
+    }
+    puts "IR drop $net [format %.2f [expr {1000 * $worst}]] mV at $where"
 }
