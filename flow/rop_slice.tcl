@@ -44,14 +44,16 @@ set pins_east_middle {
 # Power grid: M1 and M2 rails, M5 straps over the top's rows and SRAMs, sparse M6
 # and M7 straps that also join the partitions' M5 pins, and wide M8 and M9
 # straps. The M9 straps lie under the bumps (16 um pads, 50 um apart for each
-# rail, VSS 25 um east of VDD), with a further pair over the spine.
+# rail, VSS 25 um east of VDD), with a further pair over the spine. M8 carries
+# no signal, so its straps run every 12.5 um: with each partition drawing its
+# sign-off power, a 25 um pitch dropped 2.6% on VDD at the east partitions.
 set pdn_pin_layers {M9}
 set pdn_ring {}
 set pdn_straps {
     {M5 0.12 0.24 4.32 1.2}
     {M6 0.288 0.096 10.8 2.0}
     {M7 0.288 0.096 10.8 2.0}
-    {M8 1.6 10.9 25.0 6.0}
+    {M8 1.6 4.65 12.5 3.2}
     {M9 2.0 23.0 50.0 12.5}
 }
 set pdn_spine_straps {
