@@ -696,9 +696,34 @@ def run_hazards(programs):
         vectors.quad(vectors.pixels(), vectors.random_coverage(), qx, qy, vectors.random_mask(0.15), when=when)
         if vectors.rng.random() < 0.2:
             vectors.flush_kills(shuffle=True)
+
+    # kills waiting in the table while tags 16 away retire
+    vectors.flush_kills()
+    for tag in (0, 40):
+        far_kills(vectors, tag)
     vectors.tile(0)
     vectors.finish()
     return vectors
+
+
+def far_kills(vectors, tag):
+    """The kill of the quad 16 uses ahead arrives before the quad of tag, and the kill of
+    the next use of tag right after its credit. Each waits in its table entry while quads
+    16 tags away retire, which must leave that entry alone."""
+    while vectors.next_use % TAGS != tag:
+        qx, qy = vectors.position(vectors.next_use)
+        vectors.quad(vectors.pixels(), FULL, qx, qy, vectors.random_mask(0.1))
+    first = vectors.next_use
+    vectors.kill(first + 16, vectors.random_mask(0.2))
+    qx, qy = vectors.position(first)
+    vectors.quad(vectors.pixels(), FULL, qx, qy, vectors.random_mask(0.2))
+    vectors.kill(first + TAGS, vectors.random_mask(0.2))
+    for step in range(1, TAGS + 1):
+        qx, qy = vectors.position(first + step)
+        early = step in (16, TAGS)
+        vectors.quad(vectors.pixels(), vectors.random_coverage(), qx, qy, vectors.random_mask(0.1),
+                     when="early" if early else "with")
+    vectors.idle(4)
 
 
 def run_programs(programs):
