@@ -125,6 +125,23 @@ REGISTER_PROGRAM = """
         fma   out, r5, half, r0
 """
 
+# Each instruction needs the result of the one before, so at full rate every thread
+# keeps waiting on the scoreboard. A scheduler that favours or starves one of the 16
+# threads shows as a rate below 4/N.
+CHAIN_PROGRAM = """
+.const0 0.5, 0.75, 1.0, 0.25
+        mul   r0, src, dst
+        fma   r1, r0, c0, dst
+        fma   r2, r1, c0, src
+        fma   r3, r2, c0, dst
+        fma   r4, r3, c0, src
+        fma   r5, r4, c0, dst
+        fma   r6, r5, c0, src
+        fma   r7, r6, c0, dst
+        fma   r0, r7, c0, src
+        fma   out, r0, half, dst
+"""
+
 
 class Program:
     """An assembled program moved to its own microcode address."""
@@ -336,8 +353,9 @@ class Vectors:
         arg = percent if mode == READY_RANDOM else low | high << 12
         self.emit(OP_READY, flags=mode, arg=arg)
 
-    def measure(self, stop):
-        self.emit(OP_MEASURE, flags=int(stop))
+    def measure(self, stop, instructions=0):
+        """Rate window. instructions: program length the rate is held to, 0 for the run's own."""
+        self.emit(OP_MEASURE, flags=int(stop), arg=instructions)
 
     def reset(self, low_cycles=4, trigger=TRIGGER_NOW, count=0, hold=False, during_clear=None, gap=0):
         """Reset, then a new segment. hold: the senders show old traffic up to edge R+4, the next
@@ -444,7 +462,7 @@ class Vectors:
 # runs
 
 
-def stream(vectors, count, lead, wild=False, killed=0.05, first=0):
+def stream(vectors, count, lead, wild=False, killed=0.05, first=0, instructions=0):
     """count quads back to back, each carrying the kill of the quad lead places behind it."""
     start = vectors.next_use
     for use in range(start, start + min(lead, count)):
@@ -463,8 +481,8 @@ def stream(vectors, count, lead, wild=False, killed=0.05, first=0):
         else:
             vectors.quad(vectors.pixels(wild), FULL, qx, qy, when="early", carry=carry)
         if index == 200:
-            vectors.measure(False)
-    vectors.measure(True)
+            vectors.measure(False, instructions)
+    vectors.measure(True, instructions)
 
 
 def run_workload(programs):
@@ -814,6 +832,15 @@ def run_programs(programs):
         for index in range(8):
             qx, qy = vectors.position(8 * op + index)
             vectors.quad(vectors.pixels(wild=True), vectors.random_coverage(), qx, qy)
+    vectors.tile(0)
+
+    # a dependent chain streamed at full rate, held to 4/N like the rate runs
+    chain = Program("chain", asm.assemble(CHAIN_PROGRAM), 200)
+    for address, word in chain.words:
+        vectors.ucode(address, word)
+    vectors.loaded["chain"] = chain
+    vectors.select("chain")
+    stream(vectors, 600, lead=1, instructions=chain.length)
     vectors.tile(0)
     vectors.finish()
     return vectors
