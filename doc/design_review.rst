@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it (rows R1 to R11). A second review
 added five cases at the ports (S1 to S5). Rows D1 to D3 came up while the
 cases of the plan were worked again for the specification, and they stay
-open until the run named in the row has been made. Bench runs are named by
+open until the run named in the row has been made. Rows D4 and D5 came from
+the first flat runs of the two routed levels. Bench runs are named by
 their plusargs. A test or run that does not exist yet is marked so.
 
 .. list-table::
@@ -187,7 +188,7 @@ their plusargs. A test or run that does not exist yet is marked so.
        drop run (19.7 mV before, 9.6 mV after).
      - drop run with macro power alone, ``slice-ir-4``: 1.14% on VDD and
        1.52% on VSS. Sign-off's drop check of the top cannot run (see
-       ``signoff/pending``)
+       ``signoff/pending``). ``make check-ir`` stands in, see D5
      - open
    * - D2
      - The skew limit allows a tile SRAM clock 100 ps after a partition's
@@ -202,8 +203,9 @@ their plusargs. A test or run that does not exist yet is marked so.
      - The partition holds ``tile_wr_*`` for the SRAM's hold time (-60 ps
        minimum output delay in its SDC), and the clock plan puts the tile
        SRAM clock pins no later than the partitions' mean leaf arrival.
-     - ``make check-hold`` on the final netlists: 4.20% of the top's cell
-       area, 2.62% over the slice. Flat hold at FF not run yet
+     - ``make check-hold`` on the final netlists of ``clean-1``: 4.00% of
+       the top's cell area, 2.76% over the slice. ``make check-flat``: hold
+       +7.8 ps at FF across both levels, tile writes met
      - fixed
    * - D3
      - With 1 um halos, the 12 spine macros take about 640 um2 more of the
@@ -219,6 +221,32 @@ their plusargs. A test or run that does not exist yet is marked so.
        top's own area, with the whole spine's logic in the spine. The
        channel placement was not needed
      - not taken
+   * - D4
+     - The partition's timing model asks only what the routed partition
+       needs, which is less than its port budgets allow. The top's repair
+       then leaves paths that overrun a budget while the flat path still
+       meets: on the first routed levels, tile reads took 819.5 ps against
+       810, ``rst_n`` 326.9 ps against 300 and the scan ports up to 217 ps
+       over half the cycle. A rerun of the top put a crossbar select
+       through nine slew buffers in series, 61 ps over the read budget.
+     - medium
+     - Budgets for reads (840 ps), ``rst_n`` (360 ps), functional-mode scan
+       ports (1,000 ps) and the ``done_*`` hold (-20 ps) were widened to
+       the top's measured need, and the partition closed again. The top's
+       repair keeps to every budget through a path constraint on each
+       partition pin (``flow/block_budgets.tcl``).
+     - ``make check-budgets`` at SS and FF on the final layouts
+     - fixed
+   * - D5
+     - The drop plan counted only SRAM power. Each partition draws 22.95 mW
+       on the workload at its own sign-off, 2.3 W/mm2, through the top's
+       sparse M6 and M7 straps and M8 straps 25 um apart. With that power
+       and the top cells' estimated power, the routed top dropped 18.7 mV
+       (2.67%) on VDD at the east partitions, against the top's 2.0%.
+     - high
+     - M8 carries no signal, so its straps run every 12.5 um.
+     - ``make check-ir`` on the routed top: 1.73% on VDD and 1.32% on VSS
+     - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the

@@ -5,7 +5,7 @@ The render-output slice is delivered as one hard macro, ``rop_slice``, in
 ASAP7. Inside it the blend partition ``rop_blend`` is one GDS cell placed
 four times, with 12 SRAM macros in the spine and 3 more in each partition.
 The outline is a 1.5:1 rectangle with the long side east-west, 280.26 x
-186.84 um (``slice-final-3``). The partition is 113.616 x 86.4 um. Timing
+186.84 um (``slice-final-4``). The partition is 113.616 x 86.4 um. Timing
 figures that rest on the SRAMs' typical-only views are estimates.
 
 Pins
@@ -58,13 +58,17 @@ lengths and polarities are handed over with the netlist.
 Power
 -----
 
-The macro's power pins are its M9 straps, with wide M8 straps below them.
+The macro's power pins are its M9 straps, with M8 straps every 12.5 um below
+them.
 Signals use M1 to M7. We assume the chip's bumps as 16 um pads on a 50 um
 pitch for each rail, with the two rails offset by 25 um, landing on those
 straps. The static drop inside the macro is held to 2.5% of the supply (2.0%
 in the top and 0.5% in a partition). The SRAMs alone draw 39.6 mW (19.2 mW in
-the spine), and the logic power follows from the workload run once the
-layout exists.
+the spine). On the workload each partition draws 22.95 mW, its SRAMs
+included, at its own sign-off. The top's own cells come to about 13.5 mW by
+the timer's default activity, an estimate, since sign-off's power run cannot
+start at the top. The slice then draws about 125 mW at 0.7 V, and the top's
+grid drops 1.73% on VDD and 1.32% on VSS with it (``make check-ir``).
 
 Views
 -----
@@ -92,7 +96,7 @@ The table of extracted clock latency per partition instance and per SRAM,
 against the specification's budget (600 ps of insertion, 100 ps of skew
 between any partition flop and any top flop or SRAM), is generated from the
 routed layouts in ``doc/clock_latency.rst`` by ``make check-clocks``. On
-``slice-signoff-3`` the insertion delay is at most 514.6 ps at SS and
-294.0 ps at FF, and the worst pair across the levels is 73.4 ps at SS and
-42.1 ps at FF. The tile and queue SRAMs are clocked about 30 ps ahead of
+``slice-signoff-4`` the insertion delay is at most 477.3 ps at SS and
+274.1 ps at FF, and the worst pair across the levels is 82.2 ps at SS and
+50.7 ps at FF. The tile and queue SRAMs are clocked about 30 ps ahead of
 the top's flops on purpose, for the tile paths.

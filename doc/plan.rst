@@ -245,10 +245,15 @@ run                            figure                            bound
 ``+test=latency``              latency of an isolated quad       exactly 13
 ``+test=rate_n2``              pixels a cycle, N = 2             1.90 or more
 ``+test=rate_n3``              pixels a cycle, N = 3             1.267 or more
+``+test=programs``             pixels a cycle, dependent chain   0.38 or more
+                               of N = 10
 ============================== ================================= ==============
 
-The bounds at N = 2 and N = 3 are 95% of 4/N. They are our own, since the
-requirements give the rate only as 4/N.
+The bounds at N = 2, 3 and 10 are 95% of 4/N. They are our own, since the
+requirements give the rate only as 4/N. In the chain of ten, every
+instruction reads the result of the one before, so each thread waits on the
+scoreboard between instructions and the rate shows how well the threads are
+interleaved.
 
 In-band packets
 ~~~~~~~~~~~~~~~
@@ -444,16 +449,16 @@ follows. Synthesized areas include the SRAMs. Each figure names the run in
      - run
    * - partition cells
      - 24,000
-     - 24,525
-     - blend-synth-3
+     - 24,506
+     - blend-synth-4
    * - partition cell area
      - 2,900 um2
-     - 3,343 um2 (4,607 with SRAMs)
-     - blend-synth-3
+     - 3,345 um2 (4,609 with SRAMs)
+     - blend-synth-4
    * - partition flops
      - 4,400 at most
      - 4,335
-     - blend-synth-3
+     - blend-synth-4
    * - partition outline
      - 101 x 76 um
      - 113.616 x 86.4 um
@@ -639,8 +644,9 @@ Power
 level     rails                        straps                         power pins
 ========= ============================ ============================== =================
 partition M1 and M2                    M5                             its M5 straps
-top       M1 and M2                    sparse M6 and M7, wide M8 and  its M9 straps
-                                       M9, widest over the spine
+top       M1 and M2                    sparse M6 and M7, M8 every     its M9 straps
+                                       12.5 um, wide M9, widest over
+                                       the spine
 ========= ============================ ============================== =================
 
 The partition's grid stops at M5 and leaves M6 and M7 free over it for the
@@ -669,6 +675,18 @@ checked for drop with the macro power alone, before any logic is placed.
 Scaled from the drop that a 1.6 W/mm2 block on this kit showed with 16 um pads
 (1.3%), the spine would reach about 2.1%. The strap widths over the spine are
 therefore set from that first run.
+
+The SRAM power is not all. On the workload each partition draws 22.95 mW at
+its own sign-off (2.3 W/mm2), and it takes that current from the top's grid
+through its M5 pins. Sign-off's drop check cannot run at the top (see the
+README), so ``make check-ir`` analyses the routed top's grid with each
+partition drawing its sign-off power, the SRAMs theirs and the top's cells
+their estimated power at the typical corner, 125 mW in all. With M8 straps
+25 um apart it dropped 18.7 mV (2.67%) on VDD at the east partitions. M8
+carries no signal, so its straps now run every 12.5 um, and the drop is
+12.1 mV (1.73%) on VDD and 9.3 mV (1.32%) on VSS, within the top's 2.0%.
+The worst node is now at the east edge, 38 um past the last column of VDD
+bumps. With a partition's own 0.29% the slice stays under 2.5%.
 
 Verification
 ------------

@@ -41,3 +41,19 @@ slice-signoff-1,rop_slice,signoff,0.1226,0,0.0082,,0,46438,,dc12e75
 slice-signoff-2,rop_slice,signoff,,,,,,46438,,5cc7e02
 blend-synth-3,rop_blend,synth,,,,,,4607.2,24525,dc12e75
 slice-signoff-3,rop_slice,signoff,0.1226,0,0.0082,,0,46438,,392e703
+blend-synth-4,rop_blend,synth,,,,,,4608.7,24506,bc4b62e
+blend-final-5,rop_blend,finish,0.0207,0,0.0086,0,0,5305,27962,bc4b62e
+slice-final-4,rop_slice,finish,0.0817,0,0.0095,0,0,46371,29337,bc4b62e
+blend-signoff-5,rop_blend,signoff,0.0183,0,0.0078,,0,5305,27962,bc4b62e
+slice-signoff-4,rop_slice,signoff,0.1030,0,0.0082,,0,46371,29337,bc4b62e
+slice-final-3b,rop_slice,finish,0.0682,0,0.0113,0,0,46420,,none
+slice-final-3c,rop_slice,finish,0.0653,0,0.0064,0,0,46404,,none
+slice-final-3d,rop_slice,finish,0.0601,0,0.0117,0,0,46431,,none
+slice-ir-5,rop_slice,floorplan,,,,,,,,none
+slice-ir-6,rop_slice,floorplan,,,,,,,,none
+slice-ir-7,rop_slice,floorplan,,,,,,,,none
+slice-ir-8,rop_slice,floorplan,,,,,,,,none
+slice-ir-9,rop_slice,floorplan,,,,,,,,none
+slice-ir-10,rop_slice,floorplan,,,,,,,,none
+slice-irfinal-1,rop_slice,finish,,,,,,,,none
+slice-irfinal-2,rop_slice,finish,,,,,,,,bc4b62e

@@ -2,7 +2,32 @@ Sign-off of rop_blend
 =====================
 
 Excerpts of the sign-off reports of the routed partition. The last whole
-run, on ``blend-final-4``, passed.
+run, ``blend-signoff-5`` on ``blend-final-5``, was made by ``make signoff``
+from a clean checkout of commit bc4b62e (``runs/clean-1.rst``) and passed.
+
+Whole run blend-signoff-5
+-------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 615 s
+    PASS  rtl          7 of 7 items passed, 847 s
+            note: not a full proof: 24 of 13452 compare points rest on 20000 random cycles (g_lane[0].u_fma.stage1_product_low[10], ...)
+    PASS  gatesim      24 of 24 items passed, 966 s
+    PASS  power        3 of 3 items passed, 982 s
+    PASS  drc          3 of 3 items passed, 1037 s
+            note: the deck ran on 36 of the die's 108 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1062 s
+    figures: synth_cells=24503 cell_area_um2=4000.8 power_mw=22.987 period_ns=1.25 setup_slack_ns=0.018322 hold_slack_ns=0.007785
+    SIGNOFF PASS rop_blend: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup fell from +44.2 to +18.3 ps against ``blend-signoff-4``, because the
+reads now leave the partition 370 ps where they left 400 and the placement
+changed with them. The worst paths are inside the FMA. The rtl check passed,
+but 24 of its compare points in the FMA's partial products rest on random
+simulation, not on a proof.
 
 Whole run on blend-final-4
 --------------------------

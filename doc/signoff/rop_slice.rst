@@ -1,10 +1,35 @@
 Sign-off of rop_slice
 =====================
 
-Excerpts of the sign-off reports of the routed top, ``slice-final-3``. The
-first whole run was stopped during ``drc`` because the merged GDS placed three
-partition copies wrongly. The whole run on the corrected GDS
-(``slice-signoff-3``) is the one that stands.
+Excerpts of the sign-off reports of the routed top. The last whole run,
+``slice-signoff-4`` on ``slice-final-4``, was made by ``make signoff`` from a
+clean checkout of commit bc4b62e (``runs/clean-1.rst``).
+
+Whole run slice-signoff-4
+-------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 259 s
+    PASS  clocks       10 of 10 items passed, 716 s
+    PASS  lvs          7 of 7 items passed, 816 s
+            note: traced to their pins, and not checked inside: rop_blend
+    OPEN  power        0 of 1 items passed, 880 s
+            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 880 s
+    PASS  gatesim      24 of 24 items passed, 893 s
+    PASS  mutants      2 of 2 items passed, 1994 s
+    PASS  drc          3 of 3 items passed, 2361 s
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+            note: 118523 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3811.2 period_ns=1.25 setup_slack_ns=0.10305 hold_slack_ns=0.008177
+    SIGNOFF OPEN rop_slice (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+This run is the first on the top with M8 straps every 12.5 um, and DRC
+passed on it. Power and drop stay open for the reason in
+``signoff/pending``, and ``make check-ir`` stands in for the drop (1.73% on
+VDD, 1.32% on VSS).
 
 Whole run slice-signoff-3
 -------------------------
