@@ -57,3 +57,5 @@ slice-ir-9,rop_slice,floorplan,,,,,,,,none
 slice-ir-10,rop_slice,floorplan,,,,,,,,none
 slice-irfinal-1,rop_slice,finish,,,,,,,,none
 slice-irfinal-2,rop_slice,finish,,,,,,,,bc4b62e
+signoff-bench-2,both,bench,,,,,,,,a16d2b3
+ci-dry-2,both,ci,,,,,,,,332ccf9
