@@ -205,7 +205,11 @@ their plusargs. A test or run that does not exist yet is marked so.
        SRAM clock pins no later than the partitions' mean leaf arrival.
      - ``make check-hold`` on the final netlists of ``clean-1``: 4.00% of
        the top's cell area, 2.76% over the slice. ``make check-flat``: hold
-       +7.8 ps at FF across both levels, tile writes met
+       +7.8 ps at FF across both levels, tile writes met. The clock part is
+       not fully met: on ``clean-1`` bank 3_high is clocked 60 ps after the
+       partitions' mean at SS (469 against 409 ps), and banks 2_low and
+       1_low 18 and 6 ps after, because no tree net within the builder's
+       80 um reach of them arrives early enough
      - fixed
    * - D3
      - With 1 um halos, the 12 spine macros take about 640 um2 more of the
