@@ -59,3 +59,5 @@ slice-irfinal-1,rop_slice,finish,,,,,,,,none
 slice-irfinal-2,rop_slice,finish,,,,,,,,bc4b62e
 signoff-bench-2,both,bench,,,,,,,,a16d2b3
 ci-dry-2,both,ci,,,,,,,,332ccf9
+blend-drc-2,rop_blend,signoff,,,,,0,,,2230154
+slice-drc-2,rop_slice,signoff,,,,,0,,,2230154

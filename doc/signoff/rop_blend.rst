@@ -29,6 +29,15 @@ changed with them. The worst paths are inside the FMA. The rtl check passed,
 but 24 of its compare points in the FMA's partial products rest on random
 simulation, not on a proof.
 
+Second DRC draw blend-drc-2
+---------------------------
+
+``signoff run signoff/rop_blend.toml --only drc --seed 2`` on the same layout
+drew other windows of the die and passed::
+
+    PASS  drc          3 of 3 items passed, 508 s
+            note: the deck ran on 36 of the die's 108 windows; --seed draws others
+
 Whole run on blend-final-4
 --------------------------
 

@@ -31,6 +31,15 @@ passed on it. Power and drop stay open for the reason in
 ``signoff/pending``, and ``make check-ir`` stands in for the drop (1.73% on
 VDD, 1.32% on VSS).
 
+Second DRC draw slice-drc-2
+---------------------------
+
+``signoff run signoff/rop_slice.toml --only drc --seed 2`` on the same layout
+drew other windows of the die and passed::
+
+    PASS  drc          3 of 3 items passed, 1941 s
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+
 Whole run slice-signoff-3
 -------------------------
 
