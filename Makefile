@@ -355,3 +355,5 @@ own-checks-selftest:
 	tests/checks/selftest.sh
 
 .PHONY: $(OWN_CHECKS) own-checks own-checks-selftest
+
+include flow/handoff.mk

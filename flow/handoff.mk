@@ -1,0 +1,1 @@
+# Hand-off views of the slice for chip integration
