@@ -144,7 +144,8 @@ write is the pixel with the latest write edge, which is not always pixel 3,
 and a pixel whose write is suppressed counts at the edge where it would
 have been written. For a
 one-instruction program without contention, the credit of a quad accepted
-at edge 0 rises at edge 13 (the latency limit is 14).
+at edge 0 rises at edge 13 (the latency limit is 14). The edges of longer
+programs are given in `Programs of more than one instruction`_.
 
 Resolve
 -------
@@ -266,6 +267,52 @@ earlier than two cycles before the bank write edge of the quad's last
 written pixel, so the retire credit, two registers later, never comes
 before that write. For a one-instruction program, ``done_valid`` is
 registered at the edge where the quad's last pixel enters the pack stage.
+
+Programs of more than one instruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention, the edges at which a quad is written follow from its
+program alone. Take a quad accepted at edge 0 that meets no other traffic.
+Its pixels reach the partition on consecutive cycles, and pixel *i* of the
+sequence is read at bank edge 2 + *i*. Its first instruction issues at
+edge 4 + *i*. Each later instruction issues 4 edges after the one before
+it, because the quad's four pixels take turns at the partition's one issue
+slot. When it depends on the one before, it issues 8 edges after that one
+instead. The earlier result reaches the register file 5 edges after the
+earlier instruction issues, and the dependent instruction is then fetched,
+checked against the scoreboard and read from the register file in 3 more.
+
+An instruction depends on the one before when that one has ``wr`` set and
+the later one writes the same ``rd`` or reads it. It reads register ``ra``
+when any of its five operand fields selects RA, even a field that its
+post-operation ignores, and ``rb`` in the same way. Naming a register in
+``ra`` or ``rb`` without selecting it is not a read. A result from two or
+more instructions back is always in the register file by then, so only the
+instruction just before counts.
+
+Pixel *i* is written to its bank 6 edges after its last instruction issues.
+Every step is 4 or 8 edges, so the write falls a multiple of four after the
+bank read and never waits for its slot. For a program of N instructions, D
+of which depend on the one before, pixel *i* is written at edge
+10 + *i* + 4(N - 1) + 4D. When N is 2 or more, ``done_valid`` is registered
+as pixel 3 enters the ``tile_wr_*`` register, and ``retire_credit`` rises
+one edge after pixel 3 is written.
+
+=== === ============================== =================
+N   D   bank writes of pixels 0 to 3   ``retire_credit``
+=== === ============================== =================
+2   0   14, 15, 16, 17                 18
+2   1   18, 19, 20, 21                 22
+3   0   18, 19, 20, 21                 22
+3   1   22, 23, 24, 25                 26
+3   2   26, 27, 28, 29                 30
+=== === ============================== =================
+
+For example, the alpha blend ``mul r0, dst, 1-src.a`` then
+``fma out, src, src.a, r0`` has N = 2 and D = 1, so an isolated quad's
+credit rises at edge 22. In ``mul r0, src, dst``, ``mul r7, dst, c0``,
+``fma out, r0, r7, src`` only the third instruction depends on the one
+before it (through r7), so D = 1 and the credit rises at edge 26.
 
 Blend state
 -----------
