@@ -17,6 +17,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from rop_model import asm  # noqa: E402
 from rop_model import isa  # noqa: E402
 from rop_model import slice as slice_model  # noqa: E402
+from rop_model import timing  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 VECTORS = CASES / "vectors"
@@ -33,7 +34,7 @@ QUADS_PER_TILE = 256
 #   [327:320] op code
 #   [343:328] idle cycles before the op
 #   [359:344] flags
-#   [383:360] argument
+#   [383:360] argument (for a quad with FLAG_LATENCY_EXACT, the edge of its credit)
 OP_END = 0x00
 OP_FRAG = 0x01
 OP_KILL = 0x02
@@ -141,6 +142,34 @@ CHAIN_PROGRAM = """
         fma   r0, r7, c0, src
         fma   out, r0, half, dst
 """
+
+
+# Isolated quads of two and three instructions. In each family every register in
+# turn is the one that the scoreboard must not hold: the second instruction's
+# destination, or a register from the first instruction that the third reads
+# while the second is still in flight.
+def longer_programs():
+    found = {
+        "alpha_blend": None,
+        "tint_blend": None,
+        "second_free": asm.assemble("mul r2, src, dst\nadd out, src, dst"),
+        "overwrite": asm.assemble("mul r3, src, dst\nmul r3, dst, half\nfma out, r3, src, dst"),
+    }
+    for register in range(8):
+        other = (register + 3) % 8
+        found["write_r%d" % register] = asm.assemble(
+            "mul r%d, src, dst\nmul r%d, dst, c0\nfma out, r%d, r%d, src" % (other, register, other, register))
+        found["read_r%d" % register] = asm.assemble(
+            "mul r%d, src, dst\nmul r%d, dst, half\nfma out, r%d, half, src" % (register, other, register))
+
+    # D names r4 under a post-operation that ignores it, which still waits for r4;
+    # ra and rb naming r4 with no operand selecting them do not
+    first = {"opa": isa.SRC, "opb": isa.DST, "opc": isa.ZERO, "wr": 1, "rd": 4}
+    found["unused_d"] = encoded(first, {"opa": isa.SRC, "opb": isa.ONE, "opc": isa.DST, "opd": isa.RA,
+                                        "ra": 4, "last": 1})
+    found["named_only"] = encoded(first, {"opa": isa.SRC, "opb": isa.ONE, "opc": isa.DST, "ra": 4, "rb": 4,
+                                          "last": 1})
+    return found
 
 
 class Program:
@@ -282,12 +311,20 @@ class Vectors:
             kill_use, kill_mask = carry
             self.use_window(kill_use)
             flags |= FLAG_KILL_WITH
-        self.emit(OP_FRAG, packet=packet, kill_use=kill_use, kill_mask=kill_mask, gap=gap, flags=flags)
+        credit = self.isolated_credit() if latency & FLAG_LATENCY_EXACT else 0
+        self.emit(OP_FRAG, packet=packet, kill_use=kill_use, kill_mask=kill_mask, gap=gap, flags=flags,
+                  arg=credit)
         self.model.fragment(packet)
         self.quad_done.add(use)
         if carry is not None:
             self.model_kill(*carry)
         return use
+
+    def isolated_credit(self):
+        """Credit edge of a quad that meets no other traffic, under the state now applied."""
+        assert not self.model.outstanding and not self.model.waiting, "%s: quad is not isolated" % self.name
+        start = isa.ctrl_fields(self.model.ctrl)["program_start"]
+        return timing.isolated_quad(timing.program_words(self.model.ucode, start))[1]
 
     def kill(self, use, mask, gap=0):
         self.use_window(use)
@@ -528,6 +565,23 @@ def run_latency(programs):
             vectors.quad(vectors.pixels(), vectors.random_coverage(), qx, qy, vectors.random_mask(0.1),
                          latency=FLAG_LATENCY_LIMIT)
         vectors.idle(burst % 4)
+
+    # isolated quads of longer programs, each retiring at the model's edge
+    base = 32
+    for index, (stem, assembled) in enumerate(longer_programs().items()):
+        if assembled is None:
+            assembled = programs[stem]
+        program = Program(stem, assembled, base)
+        for address, word in program.words:
+            vectors.ucode(address, word)
+        vectors.loaded[stem] = program
+        vectors.select(stem)
+        base += program.length
+        vectors.idle(4)
+        for repeat in range(2):
+            qx, qy = vectors.position(200 + 2 * index + repeat)
+            vectors.quad(vectors.pixels(), FULL, qx, qy, gap=(index + repeat) % 4, latency=FLAG_LATENCY_EXACT)
+            vectors.idle((index + 2 * repeat) % 3)
     vectors.tile(0)
     vectors.finish()
     return vectors
