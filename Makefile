@@ -192,7 +192,7 @@ $(IMAGE_PNG): $(BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
 		$(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
 IMAGE_RESOLUTION_rop_blend := 0.25
-IMAGE_RESOLUTION_rop_slice := 0.4
+IMAGE_RESOLUTION_rop_slice := 0.26
 image: $(IMAGE_PNG)
 
 # Equivalence of the globally placed partition netlist with its RTL
