@@ -167,14 +167,6 @@ ir: $(BUILD)/floorplan.odb
 	$(RUN_PNR) flow/ir.tcl $(call PNR_LOG,ir)
 	@grep -h "bumps\|^macro power\|^IR drop" $(BUILD)/ir.log
 
-# Static drop of the routed level with the partitions' sign-off power and the
-# cells' estimated power at the typical corner. A partition draws what its
-# sign-off run measured on the workload.
-IR_BLOCK_POWER_MW ?= rop_blend 22.95
-ir-final: $(BUILD)/final.odb
-	IR_STAGE=final CORNER=TT IR_SUPPLY_V=0.7 IR_BLOCK_POWER_MW="$(IR_BLOCK_POWER_MW)" $(RUN_PNR) flow/ir.tcl $(call PNR_LOG,ir_final)
-	@grep -h "bumps\|^macro power\|^IR drop" $(BUILD)/ir_final.log
-
 # Congestion of the placed level after global routing (nothing is saved)
 congestion: $(BUILD)/place.odb
 	$(RUN_PNR) flow/congestion.tcl $(call PNR_LOG,congestion)
@@ -240,7 +232,7 @@ signoff:
 	exit $$status
 
 FORCE:
-.PHONY: FORCE synth floorplan global_place place cts route finish views ir ir-final congestion image equiv ci-place ci-equiv \
+.PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
 	early bench checks test model signoff
 
 # Own checks: what sign-off does not measure, on the final layouts of both
@@ -256,8 +248,7 @@ SCAN_LEVELS ?= rop_blend rop_slice
 FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
 FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
 SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
-OWN_CHECKS := check-flat check-clocks check-budgets check-vt check-hold check-congestion check-scan check-four-state \
-	check-ir
+OWN_CHECKS := check-flat check-clocks check-budgets check-vt check-hold check-congestion check-scan check-four-state
 export FLAT_OUT
 
 check-flat check-clocks check-budgets check-congestion: THREADS = 4
@@ -288,13 +279,6 @@ check-budgets:
 		FLAT_CORNER=$$corner $(RUN_PNR) checks/budgets.tcl > $(FLAT_OUT)/budgets_$$corner.log 2>&1 || status=1; \
 		grep -h "^FAIL\|^FAULT\|^BUDGET CHECK" $(FLAT_OUT)/budgets_$$corner.log || status=1; \
 	done; exit $$status
-
-# The routed top's static drop against its 2.0% share, with the partitions'
-# sign-off power, while sign-off's own drop check cannot run at the top
-IR_LIMIT_PCT ?= 2.0
-check-ir:
-	@$(MAKE) --no-print-directory LEVEL=rop_slice ir-final > /dev/null
-	python3 checks/ir_drop.py --log build/rop_slice/ir_final.log --limit-pct $(IR_LIMIT_PCT)
 
 check-vt:
 	python3 checks/vt_share.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)

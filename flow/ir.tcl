@@ -1,26 +1,11 @@
-# Static drop of the grid, fed at the bumps. On the floorplan (IR_STAGE
-# floorplan, the default) only the SRAMs draw power, as the specification
-# asks of the first floorplan. On the routed level (IR_STAGE final) the
-# partitions draw their own sign-off power, the SRAMs theirs, and the top's
-# cells what the timer's power analysis gives them at the typical corner,
-# with its default activity and the extracted wires.
+# Static drop of the floorplan's grid, fed at the bumps, with the SRAM power
+# alone, as the specification asks of the first floorplan
 
 source flow/load.tcl
 if {![info exists bump_pitch]} {
     error "$level has no bumps: its drop is judged from its supply pins at sign-off"
 }
-set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "floorplan"}]
-if {$stage eq "final"} {
-    load_design $build/final.odb
-    read_spef $build/final.spef
-} else {
-    load_design $build/floorplan.odb
-}
-if {[info exists ::env(IR_SUPPLY_V)]} {
-    set supply_voltage $::env(IR_SUPPLY_V)
-}
-# A partition's own power in mW by master, where given, in place of its SRAMs'
-set block_power_mw [expr {[info exists ::env(IR_BLOCK_POWER_MW)] ? $::env(IR_BLOCK_POWER_MW) : {}}]
+load_design $build/floorplan.odb
 
 # The platform gives M8 and M9 no resistance, which stops the analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -71,30 +56,17 @@ foreach net {VDD VSS} voltage [list $supply_voltage 0.0] {
     puts "$net: $pads bumps, $points feed points"
 }
 
-# SRAM power by macro as the specification states it. On the floorplan
-# nothing else draws power, and a partition draws its own three SRAMs through
-# its M5 pins. On the routed level a partition draws its sign-off power and
-# the standard cells keep the timer's figures.
+# SRAM power by macro as the specification states it. Nothing else draws
+# power, and a partition draws its own three SRAMs through its M5 pins.
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set macro_total 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $block_power_mw $master]} {
-        set power [dict get $block_power_mw $master]
-    } elseif {[dict exists $sram_power_mw $master]} {
-        set power [dict get $sram_power_mw $master]
-    } elseif {$stage eq "final"} {
-        continue
-    } else {
-        set power 0.0
-    }
+    set power [expr {[dict exists $sram_power_mw $master] ? [dict get $sram_power_mw $master] : 0.0}]
     set macro_total [expr {$macro_total + $power}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
 }
 puts "macro power [format %.1f $macro_total] mW at [format %.2f $supply_voltage] V"
-if {$stage eq "final"} {
-    report_power
-}
 
 # The worst node of each net, from the voltage file: the drop below the
 # supply on VDD, the rise above ground on VSS

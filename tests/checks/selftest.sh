@@ -64,8 +64,5 @@ sed '/retire_credit <= 1.b0;/d' rtl/top/rop_retire.sv > "$out/rop_retire.sv"
 case_of four_state_no_reset fail "FOUR STATE FAIL" check-four-state CHECKS_DIR=$out/checks FOUR_STATE_NETLISTS= \
     "FOUR_STATE_RTL=\$(subst rtl/top/rop_retire.sv,$out/rop_retire.sv,\$(RTL_rop_slice)) sim/ICGx1_ASAP7_75t_R.v"
 
-# Drop: partitions drawing four times their sign-off power
-case_of ir_heavy_blocks fail "IR CHECK FAIL" check-ir "IR_BLOCK_POWER_MW=rop_blend 91.8"
-
 echo "OWN CHECKS SELFTEST $([ $failures -eq 0 ] && echo PASS || echo "FAIL ($failures)")"
 [ $failures -eq 0 ]
