@@ -77,4 +77,28 @@ handoff:
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
 	@du -sh $(HANDOFF_DIR)
 
-.PHONY: handoff
+# Reading the views back: the model as a black box against both levels flat,
+# and the layout against the abstract. A model may differ from flat timing by
+# the tolerance at any port.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_WORK ?= build/handoff_check
+HANDOFF_TOLERANCE_PS ?= 5
+handoff-check: THREADS = 4
+handoff-check:
+	$(PYTHON_EXE) checks/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --work $(HANDOFF_CHECK_WORK) \
+		--timer "$(RUN_PNR)" --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--kit-libs $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_CORNER_nldm_220122.lib.gz --tolerance-ps $(HANDOFF_TOLERANCE_PS)
+
+# The check must fail on a folder whose fast model is the slow one
+handoff-check-selftest:
+	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
+	cp -r $(HANDOFF_DIR)/. $(HANDOFF_WORK)/bad/
+	cp $(HANDOFF_DIR)/lib/rop_slice_ss.lib $(HANDOFF_WORK)/bad/lib/rop_slice_ff.lib
+	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_WORK)/bad > /dev/null
+	if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/bad \
+		HANDOFF_CHECK_WORK=$(HANDOFF_WORK)/bad_check > $(HANDOFF_WORK)/bad_check.log 2>&1; then \
+		echo "FAIL  the check passed a folder with the slow model as the fast one"; exit 1; fi
+	@grep -h "^FAULT.*rop_slice_ff.lib\|^HANDOFF CHECK" $(HANDOFF_WORK)/bad_check.log | head -5
+	@grep -q "^FAULT.*rop_slice_ff.lib" $(HANDOFF_WORK)/bad_check.log
+
+.PHONY: handoff handoff-check handoff-check-selftest
