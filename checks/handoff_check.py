@@ -176,6 +176,10 @@ def run_timer(timer, script, environment, log):
     with open(log) as handle:
         text = handle.read()
     errors = [line for line in text.splitlines() if re.match(r"\s*(\[ERROR|Error|FAIL)", line)]
+    if environment["HANDOFF_CHECK_VIEW"] == "flat":
+        match = re.search(r"^HANDOFF PARASITICS (\d+)", text, re.M)
+        if match is None or match[1] != "0":
+            errors.append(f"{match[1] if match else 'unknown number of'} loaded drivers without parasitics")
     return result.returncode, errors
 
 

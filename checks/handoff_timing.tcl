@@ -28,6 +28,19 @@ if {$view eq "model"} {
     set ::env(FLAT_SDC) $sdc_file
     set ::env(FLAT_OUT) [file dirname $out]
     source checks/flat_load.tcl
+
+    # Parasitics on every driver with a load, tie cells aside
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    set unannotated 0
+    foreach row [split $text \n] {
+        if {![regexp {^\s+(\S+/\S+)\s*$} $row -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+        incr unannotated
+    }
+    puts "HANDOFF PARASITICS $unannotated loaded drivers without parasitics"
 }
 
 # Setup and hold slack at every port with a budget, and the clock-to-output
