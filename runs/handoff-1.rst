@@ -138,7 +138,8 @@ A partition SPEF with 31 nets taken out failed on 124 drivers without
 parasitics, and a cut SPEF failed in the timer. A view written from the
 constraints with the port drivers came out byte for byte equal to the
 handed-off one, so this router leaves the driver out of the arcs. A view
-written with SS and FF both loaded was refused by the router (STA-0103).
+written with SS and FF both loaded was refused by the router, which asks
+for one corner to be named.
 Neither trap can be shown with this version.
 
 Not checked
