@@ -61,3 +61,8 @@ signoff-bench-2,both,bench,,,,,,,,a16d2b3
 ci-dry-2,both,ci,,,,,,,,332ccf9
 blend-drc-2,rop_blend,signoff,,,,,0,,,2230154
 slice-drc-2,rop_slice,signoff,,,,,0,,,2230154
+slice-pwr-1,rop_slice,signoff,,,,,,,,f836153
+signoff-bench-3,both,bench,,,,,,,,9708296
+bench-mutants-3,both,bench,,,,,,,,9708296
+formal-survivors-3,rop_slice,bench,,,,,,,,9708296
+handoff-1,rop_slice,handoff,,,,,,,,3d09f62
