@@ -2,101 +2,385 @@ Maroua-ROP integration notes
 ============================
 
 The render-output slice is delivered as one hard macro, ``rop_slice``, in
-ASAP7. Inside it the blend partition ``rop_blend`` is one GDS cell placed
-four times, with 12 SRAM macros in the spine and 3 more in each partition.
-The outline is a 1.5:1 rectangle with the long side east-west, 280.26 x
-186.84 um (``slice-final-4``). The partition is 113.616 x 86.4 um. Timing
-figures that rest on the SRAMs' typical-only views are estimates.
+ASAP7 at 800 MHz. The outline is 280.26 x 186.84 um, long side east-west.
+Inside it the blend partition ``rop_blend`` (113.616 x 86.4 um) is one GDS
+cell placed four times, as ``u_blend_sw`` (R0), ``u_blend_nw`` (MX),
+``u_blend_ne`` (R180) and ``u_blend_se`` (MY). They sit two on each side of
+a vertical spine that holds the top's own logic and 12 SRAMs (eight 128x64
+tile banks and four 64x64 color queue macros). Each partition holds three
+more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
+the east edge. The protocols behind the pins are given in *Maroua-ROP
+interface* and the design in *Maroua-ROP specification*.
+
+The slice is not signed off yet. The partition passed sign-off in
+``blend-signoff-5``, and the top was left open on power and drop in
+``slice-signoff-4`` (both in the clean-checkout rebuild ``clean-1``). Every
+figure below names the run that made it. The power and drop figures will
+be those of the closing sign-off run, ``clean-2``.
 
 Pins
 ----
 
-All signal pins sit on the west and east edges.
+All signal pins are on the west and east edges: 362 on M4 along the west
+edge and 260 on M6 along the east edge (``build/handoff/lef/rop_slice.lef``
+of ``handoff-1``). The y column gives the span of the pin centres.
 
-==================================================== ========= =============== ======
-pins                                                 direction edge            budget
-==================================================== ========= =============== ======
-``clk``, ``rst_n``                                   in        west, middle
-``scan_en``, ``scan_in[21:0]``                       in        west, middle
-``scan_out[21:0]``                                   out       west, middle
-``frag_valid``, ``frag_data[287:0]``                 in        west, middle    560 ps
-``frag_ready``                                       out       west, middle    560 ps
-``kill_valid``, ``kill_tag[5:0]``                    in        west, south end 810 ps
-``kill_mask[15:0]``                                  in        west, south end 810 ps
-``retire_credit``, ``retire_restart``                out       west, south end 810 ps
-``rsv_valid``, ``rsv_last``, ``rsv_data[255:0]``     out       east, middle    500 ps
-``rsv_restart``                                      out       east, middle    500 ps
-``rsv_ready``                                        in        east, middle    500 ps
-==================================================== ========= =============== ======
+============================================ ==== ========== ================== ===== ===========
+pins                                         dir  edge       y (um)             layer budget
+============================================ ==== ========== ================== ===== ===========
+``clk``                                      in   west       93.42              M4
+``rst_n``                                    in   west       79.21              M4    625 ps
+``scan_en``                                  in   west       79.50              M4
+``scan_out[21:0]``                           out  west       79.79 to 85.98     M4    625 ps
+``scan_in[21:0]``                            in   west       86.27 to 92.41     M4    625 ps
+``frag_valid``, ``frag_data[287:0]``         in   west       43.40 to 143.44    M4    560 ps
+``frag_ready``                               out  west       78.64              M4    560 ps
+``kill_valid``, ``kill_tag[5:0]``            in   west       2.99 to 7.98       M4    810 ps
+``kill_mask[15:0]``                          in   west       8.84 to 21.32      M4    810 ps
+``retire_credit``, ``retire_restart``        out  west       22.19 and 23.00    M4    810 ps
+``rsv_valid``, ``rsv_last``, ``rsv_restart`` out  east       43.41 to 44.56     M6    500 ps
+``rsv_data[255:0]``                          out  east       44.94 to 143.44    M6    500 ps
+``rsv_ready``                                in   east       44.18              M6    500 ps
+============================================ ==== ========== ================== ===== ===========
 
-Budgets are input or output delays counted from the mean clock arrival at
-the slice's port registers, with a minimum of 0. Every output comes straight
-from a register. Every input is captured in a port register before any logic
-uses it, except ``rsv_ready``, which also steers the output skid buffer.
-The protocols behind the pins are in *Maroua-ROP interface*.
+The budget is the largest input or output delay outside the slice in
+functional mode, and the smallest is 0 on every port. A ready signal shares
+its interface's budget. ``rst_n``, ``scan_in`` and ``scan_out`` get half a
+cycle. In shift mode every port gets half of the 10 ns period each way
+(5,000 ps). Every output is driven straight from a register. Every input is
+captured in a port register before any logic uses it, except ``rsv_ready``,
+which also steers the output skid buffer.
 
-Clock, reset and scan
----------------------
+Budgets count from the mean clock arrival at the slice's registers, so the
+slice's clock tree does not come out of them. An input budget of 560 ps
+means that the data must be at the pin 560 ps after the clock reaches the
+slice's registers. The slice's own constraints
+(``constraints/rop_slice.func.sdc`` and ``rop_slice.shift.sdc``) take that
+arrival at the register whose clock arrives nearest the mean. A chip-level
+timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
+writes each one as a number, with that register's arrival added:
 
-``clk`` runs at 800 MHz in function and 100 MHz in scan shift. The slice
-builds its own tree from the ``clk`` pin and aims to place every flop and
-SRAM clock pin about 350 ps after it, at most 600 ps, with 100 ps of skew at
-most. The chip should treat the macro's clock pin as a sink with that
-insertion delay.
+================ =========================== ===========================================
+delay            number in the hand-off SDC  ``handoff-1``
+================ =========================== ===========================================
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 439.5 = 999.5 ps
+input ``-min``   0 + early arrival, FF       221.1 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 384.2 = 425.8 ps
+output ``-min``  0 - late arrival, FF        -252.8 ps
+================ =========================== ===========================================
 
-``rst_n`` is active low and synchronous to ``clk``. After it rises the slice
-clears its tile and then pulses ``retire_restart`` and ``rsv_restart`` for
-one cycle. The depth unit and the resolve consumer must honour the restart as
-*Maroua-ROP interface*, section Reset, describes.
+The reference registers and their arrivals are in the header of each
+hand-off SDC. The numbers are exact for setup at SS and for hold at FF. At
+the other corner the arrival differs by 160 to 190 ps, so setup at FF and
+hold at SS come out that much off with these numbers (for example -27.8 ps
+of hold at ``frag_data[0]`` at SS in ``handoff-1``), and those two checks
+belong to the Liberty model. Outputs also come out up to 24.7 ps tighter at
+SS and 21.9 ps at FF than against the reference register, because a number
+cannot carry the clock reconvergence credit that the timer gives there.
 
-``scan_en`` selects shift at both levels and is also the test enable of
-every clock gate. There are 22 chains of at most 1,100 flops each (chains 0
-to 5 in the top, four for each partition). They are stitched after
-placement, and ASAP7's scan flops can leave a chain inverted. The chain
-lengths and polarities are handed over with the netlist.
+Clock
+-----
+
+``clk`` has a period of 1.25 ns (800 MHz) in functional mode and 10 ns
+(100 MHz) in scan shift, with 40 ps of setup and 8 ps of hold uncertainty,
+5% on-chip variation and 10% on the SRAMs. The slice builds its own tree
+from the ``clk`` pin, a buffered trunk to the spine's centre and an H-tree
+from there to the partitions and the spine's leaf clusters. The chip's tree
+should treat the pin as a sink with the mean arrival below as its insertion
+delay, so that the slice's registers line up with the chip's own.
+
+====== ============ ================= ================ ===============
+corner mean arrival partition leaves  SRAM clock pins  worst skew
+====== ============ ================= ================ ===============
+SS     407 ps       390 to 430 ps     367 to 464 ps    84 ps
+FF     237 ps       228 to 252 ps     212 to 267 ps    52 ps
+====== ============ ================= ================ ===============
+
+These are the arrivals after the ``clk`` pin in the latency table of the
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-1`` on
+exactly the handed-off netlists and parasitics. Every row meets the
+specification's budget of 600 ps of insertion delay and 100 ps of skew
+between any partition flop and any top flop or SRAM. The skew column is the
+worst such pair. *Clock latency at hand-off* holds the same table as
+measured in ``clean-1`` on sign-off's export of the layout, and differs by
+a few picoseconds (mean 410 ps at SS and 239 ps at FF). Over every flop and
+SRAM, including the top's flops, the latest arrival was 477.3 ps at SS and
+274.1 ps at FF (``make check-clocks`` in ``clean-1``).
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and one cycle low is
+enough. The slice's outputs follow it from the third edge after it is first
+sampled low. From then until the restart the slice holds ``frag_ready``,
+``rsv_valid`` and ``retire_credit`` low and drops every kill. After reset it
+clears the tile (128 cycles) and then raises ``retire_restart`` and
+``rsv_restart`` together for one cycle, which ends at edge *R*. Both senders
+must stop old traffic by edge *R* + 4, and the first quad or kill can be
+accepted at edge *R* + 5. The depth unit takes back all 64 credits and
+restarts its tags at 0, and the resolve consumer discards an unfinished
+tile. The microcode SRAM is not cleared, so the program must be loaded again
+before the first quad. The full sequence is in *Maroua-ROP interface*,
+section Reset.
+
+Scan
+----
+
+Every flop is a scan flop, in 22 chains that all start and end at the
+middle of the west edge. Shift runs at 100 MHz with ``scan_en`` high.
+``scan_en`` is also the test enable of every clock gate, so all gated
+clocks run during shift. Each scan flop stores the inverse of its scan
+input, so a chain of odd length delivers the inverse of what was shifted in.
+
+======== ============== ======================================= ===== =============
+chains   flops in       ports                                   flops polarity
+======== ============== ======================================= ===== =============
+0 to 4   top            ``scan_in[4:0]``, ``scan_out[4:0]``     663   inverting
+5        top            ``scan_in[5]``, ``scan_out[5]``         661   inverting
+6 to 8   ``u_blend_sw`` ``scan_in[8:6]``, ``scan_out[8:6]``     1,084 non-inverting
+9        ``u_blend_sw`` ``scan_in[9]``, ``scan_out[9]``         1,083 inverting
+10 to 12 ``u_blend_nw`` ``scan_in[12:10]``, ``scan_out[12:10]`` 1,084 non-inverting
+13       ``u_blend_nw`` ``scan_in[13]``, ``scan_out[13]``       1,083 inverting
+14 to 16 ``u_blend_ne`` ``scan_in[16:14]``, ``scan_out[16:14]`` 1,084 non-inverting
+17       ``u_blend_ne`` ``scan_in[17]``, ``scan_out[17]``       1,083 inverting
+18 to 20 ``u_blend_se`` ``scan_in[20:18]``, ``scan_out[20:18]`` 1,084 non-inverting
+21       ``u_blend_se`` ``scan_in[21]``, ``scan_out[21]``       1,083 inverting
+======== ============== ======================================= ===== =============
+
+The hand-off lists every chain with its ports, length and polarity in
+``build/handoff/scan_chains.tsv`` (``handoff-1``). A full load takes 1,084
+shift cycles, 10.84 us. Every chain was shifted through on the routed
+netlists (``make check-scan`` in ``clean-1``). Both modes hold ``scan_en``
+constant, so no view times ``scan_en`` itself.
 
 Power
 -----
 
-The macro's power pins are its M9 straps, with M8 straps every 12.5 um below
-them.
-Signals use M1 to M7. We assume the chip's bumps as 16 um pads on a 50 um
-pitch for each rail, with the two rails offset by 25 um, landing on those
-straps. The static drop inside the macro is held to 2.5% of the supply (2.0%
-in the top and 0.5% in a partition). The SRAMs alone draw 39.6 mW (19.2 mW in
-the spine). On the workload each partition draws 22.95 mW, its SRAMs
-included, at its own sign-off. The top's own cells come to about 13.5 mW by
-the timer's default activity, an estimate, since sign-off's power run cannot
-start at the top. The slice then draws about 125 mW at 0.7 V, and the top's
-grid drops 1.73% on VDD and 1.32% on VSS with it (``make check-ir``).
+The slice has one supply, VDD and VSS. Both levels have M1 and M2 rails
+under the cell rows. A partition adds M5 straps (0.12 um at a 2.16 um
+pitch) with a ring in its core margin, and those M5 straps are its power
+pins, which leaves M6 and M7 free over it for the top's signals. The top has
+M5 straps over its own rows and SRAMs, and sparse M6 and M7 straps. Its M6
+straps join the partitions' M5 pins, and over the spine's SRAMs they run at
+a 2.16 um pitch. Above them the top has M8 straps 2.0 um wide at a 6.25 um
+pitch and 2 um M9 straps. M8 and M9 carry no signal. The hand-off views of
+``handoff-1`` were built on the earlier grid (M8 straps 1.6 um wide every
+12.5 um, and no dense M6 over the spine), and the closing run's views
+replace them.
+
+The M9 straps are the macro's power pins. Each runs the full height, from
+y = 1.071 to 185.769 um.
+
+==== ========================================================= ==========================
+rail M9 strap centres under the bump columns, x (um)           further straps, x (um)
+==== ========================================================= ==========================
+VDD  38.596, 88.676, 138.756, 188.836, 238.916                 129.796, 145.796, 153.796
+VSS  13.556, 63.636, 113.716, 163.796, 213.876, 263.956        125.796, 133.796, 149.796,
+                                                               157.796
+==== ========================================================= ==========================
+
+Bump map
+~~~~~~~~
+
+Sign-off assumes the chip's bumps as below, and the chip must build them
+this way for the drop figures to hold. Every bump is a 16 x 16 um pad on M9.
+The pads stand in four rows, 50 um apart and centred on the 186.84 um
+height. The VSS columns are 50.08 um apart, and each VDD column is 25.04 um
+east of a VSS column. There is no VDD column east of the last VSS column,
+because a pad at x = 288.996 um would overhang the die. That gives 24 VSS
+and 20 VDD pads.
+
+==== ========================================================= ========================== ====
+rail pad centres, x (um)                                       pad centres, y (um)        pads
+==== ========================================================= ========================== ====
+VSS  13.556, 63.636, 113.716, 163.796, 213.876, 263.956        18.42, 68.42, 118.42,      24
+                                                               168.42
+VDD  38.596, 88.676, 138.756, 188.836, 238.916                 18.42, 68.42, 118.42,      20
+                                                               168.42
+==== ========================================================= ========================== ====
+
+Each pad lands on the M9 straps of its rail that run under it. These are
+the strap at the pad's centre, and in the spine also the VDD strap at
+145.796 under the pads at 138.756 and the VSS strap at 157.796 under the
+pads at 163.796. Sign-off feeds each of those straps along the pad's full
+16 um, at one 2 um point every 2 um (eight points for each strap and pad).
+``flow/bump_sources.py`` generates the points from the layout's M9 straps.
+The other straps of the spine lie under no pad and take their current
+through M8.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The static drop is limited to 2.5% of the supply in all, split as 0.5%
+inside a partition and 2.0% in the top's grid, because the drops of the two
+levels add. Sign-off measures power on the testbench's workload run and the
+drop at that power.
+
+====================================== ===== =========================
+figure                                 limit ``clean-2``
+====================================== ===== =========================
+slice power on the workload                  see runs/clean-2.rst
+each partition, SRAMs included               see runs/clean-2.rst
+the SRAMs, as sign-off counts them           see runs/clean-2.rst
+static drop in the top's grid, VDD     2.0%  see runs/clean-2.rst
+static drop in the top's grid, VSS     2.0%  see runs/clean-2.rst
+static drop in a partition             0.5%  see runs/clean-2.rst
+====================================== ===== =========================
+
+Until that run the latest figures are these. Each partition drew 22.99 mW on
+the workload and dropped 0.29% at its own sign-off (``blend-signoff-5``). At
+the top, ``slice-pwr-1`` dropped 3.16% on VDD and 2.79% on VSS with the
+SRAMs and the top's cells alone, before the partitions' own power was added,
+on the earlier grid and with each pad fed at a single point at its centre.
+That is over the top's 2.0% share. No recorded run has measured the top's
+power on the workload. The SRAMs' locked macro power is 39.6 mW, 19.2 mW of
+it in the spine.
 
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout
-(``make LEVEL=rop_slice finish views``, after the partition's own). Cell names are unique across the partition, the top and the SRAM
-abstracts, and pin labels are kept for LVS.
+``make handoff`` builds the folder ``build/handoff/`` from the routed levels,
+and ``make handoff-check`` reads it back as a chip team would. The
+``MANIFEST`` gives the checksum and source of every file, the commit, and
+whether a sign-off run covers exactly these files. For the folder of
+``handoff-1`` none does. Cell names are unique across the partition, the top
+and the SRAM abstracts.
 
-======== ====================================================== ==============
-view     content                                                status
-======== ====================================================== ==============
-GDS      the slice with the partition and SRAM cells merged      built
-LEF      abstract with pins, obstructions on M1 to M7, power
-         pins on M9                                             built
-Liberty  timing model at SS, TT and FF                          built
-netlist  Verilog of the top, with the partition as a module     built
-SPEF     parasitics of the top and of the partition, per corner  built
-SDC      ``func`` and ``shift`` constraints of the slice         built
-======== ====================================================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 34 30
 
-Clock latency
--------------
+   * - view
+     - file in ``build/handoff/``
+     - content
+     - how it is built
+   * - GDS
+     - ``gds/rop_slice.gds``
+     - one top cell ``rop_slice``, with ``rop_blend`` placed four times and
+       the SRAMs as the kit's abstracts, pin labels kept for LVS
+     - the top's final GDS, merged at the end of its flow
+   * - LEF
+     - ``lef/rop_slice.lef``
+     - outline, signal pins, VDD and VSS pins on M9, M1 to M8 obstructed
+       over the whole outline
+     - the flow's abstract, with its obstructions rewritten by
+       ``flow/handoff_lef.py``
+   * - Liberty
+     - ``lib/rop_slice_ss.lib``, ``_tt``, ``_ff``
+     - timing model at 0.63 V 100 C, 0.70 V 25 C and 0.77 V 0 C
+     - each written by the timer in a session with that corner alone and
+       without the port drivers, so that no arc holds a driving cell's
+       delay
+   * - netlist
+     - ``netlist/rop_slice.v``, ``rop_blend.v``
+     - final netlists of the top and the partition
+     - copied from the final build of each level
+   * - SPEF
+     - ``spef/rop_slice.spef``, ``rop_blend.spef``
+     - parasitics of the top and of the partition
+     - the final extraction of each level. The kit has one RC set, so each
+       SPEF is one extraction that serves every corner. The partition's is
+       read once for each instance (``read_spef -path``)
+   * - SDC
+     - ``sdc/rop_slice.func.sdc``, ``shift.sdc``
+     - the slice's constraints of each mode, with the budgets as numbers
+     - each mode read on the routed top at SS and at FF
+       (``flow/handoff_sdc.tcl``), the ``-max`` numbers taken from SS and the
+       ``-min`` from FF, then timed again and held against the source
+       constraints (``flow/handoff_sdc.py``)
+   * - partition models
+     - ``models/``
+     - the partition's LEF and Liberty as the top was built with them
+     - copied
+   * - clock latency
+     - ``clock_latency.tsv``, ``clock_latency.rst``
+     - arrival at each partition's clock pin and leaves and at every SRAM
+       clock pin, at SS and FF, against the budget
+     - ``make check-clocks`` on exactly the handed-off netlists and SPEF
+   * - scan chains
+     - ``scan_chains.tsv``
+     - the 22 chains with ports, lengths and polarity
+     - ``flow/handoff_scan.py`` from the final netlists and stitch lists
 
-The table of extracted clock latency per partition instance and per SRAM,
-against the specification's budget (600 ps of insertion, 100 ps of skew
-between any partition flop and any top flop or SRAM), is generated from the
-routed layouts in ``doc/clock_latency.rst`` by ``make check-clocks``. On
-``slice-signoff-4`` the insertion delay is at most 477.3 ps at SS and
-274.1 ps at FF, and the worst pair across the levels is 82.2 ps at SS and
-50.7 ps at FF. The tile and queue SRAMs are clocked about 30 ps ahead of
-the top's flops on purpose, for the tile paths.
+Read-back
+~~~~~~~~~
+
+In ``handoff-1`` the check timed the Liberty model of each corner as a
+black box against both levels flat (the two netlists and SPEF files), in
+both modes at SS and at FF, with the hand-off SDC. The largest difference
+at any port was 3.8 ps, against a tolerance of 5 ps. It comes from the clock
+pin, whose wire the model carries as a lumped 10.57 fF, so the model clocks
+the slice slightly late. That makes it up to 1.7 ps optimistic for input
+setup at SS and 1.8 ps for output hold at FF. The GDS has one top cell with
+the LEF's outline, and all 624 pin labels lie on their LEF pin shapes.
+
+Keep the SDC's derates on the model's instance. The model's setup and hold
+arcs already hold the slice's 5% on-chip variation, but its clock-to-output
+arcs are nominal and take the 5% cell derate like any cell. With a derate
+of 1.0 the outputs read 29 to 42 ps optimistic at SS and 20 to 25 ps at FF
+(``handoff-1``). The SDC's SRAM derates name the kit's SRAM libraries, and a
+timer that has not read them warns and passes them by.
+
+The read-back did not cover the TT models or the partition's own models
+against flat timing, setup at FF or hold at SS with the hand-off SDC, or
+the slice's internal paths, which no port model holds (those are timed flat
+by ``make check-flat``). Neither LEF has antenna values. The handed-off GDS
+itself had no DRC or LVS run, and the views were read in no timer other
+than the router's and OpenROAD's ``sta``.
+
+What the figures rest on
+------------------------
+
+The kit's SRAMs have a typical-only timing view, which serves every corner
+with a 10% derate. Every timing figure on a path through an SRAM is
+therefore an estimate, and the tile paths between the spine's banks and the
+partitions are the most exposed.
+
+Sign-off counts each SRAM's power as the internal power of its Liberty view
+at the workload's activity plus the locked macro power from the
+requirements (1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the
+256x64). Both parts are in the power and drop figures.
+
+DRC runs on a random sample of windows of the die (36 of the partition's
+108 windows and 111 of the top's 551 in each draw). The closing sign-off
+runs three draws on each level. So far two draws of each have passed
+(``blend-signoff-5`` and ``blend-drc-2``, ``slice-signoff-4`` and
+``slice-drc-2``). At the top, 118,523 markers lie in 13 rules that stock
+blocks break too, and these are not judged (``slice-signoff-4``).
+
+The final netlists were proved equal to the synthesized ones
+(``blend-signoff-5``, ``slice-signoff-4``). The check of the final netlist
+against the RTL is a proof at the top. In the partition, 24 of its 13,452
+compare points, all in the FMA's partial products, rest on 20,000 random
+cycles and not on a proof (``blend-signoff-5``).
+
+The testbench reaches 100% of lines and branches at both levels and
+catches all 30 of the partition's drawn mutants and 27 of the top's 30
+(``signoff-bench-3``). The survivors are reached by legal traffic, and none
+can be seen at a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - mutant
+     - why no port sees it
+   * - queue read enable stuck at 1
+     - an empty queue bypasses the head quad, so the stale read data reaches
+       only dispatch registers whose ``disp_valid`` is 0. Every valid
+       dispatch word and every output matched in all twelve bench runs
+       (``trace-queue-3``). This rests on simulation alone.
+   * - FMA sticky bit 3 stuck at 0
+     - the sticky bit changes only if bit 3 is the only one of bits 24:0
+       set, and no input gives that. A bounded check of two lanes finds no
+       input that tells them apart (``formal-survivors-3``).
+   * - microcode write data bit 51 stuck at 0
+     - a legal microcode word has bit 51 at 0 (*Maroua-ROP interface*,
+       section Instruction word), and the stored bit is never read.
+   * - ``retired_tag[4]`` inverted while held
+     - proved equivalent in ``signoff-bench-3``, but a survivor when that
+       proof does not finish in time, so the top's score can move by one
+       between runs. The tag is read only together with the credit, and a
+       proof by induction holds the retire unit's credit and the tag as
+       the kill table reads it equal to the mutant's
+       (``formal-survivors-3``).
