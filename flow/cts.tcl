@@ -47,10 +47,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each
-# SRAM gets a BUFx12 of its own beside its pins. The buffer hangs on the tree
-# net within reach whose arrival best puts the SRAM at the flops' mean arrival
-# less sram_clock_lead. The new buffer is counted as a fixed delay and the wire to it as a
-# delay per micron, both at SS.
+# SRAM gets a BUFx12 of its own beside its pins. It aims at the flops' mean
+# arrival less sram_clock_lead. In a partition the buffer hangs on the tree
+# net within reach whose arrival lands it nearest that target. New buffers
+# are counted as a fixed delay and the wire to them as a delay per micron,
+# both at SS, until they can be measured.
 proc arrival_at {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -109,40 +110,178 @@ proc choose_tree_net {iterm buffer_delay target} {
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set macro_buffers {}
-dict for {name iterms} $macro_clock_pins {
-    set target [expr {$flop_mean - $sram_clock_lead}]
-    set chosen [choose_tree_net [lindex $iterms 0] $sram_clock_buffer_delay $target]
+set target [expr {$flop_mean - $sram_clock_lead}]
+
+proc hang_sram {name net} {
+    global block buffer_master macro_clock_pins
+    set iterms [dict get $macro_clock_pins $name]
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[string map {. _} $name]"]
     $buffer setLocation {*}[pin_center [lindex $iterms 0]]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet [lindex $chosen 0]]
-    set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
     foreach iterm $iterms {
-        $iterm connect $net
+        $iterm connect $output
     }
-    dict set macro_buffers $name [list $buffer $chosen $target]
+    return $buffer
 }
-detailed_placement
-estimate_parasitics -placement
 
-# Second pass: each SRAM's own buffer delay is now measured, and its buffer
-# moves to another tree net where that lands nearer the target
-dict for {name entry} $macro_buffers {
-    lassign $entry buffer chosen target
-    set iterm [lindex [dict get $macro_clock_pins $name] 0]
-    set pin [get_pins $name/[[$iterm getMTerm] getName]]
-    set buffer_delay [expr {[arrival_at $pin slow] - [lindex $chosen 3] - $sram_clock_wire_delay * [lindex $chosen 4]}]
-    set better [choose_tree_net $iterm $buffer_delay $target]
-    if {[lindex $better 0] ne [lindex $chosen 0]} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [$block findNet [lindex $better 0]]
-        set chosen $better
+if {![info exists sram_tap_groups]} {
+    set macro_buffers {}
+    dict for {name iterms} $macro_clock_pins {
+        set chosen [choose_tree_net [lindex $iterms 0] $sram_clock_buffer_delay $target]
+        set buffer [hang_sram $name [$block findNet [lindex $chosen 0]]]
+        dict set macro_buffers $name [list $buffer $chosen $target]
     }
-    puts "clock tree: $name on [lindex $chosen 0], [format %.1f [lindex $chosen 3]] ps there,\
-        buffer [format %.1f $buffer_delay] ps, aiming at [format %.1f $target] ps"
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Second pass: each SRAM's own buffer delay is now measured, and its buffer
+    # moves to another tree net where that lands nearer the target
+    dict for {name entry} $macro_buffers {
+        lassign $entry buffer chosen target
+        set iterm [lindex [dict get $macro_clock_pins $name] 0]
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        set buffer_delay [expr {[arrival_at $pin slow] - [lindex $chosen 3] - $sram_clock_wire_delay * [lindex $chosen 4]}]
+        set better [choose_tree_net $iterm $buffer_delay $target]
+        if {[lindex $better 0] ne [lindex $chosen 0]} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [$block findNet [lindex $better 0]]
+            set chosen $better
+        }
+        puts "clock tree: $name on [lindex $chosen 0], [format %.1f [lindex $chosen 3]] ps there,\
+            buffer [format %.1f $buffer_delay] ps, aiming at [format %.1f $target] ps"
+    }
+} else {
+    # Spine SRAMs: a leaf net within reach of a bank often arrives too late
+    # for it, and no earlier one is near. So the SRAMs hang in groups, north
+    # and south of the die's middle, on a tap buffer each. A tap takes the
+    # latest tree net, from any level and from further away, that still lands
+    # its SRAMs before the target, and delay buffers in front of the tap then
+    # bring the group up to it.
+    proc choose_tap_net {x y path_delay target} {
+        global tree_nets dbu sram_tap_reach sram_clock_wire_delay
+        set chosen ""
+        set best -1e12
+        foreach candidate $tree_nets {
+            lassign $candidate net net_x net_y arrival
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$distance > $sram_tap_reach} continue
+            set predicted [expr {$arrival + $sram_clock_wire_delay * $distance + $path_delay}]
+            if {$predicted <= $target && $predicted > $best} {
+                set best $predicted
+                set chosen [list {*}$candidate $distance]
+            }
+        }
+        if {$chosen eq ""} {
+            error "no clock tree net within $sram_tap_reach um of the SRAM tap at $x $y lands before $target ps"
+        }
+        return $chosen
+    }
+
+    proc group_arrivals {names} {
+        global macro_clock_pins
+        set arrivals {}
+        foreach name $names {
+            foreach iterm [dict get $macro_clock_pins $name] {
+                lappend arrivals [arrival_at [get_pins $name/[[$iterm getMTerm] getName]] slow]
+            }
+        }
+        return $arrivals
+    }
+
+    proc mean {values} {
+        expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+    }
+
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set groups {}
+    dict for {name iterms} $macro_clock_pins {
+        lassign [pin_center [lindex $iterms 0]] x y
+        dict lappend groups [expr {$y > $middle ? "north" : "south"}] $name
+    }
+
+    set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
+    set taps {}
+    dict for {group names} $groups {
+        set tap_net [odb::dbNet_create $block clknet_sram_tap_$group]
+        $tap_net setSigType CLOCK
+        set xs {}
+        set ys {}
+        foreach name $names {
+            set buffer [hang_sram $name $tap_net]
+            lassign [$buffer getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {round([mean $xs])}]
+        set y [expr {round([mean $ys])}]
+        set tap [odb::dbInst_create $block $tap_master clkbuf_sram_tap_$group]
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        [$tap findITerm Y] connect $tap_net
+        set chosen [choose_tap_net $x $y [expr {$sram_tap_delay + $sram_clock_buffer_delay}] $target]
+        [$tap findITerm A] connect [$block findNet [lindex $chosen 0]]
+        dict set taps $group [list $tap $chosen $names]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Second pass: the path from the tree net to the SRAMs is now measured,
+    # and the tap moves to the latest net that still lands them before the target
+    dict for {group entry} $taps {
+        lassign $entry tap chosen names
+        lassign [$tap getLocation] x y
+        set path [expr {[mean [group_arrivals $names]] - [lindex $chosen 3] - $sram_clock_wire_delay * [lindex $chosen 4]}]
+        set better [choose_tap_net $x $y $path $target]
+        if {[lindex $better 0] ne [lindex $chosen 0]} {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect [$block findNet [lindex $better 0]]
+        }
+        dict set taps $group [list $tap $better $names]
+    }
+    estimate_parasitics -placement
+
+    dict for {group entry} $taps {
+        lassign $entry tap chosen names
+        lassign [$tap getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set count 0} {$count < $sram_tap_delay_buffers} {incr count} {
+            set before [mean [group_arrivals $names]]
+            if {$target - $before <= $sram_tap_tolerance} break
+            set input [[$tap findITerm A] getNet]
+            insert_buffer -buffer_cell $sram_tap_delay_buffer -load_pins [get_pins [$tap getName]/A] -location $location \
+                -buffer_name clkdelay_sram_tap_${group}_$count -net_name clknet_delay_sram_tap_${group}_$count
+            estimate_parasitics -placement
+            set after [mean [group_arrivals $names]]
+
+            # A step that lands further past the target than the group was
+            # short of it is taken back: an SRAM clocked late costs the tile
+            # path more than one clocked early
+            if {$after - $target > $target - $before} {
+                set added [[$tap findITerm A] getNet]
+                foreach iterm [$added getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set buffer [$iterm getInst]
+                    }
+                }
+                [$tap findITerm A] disconnect
+                [$tap findITerm A] connect $input
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $added
+                estimate_parasitics -placement
+                break
+            }
+        }
+        set arrivals [group_arrivals $names]
+        puts "clock tree: SRAM tap $group ([llength $names] SRAMs) on [lindex $chosen 0],\
+            [format %.1f [lindex $chosen 3]] ps there, behind $count buffers: SRAMs at\
+            [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps,\
+            aiming at [format %.1f $target] ps"
+    }
 }
 
 # The builder balances a partition by the latest flop of its model, which

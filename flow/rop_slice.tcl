@@ -107,9 +107,18 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 # The tile banks talk to all four partitions, whose flops land about 20 ps
 # ahead of the top's mean, so the SRAMs aim 30 ps ahead of it.
 set sram_clock_lead 30
-set sram_clock_reach 80
 set sram_clock_buffer_delay 60
 set sram_clock_wire_delay 0.5
+# The spine's twelve SRAMs hang on two taps, north and south. A tap may
+# reach 120 um for an early enough tree net, and BUFx4 steps then bring its
+# group up to the target.
+set sram_tap_groups {north south}
+set sram_tap_buffer BUFx12_ASAP7_75t_L
+set sram_tap_reach 120
+set sram_tap_delay 30
+set sram_tap_delay_buffer BUFx4_ASAP7_75t_L
+set sram_tap_delay_buffers 8
+set sram_tap_tolerance 5
 # A partition's flops land about 30 ps ahead of the top's when the builder
 # balances its model's latest flop, and BUFx4 steps bring them back.
 set block_clock_buffer BUFx4_ASAP7_75t_L
