@@ -202,9 +202,11 @@ edge   event
 The latency is 13 edges against the limit of 14, with one edge to spare.
 Because ``retire_credit`` never rises before the quad's last tile write, the
 testbench can measure the latency at the ports. A longer program raises
-``done_valid`` from the write-slot buffer two edges ahead of its last write,
-which keeps the same distance from done to credit. A quad whose coverage is
-all killed is not issued, but it still retires in tag order.
+``done_valid`` as pixel 3 enters its ``tile_wr_*`` register, one edge ahead
+of its last write, and ``retire_credit`` rises one edge after that write.
+*Maroua-ROP interface*, section Programs of more than one instruction, gives
+the edges for any program without contention. A quad whose coverage is all
+killed is not issued, but it still retires in tag order.
 
 Register file
 ~~~~~~~~~~~~~
