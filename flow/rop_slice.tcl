@@ -41,19 +41,20 @@ set pins_east_middle {
     rsv_valid rsv_last rsv_ready rsv_restart rsv_data
 }
 
-# Power grid: M1 and M2 rails, M5 straps over the top's rows and SRAMs, sparse M6
-# and M7 straps that also join the partitions' M5 pins, and wide M8 and M9
-# straps. The M9 straps lie under the bumps (16 um pads, 50 um apart for each
-# rail, VSS 25 um east of VDD), with a further pair over the spine. M8 carries
-# no signal, so its straps run every 12.5 um: with each partition drawing its
-# sign-off power, a 25 um pitch dropped 2.6% on VDD at the east partitions.
+# Power grid: M1 and M2 rails, M5 straps over the top's rows and SRAMs, M6 and
+# M7 straps that also join the partitions' M5 pins, and wide M8 and M9 straps.
+# The M9 straps lie under the bumps (16 um pads, 50 um apart for each rail,
+# VDD 25 um east of VSS), with more over the spine. The spine's SRAMs reach
+# the grid through its thin M5 straps, which carried most of the drop while
+# M6 crossed them only every 10.8 um, so M6 runs every 5.4 um. M8 carries no
+# signal, so its straps are as wide as the rules allow and 6.25 um apart.
 set pdn_pin_layers {M9}
 set pdn_ring {}
 set pdn_straps {
     {M5 0.12 0.24 4.32 1.2}
-    {M6 0.288 0.096 10.8 2.0}
+    {M6 0.288 0.096 5.4 2.0}
     {M7 0.288 0.096 10.8 2.0}
-    {M8 1.6 4.65 12.5 3.2}
+    {M8 2.0 1.125 6.25 3.2}
     {M9 2.0 23.0 50.0 12.5}
 }
 set pdn_spine_straps {
