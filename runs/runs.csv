@@ -66,3 +66,6 @@ signoff-bench-3,both,bench,,,,,,,,9708296
 bench-mutants-3,both,bench,,,,,,,,9708296
 formal-survivors-3,rop_slice,bench,,,,,,,,9708296
 handoff-1,rop_slice,handoff,,,,,,,,3d09f62
+slice-clock-1,rop_slice,finish,,,,,0,,,facb7bc
+slice-ir-11a,rop_slice,route,,,,,745,,,fa5db5e
+slice-ir-11,rop_slice,finish,,,,,0,,,fa5db5e
