@@ -213,6 +213,12 @@ bench:
 checks: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py $(LEVEL) --def $(BUILD)/place.def
 
+# Cells and cell area of the level at each stage, by origin
+ORIGINS_BUILD ?= $(BUILD)
+ORIGINS_STAGES ?= synth floorplan global_place place cts route final
+cell-origins:
+	python3 checks/cell_origins.py $(LEVEL) --build $(ORIGINS_BUILD) --stages $(ORIGINS_STAGES)
+
 test:
 	bash tests/run_ci.sh
 
@@ -233,7 +239,7 @@ signoff:
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
-	early bench checks test model signoff
+	early bench checks cell-origins test model signoff
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose

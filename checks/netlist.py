@@ -2,6 +2,7 @@
 
 import re
 
+IDENTIFIER = re.compile(r"[A-Za-z_]")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdo][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
 
@@ -29,8 +30,19 @@ def tokenize(text):
         yield token[1:] if token.startswith("\\") else token
 
 
-def read_verilog(path):
-    """Modules of a netlist by name. Connections are lists of bits."""
+def statement_end(tokens, start, path):
+    try:
+        return tokens.index(";", start)
+    except ValueError:
+        raise ValueError(f"{path} ends inside a statement") from None
+
+
+def read_verilog(path, strict=False):
+    """Modules of a netlist by name. Connections are lists of bits.
+
+    With strict, a statement that is no declaration, assign or instance, text
+    outside a module and a module without its end raise ValueError.
+    """
     with open(path) as handle:
         tokens = list(tokenize(handle.read()))
     modules = {}
@@ -38,17 +50,19 @@ def read_verilog(path):
     i = 0
     while i < len(tokens):
         word = tokens[i]
+        if strict and module is None and word != "module":
+            raise ValueError(f"{path}: '{word}' outside a module")
         if word == "module":
             module = Module(tokens[i + 1])
             modules[module.name] = module
-            i = tokens.index(";", i) + 1
+            i = statement_end(tokens, i, path) + 1
         elif word == "endmodule":
             module = None
             i += 1
         elif module is None:
             i += 1
         elif word in ("input", "output", "inout", "wire"):
-            end = tokens.index(";", i)
+            end = statement_end(tokens, i, path)
             body = tokens[i + 1:end]
             width = None
             if body and body[0] == "[":
@@ -63,14 +77,17 @@ def read_verilog(path):
                     module.ports[name] = word
             i = end + 1
         elif word == "assign":
-            end = tokens.index(";", i)
+            end = statement_end(tokens, i, path)
             equals = tokens.index("=", i)
             module.assigns.append((bits(tokens[i + 1:equals], module), bits(tokens[equals + 1:end], module)))
             i = end + 1
         else:
             # An instance: MASTER NAME ( .PIN(expr), ... ) ;
-            end = tokens.index(";", i)
+            end = statement_end(tokens, i, path)
             master, name = tokens[i], tokens[i + 1]
+            if strict and not (IDENTIFIER.match(master) and IDENTIFIER.match(name)
+                               and tokens[i + 2] == "(" and tokens[end - 1] == ")"):
+                raise ValueError(f"{path}: cannot read the statement '{' '.join(tokens[i:min(end, i + 6)])}'")
             pins = {}
             k = i + 3
             while k < end:
@@ -89,6 +106,8 @@ def read_verilog(path):
                     k += 1
             module.instances.append((master, name, pins))
             i = end + 1
+    if strict and module is not None:
+        raise ValueError(f"{path}: module {module.name} has no endmodule")
     return modules
 
 

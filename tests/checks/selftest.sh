@@ -51,6 +51,12 @@ cells=(FINAL_BLOCK=tests/cases/checks/cells_rop_blend.v FINAL_TOP=tests/cases/ch
 case_of vt_slvt_cells fail "VT CHECK FAIL" check-vt "${cells[@]}"
 case_of hold_buffers fail "HOLD CHECK FAIL" check-hold "${cells[@]}"
 
+# Cell origins: a synthesized netlist with a line that is no Verilog
+mkdir -p "$out/origins"
+sed '/^ INVx1_ASAP7_75t_R u_inverter/a this line is not verilog;' tests/cases/checks/cells_rop_slice.v > "$out/origins/synth.v"
+case_of origins_unreadable fail "cannot read the statement" cell-origins LEVEL=rop_slice ORIGINS_BUILD=$out/origins \
+    ORIGINS_STAGES=synth
+
 # Congestion of the placed top with M6 and M7 blocked over the partitions
 case_of congestion_blocked fail "CONGESTION CHECK FAIL" check-congestion CHECKS_DIR=$out/checks \
     CONGESTION_EDIT=tests/cases/checks/congestion_blocked.tcl
