@@ -1,0 +1,16 @@
+# Settings of laypnr's own repair, sourced by flow/place.tcl and flow/route.tcl
+# once the design is loaded
+
+# Even without set_signoff_aim, laypnr's repair buffers nets that run into or
+# over hardened blocks and SRAMs for sharper edges (RSZ-9972), and cuts long
+# wires, as cures against crosstalk. Sign-off times without crosstalk, and
+# slew, capacitance, fanout, setup and hold keep their own margins, so the
+# cures go. The database keeps the setting for the later stages.
+set_signoff_parts -noise_cures 0
+
+# By default hold repair also pads ends that already meet the hold margin.
+# A level that sets hold_repair_missed_only pads only the ends that miss it.
+set hold_repair_options {}
+if {[info exists hold_repair_missed_only] && $hold_repair_missed_only} {
+    lappend hold_repair_options -hold_missed_only
+}
