@@ -90,10 +90,10 @@ $(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/global_place.stamp
 
 # Repair and legal placement
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/place.tcl,Views|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/place.tcl $(REPAIR_SETTINGS_SCRIPT),Views|Placement,$(PNR_VERSION))
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.stamp
-	$(RUN_PNR) flow/place.tcl $(call PNR_LOG,place)
+	REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/place.tcl $(call PNR_LOG,place)
 	@cat $(BUILD)/place.summary.rpt
 
 synth: $(BUILD)/synth.v
@@ -112,10 +112,10 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 
 # Global routing, repair on its estimates, detailed routing
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl $(BUDGET_SCRIPTS),Views|Clock tree|Placement|Routing,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement|Routing,$(PNR_VERSION))
 
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
-	CORNERS="SS FF" $(RUN_PNR) flow/route.tcl $(call PNR_LOG,route)
+	CORNERS="SS FF" REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/route.tcl $(call PNR_LOG,route)
 	@cat $(BUILD)/route.summary.rpt
 
 # Extraction, routed repair where needed, fill, final database and reports

@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 load_design $build/global_place.odb
+source $::env(REPAIR_SETTINGS_SCRIPT)
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $port_buffer_master

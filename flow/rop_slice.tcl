@@ -140,6 +140,9 @@ set hold_buffer_percent 10
 set min_clock_layer M2
 set routing_adjustment 0.25
 set droute_iterations 64
+# Hold repair on the global routes pads only the ends under hold_margin, not
+# those that already meet it
+set hold_repair_missed_only 1
 
 # Finish
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 load_design $build/cts.odb
+source $::env(REPAIR_SETTINGS_SCRIPT)
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -39,7 +40,7 @@ global_route -start_incremental
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion_repair.rpt
 
