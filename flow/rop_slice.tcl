@@ -129,7 +129,9 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
-set hold_margin 5
+# Hold repair on the global routes pads only the ends under the margin, and
+# extraction took up to 3 ps off those, so the margin is the partition's
+set hold_margin 10
 # The partitions' port budgets, less 10 ps for the estimate of their flops'
 # mean arrival, are path constraints of the repair from the tree on
 set block_budget_sdc constraints/rop_blend.func.sdc
