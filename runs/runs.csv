@@ -69,3 +69,6 @@ handoff-1,rop_slice,handoff,,,,,,,,3d09f62
 slice-clock-1,rop_slice,finish,,,,,0,,,facb7bc
 slice-ir-11a,rop_slice,route,,,,,745,,,fa5db5e
 slice-ir-11,rop_slice,finish,,,,,0,,,fa5db5e
+slice-final-5,rop_slice,finish,0.0966,0,0.0066,,0,45532,19161,2fc3750
+slice-final-6,rop_slice,finish,0.0799,0,0.0097,,0,45567,,08035a6
+slice-quick-6,rop_slice,signoff,0.1151,0,0.0094,,,,,08035a6
