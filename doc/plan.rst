@@ -583,7 +583,9 @@ The clock enters mid-west and runs on a buffered trunk along the west channel
 to the centre of the spine, about 125 um. There it splits as an H-tree to the
 four partition clock pins and the spine's leaf clusters. The partition pins
 lie about 65 um from the centre, at the middle of each spine-facing edge. The
-SRAM clock pins hang on the register tree, not on a separate macro tree.
+SRAM clock pins hang on the register tree, not on a separate macro tree. Each
+SRAM gets a BUFx12 of its own beside its clock pins, because one SRAM clock
+pin loads as much as a whole leaf of flops.
 
 Each partition has its own tree with a latency L of about 150 to 200 ps. The
 top delivers each partition's clock pin L earlier than its own leaves, so
@@ -610,6 +612,18 @@ that helps setup in one direction then costs hold in the other. We keep the
 tile SRAMs' clock pins no later than the partitions' mean leaf arrival. That
 eases hold at the SRAM write pins and gives the read path more time, at the
 cost of a little setup on the short paths from top registers into the SRAMs.
+
+Near the spine's ends no leaf net arrives early enough for a bank, so the
+twelve spine SRAMs hang on two taps, one for the six north of the die's
+middle and one for the six south of it. A tap takes the latest net of the
+ungated tree, from any level, that still lands its SRAMs before a target
+30 ps ahead of the flops' mean, and BUFx4 delay steps in front of the tap
+bring the group up to that target. A step that would land further past the
+target than the group was short of it is taken back. The six SRAMs of a
+group then arrive within a few ps of each other. On the final layout the
+SRAMs are clocked 17 to 26 ps before the partitions' mean at SS and FF
+(``runs/slice-clock-1.rst``). A partition's three SRAMs each hang on the
+nearest leaf net that suits them.
 
 Register groups with an enable are clocked through ``rop_clock_gate``, whose
 test enable is ``scan_en``.

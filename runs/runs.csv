@@ -72,3 +72,5 @@ slice-ir-11,rop_slice,finish,,,,,0,,,fa5db5e
 slice-final-5,rop_slice,finish,0.0966,0,0.0066,,0,45532,19161,2fc3750
 slice-final-6,rop_slice,finish,0.0799,0,0.0097,,0,45567,,08035a6
 slice-quick-6,rop_slice,signoff,0.1151,0,0.0094,,,,,08035a6
+slice-final-7,rop_slice,finish,0.0877,0,0.0074,,0,45558,,4064a5a
+slice-quick-7,rop_slice,signoff,0.1393,0,0.0012,,,,,4064a5a
