@@ -48,12 +48,14 @@ set pins_east_middle {
 # the grid through its thin M5 straps, which carried most of the drop while
 # M6 crossed them only every 10.8 um, so M6 runs every 5.4 um. M8 carries no
 # signal, so its straps are as wide as the rules allow and 6.25 um apart.
+# M7 also runs every 5.4 um, since a partition draws its current from the M8
+# straps through M7 and M6 to its M5 pins.
 set pdn_pin_layers {M9}
 set pdn_ring {}
 set pdn_straps {
     {M5 0.12 0.24 4.32 1.2}
     {M6 0.288 0.096 5.4 2.0}
-    {M7 0.288 0.096 10.8 2.0}
+    {M7 0.288 0.096 5.4 2.0}
     {M8 2.0 1.125 6.25 3.2}
     {M9 2.0 23.0 50.0 12.5}
 }
@@ -129,9 +131,11 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
-# Hold repair on the global routes pads only the ends under the margin, and
-# extraction took up to 3 ps off those, so the margin is the partition's
-set hold_margin 10
+# Hold repair on the global routes pads only the ends under the margin. On
+# the input ports' paths extraction took 9 ps off it, and flat timing another
+# 2 ps, because the ports count from the mean arrival of every register, so
+# the top keeps 20 ps.
+set hold_margin 20
 # The partitions' port budgets, less 10 ps for the estimate of their flops'
 # mean arrival, are path constraints of the repair from the tree on
 set block_budget_sdc constraints/rop_blend.func.sdc

@@ -74,3 +74,6 @@ slice-final-6,rop_slice,finish,0.0799,0,0.0097,,0,45567,,08035a6
 slice-quick-6,rop_slice,signoff,0.1151,0,0.0094,,,,,08035a6
 slice-final-7,rop_slice,finish,0.0877,0,0.0074,,0,45558,,4064a5a
 slice-quick-7,rop_slice,signoff,0.1393,0,0.0012,,,,,4064a5a
+clean-2a,both,signoff,0.1141,0,0.0012,,0,45558,,e83320f
+slice-ir-12,rop_slice,finish,,,,,0,45570,,e83320f
+slice-final-8,rop_slice,finish,0.0755,0,0.0121,,0,45709,21581,HEAD

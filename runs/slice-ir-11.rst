@@ -82,3 +82,40 @@ with free tracks left, and detailed routing finished with no violation.
 Not checked here: sign-off's own drop check on the new grid and its DRC,
 which come with the closing sign-off run. The script of these trials was a
 scratch copy and is not part of the flow.
+
+The closing run's first attempt
+-------------------------------
+
+Sign-off's drop check on the first clean rebuild with this grid
+(``clean-2a``, see ``runs/clean-2.rst``) passed VSS and missed VDD by a
+hair, at a partition, not in the spine::
+
+    FAIL  ir           1 of 2 items passed, 642 s
+            fail drop/VDD: 2.0181 % (at most 2), 14.1 mV at u_blend_se (222.522, 44.304)
+
+Our trials had put the partitions at about 5 mV. The router's static
+analysis spreads a hardened block's current differently from OpenROAD's,
+which sign-off runs, and only the SRAMs and cells agreed between the two
+(within 1.3 mV). Run in OpenROAD on the same layout, the trial script gave
+sign-off's figures exactly (14.11 mV on VDD, 12.82 mV on VSS), so the
+later trials ran there, on each stage's DEF. Making one layer ideal at a
+time showed where a partition's current now drops (VDD, worst node):
+
+=================== ============
+layer made ideal    VDD (mV)
+=================== ============
+none                14.1
+M9                  8.9
+M8 and V8           10.7
+M7 and V7           6.6
+M6 and V6           10.7
+=================== ============
+
+M7 crossed the partitions only every 10.8 um, so current from the M8 straps
+ran along thin M7 to the M6 straps that meet a partition's M5 pins. M7 now
+runs every 5.4 um as M6 does. On the floorplan with the macros' power the
+drop went from 14.07 to 12.10 mV (2.01% to 1.73%) on VDD and from 12.76 to
+10.71 mV on VSS. Routed (``slice-ir-12``), with every instance's power of
+``clean-2a``, it read 12.13 mV (1.73%) on VDD and 10.76 mV (1.54%) on VSS,
+and the denser M7 left fewer gcell edges over their adjusted capacity after
+repair (647 edges by 677 tracks) with no router violation.
