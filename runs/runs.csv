@@ -76,4 +76,5 @@ slice-final-7,rop_slice,finish,0.0877,0,0.0074,,0,45558,,4064a5a
 slice-quick-7,rop_slice,signoff,0.1393,0,0.0012,,,,,4064a5a
 clean-2a,both,signoff,0.1141,0,0.0012,,0,45558,,e83320f
 slice-ir-12,rop_slice,finish,,,,,0,45570,,e83320f
-slice-final-8,rop_slice,finish,0.0755,0,0.0121,,0,45709,21581,HEAD
+slice-final-8,rop_slice,finish,0.0755,0,0.0121,,0,45709,21581,c708be4
+slice-quick-8,rop_slice,signoff,0.0657,0,0.0148,,,,,c708be4
