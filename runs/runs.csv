@@ -78,3 +78,19 @@ clean-2a,both,signoff,0.1141,0,0.0012,,0,45558,,e83320f
 slice-ir-12,rop_slice,finish,,,,,0,45570,,e83320f
 slice-final-8,rop_slice,finish,0.0755,0,0.0121,,0,45709,21581,c708be4
 slice-quick-8,rop_slice,signoff,0.0657,0,0.0148,,,,,c708be4
+slice-cells-1,rop_slice,route,0.0261,0,0.0053,0,,46371,29337,none
+slice-cells-2,rop_slice,route,0.0181,0,0.0120,0,,45583,19918,none
+slice-cells-2b,rop_slice,route,0.0181,0,0.0120,0,,45583,19918,none
+slice-cells-2c,rop_slice,place,0.1016,0,,0,,45388,17728,none
+slice-cells-2d,rop_slice,route,0.0156,0,0.0120,0,,45578,19909,none
+slice-cells-3,rop_slice,route,0.0184,0,0.0053,0,,45522,18997,none
+slice-cells-3b,rop_slice,route,0.0167,0,0.0053,0,,45510,18912,none
+slice-cells-4,rop_slice,finish,0.0573,0,0.0072,0,0,45522,18997,2fc3750
+slice-cells-4s,rop_slice,signoff,0.1038,0,0.0064,,,45522,18997,2fc3750
+slice-cells-5,rop_slice,finish,0.1010,0,0.0061,0,0,45543,19301,none
+slice-cells-5s,rop_slice,signoff,0.1141,0,0.0058,,0,45543,19301,none
+slice-cells-6,rop_slice,finish,0.0970,0,0.0061,0,0,45544,19305,none
+slice-cells-6s,rop_slice,signoff,0.1067,0,0.0058,,0,45544,19305,none
+blend-cells-1,rop_blend,place,0.0469,0,,0,,5144,26260,none
+blend-cells-2,rop_blend,route,0.0135,0,0.0100,0,,5273,27578,none
+blend-cells-3,rop_blend,finish,0.0211,0,0.0085,0,0,5305,27963,none
