@@ -74,14 +74,12 @@ changed:
   Both modes hold ``scan_en`` constant, and the flow's timer gives a
   constant net no slew, so repair never sees its tree. Placement had left
   an ``INVx4`` on those 20 loads, and the sizing after the tree took it to
-  ``INVx1``. The route stage now repairs design rules once more with the
-  case on ``scan_en`` lifted (``scan_enable_repair``, at the top), which
-  sized four drivers and added four buffers, and the final electrical report
-  lifts it too. With the case lifted, the worst scan enable at global route
-  read 237 ps. The same pass in the partition added one buffer and resized
-  two cells (``blend-cells-3``, a rebuild at commit b78cd2d), so the
-  partition has it off and keeps the tree it was signed off with, whose
-  scan enables read 243 ps at most.
+  ``INVx1``. We tried one more design-rule repair in the route stage with
+  the case on ``scan_en`` lifted (``slice-cells-6``). It sized four drivers
+  and added four buffers, and the worst scan enable at global route read
+  237 ps. The same pass in the partition added one buffer and resized two
+  cells (``blend-cells-3``), so it would stay off there, where the scan
+  enables read 243 ps at most.
 
 Left as they are
 ----------------
@@ -295,9 +293,10 @@ Routed
 ------
 
 Each run is ``make LEVEL=rop_slice THREADS=4 finish`` in the working tree:
-``slice-cells-4`` at commit 15abd59, ``slice-cells-5`` at 5932053 (built
-before two comment lines of ``flow/block_budgets.tcl`` were reflowed for that
-commit) and ``slice-cells-6`` at bd1f3d5. Each rebuilt the partition first, since its
+``slice-cells-4`` at commit 2fc3750, ``slice-cells-5`` with the ``-min``
+budgets of commit 4064a5a, and ``slice-cells-6`` with the scan enable repair
+as well, which was tried in a working copy and did not land (see the end of
+this record). Each rebuilt the partition first, since its
 stage scripts had changed, and then the top from its floorplan. The own
 checks ran on the flow's extracted SPEF of both levels, and the clean-1
 column was measured again the same way.
