@@ -6,7 +6,8 @@ it and worked concrete cases through it (rows R1 to R11). A second review
 added five cases at the ports (S1 to S5). Rows D1 to D3 came up while the
 cases of the plan were worked again for the specification, and they stay
 open until the run named in the row has been made. Rows D4 and D5 came from
-the first flat runs of the two routed levels. Bench runs are named by
+the first flat runs of the two routed levels, and rows D6 to D9 from the
+closing runs and the hand-off. Bench runs are named by
 their plusargs. A test or run that does not exist yet is marked so.
 
 .. list-table::
@@ -187,9 +188,10 @@ their plusargs. A test or run that does not exist yet is marked so.
      - Denser M5, M7 and M9 straps over the spine, set from the first
        drop run (19.7 mV before, 9.6 mV after).
      - drop run with macro power alone, ``slice-ir-4``: 1.14% on VDD and
-       1.52% on VSS. Sign-off's drop check of the top cannot run (see
-       ``signoff/pending``). ``make check-ir`` stands in, see D5
-     - open
+       1.52% on VSS. Sign-off's drop check of the top on ``clean-2``:
+       1.74% on VDD and 1.54% on VSS with every partition, SRAM and cell at
+       its workload power. See D6
+     - fixed
    * - D2
      - The skew limit allows a tile SRAM clock 100 ps after a partition's
        tile-write register. At FF each of the 576 tile write pins then
@@ -203,13 +205,15 @@ their plusargs. A test or run that does not exist yet is marked so.
      - The partition holds ``tile_wr_*`` for the SRAM's hold time (-60 ps
        minimum output delay in its SDC), and the clock plan puts the tile
        SRAM clock pins no later than the partitions' mean leaf arrival.
-     - ``make check-hold`` on the final netlists of ``clean-1``: 4.00% of
-       the top's cell area, 2.76% over the slice. ``make check-flat``: hold
-       +7.8 ps at FF across both levels, tile writes met. The clock part is
-       not fully met: on ``clean-1`` bank 3_high is clocked 60 ps after the
-       partitions' mean at SS (469 against 409 ps), and banks 2_low and
-       1_low 18 and 6 ps after, because no tree net within the builder's
-       80 um reach of them arrives early enough
+     - ``make check-hold`` on the final netlists of ``clean-2``: 6.72% of
+       the top's cell area, 3.16% over the slice. ``make check-flat``: hold
+       +7.8 ps at FF across both levels, tile writes at least +98.5 ps.
+       On ``clean-1`` bank 3_high was clocked 60 ps after the partitions'
+       mean at SS, because no tree net within 80 um of it arrived early
+       enough. The spine SRAMs now hang on two taps from an earlier tree
+       level (``runs/slice-clock-1.rst``), and on ``clean-2`` all twelve are
+       clocked 14 to 33 ps before the partitions' mean at SS and 11 to 25 ps before
+       it at FF (``make check-clocks``)
      - fixed
    * - D3
      - With 1 um halos, the 12 spine macros take about 640 um2 more of the
@@ -248,8 +252,67 @@ their plusargs. A test or run that does not exist yet is marked so.
        and the top cells' estimated power, the routed top dropped 18.7 mV
        (2.67%) on VDD at the east partitions, against the top's 2.0%.
      - high
-     - M8 carries no signal, so its straps run every 12.5 um.
-     - ``make check-ir`` on the routed top: 1.73% on VDD and 1.32% on VSS
+     - M8 carries no signal, so its straps ran every 12.5 um, and since D6
+       every 6.25 um at 2 um width.
+     - sign-off's drop check, which counts each partition at its own
+       sign-off power (22.99 mW), on ``clean-2``: 1.74% on VDD at the worst
+       node (``u_blend_se``, 12.1 mV). ``make check-ir`` stood in until the top's power
+       run could start, and was then removed
+     - fixed
+   * - D6
+     - The drop plan took the locked SRAM power as an SRAM's whole power.
+       Sign-off adds it to what the SRAM's Liberty gives on the workload
+       (about 4.3 mW), so the spine draws 72.6 mW, not 19.2. On
+       ``clean-1``'s grid the top dropped 3.16% on VDD without the
+       partitions (``slice-pwr-1``), mostly in the 0.12 um M5 straps between
+       the M6 straps 10.8 um apart and the SRAM pins. The configuration also
+       fed each bump at one 2 um point per strap, not along the 16 um pad.
+     - high
+     - M6 and M7 every 5.4 um, M8 2 um wide every 6.25 um, and each strap
+       under a pad fed along the pad (``runs/slice-ir-11.rst``). A first
+       closing run (``clean-2a``) still read 2.02% on VDD at a partition,
+       which the denser M7 took to 1.73% in trial
+     - sign-off's drop check on ``clean-2``: 1.74% on VDD, 1.54% on VSS
+     - fixed
+   * - D7
+     - The specification had a program of more than one instruction raise
+       ``done_valid`` two edges ahead of its last write. The RTL raises it
+       one edge ahead, as pixel 3 enters its ``tile_wr_*`` register, and no
+       test held any edge of such a program, so a scheduling fault that
+       slowed isolated quads went unseen.
+     - low
+     - The interface now gives the write edges of each pixel and the credit
+       edge for any program without contention, and the specification
+       follows the RTL.
+     - ``+test=latency``: 44 isolated quads of two- and three-instruction
+       programs checked to the exact credit edge (``signoff-bench-3``)
+     - fixed
+   * - D8
+     - Read back as the chip team would, the flow's abstract of the slice
+       put an M9 obstruction over its own M9 power pins and obstructed the
+       implant layers, and the slice's timing models were older than its
+       final layout, up to 150 ps off at ``frag_valid``.
+     - medium
+     - The hand-off LEF is cleaned by ``flow/handoff_lef.py``, and
+       ``make handoff`` builds the models through make from the final
+       layout.
+     - ``make handoff-check`` (``handoff-1``, ``handoff-2``): the models
+       within 5 ps of flat timing at every port at SS and FF, the GDS's
+       pin labels inside their LEF shapes
+     - fixed
+   * - D9
+     - The router's repair buffered the top's nets into and over the
+       partitions and SRAMs against crosstalk, which no limit asks for, and
+       padded hold past its margin after global routing: 29,337 placed
+       cells at the top against 14,074 synthesized (``clean-1``). Without
+       that padding the partitions' ``done_*`` hold budgets were missed by
+       up to 2.3 ps, since the top's repair saw only the ``-max`` budgets.
+     - medium
+     - The crosstalk cures are off, hold repair after global routing pads
+       only ends under its margin, and each ``-min`` budget is a path
+       constraint of the top's repair (``runs/slice-cells-1.rst``).
+     - ``make cell-origins`` and ``make check-budgets`` on ``clean-2``: the
+       top holds 21,581 cells, budgets met at SS and FF
      - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses

@@ -492,6 +492,42 @@ it at 1.5:1. The first synthesis of the partition had 4,657 flops, more than
 its four chains can hold, and registers that carried constants or duplicated
 pipeline state were removed to reach 4,335 (four chains of 1,083 and 1,084).
 
+Cell count
+~~~~~~~~~~
+
+The size is bounded by the estimate that LANES = 4 was chosen against:
+24,000 cells a partition and 14,000 for the top's own logic, so about
+110,000 over the slice, with 24 SRAMs (three in each partition and twelve in
+the spine). Sign-off holds each level's synthesized count under a ceiling of
+twice its estimate (48,000 and 28,000), because synthesis settings alone
+move the count by about half. That ceiling is no target, and no logic is
+added or removed to reach a size.
+
+========================== =========== =========== ===========
+cells                      partition   top         slice
+========================== =========== =========== ===========
+estimate                   24,000      14,000      110,000
+synthesized                24,503      14,074      112,086
+placed and routed          27,962      21,581      133,429
+========================== =========== =========== ===========
+
+All counts come from ``clean-2``. Placed counts leave out taps, boundary
+cells and fill. We count each level's cells at every stage by the step that added
+them (``make LEVEL=... cell-origins``). The partition grows from 24,503
+cells (3,370 um2) to 27,962 (4,001 um2). Scan flops add 316 um2 at the
+floorplan without adding cells. After that come 1,460 repair buffers, most
+from timing-driven global placement, 1,212 hold buffers, 353 clock buffers,
+243 port buffers, 129 fan-out buffers and 127 ties, while repair rebuilds
+527 synthesized cells as 459. The top grows from 14,074 cells (2,234 um2) to
+21,581 (3,149 um2). Its additions are 2,698 hold buffers, 1,964 buffers
+from setup repair and 849 from slew repair, 767 ties on the SRAMs' write
+masks, 620 port buffers, 380 clock buffers and 288 fan-out buffers. The
+hold buffers follow from the top's 20 ps hold margin (see *Clock*), and
+take 6.7% of its cell area. Up to ``clean-1`` the router also buffered the
+top's nets against crosstalk, which sign-off does not judge, and padded
+hold past its margin after global routing, which took the top to 29,337
+cells (``runs/slice-cells-1.rst``).
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -621,9 +657,15 @@ ungated tree, from any level, that still lands its SRAMs before a target
 bring the group up to that target. A step that would land further past the
 target than the group was short of it is taken back. The six SRAMs of a
 group then arrive within a few ps of each other. On the final layout the
-SRAMs are clocked 17 to 26 ps before the partitions' mean at SS and FF
-(``runs/slice-clock-1.rst``). A partition's three SRAMs each hang on the
+SRAMs are clocked 14 to 33 ps before the partitions' mean at SS and 11 to
+25 ps before it at FF (``clean-2``, ``make check-clocks``, and
+``runs/slice-clock-1.rst``). A partition's three SRAMs each hang on the
 nearest leaf net that suits them.
+
+Hold repair keeps 10 ps in a partition and 20 ps at the top. The top's input
+ports count from the clock arrival of the register nearest the mean, and that
+reference moves between the flow's estimate and extraction, so the input
+paths lost 9 ps at sign-off and 2 ps more in flat timing (``clean-2a``).
 
 Register groups with an enable are clocked through ``rop_clock_gate``, whose
 test enable is ``scan_en``.
@@ -656,20 +698,37 @@ the routed netlists (``make check-scan``).
 Power
 -----
 
-========= ============================ ============================== =================
-level     rails                        straps                         power pins
-========= ============================ ============================== =================
-partition M1 and M2                    M5                             its M5 straps
-top       M1 and M2                    sparse M6 and M7, M8 every     its M9 straps
-                                       12.5 um, wide M9, widest over
-                                       the spine
-========= ============================ ============================== =================
+========= ========== ========================================= =================
+level     rails      straps                                    power pins
+========= ========== ========================================= =================
+partition M1 and M2  M5                                        its M5 straps
+top       M1 and M2  M5, denser over the spine; M6 and M7      its M9 straps
+                     every 5.4 um, M7 denser over the spine;
+                     M8 2 um wide every 6.25 um; M9 2 um wide
+                     under the bumps and over the spine
+========= ========== ========================================= =================
 
 The partition's grid stops at M5 and leaves M6 and M7 free over it for the
-top's signals. The top's M6 and M7 straps also join the partitions' M5 pins.
-The chip's bumps land on M9. We assume 16 um pads on a 50 um pitch for each
-rail, with the rails offset by 25 um, which gives about 16 pads a rail on the
-estimated die. Sign-off feeds the grid at the straps under each pad.
+top's signals. The top's M6 straps also join the partitions' M5 pins.
+
+The chip's bumps land on M9 as 16 x 16 um pads, 50 um apart for each rail,
+with VDD 25.04 um east of VSS. There are four rows and eleven columns:
+
+====== =====================================================================
+rail   pad centres (um)
+====== =====================================================================
+rows   y = 18.42, 68.42, 118.42 and 168.42 for both rails
+VSS    x = 13.556, 63.636, 113.716, 163.796, 213.876 and 263.956 (24 pads)
+VDD    x = 38.596, 88.676, 138.756, 188.836 and 238.916 (20 pads)
+====== =====================================================================
+
+A sixth VDD column would overhang the east edge. Each pad lands on every M9
+strap of its rail whose centre lies under it: the regular strap at its
+centre, and over the spine also the strap at x = 145.796 under the VDD pads
+at 138.756 and the strap at 157.796 under the VSS pads at 163.796.
+Sign-off feeds each such strap along the pad's whole length, with one 2 um
+point every 2 um (``flow/bump_sources.py`` writes the points from the
+routed top).
 
 The SRAM powers are fixed by the requirements and locked as macro power.
 
@@ -682,27 +741,32 @@ macro              power     top   partition total
 total                        19.2  5.1 each  39.6 mW
 ================== ========= ===== ========= ==========
 
-The spine draws 19.2 mW of SRAM power in 7,260 um2, 2.6 W/mm2, about four
-times the 0.66 W/mm2 of a partition. Because the drops of the two levels add,
-the 2.5% static IR limit is split as 0.5% inside a partition and 2.0% at the
-top, and the widest M8 and M9 straps run over the spine. At the 0.7 V supply
-of the power corner that is 3.5 mV and 14 mV. The first top floorplan is
-checked for drop with the macro power alone, before any logic is placed.
-Scaled from the drop that a 1.6 W/mm2 block on this kit showed with 16 um pads
-(1.3%), the spine would reach about 2.1%. The strap widths over the spine are
-therefore set from that first run.
+Sign-off adds the locked power to what each SRAM's Liberty gives on the
+workload, about 4.3 mW for each of the top's SRAMs, so it counts the spine
+at nearly four times the plan's 19.2 mW. Because the drops of the two levels
+add, the 2.5% static IR limit is split as 0.5% inside a partition and 2.0%
+at the top. At the 0.7 V supply of the power corner that is 3.5 mV and
+14 mV. The first top floorplan was checked for drop with the macro power
+alone, and the widest M8 and M9 straps run over the spine.
 
-The SRAM power is not all. On the workload each partition draws 22.95 mW at
-its own sign-off (2.3 W/mm2), and it takes that current from the top's grid
-through its M5 pins. Sign-off's drop check cannot run at the top (see the
-README), so ``make check-ir`` analyses the routed top's grid with each
-partition drawing its sign-off power, the SRAMs theirs and the top's cells
-their estimated power at the typical corner, 125 mW in all. With M8 straps
-25 um apart it dropped 18.7 mV (2.67%) on VDD at the east partitions. M8
-carries no signal, so its straps now run every 12.5 um, and the drop is
-12.1 mV (1.73%) on VDD and 9.3 mV (1.32%) on VSS, within the top's 2.0%.
-The worst node is now at the east edge, 38 um past the last column of VDD
-bumps. With a partition's own 0.29% the slice stays under 2.5%.
+On the workload the slice draws 172.5 mW at the typical corner (``clean-2``):
+22.99 mW in each partition, 72.6 mW in the top's SRAMs as sign-off counts
+them (53.4 mW from their Liberty and 19.2 mW locked) and 8.0 mW in the top's
+cells. VDD and VSS carry the same current, so the rails differ only in their
+drop.
+
+The spine's SRAMs take their current from thin M5 straps. While M6 crossed
+them only every 10.8 um, up to 5.4 um of 0.12 um M5 lay between M6 and an
+SRAM pin, and sign-off's drop reached 3.16% on VDD at queue SRAM 0 and 2.79%
+on VSS at queue SRAM 3 even before the partitions' power was counted
+(``slice-pwr-1``). M6 now runs every 5.4 um, and M8, which carries no
+signal, has 2 um straps every 6.25 um. The worst node then moved to the
+partitions, which draw their current from M8 through M7 and M6 to their M5
+pins (2.02% on VDD at ``u_blend_se`` in ``clean-2a``), so M7 runs every
+5.4 um too. Sign-off's drop on the final layout is 1.74% (12.1 mV) on VDD at
+``u_blend_se`` and 1.54% (10.8 mV) on VSS at ``u_blend_sw``, within the
+top's 2.0%, and a partition's own drop is 0.29% (``clean-2``, records in
+``runs/slice-ir-11.rst``).
 
 Verification
 ------------

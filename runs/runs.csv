@@ -94,3 +94,8 @@ slice-cells-6s,rop_slice,signoff,0.1067,0,0.0058,,0,45544,19305,none
 blend-cells-1,rop_blend,place,0.0469,0,,0,,5144,26260,none
 blend-cells-2,rop_blend,route,0.0135,0,0.0100,0,,5273,27578,none
 blend-cells-3,rop_blend,finish,0.0211,0,0.0085,0,0,5305,27963,none
+clean-2,both,signoff,,,,,,,,7b87c97
+blend-signoff-6,rop_blend,signoff,0.0183,0,0.0078,,0,5305,27962,7b87c97
+slice-signoff-5,rop_slice,signoff,0.0657,0,0.0148,0,0,45709,21581,7b87c97
+handoff-2,rop_slice,handoff,,,,,,,,7b87c97
+blend-drc-3,rop_blend,signoff,,,,,0,,,7b87c97

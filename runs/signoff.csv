@@ -21,14 +21,15 @@ rop_slice,bench_quad_latency_cycles,13
 rop_slice,bench_quad_rate_pct,100
 rop_slice,bench_rate_n2_pct,99.88
 rop_slice,bench_rate_n3_pct,99.53
-rop_slice,cell_area_um2,3811.15
+rop_slice,cell_area_um2,3148.52
 rop_slice,core_area_um2,51359.5
 rop_slice,die_area_um2,52363.8
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.008177
+rop_slice,hold_slack_ns,0.014778
 rop_slice,period_ns,1.25
-rop_slice,setup_slack_ns,0.103047
+rop_slice,power_mw,172.543
+rop_slice,setup_slack_ns,0.065693
 rop_slice,synth_cells,14074
 rop_slice,timed_endpoints,19972
-rop_slice,wire_length_um,410271
+rop_slice,wire_length_um,368673

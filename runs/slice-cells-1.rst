@@ -359,3 +359,35 @@ deck ran on the 111 windows that sign-off draws of the die's 551. Flat skew
 at SS is now 0.5 ps under its 100 ps limit, which leaves the next change of
 the tree no room. The flow's own timer still gives no slew on constant nets
 outside the two places where the case on ``scan_en`` is lifted.
+
+What the closing run keeps
+--------------------------
+
+The closing flow takes the crosstalk cures off, pads hold after global
+routing only at ends under the margin, and gives the top's repair each
+``-min`` budget as a path constraint. The scan enable repair of
+``slice-cells-6`` did not land: on the closing layout sign-off's slew check
+passes on the ``scan_en`` tree as it is (``clean-2``, electrical 13 of 13).
+
+Two later changes raised the top's count again. The spine SRAMs hang on
+clock taps (``runs/slice-clock-1.rst``), and the top's hold margin went from
+5 to 20 ps, because with padding only under the margin the input ports came
+out of extraction at +1.2 ps in sign-off and -1.0 ps in flat timing
+(``clean-2a``). Hold repair after the clock tree pads every end to that
+margin, so the top's hold buffers rose from 605 to 2,698.
+
+=============================== ================== =================== ==================
+figure                          ``clean-1``        ``slice-cells-6``   ``clean-2``
+=============================== ================== =================== ==================
+top cells                       29,337             19,305              21,581
+top cell area                   3,811.2 um2        2,983.4 um2         3,148.5 um2
+hold buffers                    1,971              605                 2,698
+hold buffers, share of area     4.00%              1.60%               6.72%
+slice cells                     141,185            131,153             133,429
+sign-off setup, top             +103.0 ps          +106.7 ps           +65.7 ps
+sign-off hold, top              +8.2 ps            +5.8 ps             +14.8 ps
+=============================== ================== =================== ==================
+
+Hold repair after the tree could pad only the ends under the margin too,
+which ``slice-cells-3b`` showed to save about 180 buffers at a 5 ps margin.
+That was left for a later layout.
