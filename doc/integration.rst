@@ -12,18 +12,27 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-The slice is not signed off yet. The partition passed sign-off in
-``blend-signoff-5``, and the top was left open on power and drop in
-``slice-signoff-4`` (both in the clean-checkout rebuild ``clean-1``). Every
-figure below names the run that made it. The power and drop figures will
-be those of the closing sign-off run, ``clean-2``.
+The slice is signed off. In the closing run ``clean-2``, a rebuild from a
+clean checkout of commit 7b87c97, sign-off passed the partition on 27 checks
+and the top on 28, and every own check that the run makes passed. Every
+figure below names the run that made it.
+
+====================== ========= ========= ==========
+slack (``clean-2``)    partition top       flat slice
+====================== ========= ========= ==========
+setup at SS            +18.3 ps  +65.7 ps  +33.3 ps
+hold at FF             +7.8 ps   +14.8 ps  +7.8 ps
+====================== ========= ========= ==========
+
+The partition and top columns come from sign-off, and the flat column from
+``make check-flat``, which times both levels as one netlist.
 
 Pins
 ----
 
 All signal pins are on the west and east edges: 362 on M4 along the west
 edge and 260 on M6 along the east edge (``build/handoff/lef/rop_slice.lef``
-of ``handoff-1``). The y column gives the span of the pin centres.
+of ``handoff-2``). The y column gives the span of the pin centres.
 
 ============================================ ==== ========== ================== ===== ===========
 pins                                         dir  edge       y (um)             layer budget
@@ -61,22 +70,27 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-1``
+delay            number in the hand-off SDC  ``handoff-2``
 ================ =========================== ===========================================
-input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 439.5 = 999.5 ps
-input ``-min``   0 + early arrival, FF       221.1 ps
-output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 384.2 = 425.8 ps
-output ``-min``  0 - late arrival, FF        -252.8 ps
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 449.2 = 1,009.2 ps
+input ``-min``   0 + early arrival, FF       223.2 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 394.0 = 416.0 ps
+output ``-min``  0 - late arrival, FF        -254.0 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. The numbers are exact for setup at SS and for hold at FF. At
-the other corner the arrival differs by 160 to 190 ps, so setup at FF and
-hold at SS come out that much off with these numbers (for example -27.8 ps
-of hold at ``frag_data[0]`` at SS in ``handoff-1``), and those two checks
-belong to the Liberty model. Outputs also come out up to 24.7 ps tighter at
-SS and 21.9 ps at FF than against the reference register, because a number
-cannot carry the clock reconvergence credit that the timer gives there.
+hand-off SDC. In ``handoff-2`` they are
+``u_resolve.g_skid[0].entry_data[14]`` at SS (late 449.2 ps, early
+394.0 ps) and ``u_dispatch.flight_valid[1]`` at FF (late 254.0 ps, early
+223.2 ps). The numbers are exact for setup at SS and for hold at FF. At the
+other corner the arrival differs by 171 to 195 ps, so setup at FF and hold
+at SS come out 158 to 195 ps off with these numbers, and those two checks
+belong to the Liberty model. For example, ``rsv_ready`` reads -111.7 ps of
+hold at SS with the numbers and +59.1 ps against the reference register
+(``handoff-2``). Outputs also come out up to 22.6 ps tighter at SS and
+12.3 ps at FF than against the reference register, because a number cannot
+carry the clock reconvergence credit that the timer gives there. Inputs
+come out equal.
 
 Clock
 -----
@@ -92,20 +106,27 @@ delay, so that the slice's registers line up with the chip's own.
 ====== ============ ================= ================ ===============
 corner mean arrival partition leaves  SRAM clock pins  worst skew
 ====== ============ ================= ================ ===============
-SS     407 ps       390 to 430 ps     367 to 464 ps    84 ps
-FF     237 ps       228 to 252 ps     212 to 267 ps    52 ps
+SS     411 ps       393 to 432 ps     396 to 446 ps    59 ps
+FF     237 ps       228 to 252 ps     224 to 261 ps    40 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-1`` on
-exactly the handed-off netlists and parasitics. Every row meets the
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-2`` on
+exactly the handed-off netlists and parasitics. The SRAM column gives the
+late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
 between any partition flop and any top flop or SRAM. The skew column is the
 worst such pair. *Clock latency at hand-off* holds the same table as
-measured in ``clean-1`` on sign-off's export of the layout, and differs by
-a few picoseconds (mean 410 ps at SS and 239 ps at FF). Over every flop and
-SRAM, including the top's flops, the latest arrival was 477.3 ps at SS and
-274.1 ps at FF (``make check-clocks`` in ``clean-1``).
+measured in ``clean-2`` on sign-off's export of the layout, and differs by
+a few picoseconds (mean 413 ps at SS and 239 ps at FF).
+
+Over every flop and SRAM, including the top's flops, the latest arrival was
+483.2 ps at SS and 272.9 ps at FF, and the worst skew between a partition
+flop and a top flop or SRAM 57.7 ps and 39.9 ps (``make check-clocks`` in
+``clean-2``). The twelve spine SRAMs are clocked ahead of the partitions'
+flops, so that the tile writes from the partitions keep the SRAMs' hold
+time. In the same run they were 14 to 33 ps before the partitions' mean
+flop arrival at SS and 11 to 25 ps before it at FF.
 
 Reset
 -----
@@ -148,9 +169,9 @@ chains   flops in       ports                                   flops polarity
 ======== ============== ======================================= ===== =============
 
 The hand-off lists every chain with its ports, length and polarity in
-``build/handoff/scan_chains.tsv`` (``handoff-1``). A full load takes 1,084
+``build/handoff/scan_chains.tsv`` (``handoff-2``). A full load takes 1,084
 shift cycles, 10.84 us. Every chain was shifted through on the routed
-netlists (``make check-scan`` in ``clean-1``). Both modes hold ``scan_en``
+netlists (``make check-scan`` in ``clean-2``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
 
 Power
@@ -160,13 +181,12 @@ The slice has one supply, VDD and VSS. Both levels have M1 and M2 rails
 under the cell rows. A partition adds M5 straps (0.12 um at a 2.16 um
 pitch) with a ring in its core margin, and those M5 straps are its power
 pins, which leaves M6 and M7 free over it for the top's signals. The top has
-M5 straps over its own rows and SRAMs, and sparse M6 and M7 straps. Its M6
-straps join the partitions' M5 pins, and over the spine's SRAMs they run at
-a 2.16 um pitch. Above them the top has M8 straps 2.0 um wide at a 6.25 um
-pitch and 2 um M9 straps. M8 and M9 carry no signal. The hand-off views of
-``handoff-1`` were built on the earlier grid (M8 straps 1.6 um wide every
-12.5 um, and no dense M6 over the spine), and the closing run's views
-replace them.
+M5 straps over its own rows and SRAMs every 4.32 um, and every 2.16 um over
+the spine. Its M6 and M7 straps run every 5.4 um across the whole slice,
+and M7 every 2.7 um over the spine. The M6 straps join the partitions' M5
+pins. Above them the top has M8 straps 2.0 um wide every 6.25 um, and 2 um
+M9 straps under the bump columns and over the spine. M8 and M9 carry no
+signal.
 
 The M9 straps are the macro's power pins. Each runs the full height, from
 y = 1.071 to 185.769 um.
@@ -216,25 +236,23 @@ inside a partition and 2.0% in the top's grid, because the drops of the two
 levels add. Sign-off measures power on the testbench's workload run and the
 drop at that power.
 
-====================================== ===== =========================
-figure                                 limit ``clean-2``
-====================================== ===== =========================
-slice power on the workload                  see runs/clean-2.rst
-each partition, SRAMs included               see runs/clean-2.rst
-the SRAMs, as sign-off counts them           see runs/clean-2.rst
-static drop in the top's grid, VDD     2.0%  see runs/clean-2.rst
-static drop in the top's grid, VSS     2.0%  see runs/clean-2.rst
-static drop in a partition             0.5%  see runs/clean-2.rst
-====================================== ===== =========================
+=========================================== ===== =================================
+figure                                      limit ``clean-2``
+=========================================== ===== =================================
+slice power on the workload (TT)                  172.5 mW
+each partition, SRAMs included                    22.99 mW
+the top's 12 SRAMs, as sign-off counts them       72.6 mW
+the top's cells                                   8.0 mW
+static drop in the top's grid, VDD          2.0%  1.74% (12.1 mV) at ``u_blend_se``
+static drop in the top's grid, VSS          2.0%  1.54% (10.8 mV) at ``u_blend_sw``
+static drop in a partition, VDD             0.5%  0.29% (2.05 mV)
+static drop in a partition, VSS             0.5%  0.23% (1.64 mV)
+=========================================== ===== =================================
 
-Until that run the latest figures are these. Each partition drew 22.99 mW on
-the workload and dropped 0.29% at its own sign-off (``blend-signoff-5``). At
-the top, ``slice-pwr-1`` dropped 3.16% on VDD and 2.79% on VSS with the
-SRAMs and the top's cells alone, before the partitions' own power was added,
-on the earlier grid and with each pad fed at a single point at its centre.
-That is over the top's 2.0% share. No recorded run has measured the top's
-power on the workload. The SRAMs' locked macro power is 39.6 mW, 19.2 mW of
-it in the spine.
+The slice's 172.5 mW counts each of the four partitions with the 22.99 mW of
+the partition's own sign-off run. Of the spine SRAMs' 72.6 mW, 53.4 mW is
+the internal power of their Liberty views at the workload's activity and
+19.2 mW their locked macro power.
 
 Views
 -----
@@ -242,9 +260,14 @@ Views
 ``make handoff`` builds the folder ``build/handoff/`` from the routed levels,
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
-whether a sign-off run covers exactly these files. For the folder of
-``handoff-1`` none does. Cell names are unique across the partition, the top
-and the SRAM abstracts.
+whether a sign-off run covers exactly these files. The folder of
+``handoff-2`` was built from the layouts of ``clean-2``, but its
+``MANIFEST`` says that no sign-off report was found, because it was written
+at 01:24 UTC while that run was still signing off the partition in the same
+clone. The GDS it lists has the checksum of the file that the top's sign-off
+then read. The folder will be built again with the reports in place, and
+until then no sign-off coverage should be read from it. Cell names are
+unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -305,28 +328,33 @@ and the SRAM abstracts.
 Read-back
 ~~~~~~~~~
 
-In ``handoff-1`` the check timed the Liberty model of each corner as a
+In ``handoff-2`` the check timed the SS and FF Liberty models as a
 black box against both levels flat (the two netlists and SPEF files), in
 both modes at SS and at FF, with the hand-off SDC. The largest difference
-at any port was 3.8 ps, against a tolerance of 5 ps. It comes from the clock
-pin, whose wire the model carries as a lumped 10.57 fF, so the model clocks
-the slice slightly late. That makes it up to 1.7 ps optimistic for input
-setup at SS and 1.8 ps for output hold at FF. The GDS has one top cell with
-the LEF's outline, and all 624 pin labels lie on their LEF pin shapes.
+at any port was 3.3 ps (setup of ``scan_out[16]`` at SS), against a
+tolerance of 5 ps. The differences have the pattern of the first
+read-back, in which the model clocks the slice slightly late because it
+carries the clock pin's wire as a lumped capacitance. The model is up to
+1.2 ps optimistic for input setup at SS and 1.0 ps for output hold at FF,
+and up to 1.3 ps pessimistic for input hold at FF and 3.3 ps for output
+setup at SS. The GDS has one top cell with the LEF's outline, and all 624
+pin labels lie on their LEF pin shapes. The tables are in
+``runs/handoff-2.rst``.
 
 Keep the SDC's derates on the model's instance. The model's setup and hold
 arcs already hold the slice's 5% on-chip variation, but its clock-to-output
-arcs are nominal and take the 5% cell derate like any cell. With a derate
-of 1.0 the outputs read 29 to 42 ps optimistic at SS and 20 to 25 ps at FF
-(``handoff-1``). The SDC's SRAM derates name the kit's SRAM libraries, and a
-timer that has not read them warns and passes them by.
+arcs are nominal and take the 5% cell derate like any cell, so with a
+derate of 1.0 every output comes out optimistic (measured in the first
+read-back, ``runs/handoff-1.rst``). The SDC's SRAM derates name the kit's
+SRAM libraries, and a timer that has not read them warns and passes them
+by.
 
 The read-back did not cover the TT models or the partition's own models
 against flat timing, setup at FF or hold at SS with the hand-off SDC, or
 the slice's internal paths, which no port model holds (those are timed flat
-by ``make check-flat``). Neither LEF has antenna values. The handed-off GDS
-itself had no DRC or LVS run, and the views were read in no timer other
-than the router's and OpenROAD's ``sta``.
+by ``make check-flat``). Neither LEF has antenna values. The read-back ran
+no DRC or LVS of its own, and the views were read in no timer other than
+the router's.
 
 What the figures rest on
 ------------------------
@@ -342,22 +370,27 @@ requirements (1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the
 256x64). Both parts are in the power and drop figures.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
-108 windows and 111 of the top's 551 in each draw). The closing sign-off
-runs three draws on each level. So far two draws of each have passed
-(``blend-signoff-5`` and ``blend-drc-2``, ``slice-signoff-4`` and
-``slice-drc-2``). At the top, 118,523 markers lie in 13 rules that stock
-blocks break too, and these are not judged (``slice-signoff-4``).
+108 windows and 111 of the top's 551 in each draw). Each level gets three
+draws: seed 0 in ``clean-2``, seed 2 in ``blend-drc-2`` and
+``slice-drc-2``, and seed 3 in ``blend-drc-3`` and ``slice-drc-3``. The
+draws of ``clean-2`` and ``blend-drc-3`` ran on the final layouts and found
+no violation. ``blend-drc-2`` and ``slice-drc-2`` found none on the layouts
+of commit 2230154, before the top's last grid change. ``slice-drc-3`` had
+not finished when these notes were written. In ``clean-2``, 21,954 markers
+in the partition lie in 9 rules that stock blocks break too, and 178,869 at
+the top in 13 such rules. These are not judged.
 
-The final netlists were proved equal to the synthesized ones
-(``blend-signoff-5``, ``slice-signoff-4``). The check of the final netlist
-against the RTL is a proof at the top. In the partition, 24 of its 13,452
-compare points, all in the FMA's partial products, rest on 20,000 random
-cycles and not on a proof (``blend-signoff-5``).
+The final netlists were proved equal to the synthesized ones at both levels
+(``clean-2``). The check of the final netlist against the RTL is a proof at
+the top. In the partition, 24 of its 13,452 compare points, all in the
+FMA's partial products, rest on 64 random runs of 20,000 cycles and not on
+a proof (``clean-2``).
 
-The testbench reaches 100% of lines and branches at both levels and
-catches all 30 of the partition's drawn mutants and 27 of the top's 30
-(``signoff-bench-3``). The survivors are reached by legal traffic, and none
-can be seen at a port:
+The testbench reaches 100% of lines and branches at both levels. It catches
+all 30 of the partition's drawn mutants and all 20 control mutants, and at
+the top 27 of 30 and 20 of 20 (``clean-2``). The three survivors at the top
+are reached by legal traffic, and none can be seen at a port
+(``runs/signoff-bench-3.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +398,8 @@ can be seen at a port:
 
    * - mutant
      - why no port sees it
-   * - queue read enable stuck at 1
+   * - extra queue reads (``head_ptr != next_ptr`` stuck at 1 in the read
+       enable)
      - an empty queue bypasses the head quad, so the stale read data reaches
        only dispatch registers whose ``disp_valid`` is 0. Every valid
        dispatch word and every output matched in all twelve bench runs
@@ -376,11 +410,12 @@ can be seen at a port:
        input that tells them apart (``formal-survivors-3``).
    * - microcode write data bit 51 stuck at 0
      - a legal microcode word has bit 51 at 0 (*Maroua-ROP interface*,
-       section Instruction word), and the stored bit is never read.
-   * - ``retired_tag[4]`` inverted while held
-     - proved equivalent in ``signoff-bench-3``, but a survivor when that
-       proof does not finish in time, so the top's score can move by one
-       between runs. The tag is read only together with the credit, and a
-       proof by induction holds the retire unit's credit and the tag as
-       the kill table reads it equal to the mutant's
-       (``formal-survivors-3``).
+       section Instruction word), and the SRAM's read bit 51 drives
+       nothing.
+
+A fourth mutant, ``retired_tag[4]`` inverted while held, was proved
+equivalent in ``clean-2``. When that proof does not finish in time it
+counts as a survivor, so the top's score can move by one between runs. The
+tag is read only together with the credit, and a proof by induction holds
+the retire unit's credit and the tag as the kill table reads it equal to
+the mutant's (``formal-survivors-3``).
