@@ -373,10 +373,11 @@ DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). Each level gets three
 draws: seed 0 in ``clean-2``, seed 2 in ``blend-drc-2`` and
 ``slice-drc-2``, and seed 3 in ``blend-drc-3`` and ``slice-drc-3``. The
-draws of ``clean-2`` and ``blend-drc-3`` ran on the final layouts and found
-no violation. ``blend-drc-2`` and ``slice-drc-2`` found none on the layouts
-of commit 2230154, before the top's last grid change. ``slice-drc-3`` had
-not finished when these notes were written. In ``clean-2``, 21,954 markers
+draws of ``clean-2``, ``blend-drc-3`` and ``slice-drc-3`` ran on the final
+layouts and found no violation. ``blend-drc-2`` and ``slice-drc-2`` found
+none on the layouts of commit 2230154. The partition's layout has not
+changed since, but the top's grid has, so two draws cover the final top.
+In ``clean-2``, 21,954 markers
 in the partition lie in 9 rules that stock blocks break too, and 178,869 at
 the top in 13 such rules. These are not judged.
 

@@ -1,9 +1,58 @@
 Sign-off of rop_slice
 =====================
 
-Excerpts of the sign-off reports of the routed top. The last whole run,
-``slice-signoff-4`` on ``slice-final-4``, was made by ``make signoff`` from a
-clean checkout of commit bc4b62e (``runs/clean-1.rst``).
+Excerpts of the sign-off reports of the routed top. The closing run,
+``slice-signoff-5``, was made by ``make signoff`` from a clean checkout of
+commit 7b87c97 (``clean-2``, ``runs/clean-2.rst``) and passed.
+
+Whole run slice-signoff-5
+-------------------------
+
+::
+
+    PASS  electrical   13 of 13 items passed, 258 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  slack        36 of 36 items passed, 262 s
+    PASS  rtl          6 of 6 items passed, 686 s
+    PASS  clocks       10 of 10 items passed, 735 s
+    PASS  gatesim      24 of 24 items passed, 759 s
+    PASS  lvs          7 of 7 items passed, 914 s
+    PASS  power        3 of 3 items passed, 1002 s
+            note: each rop_blend counts with the 22.99 mW of its own run
+    PASS  ir           2 of 2 items passed, 1232 s
+            note: static, with ideal supplies: VDD at the 192 points of power.sources; VSS at the 224 points of power.sources
+    PASS  mutants      2 of 2 items passed, 2101 s
+    PASS  drc          3 of 3 items passed, 2710 s
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+            note: 178869 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3148.5 power_mw=172.54 period_ns=1.25 setup_slack_ns=0.065693 hold_slack_ns=0.014778
+    SIGNOFF PASS rop_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The items behind the power and drop checks::
+
+    power total 172.5 mW on the run test=workload, mode func, corner TT
+    ir drop/VDD 1.7356 % (at most 2), 12.1 mV at u_blend_se (222.522, 44.304)
+    ir drop/VSS 1.5409 % (at most 2), 10.8 mV at u_blend_sw (63.808, 44.304)
+    slack setup/func/SS 0.065693 ns (at least 0), kill_mask[3] to u_kill_table.kill_mask_q[3]$_DFF_P_/D
+    slack hold/func/FF 0.014778 ns (at least 0), u_ingress.port_data[133]$_DFF_P_/QN to u_color_queue.u_queue_2.u_macro/wdata_in[5]
+
+The first attempt of the closing run, ``clean-2a`` on the grid before M7
+was made denser, failed only the drop on VDD::
+
+    FAIL  ir           1 of 2 items passed, 642 s
+            fail drop/VDD: 2.0181 % (at most 2), 14.1 mV at u_blend_se (222.522, 44.304)
+
+Third DRC draw slice-drc-3
+--------------------------
+
+``signoff run signoff/rop_slice.toml --only drc --seed 3`` on the same layout
+passed::
+
+    PASS  drc          3 of 3 items passed, 2471 s
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+            note: 181329 markers lie in 14 rules that stock blocks break too, and are not judged
 
 Whole run slice-signoff-4
 -------------------------
