@@ -261,12 +261,9 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-2`` was built from the layouts of ``clean-2``, but its
-``MANIFEST`` says that no sign-off report was found, because it was written
-at 01:24 UTC while that run was still signing off the partition in the same
-clone. The GDS it lists has the checksum of the file that the top's sign-off
-then read. The folder will be built again with the reports in place, and
-until then no sign-off coverage should be read from it. Cell names are
+``handoff-2`` was built from the layouts of ``clean-2``, and its
+``MANIFEST`` finds both levels' sign-off reports (SIGNOFF PASS) and states
+that they cover these files (``runs/handoff-2.rst``). Cell names are
 unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::

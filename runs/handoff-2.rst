@@ -104,9 +104,20 @@ partition in the same clone, before any sign-off report was there::
 
 It therefore claims no sign-off coverage. The GDS it lists (sha256 9d2eb0c0...)
 is the file that the top's sign-off read afterwards, by its checksum in
-``build/signoff/rop_slice/report.json``. The folder will be built again
-once the reports are in place, and its MANIFEST is what should be read for
-coverage.
+``build/signoff/rop_slice/report.json``. Once both reports were in place,
+``make handoff`` ran again in the clone (52 s, nothing rebuilt) and wrote a
+MANIFEST that finds both and states coverage for every file that a sign-off
+run read::
+
+    build/signoff/rop_blend/report.json: PASS, rop_blend
+      build/rop_blend/final.gds 017409949abc9975: unchanged since that run
+      covers these files: yes
+    build/signoff/rop_slice/report.json: PASS, rop_slice
+      build/rop_slice/final.gds 9d2eb0c0f63fbf22: unchanged since that run, the source of gds/rop_slice.gds
+      covers these files: yes
+
+``make handoff-check`` passed again on that folder (0 faults, tolerance
+5 ps).
 
 Not checked
 -----------
