@@ -373,7 +373,8 @@ draws: seed 0 in ``clean-2``, seed 2 in ``blend-drc-2`` and
 draws of ``clean-2``, ``blend-drc-3`` and ``slice-drc-3`` ran on the final
 layouts and found no violation. ``blend-drc-2`` and ``slice-drc-2`` found
 none on the layouts of commit 2230154. The partition's layout has not
-changed since, but the top's grid has, so two draws cover the final top.
+changed since, but the top's grid has, so the seed-2 draw was repeated on
+the final top (``slice-drc-2b``) and passed too.
 In ``clean-2``, 21,954 markers
 in the partition lie in 9 rules that stock blocks break too, and 178,869 at
 the top in 13 such rules. These are not judged.

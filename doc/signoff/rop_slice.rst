@@ -44,6 +44,15 @@ was made denser, failed only the drop on VDD::
     FAIL  ir           1 of 2 items passed, 642 s
             fail drop/VDD: 2.0181 % (at most 2), 14.1 mV at u_blend_se (222.522, 44.304)
 
+Second DRC draw on the final layout, slice-drc-2b
+-------------------------------------------------
+
+``slice-drc-2`` ran on the grid before the last change, so the seed-2 draw
+was repeated on the final layout and passed::
+
+    PASS  drc          3 of 3 items passed, 1872 s
+            note: the deck ran on 111 of the die's 551 windows; --seed draws others
+
 Third DRC draw slice-drc-3
 --------------------------
 

@@ -89,9 +89,9 @@ What the sign-off rests on or leaves out, and what is still weak:
   through them is an estimate.
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
   108 windows and 111 of the top's 551. Three draws (`--seed` 0, 2 and 3)
-  cover the final partition, and two (0 and 3) the final top, whose seed-2
-  draw ran on the grid before the last change. Draws may overlap, so parts
-  of each die are still unchecked.
+  passed on each final layout (`clean-2`, `blend-drc-2`, `blend-drc-3`,
+  `slice-drc-2b`, `slice-drc-3`). Draws may overlap, so parts of each die
+  are still unchecked.
 - The partition's RTL check proves 4,311 of 4,335 register next states. The
   other 24, the FMA's partial products, rest on 64 random runs of 20,000
   cycles.
