@@ -117,7 +117,8 @@ hand-off views come from `make handoff` on its layouts (`handoff-2`,
 `runs/handoff-1.rst` for how they are read back), and `make handoff-check`
 passes on them. `signoff run signoff/NAME.toml --release` gave SIGNOFF
 PASS for `rop_blend` (28 checks) and for `rop_slice` (29 checks, the record
-of `clean-2` among them) on the same layouts, in the clean clone. A script
-started these two runs too early, so they ran beside the closing run's own
-sign-off (`runs/clean-2.rst`). One target of the project's own stays open: the top's placed
+of `clean-2` among them) on the same layouts, in the clean clone, one run at
+a time after the closing run (`blend-release-2`, `slice-release-2`). A first
+pair of release runs, which a script started too early beside the closing
+run's own sign-off, had given the same verdicts (`runs/clean-2.rst`). One target of the project's own stays open: the top's placed
 utilization (50.6% against 54% +/- 3), for the reason above.
