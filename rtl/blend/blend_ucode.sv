@@ -55,12 +55,13 @@ module blend_ucode (
   end
 
   rop_sram_1p_256x64 u_sram (
-    .clk     (clk),
-    .en      (enable),
-    .wr_en   (write_valid),
-    .addr    (address),
-    .wr_data (write_data),
-    .rd_data (fetched_word)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (enable),
+    .wr_en       (write_valid),
+    .addr        (address),
+    .wr_data     (write_data),
+    .rd_data     (fetched_word)
   );
 
   // First-word register

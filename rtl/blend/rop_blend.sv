@@ -254,6 +254,7 @@ module rop_blend #(
 
   blend_regfile u_regfile (
     .clk            (clk),
+    .test_enable    (scan_en),
     .read_enable    (register_read),
     .read_thread    (register_thread),
     .read_a         (register_a),

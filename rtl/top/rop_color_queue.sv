@@ -26,43 +26,47 @@ module rop_color_queue (
 
   // Queue SRAMs
   rop_sram_2p_64x64 u_queue_0 (
-    .clk     (clk),
-    .rd_en   (read_enable[0]),
-    .rd_addr (read_tag[0]),
-    .rd_data (read_pixels[0]),
-    .wr_en   (quad_valid),
-    .wr_addr (quad_tag),
-    .wr_data (quad_pixels[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable[0]),
+    .rd_addr     (read_tag[0]),
+    .rd_data     (read_pixels[0]),
+    .wr_en       (quad_valid),
+    .wr_addr     (quad_tag),
+    .wr_data     (quad_pixels[63:0])
   );
 
   rop_sram_2p_64x64 u_queue_1 (
-    .clk     (clk),
-    .rd_en   (read_enable[1]),
-    .rd_addr (read_tag[1]),
-    .rd_data (read_pixels[1]),
-    .wr_en   (quad_valid),
-    .wr_addr (quad_tag),
-    .wr_data (quad_pixels[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable[1]),
+    .rd_addr     (read_tag[1]),
+    .rd_data     (read_pixels[1]),
+    .wr_en       (quad_valid),
+    .wr_addr     (quad_tag),
+    .wr_data     (quad_pixels[127:64])
   );
 
   rop_sram_2p_64x64 u_queue_2 (
-    .clk     (clk),
-    .rd_en   (read_enable[2]),
-    .rd_addr (read_tag[2]),
-    .rd_data (read_pixels[2]),
-    .wr_en   (quad_valid),
-    .wr_addr (quad_tag),
-    .wr_data (quad_pixels[191:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable[2]),
+    .rd_addr     (read_tag[2]),
+    .rd_data     (read_pixels[2]),
+    .wr_en       (quad_valid),
+    .wr_addr     (quad_tag),
+    .wr_data     (quad_pixels[191:128])
   );
 
   rop_sram_2p_64x64 u_queue_3 (
-    .clk     (clk),
-    .rd_en   (read_enable[3]),
-    .rd_addr (read_tag[3]),
-    .rd_data (read_pixels[3]),
-    .wr_en   (quad_valid),
-    .wr_addr (quad_tag),
-    .wr_data (quad_pixels[255:192])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_enable[3]),
+    .rd_addr     (read_tag[3]),
+    .rd_data     (read_pixels[3]),
+    .wr_en       (quad_valid),
+    .wr_addr     (quad_tag),
+    .wr_data     (quad_pixels[255:192])
   );
 
   // Position slots

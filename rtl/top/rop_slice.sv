@@ -243,6 +243,7 @@ module rop_slice (
 
   rop_tile_buffer u_tile_buffer (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .reset_settled       (reset_settled),
     .dispatch_read_valid (bank_read_valid),
     .dispatch_read_row   (bank_read_row),

@@ -1,6 +1,7 @@
 // Tile buffer: eight 128x64 SRAMs as four bank pairs, row bit 7 picks the macro of a pair
 module rop_tile_buffer (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset_settled,
 
   input  logic [3:0]       dispatch_read_valid,
@@ -70,83 +71,91 @@ module rop_tile_buffer (
 
   // Bank pairs
   rop_sram_2p_128x64 u_bank_0_low (
-    .clk     (clk),
-    .rd_en   (read_valid[0] & !read_row[0][7]),
-    .rd_addr (read_row[0][6:0]),
-    .rd_data (low_data[0]),
-    .wr_en   (write_low[0]),
-    .wr_addr (write_addr[0]),
-    .wr_data (write_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[0] & !read_row[0][7]),
+    .rd_addr     (read_row[0][6:0]),
+    .rd_data     (low_data[0]),
+    .wr_en       (write_low[0]),
+    .wr_addr     (write_addr[0]),
+    .wr_data     (write_data[0])
   );
 
   rop_sram_2p_128x64 u_bank_0_high (
-    .clk     (clk),
-    .rd_en   (read_valid[0] & read_row[0][7]),
-    .rd_addr (read_row[0][6:0]),
-    .rd_data (high_data[0]),
-    .wr_en   (write_high[0]),
-    .wr_addr (write_addr[0]),
-    .wr_data (write_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[0] & read_row[0][7]),
+    .rd_addr     (read_row[0][6:0]),
+    .rd_data     (high_data[0]),
+    .wr_en       (write_high[0]),
+    .wr_addr     (write_addr[0]),
+    .wr_data     (write_data[0])
   );
 
   rop_sram_2p_128x64 u_bank_1_low (
-    .clk     (clk),
-    .rd_en   (read_valid[1] & !read_row[1][7]),
-    .rd_addr (read_row[1][6:0]),
-    .rd_data (low_data[1]),
-    .wr_en   (write_low[1]),
-    .wr_addr (write_addr[1]),
-    .wr_data (write_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[1] & !read_row[1][7]),
+    .rd_addr     (read_row[1][6:0]),
+    .rd_data     (low_data[1]),
+    .wr_en       (write_low[1]),
+    .wr_addr     (write_addr[1]),
+    .wr_data     (write_data[1])
   );
 
   rop_sram_2p_128x64 u_bank_1_high (
-    .clk     (clk),
-    .rd_en   (read_valid[1] & read_row[1][7]),
-    .rd_addr (read_row[1][6:0]),
-    .rd_data (high_data[1]),
-    .wr_en   (write_high[1]),
-    .wr_addr (write_addr[1]),
-    .wr_data (write_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[1] & read_row[1][7]),
+    .rd_addr     (read_row[1][6:0]),
+    .rd_data     (high_data[1]),
+    .wr_en       (write_high[1]),
+    .wr_addr     (write_addr[1]),
+    .wr_data     (write_data[1])
   );
 
   rop_sram_2p_128x64 u_bank_2_low (
-    .clk     (clk),
-    .rd_en   (read_valid[2] & !read_row[2][7]),
-    .rd_addr (read_row[2][6:0]),
-    .rd_data (low_data[2]),
-    .wr_en   (write_low[2]),
-    .wr_addr (write_addr[2]),
-    .wr_data (write_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[2] & !read_row[2][7]),
+    .rd_addr     (read_row[2][6:0]),
+    .rd_data     (low_data[2]),
+    .wr_en       (write_low[2]),
+    .wr_addr     (write_addr[2]),
+    .wr_data     (write_data[2])
   );
 
   rop_sram_2p_128x64 u_bank_2_high (
-    .clk     (clk),
-    .rd_en   (read_valid[2] & read_row[2][7]),
-    .rd_addr (read_row[2][6:0]),
-    .rd_data (high_data[2]),
-    .wr_en   (write_high[2]),
-    .wr_addr (write_addr[2]),
-    .wr_data (write_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[2] & read_row[2][7]),
+    .rd_addr     (read_row[2][6:0]),
+    .rd_data     (high_data[2]),
+    .wr_en       (write_high[2]),
+    .wr_addr     (write_addr[2]),
+    .wr_data     (write_data[2])
   );
 
   rop_sram_2p_128x64 u_bank_3_low (
-    .clk     (clk),
-    .rd_en   (read_valid[3] & !read_row[3][7]),
-    .rd_addr (read_row[3][6:0]),
-    .rd_data (low_data[3]),
-    .wr_en   (write_low[3]),
-    .wr_addr (write_addr[3]),
-    .wr_data (write_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[3] & !read_row[3][7]),
+    .rd_addr     (read_row[3][6:0]),
+    .rd_data     (low_data[3]),
+    .wr_en       (write_low[3]),
+    .wr_addr     (write_addr[3]),
+    .wr_data     (write_data[3])
   );
 
   rop_sram_2p_128x64 u_bank_3_high (
-    .clk     (clk),
-    .rd_en   (read_valid[3] & read_row[3][7]),
-    .rd_addr (read_row[3][6:0]),
-    .rd_data (high_data[3]),
-    .wr_en   (write_high[3]),
-    .wr_addr (write_addr[3]),
-    .wr_data (write_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .rd_en       (read_valid[3] & read_row[3][7]),
+    .rd_addr     (read_row[3][6:0]),
+    .rd_data     (high_data[3]),
+    .wr_en       (write_high[3]),
+    .wr_addr     (write_addr[3]),
+    .wr_data     (write_data[3])
   );
 
   // One writer per pair at a time
