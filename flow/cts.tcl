@@ -7,16 +7,43 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the flops. Their clock pins come off the net here and are
-# hung on the register tree once it is built.
+# well ahead of the flops. Each SRAM clock pin sits behind its own clock gate,
+# so the gates' clock inputs come off the net here and are hung on the
+# register tree once it is built. Arrivals are still judged at the SRAM pins.
+# A gate can't drive the 25 fF of an SRAM clock pin (an ICGx1 gave 387 ps of
+# slew), so a BUFx12 beside the pin takes the load from it.
 set macro_clock_pins {}
+set macro_gate_pins {}
+set pin_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            dict lappend macro_clock_pins [$inst getName] $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        dict lappend macro_clock_pins [$inst getName] $iterm
+        set gate ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set gate [$other getInst]
+            }
         }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        dict lappend macro_gate_pins [$inst getName] $gate_clock
+        $gate_clock disconnect
+
+        set label [string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]
+        set buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_sram_pin_$label]
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$iterm getNet]
+        set pin_net [odb::dbNet_create $block clknet_sram_pin_$label]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm Y] connect $pin_net
+        $iterm disconnect
+        $iterm connect $pin_net
     }
 }
 
@@ -46,12 +73,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each
-# SRAM gets a BUFx12 of its own beside its pins. It aims at the flops' mean
-# arrival less sram_clock_lead. In a partition the buffer hangs on the tree
-# net within reach whose arrival lands it nearest that target. New buffers
-# are counted as a fixed delay and the wire to them as a delay per micron,
-# both at SS, until they can be measured.
+# Each SRAM gets a BUFx12 of its own beside its pins, which drives the SRAM's
+# clock gates. Its pins aim at the flops' mean arrival less sram_clock_lead.
+# In a partition the buffer hangs on the tree net within reach whose arrival
+# lands the pins nearest that target. The buffers and gate are counted as a
+# fixed delay and the wire to them as a delay per micron, both at SS, until
+# they can be measured.
 proc arrival_at {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -113,7 +140,7 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set target [expr {$flop_mean - $sram_clock_lead}]
 
 proc hang_sram {name net} {
-    global block buffer_master macro_clock_pins
+    global block buffer_master macro_clock_pins macro_gate_pins
     set iterms [dict get $macro_clock_pins $name]
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[string map {. _} $name]"]
     $buffer setLocation {*}[pin_center [lindex $iterms 0]]
@@ -122,8 +149,8 @@ proc hang_sram {name net} {
     set output [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
-    foreach iterm $iterms {
-        $iterm connect $output
+    foreach gate_clock [dict get $macro_gate_pins $name] {
+        $gate_clock connect $output
     }
     return $buffer
 }

@@ -79,7 +79,7 @@ set hold_buffer_percent 10
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead 0
 set sram_clock_reach 80
-set sram_clock_buffer_delay 60
+set sram_clock_buffer_delay 100
 set sram_clock_wire_delay 0.5
 
 # Routing: signals and clocks stay on M2 to M5

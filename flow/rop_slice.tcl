@@ -110,7 +110,7 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 # The tile banks talk to all four partitions, whose flops land about 20 ps
 # ahead of the top's mean, so the SRAMs aim 30 ps ahead of it.
 set sram_clock_lead 30
-set sram_clock_buffer_delay 60
+set sram_clock_buffer_delay 100
 set sram_clock_wire_delay 0.5
 # The spine's twelve SRAMs hang on two taps, north and south. A tap may
 # reach 120 um for an early enough tree net, and BUFx4 steps then bring its
