@@ -239,7 +239,7 @@ signoff:
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
-	early bench checks cell-origins test model signoff
+	early bench checks cell-origins test model signoff report-gates
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose
@@ -257,7 +257,7 @@ SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
 OWN_CHECKS := check-flat check-clocks check-budgets check-vt check-hold check-congestion check-scan check-four-state
 export FLAT_OUT
 
-check-flat check-clocks check-budgets check-congestion: THREADS = 4
+check-flat check-clocks check-budgets check-congestion report-gates: THREADS = 4
 
 # Flat setup at SS and hold at FF, in both modes
 check-flat:
@@ -277,6 +277,16 @@ check-clocks:
 	done; \
 	python3 checks/clock_table.py --tsv $(FLAT_OUT)/clocks_CORNER.tsv --output $(CLOCK_TABLE) || status=1; \
 	exit $$status
+
+# SRAM clock pins by group: arrival, gate delay and enable slack, late at SS
+# and early at FF. A report, not a check.
+report-gates:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in SS FF; do \
+		FLAT_CORNER=$$corner $(RUN_PNR) checks/gate_report.tcl > $(FLAT_OUT)/gates_$$corner.log 2>&1 || status=1; \
+		sed -n '/^SRAM clock pins/,/^color queue/p' $(FLAT_OUT)/gates_$$corner.log; \
+		grep -h "^Error\|^FAIL" $(FLAT_OUT)/gates_$$corner.log; \
+	done; exit $$status
 
 # Partition port budgets against the flat paths, late at SS and early at FF
 check-budgets:
