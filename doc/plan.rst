@@ -670,6 +670,32 @@ paths lost 9 ps at sign-off and 2 ps more in flat timing (``clean-2a``).
 Register groups with an enable are clocked through ``rop_clock_gate``, whose
 test enable is ``scan_en``.
 
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 every SRAM clock pin also sits behind its own
+``rop_clock_gate`` (see *Power*). The gate makes each pin later by one gate
+delay, about 25 to 35 ps at SS (estimate). The clock plan stays as it is,
+but it is now measured at the macro pin behind its gate: every tile SRAM
+clock pin no later than the partitions' mean leaf arrival, at most 600 ps
+of insertion delay, and at most 100 ps of skew. The spine's two taps and the
+partition's SRAM branches are therefore taken from earlier tree levels, by
+about one gate delay. In ``clean-3`` the spine SRAMs are clocked
+[clean-3: spine SRAM pins against the partitions' mean, SS and FF], with
+insertion [clean-3: insertion delay, SS and FF] and skew
+[clean-3: skew, SS and FF] (``make check-clocks``).
+
+A gate's enable must arrive before the gate's own clock, which comes one
+gate delay ahead of the macro pin that the enable used to be timed against.
+Every enable path is therefore shorter by the gate delay plus the gate's
+setup time. The longest is the tile-bank write enable, which starts at a
+partition's ``tile_wr_*`` port register and crosses the channel through the
+owner mux. The tile writes had +276.5 ps of slack at SS in ``clean-2``
+(``make check-flat``), so they can take the cut, and in ``clean-3`` they
+have [clean-3: tile-write slack at SS]. Hold on the enables improves by the
+gate delay, because the gate's clock, not the later macro pin, now captures
+them.
+
 Scan
 ----
 
@@ -768,6 +794,78 @@ pins (2.02% on VDD at ``u_blend_se`` in ``clean-2a``), so M7 runs every
 top's 2.0%, and a partition's own drop is 0.29% (``clean-2``, records in
 ``runs/slice-ir-11.rst``).
 
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+Of the 172.5 mW in ``clean-2``, about 94.6 mW is the 44 SRAM clock pins.
+The Liberty views of all three macros charge 1.345 pJ on each rising and
+each falling edge of a clock pin, with no condition on the enables, so a pin
+costs about 2.15 mW at 800 MHz whether its port acts or not. In release 1.0
+every pin toggled every cycle.
+
+Release 1.1 therefore clocks each SRAM pin through its own
+``rop_clock_gate``. That makes 44 gates, five in each partition and 24 at
+the top:
+
+=============================== ============================ =============
+macro pins                      gate enable                  gates
+=============================== ============================ =============
+register-file copy, read pin    the copy's ``rd_en``         2 a partition
+register-file copy, write pin   the copy's ``wr_en``         2 a partition
+microcode, single pin           ``en``                       1 a partition
+tile bank, read and write pins  ``rd_en``, ``wr_en``         16
+color queue, read and write     ``rd_en``, ``wr_en``         8
+=============================== ============================ =============
+
+Each enable is the signal that already drives the macro's own enable pin,
+and ``scan_en`` is the test enable, as on every other gate. A macro pin then
+sees an edge only in a cycle that its port acts on. The locked macro power
+(1.8, 1.2 and 1.5 mW) is counted on top as before and does not change.
+
+The table gives the clock-pin power of each SRAM group as the views charge
+it in 1.0, and our estimate for 1.1 on the workload, which streams
+one-instruction programs at one quad a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 16 20
+
+   * - SRAM group
+     - use on the workload
+     - clock pins, 1.0
+     - expected, 1.1 (estimate)
+   * - register-file copies, 8
+     - none. The first instruction takes its operands from the port
+       registers, and results are written only for N above 1
+     - 34.4 mW
+     - about 0
+   * - microcode, 4
+     - none at N = 1, since the first word stays in its register
+     - 8.6 mW
+     - about 0
+   * - tile banks, 8
+     - one read and one write a cycle in each pair, shared by its two
+       macros on row bit 7
+     - 34.4 mW
+     - about 17 mW
+   * - color queue, 4
+     - a write for every quad and a read for every pixel, except pixel 0
+       of a quad that finds the queue empty and is bypassed
+     - 17.2 mW
+     - at most 17 mW, about 15 mW at one quad a cycle
+   * - all 44 pins
+     -
+     - 94.6 mW
+     - about 34 mW
+
+So we expect the slice near 112 mW on the workload and a partition near
+12 mW. Programs of two or three instructions use the register files and the
+microcode macro in most cycles, and save less. The goals on the workload at
+TT are locked at 15 mW for a partition and 130 mW for the slice. In
+``clean-3`` the slice draws [clean-3: slice power on the workload at TT] and
+a partition [clean-3: partition power on the workload at TT]. The split by
+SRAM group of ``clean-2`` and ``clean-3`` is in ``runs/power-1.rst``.
+
 Verification
 ------------
 
@@ -802,5 +900,23 @@ RTL freeze
 The RTL was frozen at commit 98946f8, after the partition lost its surplus
 flops and the assertions were made safe for random-start gate simulation.
 From then on an RTL change needs a reason from a report, a review row or a
-failing test. The whole rebuild from a clean checkout (``make signoff``) has
-not been recorded yet.
+failing test. Release 1.0 was built on that RTL from commit 7b87c97 and
+signed off in the rebuild from a clean checkout ``clean-2``.
+
+Release 1.1 changes the RTL once, at commit 57576df, to cut the SRAM clock
+power that ``clean-2`` measured (see *Power*). The three SRAM wrappers clock
+each macro pin through its own ``rop_clock_gate``, enabled by that port's
+enable, with ``scan_en`` as the test enable. ``blend_regfile`` and
+``rop_tile_buffer`` had no ``scan_en`` before and now take it from their
+parent. A gated pin loses only the edges of cycles in which its port does
+nothing, and the macros hold their outputs in such cycles. Nothing that a
+port can see changes, and the testbench and its vectors are locked for this
+release to hold the change to that.
+
+If an enable path inside the partition misses setup once its gate is in,
+it must be fixed without moving any edge that a port or the tile slots can
+see. The partition's worst setup slack was +18.3 ps at SS in ``clean-2``, so
+such a miss is possible. The quad path has one spare edge (13 of 14), and
+this release does not spend it (review row G2). Power, drop, hold and the
+clock figures are measured again in the rebuild from a clean checkout of
+release 1.1, ``clean-3``.
