@@ -7,8 +7,11 @@ added five cases at the ports (S1 to S5). Rows D1 to D3 came up while the
 cases of the plan were worked again for the specification, and they stay
 open until the run named in the row has been made. Rows D4 and D5 came from
 the first flat runs of the two routed levels, and rows D6 to D9 from the
-closing runs and the hand-off. Bench runs are named by
-their plusargs. A test or run that does not exist yet is marked so.
+closing runs and the hand-off. Rows G1 and G2 came from the review of the
+plan's change for release 1.1, the SRAM clock gating, by a reviewer who had
+no part in it, and they stay open until the closing run of that release
+(``clean-3``) has been made. Bench runs are named by their plusargs. A test
+or run that does not exist yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +43,14 @@ their plusargs. A test or run that does not exist yet is marked so.
      - Bank read edge to bank write edge is 4k, and 8 for one instruction.
        The SRAM is the top-side register of both tile paths, which are
        timed flat as one-cycle paths.
-     - slot assertions in the RTL, ``+test=latency`` (writes at edges 10
-       to 13), flat timing script ``make check-flat`` (written, not run
-       on the final layouts yet)
+     - slot assertions in the RTL (each tile write in its owner's pair,
+       and no one-instruction result parked), checked in the bench runs.
+       ``+test=latency`` holds 24 isolated one-instruction quads, at every
+       slot phase, to a credit at edge 13, the edge of pixel 3's write
+       (``clean-2``). The bench does not see the write edges of pixels 0
+       to 2. ``make check-flat`` on ``clean-1`` and ``clean-2``, in
+       ``clean-2`` tile reads at least +300.6 ps and tile writes +276.5 ps
+       at SS, tile-write hold at least +98.5 ps at FF
      - fixed
    * - R3
      - With ``done`` registered beside pixel 3's write register (edge 12),
@@ -110,8 +118,11 @@ their plusargs. A test or run that does not exist yet is marked so.
      - The 2.5% limit is split as 0.5% in a partition and 2.0% at the top.
        The widest M8 and M9 straps run over the spine, and bumps are
        modelled as 16 um pads.
-     - drop run on the first top floorplan with macro power alone (not run
-       yet), then sign-off's drop check at both levels. See D1
+     - drop runs on the top's floorplan with macro power alone
+       (``slice-ir-1`` to ``slice-ir-4``), the last with the spine's own
+       straps: 1.14% on VDD and 1.52% on VSS. Sign-off's drop check on
+       ``clean-2`` with workload power: 0.29% in a partition, 1.74% on VDD
+       and 1.54% on VSS at the top. See D1
      - fixed
    * - R10
      - The plan's own units hold about 4,000 top flops (1,440 um2 as scan
@@ -121,8 +132,13 @@ their plusargs. A test or run that does not exist yet is marked so.
      - Kill masks and queue coverage are merged into one mask a tag. The
        spine is about 44 um and the die about 248 x 165 um, both sized again
        from the synthesized top.
-     - ``checks/floorplan_check.py`` on the first placed top, against 54%
-       (not run yet). See D3
+     - placed top on the first die, with a 40.1 um spine
+       (``slice-place-1``): 63.4% of the top's own area, which bore the
+       case out. The die grew to a 45.5 um spine (``slice-place-3``, 53.4%),
+       and the floorplan check read 53.5% on ``slice-place-5``. On
+       ``clean-2`` the top is at 50.6% placed, below 54% +/- 3, since
+       repair buffers were taken out on a fixed die (D9,
+       ``signoff/pending``). See D3
      - fixed
    * - R11
      - Partition straps and pins on M6 block M6 over every partition. All
@@ -132,8 +148,11 @@ their plusargs. A test or run that does not exist yet is marked so.
      - The partition's grid and power pins end at M5. M6 and M7 stay open
        over the partitions, and the top joins the M5 pins from sparse M6 and
        M7 straps.
-     - ``checks/floorplan_check.py`` on the partition's layers, global
-       routing of the top (neither run yet)
+     - floorplan check on the placed partition in ``clean-2``, which holds
+       its signal pins, wires and routing layers to M1 to M5 and passes (it
+       does not look at the power pins). ``make check-congestion``, the
+       top's global routing over the partitions' abstracts, in ``clean-1``
+       and ``clean-2``: no overflow, M6 at most 11.4% used over a partition
      - fixed
    * - S1
      - After ``retire_restart`` the senders still have quads and kills of
@@ -314,6 +333,32 @@ their plusargs. A test or run that does not exist yet is marked so.
      - ``make cell-origins`` and ``make check-budgets`` on ``clean-2``: the
        top holds 21,581 cells, budgets met at SS and FF
      - fixed
+   * - G1
+     - The plan put the 44 SRAM clock pins at 96 mW. At 1.345 pJ on each
+       edge and 800 MHz a pin draws 2.152 mW, so the 44 pins draw 94.7 mW,
+       and the plan's own table of SRAM groups adds to 94.6 mW. The slice
+       estimate of 112 mW already used 94.6 mW.
+     - low
+     - The plan gives 94.6 mW over the 44 pins.
+     - sign-off power on the workload at TT by SRAM group, on ``clean-2``
+       and on ``clean-3`` (``runs/power-1.rst``). ``clean-3`` not run yet:
+       [clean-3: slice and partition power on the workload at TT]
+     - open
+   * - G2
+     - The plan let an enable path that misses with its gate in be fixed
+       by decoding the enable a cycle earlier. On the quad path that spends
+       the one spare edge (latency 13 of 14) and moves edges that the locked
+       testbench checks. No top port needs it, since the longest enable,
+       the tile-bank write, had +276.5 ps at SS in ``clean-2``.
+     - low
+     - The gate takes the signal that drives the macro's enable pin today.
+       A miss inside the partition, where setup had +18.3 ps in ``clean-2``,
+       is fixed without moving any edge that a port or the tile slots can
+       see.
+     - the locked testbench on ``clean-3`` (not run yet): ``+test=latency``
+       and ``+test=workload`` for the latency, the slot assertions, and the
+       partition's sign-off setup at SS: [clean-3: partition setup at SS]
+     - open
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the
