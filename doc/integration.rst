@@ -361,6 +361,11 @@ with a 10% derate. Every timing figure on a path through an SRAM is
 therefore an estimate, and the tile paths between the spine's banks and the
 partitions are the most exposed.
 
+No crosstalk (coupling) delay analysis was run, in the flow or in sign-off,
+and the router's crosstalk repair is off (*Maroua-ROP design review*, row
+D9). The 40 ps setup uncertainty is the only allowance for coupling in
+every setup figure here.
+
 Sign-off counts each SRAM's power as the internal power of its Liberty view
 at the workload's activity plus the locked macro power from the
 requirements (1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the

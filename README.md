@@ -100,9 +100,15 @@ What the sign-off rests on or leaves out, and what is still weak:
   it), reserved microcode bit 51 (its SRAM output drives nothing), and extra
   queue reads whose data is never used. The last rests on simulation only.
 - The top's placed utilization is 50.6%, outside the floorplan check's
-  54% +/- 3, since placement repair no longer buffers against crosstalk. It
-  is 53.3% routed. The outline is frozen, so the check is a listed miss for
-  the top (CI runs it on the partition, which passes at 54.8%).
+  54% +/- 3. The die is fixed by the partition outline, the 1.5:1 ratio and
+  the spine's macro columns, so the top's own area cannot shrink, and its
+  utilization fell as repair buffers that no limit asks for were taken out.
+  It is 53.3% routed. The outline is frozen, so the check is a listed miss
+  for the top (CI runs it on the partition, which passes at 54.8%).
+- No crosstalk (coupling) delay analysis was run, in the flow or in
+  sign-off. The router's crosstalk repair is off (row D9 of the design
+  review), and the 40 ps setup uncertainty is the only allowance for
+  coupling.
 - Hold at FF is +14.8 ps at the top and +7.8 ps in flat timing. The top
   keeps a 20 ps hold margin because its input ports lost 9 ps between the
   flow's estimate and extraction.
