@@ -674,27 +674,31 @@ Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
 
 From release 1.1 every SRAM clock pin also sits behind its own
-``rop_clock_gate`` (see *Power*). The gate makes each pin later by one gate
-delay, about 25 to 35 ps at SS (estimate). The clock plan stays as it is,
-but it is now measured at the macro pin behind its gate: every tile SRAM
-clock pin no later than the partitions' mean leaf arrival, at most 600 ps
-of insertion delay, and at most 100 ps of skew. The spine's two taps and the
-partition's SRAM branches are therefore taken from earlier tree levels, by
-about one gate delay. In ``clean-3`` the spine SRAMs are clocked
-[clean-3: spine SRAM pins against the partitions' mean, SS and FF], with
-insertion [clean-3: insertion delay, SS and FF] and skew
-[clean-3: skew, SS and FF] (``make check-clocks``).
+``rop_clock_gate`` (see *Power*). A gate can't drive the load of an SRAM
+clock pin, so a BUFx12 beside each pin takes it, driven by the pin's gate.
+The SRAM's own BUFx12 now drives its gates in place of its pins. Each pin
+is therefore later than before by the delay of its gate and pin buffer
+([clean-3: delay from an SRAM's BUFx12 to its pins at SS]).
 
-A gate's enable must arrive before the gate's own clock, which comes one
-gate delay ahead of the macro pin that the enable used to be timed against.
-Every enable path is therefore shorter by the gate delay plus the gate's
-setup time. The longest is the tile-bank write enable, which starts at a
+The clock plan stays as it is, but it is now measured at the macro pin
+behind its gate: every tile SRAM clock pin no later than the partitions'
+mean leaf arrival, at most 600 ps of insertion delay, and at most 100 ps of
+skew. The spine's two taps and the partition's SRAM branches are therefore
+taken from earlier tree levels, by about that delay. In ``clean-3`` the
+spine SRAMs are clocked [clean-3: spine SRAM pins against the partitions'
+mean, SS and FF], with insertion [clean-3: insertion delay, SS and FF] and
+skew [clean-3: skew, SS and FF] (``make check-clocks``).
+
+A gate's enable must arrive before the gate's own clock, which comes ahead
+of the macro pin by the delay of the gate and the pin buffer. Every enable
+path is therefore shorter than in 1.0 by that delay plus the gate's setup
+time. The longest is the tile-bank write enable, which starts at a
 partition's ``tile_wr_*`` port register and crosses the channel through the
 owner mux. The tile writes had +276.5 ps of slack at SS in ``clean-2``
-(``make check-flat``), so they can take the cut, and in ``clean-3`` they
-have [clean-3: tile-write slack at SS]. Hold on the enables improves by the
-gate delay, because the gate's clock, not the later macro pin, now captures
-them.
+(``make check-flat``), so they can take the cut, and in ``clean-3`` the
+tile-bank write enables have [clean-3: tile-write enable slack at SS]. Hold
+on the enables improves by the same delay, because the gate's clock, not
+the later macro pin, now captures them.
 
 Scan
 ----
