@@ -29,13 +29,11 @@ statement 'this line is not verilog'``), as it did on a truncated netlist.
 Cause and fix
 -------------
 
-Crosstalk cures. Without ``set_signoff_aim`` the router's repair still
-buffers nets that run into or over hardened blocks and SRAMs, for sharper
+Crosstalk cures. Unless it is told to aim at sign-off, the router's repair
+still buffers nets that run into or over hardened blocks and SRAMs, for sharper
 edges, and cuts long wires. The top's logic sits among four partitions and
-twelve SRAMs, so after global routing this reached most of its nets::
-
-    [INFO RSZ-9972] Found 7263 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 7181 buffers in 7048 nets.
+twelve SRAMs, so after global routing this reached 7,263 of its nets and inserted 7,181 buffers in 7,048 of
+them (log lines in ``tools/logs/slice-cells-1.txt``).
 
 At placement the same cures found 194 nets and 795 long wires, and setup
 repair's buffering row added 3,383 buffers after sizing alone had reached
@@ -98,8 +96,8 @@ Left as they are
 * The clock tree (381 cells), and the 379 ``fanout`` buffers from the
   24-load limit that the tree stage sets against the slew that sign-off read
   on a 51-load net.
-* The partition. The crosstalk cures never fire there (no RSZ-9972 in any of
-  its logs, and ``blend-cells-1`` placed it with them off to the same
+* The partition. The crosstalk cures never fire there (none of its logs reports
+  them, and ``blend-cells-1`` placed it with them off to the same
   netlist). Rebuilt with the new settings it came out with the same
   netlists, DEF, SPEF, LEF and Liberty, byte for byte (only the GDS time
   stamps differ). ``-hold_missed_only`` would take its route-stage hold
