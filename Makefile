@@ -302,6 +302,12 @@ check-vt:
 check-hold:
 	python3 checks/hold_buffers.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)
 
+# Power by SRAM group, from the power reports of a partition run and a top run
+POWER_BLOCK ?= build/signoff/rop_blend
+POWER_TOP ?= build/signoff/rop_slice
+check-power-groups:
+	python3 checks/power_groups.py --block $(POWER_BLOCK) --top $(POWER_TOP)
+
 # The top's global routing over the partitions, routed as the congestion step does
 check-congestion:
 	@mkdir -p $(CHECKS_DIR)/congestion
@@ -354,6 +360,6 @@ own-checks:
 own-checks-selftest:
 	tests/checks/selftest.sh
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest
+.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups
 
 include flow/handoff.mk

@@ -70,5 +70,11 @@ sed '/retire_credit <= 1.b0;/d' rtl/top/rop_retire.sv > "$out/rop_retire.sv"
 case_of four_state_no_reset fail "FOUR STATE FAIL" check-four-state CHECKS_DIR=$out/checks FOUR_STATE_NETLISTS= \
     "FOUR_STATE_RTL=\$(subst rtl/top/rop_retire.sv,$out/rop_retire.sv,\$(RTL_rop_slice)) sim/ICGx1_ASAP7_75t_R.v"
 
+# Power groups: a tile-bank macro outside every group
+power=tests/cases/power_groups
+case_of power_groups_good pass "POWER GROUPS PASS" check-power-groups POWER_BLOCK=$power/rop_blend POWER_TOP=$power/rop_slice
+case_of power_groups_unplaced fail "cannot place instance" check-power-groups POWER_BLOCK=$power/rop_blend \
+    POWER_TOP=$power/rop_slice_unplaced
+
 echo "OWN CHECKS SELFTEST $([ $failures -eq 0 ] && echo PASS || echo "FAIL ($failures)")"
 [ $failures -eq 0 ]
