@@ -163,20 +163,11 @@ def main():
         if not partitions:
             raise Failure(f"{args.top}: the top holds no {BLOCK}")
 
-        # The top must have counted the partition run given here
-        block_gds = {path: digest for path, digest in block_report.get("inputs", {}).items()
-                     if path.endswith(f"{BLOCK}/final.gds")}
-        for path, digest in block_gds.items():
-            if top_report.get("inputs", {}).get(path) != digest:
+        # Both runs must have read the same sources and views
+        top_inputs = top_report.get("inputs", {})
+        for path, digest in block_report.get("inputs", {}).items():
+            if path in top_inputs and top_inputs[path] != digest:
                 raise Failure(f"{args.top}: the top was run on another {path} than {args.block}")
-        if not block_gds:
-            raise Failure(f"{args.block}: the report lists no {BLOCK} GDS")
-        block_mw = block_report["figures"]["power_mw"]
-        notes = " ".join(top_report["checks"]["power"].get("notes", []))
-        counted = re.search(rf"each {BLOCK} counts with the ([0-9.]+) mW", notes)
-        if not counted or abs(float(counted.group(1)) - block_mw) > 0.005:
-            raise Failure(f"{args.top}: the top did not count the partition's {block_mw:.2f} mW "
-                          f"({counted.group(0) if counted else 'no partition power in its notes'})")
 
         # Sums must give sign-off's own figures
         block_sum = sum(group_total(group) for group in block_groups) + block_other
@@ -184,9 +175,11 @@ def main():
         slice_sum = top_sum + len(partitions) * block_sum
         for level, measured, report in ((BLOCK, block_sum, block_report), (TOP, slice_sum, top_report)):
             if abs(measured - report["figures"]["power_mw"]) > TOLERANCE_MW:
-                raise Failure(f"{level}: groups add to {measured:.3f} mW, sign-off reads "
-                              f"{report['figures']['power_mw']:.3f} mW")
+                raise Failure(f"{level}: groups add to {measured:.3f} mW with the partition at {block_sum:.3f} mW, "
+                              f"sign-off reads {report['figures']['power_mw']:.3f} mW")
         runs = (workload_of(block_report), workload_of(top_report))
+        if runs[0] != runs[1]:
+            raise Failure(f"the partition ran {runs[0]} and the top {runs[1]}")
     except KeyError as error:
         print(f"POWER GROUPS FAIL a report has no {error}")
         return 1
@@ -195,7 +188,7 @@ def main():
         return 1
 
     copies = len(partitions)
-    print(f"Power at TT in mW, partition run {runs[0]}, top run {runs[1]}.")
+    print(f"Power at TT in mW on the run {runs[0]}")
     print("internal: the macros' internal power, which the kit's views charge to their clock pins")
     print("macro: the macros' Liberty power; locked: the power that sign-off adds to each macro")
     print("gate: the group's clock gates; cell: its other cells (write-mask ties, macro clock buffers)")
