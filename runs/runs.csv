@@ -106,3 +106,5 @@ slice-release-1,rop_slice,signoff,0.0657,0,0.0148,,0,45709,21581,7b87c97
 slice-drc-2b,rop_slice,signoff,,,,,0,,,7b87c97
 blend-release-2,rop_blend,signoff,0.0183,0,0.0078,,0,5305,27962,7b87c97
 slice-release-2,rop_slice,signoff,0.0657,0,0.0148,,0,45709,21581,7b87c97
+power-n3-1.0-blend,rop_blend,signoff,,,,,,,,7b87c97
+power-n3-1.0-slice,rop_slice,signoff,,,,,,,,7b87c97
