@@ -7,7 +7,7 @@ set side [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 set report [open $out_dir/gates_$corner.rpt w]
 set table [open $out_dir/gates_$corner.tsv w]
-puts $table "group\tpin\tarrival_ps\tgate_delay_ps\tenable_pin\tenable_${check}_ps"
+puts $table "group\tpin\tarrival_ps\tgate_delay_ps\tgate_to_pin_ps\tenable_pin\tenable_${check}_ps"
 
 proc group_of {name} {
     foreach {pattern group} {
@@ -39,6 +39,25 @@ proc worst_slack {pin side} {
     return $value
 }
 
+# The clock gate behind an SRAM clock pin, through buffers, or none
+proc driving_gate {pin} {
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -quiet -of_objects $driver]
+        if {![llength $cell]} {
+            return ""
+        }
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+}
+
 # The enable pin that each SRAM clock pin acts on
 set enable_of {clk ce_in rclk ren_in wclk wen_in}
 
@@ -53,27 +72,38 @@ foreach cell [get_cells -hier -quiet -filter "ref_name =~ fake*"] {
         set pin_name [get_property $pin name]
         set arrival [late_rise $pin]
 
-        # A gate drives the pin in 1.1: its delay, and its enable's check.
-        # Without one, the check is at the SRAM's own enable pin.
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set gate [get_cells -quiet -of_objects $driver]
-        if {[llength $gate] && [string match ICG* [get_property $gate ref_name]]} {
-            set delay [expr {$arrival - [late_rise [get_pins [get_full_name $gate]/CLK]]}]
+        # A gate drives the pin in 1.1, through the pin's own buffer: the
+        # gate's delay, and its enable's check. Without one, the check is at
+        # the SRAM's own enable pin.
+        set gate [driving_gate $pin]
+        if {$gate ne ""} {
+            set gate_in [late_rise [get_pins [get_full_name $gate]/CLK]]
+            set delay [expr {[late_rise [get_pins [get_full_name $gate]/GCLK]] - $gate_in}]
+            set behind [expr {$arrival - $gate_in}]
             set enable [get_pins [get_full_name $gate]/ENA]
         } else {
             set delay ""
+            set behind ""
             set enable [get_pins $name/[dict get $enable_of $pin_name]]
         }
         set slack [worst_slack $enable $side]
         puts $table [join [list $group [get_full_name $pin] [format %.1f $arrival] \
-            [expr {$delay eq "" ? "none" : [format %.1f $delay]}] [get_full_name $enable] [format %.1f $slack]] \t]
-        dict lappend rows $group [list $arrival $delay $slack]
+            [expr {$delay eq "" ? "none" : [format %.1f $delay]}] [expr {$behind eq "" ? "none" : [format %.1f $behind]}] \
+            [get_full_name $enable] [format %.1f $slack]] \t]
+        dict lappend rows $group [list $arrival $delay $slack $behind]
     }
 }
 close $table
 
+proc range_of {values} {
+    if {![llength $values]} {
+        return none
+    }
+    format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
 line "SRAM clock pins and gates, flat, mode $mode, corner $corner"
-line [format "%-15s %5s %21s %21s %14s" group pins "arrival (ps)" "gate delay (ps)" "enable $check"]
+line [format "%-15s %5s %16s %16s %16s %14s" group pins "arrival (ps)" "gate (ps)" "gate to pin (ps)" "enable $check"]
 foreach group {"register files" microcode "tile banks" "color queue"} {
     if {![dict exists $rows $group]} {
         error "no SRAM clock pins in group $group"
@@ -81,13 +111,9 @@ foreach group {"register files" microcode "tile banks" "color queue"} {
     set arrivals [lmap row [dict get $rows $group] { lindex $row 0 }]
     set delays [lmap row [dict get $rows $group] { set value [lindex $row 1]; if {$value eq ""} continue; set value }]
     set slacks [lmap row [dict get $rows $group] { lindex $row 2 }]
-    set delay_range none
-    if {[llength $delays]} {
-        set delay_range [format "%.1f to %.1f" [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
-    }
-    line [format "%-15s %5d %21s %21s %14.1f" $group [llength $arrivals] \
-        [format "%.1f to %.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] \
-        $delay_range [tcl::mathfunc::min {*}$slacks]]
+    set behinds [lmap row [dict get $rows $group] { set value [lindex $row 3]; if {$value eq ""} continue; set value }]
+    line [format "%-15s %5d %16s %16s %16s %14.1f" $group [llength $arrivals] [range_of $arrivals] \
+        [range_of $delays] [range_of $behinds] [tcl::mathfunc::min {*}$slacks]]
 }
 
 # The worst enable path of each group, for the record
