@@ -1,4 +1,4 @@
-# Clock insertion delay and skew across both levels at one corner
+# Clock insertion delay, skew and tile-bank arrival across both levels at one corner
 
 source checks/flat_load.tcl
 
@@ -35,6 +35,9 @@ foreach sink $sinks {
     puts $table [format "%s\t%s\t%s\t%s\t%.1f\t%.1f" $corner $owner $kind $name $late $middle]
     lappend late_of($owner,$kind) $late
     lappend middle_of($owner,$kind) $middle
+    if {$kind eq "sram" && [string match *u_tile_buffer* $name]} {
+        lappend tile_banks [list $name $middle]
+    }
 }
 
 # Each partition's clock pin, for the hand-off table. Where the timer keeps
@@ -107,6 +110,22 @@ if {![llength $partition_flops] || ![llength $top_sinks]} {
     line [format "skew between partition flops and top flops or SRAMs %.1f ps (limit %.0f)" $skew $max_skew]
     if {$skew > $max_skew} {
         lappend faults [format "skew %.1f ps over %.0f" $skew $max_skew]
+    }
+}
+
+# Tile banks: every clock pin no later than the partitions' mean leaf arrival
+if {![info exists tile_banks] || ![llength $partition_flops]} {
+    lappend faults "no tile-bank clock pins or no partition flops"
+} else {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$partition_flops] / double([llength $partition_flops])}]
+    set bank_arrivals [lmap bank $tile_banks { lindex $bank 1 }]
+    line [format "tile-bank clock pins %.1f to %.1f ps, partitions' mean leaf arrival %.1f ps" \
+        [extreme min $bank_arrivals] [extreme max $bank_arrivals] $leaf_mean]
+    foreach bank $tile_banks {
+        lassign $bank name middle
+        if {$middle > $leaf_mean} {
+            lappend faults [format "tile bank %s clocked at %.1f ps, after the partitions' mean %.1f ps" $name $middle $leaf_mean]
+        }
     }
 }
 

@@ -42,6 +42,9 @@ case_of clocks_good pass "CLOCK TABLE PASS" check-clocks "${good[@]}" FLAT_OUT=$
 case_of clocks_heavy_tree fail "FAULT skew" check-clocks "${flat[@]}" FLAT_OUT=$out/clocks_heavy \
     FLAT_TOP_SPEF=$tiny/rop_slice.spef FLAT_BLOCK_SPEF=$tiny/rop_blend_heavy_clock.spef \
     CLOCK_TABLE=$out/clock_latency_heavy.rst
+case_of clocks_late_bank fail "FAULT tile bank" check-clocks "${flat[@]}" FLAT_OUT=$out/clocks_late_bank \
+    FLAT_TOP_SPEF=$tiny/rop_slice_late_bank.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef \
+    CLOCK_TABLE=$out/clock_latency_late_bank.rst
 case_of budgets_good pass "BUDGET CHECK PASS func SS" check-budgets "${good[@]}" FLAT_OUT=$out/budgets_good
 case_of budgets_slow_net fail "disp_\* over its max budget" check-budgets "${flat[@]}" FLAT_OUT=$out/budgets_slow \
     FLAT_TOP_SPEF=$tiny/rop_slice_slow_net.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef

@@ -49,6 +49,10 @@ def top_netlist():
             lines.append(f" wire {instance}_{flat(port)};")
         for port in OUTPUTS:
             lines.append(f" wire {instance}_{flat(port)}_late;")
+    lines.append(" wire bank_read_clk, bank_write_clk;")
+    lines.append(" BUFx12f_ASAP7_75t_R bank_read_buffer (.A(clk), .Y(bank_read_clk));")
+    lines.append(" BUFx12f_ASAP7_75t_R bank_write_buffer (.A(clk), .Y(bank_write_clk));")
+    lines.append(" fakeregfile_128x64 u_tile_buffer_bank (.rclk(bank_read_clk), .wclk(bank_write_clk));")
     for instance in PARTITIONS:
         lines.append(f" {FLOP} source_{instance} (.CLK(clk), .D({instance}_toggle), .QN({instance}_toggle));")
         for port in INPUTS:
@@ -105,10 +109,13 @@ def block_nets(clock_cap):
     return nets
 
 
-def top_nets(slow_cap):
+def top_nets(slow_cap, bank_cap=1.0):
     clock_loads = [f"source_{i}:CLK" for i in PARTITIONS] + [f"{i}:clk" for i in PARTITIONS]
     clock_loads += [f"capture_{i}_{flat(p)}:CLK" for i in PARTITIONS for p in OUTPUTS]
+    clock_loads += ["bank_read_buffer:A", "bank_write_buffer:A"]
     nets = [("clk", "clk", clock_loads, 5.0)]
+    nets.append(("bank_read_clk", "bank_read_buffer:Y", ["u_tile_buffer_bank:rclk"], 1.0))
+    nets.append(("bank_write_clk", "bank_write_buffer:Y", ["u_tile_buffer_bank:wclk"], bank_cap))
     for instance in PARTITIONS:
         toggle_loads = [f"source_{instance}:D"] + [f"drive_{instance}_{flat(p)}:A" for p in INPUTS]
         nets.append((f"{instance}_toggle", f"source_{instance}:QN", toggle_loads, 2.0))
@@ -134,8 +141,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Each partition has a register on every port group of the real one. The top
 # drives each partition input from a toggle flop through a buffer, and
-# captures each output in a flop. The faults are a slow net into
-# u_blend_sw/disp_valid and a heavy leaf clock net in every partition.
+# captures each output in a flop, and a tile-bank SRAM hangs on two clock
+# buffers. The faults are a slow net into u_blend_sw/disp_valid, a heavy leaf
+# clock net in every partition and a heavy clock net at the tile bank.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -148,6 +156,7 @@ def main():
         "rop_blend_heavy_clock.spef": spef("rop_blend", block_nets(400.0)),
         "rop_slice.spef": spef("rop_slice", top_nets(1.0)),
         "rop_slice_slow_net.spef": spef("rop_slice", top_nets(3000.0)),
+        "rop_slice_late_bank.spef": spef("rop_slice", top_nets(1.0, 60.0)),
         "tiny.sdc": SDC,
     }
     for name, text in files.items():
