@@ -350,6 +350,61 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement -verbose
 
+# The taps aimed at the top flops' mean before the partitions' clock buffers
+# and the repairs, which move the tree. In slice-gates-1 the south tap's SRAMs
+# ended 70 ps before the partitions' mean leaf arrival, and the skew reached
+# 91 ps of the 100 allowed. So each tap's SRAMs are brought to that mean less
+# sram_tap_lead here, by taking delay steps out of the tap's chain or adding
+# them.
+if {[info exists sram_tap_groups]} {
+    estimate_parasitics -placement
+    set leaf_means {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $sram_masters} continue
+        lappend leaf_means [expr {[arrival_at [get_pins [$inst getName]/clk] slow] + [block_latency [[$inst getMaster] getName]]}]
+    }
+    set tap_target [expr {[mean $leaf_means] - $sram_tap_lead}]
+
+    dict for {group entry} $taps {
+        lassign $entry tap chosen names
+        lassign [$tap getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set steps 0
+        for {set count 0} {$count < $sram_tap_delay_buffers} {incr count} {
+            set before [mean [group_arrivals $names]]
+            set input [[$tap findITerm A] getNet]
+            set driver ""
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$before - $tap_target > $sram_tap_step / 2 && $driver ne "" \
+                    && [string match clkdelay_sram_tap_* [$driver getName]]} {
+                set upstream [[$driver findITerm A] getNet]
+                [$tap findITerm A] disconnect
+                [$tap findITerm A] connect $upstream
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $input
+                incr steps -1
+            } elseif {$tap_target - $before > $sram_tap_step / 2} {
+                insert_buffer -buffer_cell $sram_tap_delay_buffer -load_pins [get_pins [$tap getName]/A] -location $location \
+                    -buffer_name clkdelay_sram_tap_${group}_late$count -net_name clknet_delay_sram_tap_${group}_late$count
+                incr steps
+            } else {
+                break
+            }
+            estimate_parasitics -placement
+        }
+        set arrivals [group_arrivals $names]
+        puts "clock tree: SRAM tap $group after repair, $steps steps: SRAMs at\
+            [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps,\
+            aiming at [format %.1f $tap_target] ps"
+    }
+    detailed_placement
+    check_placement -verbose
+}
+
 file delete $build/cts.clock.rpt
 estimate_parasitics -placement
 foreach corner {slow fast} {

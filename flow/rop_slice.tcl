@@ -122,6 +122,11 @@ set sram_tap_delay 30
 set sram_tap_delay_buffer BUFx4_ASAP7_75t_L
 set sram_tap_delay_buffers 8
 set sram_tap_tolerance 5
+# After repair the taps aim 20 ps before the partitions' mean leaf arrival,
+# so that the tile banks are clocked no later than the partitions' flops. A
+# BUFx4 step is about 27 ps at SS.
+set sram_tap_lead 20
+set sram_tap_step 27.0
 # A partition's flops land about 30 ps ahead of the top's when the builder
 # balances its model's latest flop, and BUFx4 steps bring them back.
 set block_clock_buffer BUFx4_ASAP7_75t_L
@@ -151,4 +156,5 @@ set droute_iterations 64
 set hold_repair_missed_only 1
 
 # Finish
+set routed_hold_floor 2
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
