@@ -12,8 +12,13 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "extracted: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
-# Routed repair, only where the extracted wires broke timing
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Routed repair where the extracted wires broke timing, or left hold within
+# routed_hold_floor of zero. Detailed routing took 5 ps of hold off the
+# partition's route-stage margin in blend-gates-1, and sign-off's extraction
+# read 0.6 ps less again. A floor of 6 ps cost 398 hold buffers there, so the
+# floor only keeps the last picoseconds.
+if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
+    set hold_margin $routed_hold_floor
     source $::env(ROUTED_REPAIR_SCRIPT)
 }
 

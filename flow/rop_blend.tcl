@@ -88,4 +88,5 @@ set routing_adjustment 0.25
 set droute_iterations 64
 
 # Finish
+set routed_hold_floor 2
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
