@@ -55,8 +55,9 @@ $(BLOCK_VIEWS) &: FORCE
 endif
 
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
-# The top's repair also keeps to the partition's port budgets
-BUDGET_SCRIPTS := flow/block_budgets.tcl constraints/rop_blend.func.sdc
+# Port budgets in the repair after the tree: the partition's, and the
+# top's own counted from the estimated tree
+BUDGET_SCRIPTS := flow/block_budgets.tcl constraints/rop_blend.func.sdc flow/hold_reference.tcl
 PNR_LOG = 2>&1 | tee $(BUILD)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
 # Synthesis
@@ -104,10 +105,10 @@ place: $(BUILD)/place.odb
 # Clock tree, then setup repair at SS and hold repair at FF, one session with
 # both corners from here on
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl $(BUDGET_SCRIPTS),Views|Clock tree|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement,$(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
-	CORNERS="SS FF" $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)
+	CORNERS="SS FF" REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)
 	@cat $(BUILD)/cts.summary.rpt
 
 # Global routing, repair on its estimates, detailed routing

@@ -335,6 +335,11 @@ foreach inst [$block getInsts] {
     puts "clock tree: $name behind $count buffers, flops land [format %.1f $early] ps ahead of the mean"
 }
 
+# Port budgets from the estimated tree
+if {[info exists input_hold_extra]} {
+    source flow/hold_reference.tcl
+}
+
 # The partitions' port budgets bind the top's repair
 if {[llength $block_libs]} {
     source flow/block_budgets.tcl
@@ -346,7 +351,8 @@ if {[llength $block_libs]} {
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+source $::env(REPAIR_SETTINGS_SCRIPT)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

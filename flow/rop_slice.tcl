@@ -136,11 +136,14 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
-# Hold repair on the global routes pads only the ends under the margin. On
-# the input ports' paths extraction took 9 ps off it, and flat timing another
-# 2 ps, because the ports count from the mean arrival of every register, so
-# the top keeps 20 ps.
-set hold_margin 20
+# Hold repair pads only the ends under the margin, which is the partition's.
+# The input ports count from the register nearest the mean, and that register
+# moves against the inputs' own registers between the estimate and extraction
+# (9 ps in sign-off and 2 ps more flat), so the inputs get input_hold_extra on
+# top of the margin.
+set hold_margin 10
+set input_hold_extra 10
+set hold_repair_missed_only 1
 # The partitions' port budgets, less 10 ps for the estimate of their flops'
 # mean arrival, are path constraints of the repair from the tree on
 set block_budget_sdc constraints/rop_blend.func.sdc
@@ -151,9 +154,6 @@ set hold_buffer_percent 10
 set min_clock_layer M2
 set routing_adjustment 0.25
 set droute_iterations 64
-# Hold repair on the global routes pads only the ends under hold_margin, not
-# those that already meet it
-set hold_repair_missed_only 1
 
 # Finish
 set routed_hold_floor 2

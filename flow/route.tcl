@@ -32,6 +32,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/route.con
 # Repair against the global routes. Cells that move take their wires back to
 # global routing at the end of the incremental session.
 estimate_parasitics -global_routing
+if {[info exists input_hold_extra]} {
+    source flow/hold_reference.tcl
+}
 if {[llength $block_libs]} {
     source flow/block_budgets.tcl
     apply_block_budgets $block_budget_sdc [string map {CORNER slow} [lindex $block_libs 0]] $block_budget_margin

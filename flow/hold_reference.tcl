@@ -1,0 +1,23 @@
+# Port budgets against the estimated tree, ahead of hold repair
+
+# The stage read the SDC before any wire was estimated, so the register that
+# the port budgets count from was chosen on cell delays alone. With wires it
+# landed up to 8 ps off the mean at FF. Reading the SDC again chooses it from
+# the estimated tree, as sign-off does from the extracted one.
+read_sdc $::env(SDC_FILE)
+
+# That register still moves against the input ports' own registers between
+# the estimate and extraction, so hold repair counts the inputs' -min budgets
+# input_hold_extra earlier. Sign-off and flat timing read the SDC's budgets.
+if {[info exists input_hold_extra] && $input_hold_extra > 0} {
+    source flow/block_budgets.tcl
+    set outside [at_mean_arrival clk]
+    set ports 0
+    foreach entry [read_block_budgets $::env(SDC_FILE)] {
+        lassign $entry direction bound pattern budget
+        if {$direction ne "in" || $bound ne "min"} continue
+        set_input_delay {*}$outside -min [expr {$budget - $input_hold_extra}] [get_ports $pattern]
+        incr ports [llength [get_ports $pattern]]
+    }
+    puts "hold reference: [get_full_name [lindex $outside end]], $ports inputs held $input_hold_extra ps longer"
+}
