@@ -1,5 +1,5 @@
-# Settings of laypnr's own repair, sourced by flow/place.tcl and flow/route.tcl
-# once the design is loaded
+# Settings of laypnr's own repair, sourced by flow/place.tcl, flow/route.tcl
+# and, ahead of its hold repair, flow/cts.tcl
 
 # Even without set_signoff_aim, laypnr's repair buffers nets that run into or
 # over hardened blocks and SRAMs for sharper edges (RSZ-9972), and cuts long

@@ -31,7 +31,8 @@ RUN_GATE_SIM = $(SIM_TOOL) sim --seed 1 -nospecify --top $(1) $(2) $(addprefix -
 # Equivalence of a stage's netlist with the RTL: $(RUN_EQUIV) BUILD_DIR STAGE
 RUN_EQUIV = tools/equiv.sh
 
-# laypnr's own repair settings, sourced by flow/place.tcl and flow/route.tcl
+# laypnr's own repair settings, sourced by flow/place.tcl, flow/cts.tcl and
+# flow/route.tcl
 REPAIR_SETTINGS_SCRIPT := tools/repair_settings.tcl
 
 # Repair on extracted wires after routing, sourced by flow/finish.tcl when the
