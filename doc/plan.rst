@@ -662,10 +662,12 @@ SRAMs are clocked 14 to 33 ps before the partitions' mean at SS and 11 to
 ``runs/slice-clock-1.rst``). A partition's three SRAMs each hang on the
 nearest leaf net that suits them.
 
-Hold repair keeps 10 ps in a partition and 20 ps at the top. The top's input
-ports count from the clock arrival of the register nearest the mean, and that
-reference moves between the flow's estimate and extraction, so the input
-paths lost 9 ps at sign-off and 2 ps more in flat timing (``clean-2a``).
+Hold repair keeps 10 ps at both levels, and 20 ps on the top's input ports.
+Those ports count from the clock arrival of the register nearest the mean,
+and their paths lose about 9 ps more than the others between the flow's
+estimate on global routes and extraction. Before each hold repair the flow
+chooses that register again from the estimated tree, as sign-off does from
+the extracted one (``runs/slice-hold-1.rst``).
 
 Register groups with an enable are clocked through ``rop_clock_gate``, whose
 test enable is ``scan_en``.
