@@ -140,11 +140,13 @@ flat timing come from the same kind of session on its sign-off outputs.
 Not run
 -------
 
-Only the slack and clock checks of sign-off ran on the new top. Its
-electrical check was started separately and had not finished when this
-record was written. The bench, gate-level simulation, equivalence,
-structure, placement, routing, DRC, LVS, drop, power and the other checks
-wait for the release's rebuild from a clean checkout, as do ``check-scan``,
+Of sign-off's checks only slack and clocks ran on the new top, and
+electrical in a run of its own, which passed::
+
+    PASS  electrical   13 of 13 items passed, 358 s
+
+The bench, gate-level simulation, equivalence, structure, placement,
+routing, DRC, LVS, drop, power and the other checks of sign-off wait for the release's rebuild from a clean checkout, as do ``check-scan``,
 ``check-four-state``, ``check-vt`` and the congestion and floorplan checks.
 The flow's final stage still reads the SDC once at load and takes the
 reference register chosen there, so its report and the decision to repair
