@@ -146,7 +146,8 @@ electrical in a run of its own, which passed::
     PASS  electrical   13 of 13 items passed, 358 s
 
 The bench, gate-level simulation, equivalence, structure, placement,
-routing, DRC, LVS, drop, power and the other checks of sign-off wait for the release's rebuild from a clean checkout, as do ``check-scan``,
+routing, DRC, LVS, drop, power and the other checks of sign-off wait for the
+release's rebuild from a clean checkout, as do ``check-scan``,
 ``check-four-state``, ``check-vt`` and the congestion and floorplan checks.
 The flow's final stage still reads the SDC once at load and takes the
 reference register chosen there, so its report and the decision to repair
