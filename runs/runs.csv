@@ -108,6 +108,6 @@ blend-release-2,rop_blend,signoff,0.0183,0,0.0078,,0,5305,27962,7b87c97
 slice-release-2,rop_slice,signoff,0.0657,0,0.0148,,0,45709,21581,7b87c97
 power-n3-1.0-blend,rop_blend,signoff,,,,,,,,7b87c97
 power-n3-1.0-slice,rop_slice,signoff,,,,,,,,7b87c97
-slice-hold-1,rop_slice,finish,0.0849,0,0.0052,,0,45600,20028,e51eee8
-slice-hold-1s,rop_slice,signoff,0.1149,0,0.0064,,,45600,20028,e51eee8
-blend-hold-1s,rop_blend,signoff,0.0183,0,0.0078,,,5305,27962,e51eee8
+slice-hold-1,rop_slice,finish,0.0849,0,0.0052,,0,45600,20028,7c8f92c
+slice-hold-1s,rop_slice,signoff,0.1149,0,0.0064,,,45600,20028,7c8f92c
+blend-hold-1s,rop_blend,signoff,0.0183,0,0.0078,,,5305,27962,7c8f92c

@@ -10,7 +10,8 @@ and gave them alone the extra margin. Every other end of the top is now
 repaired to 10 ps, as in the partition.
 
 ``slice-hold-1`` is ``make LEVEL=rop_slice THREADS=4 finish`` in a working
-tree of the flow change (commit e51eee8) on release 1.0, which rebuilt the
+tree of release 1.0 (7c8f92c) with the flow change that landed as 8efa45b,
+at 4 threads, which rebuilt the
 partition first since its stage stamps had changed. The partition came out
 byte for byte as in ``clean-2`` (netlist, DEF, SPEF, LEF and the three
 Liberty views), and the top's placement too, so the two runs differ from the
