@@ -91,7 +91,7 @@ $(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/global_place.stamp
 
 # Repair and legal placement
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/place.tcl $(REPAIR_SETTINGS_SCRIPT),Views|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/place.tcl flow/scan_enable.tcl $(REPAIR_SETTINGS_SCRIPT),Views|Placement,$(PNR_VERSION))
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.stamp
 	REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/place.tcl $(call PNR_LOG,place)
@@ -105,7 +105,7 @@ place: $(BUILD)/place.odb
 # Clock tree, then setup repair at SS and hold repair at FF, one session with
 # both corners from here on
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl flow/scan_enable.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement,$(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 	CORNERS="SS FF" REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)

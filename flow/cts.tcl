@@ -335,6 +335,8 @@ foreach inst [$block getInsts] {
     puts "clock tree: $name behind $count buffers, flops land [format %.1f $early] ps ahead of the mean"
 }
 
+source flow/scan_enable.tcl
+
 # Port budgets from the estimated tree
 if {[info exists input_hold_extra]} {
     source flow/hold_reference.tcl

@@ -98,7 +98,19 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 0
 set repair_tns_percent 100
-set scan_enable_max_fanout 80
+# scan_en tree: leaves of at most 24 loads within 30 um, as repair's own
+# fan-out limit, branches of 8, and a repeater every 60 um between them. The
+# sizing aims at 80 ps on the placement estimate, because routed leaves read
+# about twice their estimated load.
+set scan_enable_leaf_fanout 24
+set scan_enable_leaf_span 30
+set scan_enable_branch_fanout 8
+set scan_enable_repeater_distance 60
+set scan_enable_slew_target 80
+set scan_enable_buffers {
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+}
 set report_path_count 20
 
 # Clock tree: the partition's buffers and wire layer. The partitions' models
