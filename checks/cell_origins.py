@@ -21,6 +21,7 @@ NAMED_ORIGINS = [
     ("hold buffers", r"hold\d+$"),
     ("port buffers", r"(input|output)\d+$"),
     ("scan-out buffers", r"scan_out_buffer_\d+$"),
+    ("scan enable tree", r"scan_enable_(port|repeater_\d+|leaf_\d+|branch_\d+_\d+)$"),
     ("repair rebuffer", r"rebuffer\d+$"),
     ("repair load_slew", r"load_slew\d+$"),
     ("repair max_length", r"max_length\d+$"),
