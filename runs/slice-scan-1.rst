@@ -66,7 +66,12 @@ Results
 ``blend-scan-3`` is the partition and ``slice-scan-1`` the top, each
 ``make LEVEL=... THREADS=4 finish`` (with ``views`` for the partition) at
 commit b6bdf85. The comment above the ``scan_enable_*`` settings was
-written after the runs started, and changes no result. The sign-off runs on
+written after the runs started. ``make LEVEL=rop_blend checks`` later
+rebuilt the partition from global placement with it, and the final DEF came
+out the same byte for byte (the hash that sign-off recorded). The floorplan
+check passes on that placement at 54.9%. The top's placement, rebuilt by
+the same command, reads 50.8% against the 54% +/- 3 target, the miss that
+``clean-2`` already lists at 50.6%. The sign-off runs on
 them are ``blend-scan-3s`` and ``slice-scan-1s``. The tree figures were read
 on the final database with the flow's own extraction (``final.spef``), with the
 case lifted, over every pin of the tree: the slew at its inputs, and each
