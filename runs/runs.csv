@@ -118,3 +118,7 @@ blend-scan-3,rop_blend,finish,0.0196,0,0.0101,,0,5302,27796,b6bdf85
 slice-scan-1,rop_slice,finish,0.0996,0,0.0150,,0,45693,21048,b6bdf85
 blend-scan-3s,rop_blend,signoff,0.0197,0,0.0100,,,5302,27796,b6bdf85
 slice-scan-1s,rop_slice,signoff,0.1213,0,0.0138,,,45693,21048,b6bdf85
+blend-scan-4,rop_blend,finish,0.0307,0,0.0090,,0,5324,28017,c84445e
+slice-scan-2,rop_slice,finish,0.1020,0,0.0084,,0,45585,19514,c84445e
+blend-scan-4s,rop_blend,signoff,,,,,,5324,28017,c84445e
+slice-scan-2s,rop_slice,signoff,,,,,,45585,19514,c84445e

@@ -137,6 +137,33 @@ The worst shift paths are ``scan_in[3]`` to ``u_port.reset_n$_DFF_P_/SI``
 in the partition and the output ``rsv_data[4]`` at the top for setup, and
 a chain step into an ``SI`` pin at both levels for hold.
 
+Release 1.1
+-----------
+
+The same script ran on main at commit c84445e, which carries the SRAM clock
+gates, the new clock tree and hold repair, and this change
+(``blend-scan-4`` and ``slice-scan-2``, ``make LEVEL=... THREADS=4
+finish``). It took in the 5 new gates of the partition and the 24 of the top
+as loads with no change of settings. The routed trees read as follows on
+the flow's extraction, and sign-off's electrical check passed 13 of 13
+items at both levels with its worst slew on other nets (``blend-scan-4s``,
+``slice-scan-2s``).
+
+================================== ================== ==================
+figure                             ``blend-scan-4``   ``slice-scan-2``
+                                   partition          top
+================================== ================== ==================
+tree loads                         4,416              4,166
+tree buffers                       217                235
+tree slew at SS, worst (ps)        93.7               100.3
+tree slew at FF, worst (ps)        64.8               61.8
+tree load, share of limit          16% SS, 18% FF     17% SS, 19% FF
+sign-off slew at SS, whole level   0.2014 ns, other   0.254 ns, other
+cells, final                       28,017             19,514
+setup at SS, flow's extraction     +30.7 ps           +102.0 ps
+hold at FF, flow's extraction      +9.0 ps            +8.4 ps
+================================== ================== ==================
+
 Not checked
 -----------
 
@@ -144,7 +171,5 @@ Only sign-off's ``electrical`` and ``slack`` checks ran on these layouts.
 No whole sign-off run, no own check (flat timing, clocks, budgets, scan
 shift, four-state) and no equivalence run was made on them. The scan enable
 itself is untimed in both modes, so how fast it switches between shift and
-capture is not judged by any check. The tree was built on release 1.0's RTL
-and clock tree. The 44 SRAM clock gates of release 1.1 are loads of the
-same net and are taken in by the same script, but no layout with them has
-been built here.
+capture is not judged by any check. On release 1.1 only the two builds
+and the electrical check were run, and no slack check.
