@@ -114,10 +114,10 @@ blend-hold-1s,rop_blend,signoff,0.0183,0,0.0078,,,5305,27962,7c8f92c
 blend-scan-1,rop_blend,finish,0.0159,0,0.0080,,0,5312,,none
 blend-scan-2,rop_blend,finish,0.0219,0,0.0073,,0,5324,,none
 slice-scan-1a,rop_slice,place,,,,,,,,none
-blend-scan-3,rop_blend,finish,0.0196,0,0.0101,,0,5302,27796,b6bdf85
-slice-scan-1,rop_slice,finish,0.0996,0,0.0150,,0,45693,21048,b6bdf85
-blend-scan-3s,rop_blend,signoff,0.0197,0,0.0100,,,5302,27796,b6bdf85
-slice-scan-1s,rop_slice,signoff,0.1213,0,0.0138,,,45693,21048,b6bdf85
+blend-scan-3,rop_blend,finish,0.0196,0,0.0101,,0,5302,27796,7c8f92c
+slice-scan-1,rop_slice,finish,0.0996,0,0.0150,,0,45693,21048,7c8f92c
+blend-scan-3s,rop_blend,signoff,0.0197,0,0.0100,,,5302,27796,7c8f92c
+slice-scan-1s,rop_slice,signoff,0.1213,0,0.0138,,,45693,21048,7c8f92c
 blend-scan-4,rop_blend,finish,0.0307,0,0.0090,,0,5324,28017,c84445e
 slice-scan-2,rop_slice,finish,0.1020,0,0.0084,,0,45585,19514,c84445e
 blend-scan-4s,rop_blend,signoff,,,,,,5324,28017,c84445e

@@ -65,7 +65,8 @@ Results
 
 ``blend-scan-3`` is the partition and ``slice-scan-1`` the top, each
 ``make LEVEL=... THREADS=4 finish`` (with ``views`` for the partition) at
-commit b6bdf85. The comment above the ``scan_enable_*`` settings was
+release 1.0 (7c8f92c) with the flow change that landed on main as 77b04a2.
+The comment above the ``scan_enable_*`` settings was
 written after the runs started. ``make LEVEL=rop_blend checks`` later
 rebuilt the partition from global placement with it, and the final DEF came
 out the same byte for byte (the hash that sign-off recorded). The floorplan
