@@ -341,9 +341,9 @@ or run that does not exist yet is marked so.
      - low
      - The plan gives 94.6 mW over the 44 pins.
      - sign-off power on the workload at TT by SRAM group, on ``clean-2``
-       and on ``clean-3`` (``runs/power-1.rst``). ``clean-3`` not run yet:
-       [clean-3: slice and partition power on the workload at TT]
-     - open
+       and on ``clean-3`` (``runs/power-1.rst``). ``clean-3`` reads
+       104.6 mW for the slice and 12.09 mW for a partition.
+     - fixed
    * - G2
      - The plan let an enable path that misses with its gate in be fixed
        by decoding the enable a cycle earlier. On the quad path that spends
@@ -355,10 +355,11 @@ or run that does not exist yet is marked so.
        A miss inside the partition, where setup had +18.3 ps in ``clean-2``,
        is fixed without moving any edge that a port or the tile slots can
        see.
-     - the locked testbench on ``clean-3`` (not run yet): ``+test=latency``
-       and ``+test=workload`` for the latency, the slot assertions, and the
-       partition's sign-off setup at SS: [clean-3: partition setup at SS]
-     - open
+     - the locked testbench on ``clean-3``: ``+test=latency`` and
+       ``+test=workload`` for the latency (13 cycles), the slot assertions,
+       and the partition's sign-off setup at SS (+35.1 ps). No enable path
+       missed, so no fix was needed.
+     - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the

@@ -680,16 +680,17 @@ From release 1.1 every SRAM clock pin also sits behind its own
 clock pin, so a BUFx12 beside each pin takes it, driven by the pin's gate.
 The SRAM's own BUFx12 now drives its gates in place of its pins. Each pin
 is therefore later than before by the delay of its gate and pin buffer
-([clean-3: delay from an SRAM's BUFx12 to its pins at SS]).
+(in ``clean-3`` the gate takes 27 to 28 ps at SS, and the gate with its pin
+buffer 69 to 73 ps, by ``make report-gates``).
 
 The clock plan stays as it is, but it is now measured at the macro pin
 behind its gate: every tile SRAM clock pin no later than the partitions'
 mean leaf arrival, at most 600 ps of insertion delay, and at most 100 ps of
 skew. The spine's two taps and the partition's SRAM branches are therefore
 taken from earlier tree levels, by about that delay. In ``clean-3`` the
-spine SRAMs are clocked [clean-3: spine SRAM pins against the partitions'
-mean, SS and FF], with insertion [clean-3: insertion delay, SS and FF] and
-skew [clean-3: skew, SS and FF] (``make check-clocks``).
+spine SRAMs are clocked 23 to 31 ps before the partitions' mean at SS and 16
+to 21 ps before it at FF, with an insertion delay of 458.3 ps at SS and
+266.8 ps at FF and a skew of 45.0 ps and 30.3 ps (``make check-clocks``).
 
 A gate's enable must arrive before the gate's own clock, which comes ahead
 of the macro pin by the delay of the gate and the pin buffer. Every enable
@@ -698,7 +699,8 @@ time. The longest is the tile-bank write enable, which starts at a
 partition's ``tile_wr_*`` port register and crosses the channel through the
 owner mux. The tile writes had +276.5 ps of slack at SS in ``clean-2``
 (``make check-flat``), so they can take the cut, and in ``clean-3`` the
-tile-bank write enables have [clean-3: tile-write enable slack at SS]. Hold
+tile-bank write enables have +267.6 ps at SS (``make report-gates``) and
+the tile writes +238.5 ps (``make check-flat``). Hold
 on the enables improves by the same delay, because the gate's clock, not
 the later macro pin, now captures them.
 
@@ -868,8 +870,7 @@ So we expect the slice near 112 mW on the workload and a partition near
 12 mW. Programs of two or three instructions use the register files and the
 microcode macro in most cycles, and save less. The goals on the workload at
 TT are locked at 15 mW for a partition and 130 mW for the slice. In
-``clean-3`` the slice draws [clean-3: slice power on the workload at TT] and
-a partition [clean-3: partition power on the workload at TT]. The split by
+``clean-3`` the slice draws 104.6 mW and a partition 12.09 mW. The split by
 SRAM group of ``clean-2`` and ``clean-3`` is in ``runs/power-1.rst``.
 
 Verification
