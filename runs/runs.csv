@@ -122,3 +122,8 @@ blend-scan-4,rop_blend,finish,0.0307,0,0.0090,,0,5324,28017,c84445e
 slice-scan-2,rop_slice,finish,0.1020,0,0.0084,,0,45585,19514,c84445e
 blend-scan-4s,rop_blend,signoff,,,,,,5324,28017,c84445e
 slice-scan-2s,rop_slice,signoff,,,,,,45585,19514,c84445e
+blend-gates-0,rop_blend,finish,,,,,0,,,none
+blend-gates-1,rop_blend,signoff,0.0281,0,0.0028,,0,5301,,4fee24d
+slice-gates-1,rop_slice,signoff,0.0918,0,0.0117,,,45710,21167,none
+slice-gates-3,rop_slice,finish,,,,,0,,,none
+clean-3,both,signoff,,,,,,,,c84445e
