@@ -92,11 +92,11 @@ SRAM clock pins (the macros' internal power) against the plan:
 group                      plan 1.0 workload rate_n3  plan 1.1 workload    rate_n3
                                     1.0      1.0               1.1         1.1
 ========================== ======== ======== ======== ======== =========== ===========
-register-file copies, 8    34.4     34.43    34.44    about 0  [clean-3]   [clean-3]
-microcode, 4               8.6      8.61     8.61     about 0  [clean-3]   [clean-3]
-tile banks, 8              34.4     34.51    34.46    about 17 [clean-3]   [clean-3]
-color queue, 4             17.2     17.25    17.22    about 15 [clean-3]   [clean-3]
-all 24                     94.6     94.80    94.73    about 32 [clean-3]   [clean-3]
+register-file copies, 8    34.4     34.43    34.44    about 0  0.00        21.17
+microcode, 4               8.6      8.61     8.61     about 0  0.01        5.77
+tile banks, 8              34.4     34.51    34.46    about 17 16.78       6.94
+color queue, 4             17.2     17.25    17.22    about 15 10.70       9.59
+all 24                     94.6     94.80    94.73    about 32 27.49       43.47
 ========================== ======== ======== ======== ======== =========== ===========
 
 Power by level and group (group totals with locked power, gates and wrapper
@@ -107,28 +107,28 @@ figure                              workload rate_n3  plan 1.1     workload    r
                                     1.0      1.0                   1.1         1.1
 =================================== ======== ======== ============ =========== ===========
 **partition, one copy**
-register-file copies, 2             12.51    12.60                 [clean-3]   [clean-3]
-microcode, 1                        3.80     3.80                  [clean-3]   [clean-3]
-SRAM clock gates                    none     none                  [clean-3]   [clean-3]
-other cells                         6.68     6.87                  [clean-3]   [clean-3]
-partition ``power_mw``              22.99    23.27    about 12     [clean-3]   [clean-3]
-sign-off ``clock_power_mw``         1.24     1.23                  [clean-3]   [clean-3]
-sign-off ``macro_power_mw``         16.25    16.33                 [clean-3]   [clean-3]
+register-file copies, 2             12.51    12.60                 3.87        9.28
+microcode, 1                        3.80     3.80                  1.64        3.09
+SRAM clock gates                    none     none                  0.00        0.00
+other cells                         6.68     6.87                  6.58        6.78
+partition ``power_mw``              22.99    23.27    about 12     12.09       19.15
+sign-off ``clock_power_mw``         1.24     1.23                  1.12        1.16
+sign-off ``macro_power_mw``         16.25    16.33                 5.49        12.30
 **top, own instances**
-tile banks, 8                       50.20    50.10                 [clean-3]   [clean-3]
-color queue, 4                      22.71    22.67                 [clean-3]   [clean-3]
-SRAM clock gates                    none     none                  [clean-3]   [clean-3]
-other cells                         7.68     4.54                  [clean-3]   [clean-3]
-top without partitions              80.59    77.31                 [clean-3]   [clean-3]
-sign-off ``clock_power_mw``         1.44     1.17                  [clean-3]   [clean-3]
-sign-off ``macro_power_mw``         164.57   165.55                [clean-3]   [clean-3]
+tile banks, 8                       50.20    50.10                 32.46       22.51
+color queue, 4                      22.71    22.67                 16.17       15.04
+SRAM clock gates                    none     none                  0.03        0.02
+other cells                         7.68     4.54                  7.64        4.50
+top without partitions              80.59    77.31                 56.27       42.04
+sign-off ``clock_power_mw``         1.44     1.17                  1.41        1.07
+sign-off ``macro_power_mw``         164.57   165.55                96.71       113.95
 **slice**
-register-file copies, 8             50.06    50.38                 [clean-3]   [clean-3]
-microcode, 4                        15.18    15.19                 [clean-3]   [clean-3]
-tile banks, 8                       50.20    50.10                 [clean-3]   [clean-3]
-color queue, 4                      22.71    22.67                 [clean-3]   [clean-3]
-other cells                         34.39    32.04                 [clean-3]   [clean-3]
-slice ``power_mw``                  172.54   170.38   about 112    [clean-3]   [clean-3]
+register-file copies, 8             50.06    50.38                 15.49       37.12
+microcode, 4                        15.18    15.19                 6.55        12.36
+tile banks, 8                       50.20    50.10                 32.46       22.51
+color queue, 4                      22.71    22.67                 16.17       15.04
+other cells                         34.39    32.04                 33.96       31.63
+slice ``power_mw``                  172.54   170.38   about 112    104.64      118.66
 =================================== ======== ======== ============ =========== ===========
 
 In 1.0 every SRAM clock pin toggles in every cycle, so the clock pins cost
@@ -142,14 +142,48 @@ register files draw 0.08 mW more. The top's own cells fall from 7.68 to
 partition's other cells rise from 6.68 to 6.87 mW with the longer programs.
 The slice reads 2.16 mW less on ``rate_n3`` than on the workload.
 
+Release 1.1
+-----------
+
+The 1.1 columns come from ``clean-3``, split again with
+``make check-power-groups`` on its reports (the partition's as rewritten by
+its release run on the same layouts, ``blend-release-3``, whose record
+check matched the closing run's figures), and from the same two power
+checks on its layouts, run in its clean clone after it::
+
+    signoff run signoff/rop_blend.rate_n3.toml --only power -j 2 --out build/signoff/rop_blend-rate_n3
+    PASS  power        3 of 3 items passed, 850 s
+    figures: power_mw=19.154
+
+    signoff run signoff/rop_slice.rate_n3.toml --only power -j 2 --out build/signoff/rop_slice-rate_n3
+    figures: power_mw=118.66
+
+These are ``power-n3-1.1-blend`` and ``power-n3-1.1-slice``, the second with
+``power.macro_mw.rop_blend`` set to 19.1542 mW from the first. Both splits
+passed::
+
+    POWER GROUPS PASS slice 104.64 mW, partition 12.09 mW
+    POWER GROUPS PASS slice 118.66 mW, partition 19.15 mW
+
+On the workload the gated clock pins draw 27.49 mW in place of 94.80 mW,
+against the plan's 32. The register files and the microcode macro take no
+edge at all with one-instruction programs, as the plan expects. The tile
+banks come out at 16.78 mW, as planned (each pair takes one read and one
+write a cycle), and the color queue at 10.70 mW, below the plan's 15. We did
+not trace that difference to the queue's read and write pins. The slice draws 104.64 mW against the plan's 112 and
+the goal of 130, and a partition 12.09 mW against 12 and 15.
+
+On ``rate_n3`` the gates save less, as expected: the register files and the
+microcode macro are busy in most cycles (21.17 and 5.77 mW), and the slice
+draws 118.66 mW, from 170.38 mW in 1.0. The tile banks draw less than on
+the workload, since quads arrive at a third of its rate.
+
 What was not run
 ----------------
 
-Only the power check ran on ``rate_n3``. The drop check was not run on
-that activity, and no other check was repeated. The workload figures were
-not rerun. The 1.1 columns wait for the rebuild of 1.1 (``clean-3``), on
-which the same commands are repeated from its clean checkout, after
-``make signoff``::
+Only the power check ran on ``rate_n3``, for either release. The drop
+check was not run on that activity, and no other check was repeated. The
+commands, from a clean checkout after ``make signoff``::
 
     signoff run signoff/rop_blend.rate_n3.toml --only power -j 2 --out build/signoff/rop_blend-rate_n3
     # set power.macro_mw.rop_blend in signoff/rop_slice.rate_n3.toml to the power_mw just read

@@ -127,3 +127,5 @@ blend-gates-1,rop_blend,signoff,0.0281,0,0.0028,,0,5301,,4fee24d
 slice-gates-1,rop_slice,signoff,0.0918,0,0.0117,,,45710,21167,none
 slice-gates-3,rop_slice,finish,,,,,0,,,none
 clean-3,both,signoff,,,,,,,,c84445e
+power-n3-1.1-blend,rop_blend,signoff,,,,,,,,c84445e
+power-n3-1.1-slice,rop_slice,signoff,,,,,,,,c84445e
