@@ -1,13 +1,62 @@
 Sign-off of rop_blend
 =====================
 
-Excerpts of the sign-off reports of the routed partition. The closing run,
-``blend-signoff-6``, was made by ``make signoff`` from a clean checkout of
-commit 7b87c97 (``clean-2``, ``runs/clean-2.rst``) and passed. The
-partition's layout is the same as in ``clean-1``.
+Excerpts of the sign-off reports of the routed partition. The closing run of
+release 1.1, ``clean-3``, was made by ``make signoff`` from a clean checkout
+of commit c84445e (``runs/clean-3.rst``) and passed.
+
+Whole run clean-3
+-----------------
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  slack        36 of 36 items passed, 222 s
+    PASS  lvs          7 of 7 items passed, 225 s
+    PASS  gatesim      24 of 24 items passed, 920 s
+    PASS  power        3 of 3 items passed, 935 s
+    PASS  drc          3 of 3 items passed, 981 s
+            note: the deck ran on 36 of the die's 108 windows; --seed draws others
+            note: 21449 markers lie in 9 rules that stock blocks break too, and are not judged
+    PASS  rtl          7 of 7 items passed, 992 s
+            note: not a full proof: 20 of 13457 compare points rest on 20000 random cycles (g_lane[0].u_fma.stage1_product_low[10], ...)
+    PASS  mutants      2 of 2 items passed, 997 s
+    PASS  ir           2 of 2 items passed, 1029 s
+            note: static, with ideal supplies: VDD over its 53 pin shapes on M5; VSS over its 54 pin shapes on M5
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_quad_rate_pct=100 bench_quad_latency_cycles=13 bench_cycles=3631 bench_rate_n2_pct=99.88 bench_rate_n3_pct=99.53 synth_cells=24619 die_area_um2=9816.4 core_area_um2=9389.1 cell_area_um2=4019.8 wire_length_um=1.7609e+05 power_mw=12.092 period_ns=1.25 setup_slack_ns=0.035149 hold_slack_ns=0.008065 timed_endpoints=18136 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rop_blend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock check ran this time, with the locked files beside the clone, and
+the goals now include the partition's power (at most 15 mW). Power fell from
+22.99 mW in ``clean-2`` to 12.09 mW with the SRAM clock gates, and setup
+rose from +18.3 to +35.1 ps.
+
+The run's own report folder was later written over by the partition's
+release run ``blend-release-3`` on the same layouts, whose record check
+found all 17 recorded figures equal to those of ``clean-3``. The items
+below therefore come from ``blend-release-3``::
+
+    power total 12.09 mW on the run test=workload, mode func, corner TT
+    ir drop/VDD 0.11 % (at most 0.5), 0.77 mV at clkbuf_leaf_3_clk (25.38, 53.19)
+    ir drop/VSS 0.13057 % (at most 0.5), 0.914 mV at clkbuf_leaf_3_clk (25.38, 52.92)
+    slack setup/func/SS 0.035149 ns (at least 0), scan_in[3] to u_port.disp_cov_q[0]$_DFF_P_/SI
+    slack hold/func/FF 0.008065 ns (at least 0), stage2_e[6]$_DFF_P_/QN to stage0_e[8]$_DFF_P_/SI
+
+Only the seed-0 DRC draw of ``clean-3`` has run on this layout. The draws
+with seeds 2 and 3 below ran on the layout of release 1.0.
+
+Release 1.0
+-----------
+
+The excerpts below are of release 1.0. Its closing run, ``blend-signoff-6``,
+was made by ``make signoff`` from a clean checkout of commit 7b87c97
+(``clean-2``, ``runs/clean-2.rst``) and passed. That layout was the same as
+in ``clean-1``.
 
 Whole run blend-signoff-6
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -31,7 +80,7 @@ The goal on the frozen outline is new (9,816.4 um2 against 9,817). The drop
 is 0.29% on VDD and 0.23% on VSS, against 0.5%.
 
 Third DRC draw blend-drc-3
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rop_blend.toml --only drc --seed 3`` on the same layout
 passed::
@@ -41,7 +90,7 @@ passed::
             note: 22164 markers lie in 10 rules that stock blocks break too, and are not judged
 
 Whole run blend-signoff-5
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -65,7 +114,7 @@ but 24 of its compare points in the FMA's partial products rest on random
 simulation, not on a proof.
 
 Second DRC draw blend-drc-2
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rop_blend.toml --only drc --seed 2`` on the same layout
 drew other windows of the die and passed::
@@ -74,7 +123,7 @@ drew other windows of the die and passed::
             note: the deck ran on 36 of the die's 108 windows; --seed draws others
 
 Whole run on blend-final-4
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -88,7 +137,7 @@ Whole run on blend-final-4
     SIGNOFF PASS rop_blend: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Whole run on blend-final-3
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -107,7 +156,7 @@ Whole run on blend-final-3
     SIGNOFF FAIL rop_blend (not signed off): 25 passed; failed: gatesim, electrical
 
 Slack and electrical on blend-final-4
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
