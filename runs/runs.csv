@@ -129,3 +129,4 @@ slice-gates-3,rop_slice,finish,,,,,0,,,none
 clean-3,both,signoff,,,,,,,,c84445e
 power-n3-1.1-blend,rop_blend,signoff,,,,,,,,c84445e
 power-n3-1.1-slice,rop_slice,signoff,,,,,,,,c84445e
+handoff-3,rop_slice,handoff,,,,,,,,c84445e
