@@ -12,27 +12,49 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-The slice is signed off. In the closing run ``clean-2``, a rebuild from a
-clean checkout of commit 7b87c97, sign-off passed the partition on 27 checks
-and the top on 28, and every own check that the run makes passed. Every
-figure below names the run that made it.
+Release 1.1 of the slice is signed off. In its closing run ``clean-3``, a
+rebuild from a clean checkout of commit c84445e, sign-off passed the
+partition on 28 checks and the top on 29, and every own check that the run
+makes passed. Every figure below names the run that made it.
 
 ====================== ========= ========= ==========
-slack (``clean-2``)    partition top       flat slice
+slack (``clean-3``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +18.3 ps  +65.7 ps  +33.3 ps
-hold at FF             +7.8 ps   +14.8 ps  +7.8 ps
+setup at SS            +35.1 ps  +118.9 ps +40.4 ps
+hold at FF             +8.1 ps   +6.7 ps   +7.3 ps
 ====================== ========= ========= ==========
 
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 clocks each of the 44 SRAM clock pins through its own clock
+gate, enabled by the enable of that SRAM port, with ``scan_en`` as the test
+enable. A macro pin now sees an edge only in a cycle in which its port reads
+or writes. Nothing changes at the ports. The pins and their positions, the
+budgets, the protocols, the scan chains and the power pins are those of
+release 1.0, and only the numbers of the hand-off SDC move with the clock
+tree (see below).
+
+The power is lower. On the testbench's workload at TT the slice draws
+104.6 mW in place of 172.5 mW, and a partition 12.09 mW in place of
+22.99 mW. The worst static drop in the top's grid falls to 0.93% on VDD and
+0.88% on VSS, from 1.74% and 1.54% (``clean-3`` against ``clean-2``).
+
+Inside the slice, ``scan_en`` is now buffered as a tree of its own, and the
+top repairs hold to 10 ps, with 20 ps on its input ports, in place of 20 ps
+everywhere. That is why the top's hold at FF reads +6.7 ps where it read
++14.8 ps in ``clean-2``.
 
 Pins
 ----
 
 All signal pins are on the west and east edges: 362 on M4 along the west
 edge and 260 on M6 along the east edge (``build/handoff/lef/rop_slice.lef``
-of ``handoff-2``). The y column gives the span of the pin centres.
+of ``handoff-3``, with the positions of ``handoff-2``). The y column gives
+the span of the pin centres.
 
 ============================================ ==== ========== ================== ===== ===========
 pins                                         dir  edge       y (um)             layer budget
@@ -70,27 +92,28 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-2``
+delay            number in the hand-off SDC  ``handoff-3``
 ================ =========================== ===========================================
-input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 449.2 = 1,009.2 ps
-input ``-min``   0 + early arrival, FF       223.2 ps
-output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 394.0 = 416.0 ps
-output ``-min``  0 - late arrival, FF        -254.0 ps
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 438.7 = 998.7 ps
+input ``-min``   0 + early arrival, FF       219.1 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 380.6 = 429.4 ps
+output ``-min``  0 - late arrival, FF        -250.6 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-2`` they are
-``u_resolve.g_skid[0].entry_data[14]`` at SS (late 449.2 ps, early
-394.0 ps) and ``u_dispatch.flight_valid[1]`` at FF (late 254.0 ps, early
-223.2 ps). The numbers are exact for setup at SS and for hold at FF. At the
-other corner the arrival differs by 171 to 195 ps, so setup at FF and hold
-at SS come out 158 to 195 ps off with these numbers, and those two checks
-belong to the Liberty model. For example, ``rsv_ready`` reads -111.7 ps of
-hold at SS with the numbers and +59.1 ps against the reference register
-(``handoff-2``). Outputs also come out up to 22.6 ps tighter at SS and
-12.3 ps at FF than against the reference register, because a number cannot
-carry the clock reconvergence credit that the timer gives there. Inputs
-come out equal.
+hand-off SDC. In ``handoff-3`` they are
+``u_color_queue.g_slot[5].slot_pos[6]`` at SS (late 438.7 ps, early
+380.6 ps) and ``u_color_queue.g_slot[51].slot_pos[7]`` at FF (late
+250.6 ps, early 219.1 ps). The numbers are exact for setup at SS and for
+hold at FF. At the other corner the arrival differs by 162 to 188 ps, so
+setup at FF and hold at SS come out 142 to 188 ps off with these numbers,
+and those two checks belong to the Liberty model. For example,
+``rsv_ready`` reads -99.6 ps of hold at SS with the numbers and +61.9 ps
+against the reference register (``handoff-3``). Outputs also come out
+tighter than against the reference register, because a number cannot carry
+the clock reconvergence credit that the timer gives there. The functional
+outputs lose 21.1 ps at SS and 11.7 ps at FF, and ``scan_out`` up to
+46.0 ps and 17.6 ps (``handoff-3``). Inputs come out equal.
 
 Clock
 -----
@@ -99,34 +122,39 @@ Clock
 (100 MHz) in scan shift, with 40 ps of setup and 8 ps of hold uncertainty,
 5% on-chip variation and 10% on the SRAMs. The slice builds its own tree
 from the ``clk`` pin, a buffered trunk to the spine's centre and an H-tree
-from there to the partitions and the spine's leaf clusters. The chip's tree
+from there to the partitions and the spine's leaf clusters. Every SRAM clock
+pin is driven by its own clock gate through a buffer placed beside the pin.
+The chip's tree
 should treat the pin as a sink with the mean arrival below as its insertion
 delay, so that the slice's registers line up with the chip's own.
 
 ====== ============ ================= ================ ===============
 corner mean arrival partition leaves  SRAM clock pins  worst skew
 ====== ============ ================= ================ ===============
-SS     411 ps       393 to 432 ps     396 to 446 ps    59 ps
-FF     237 ps       228 to 252 ps     224 to 261 ps    40 ps
+SS     411 ps       394 to 424 ps     405 to 454 ps    44 ps
+FF     238 ps       228 to 247 ps     231 to 264 ps    29 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-2`` on
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-3`` on
 exactly the handed-off netlists and parasitics. The SRAM column gives the
 late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
 between any partition flop and any top flop or SRAM. The skew column is the
 worst such pair. *Clock latency at hand-off* holds the same table as
-measured in ``clean-2`` on sign-off's export of the layout, and differs by
-a few picoseconds (mean 413 ps at SS and 239 ps at FF).
+measured in ``clean-3`` on sign-off's export of the layout, and differs by
+a few picoseconds (mean 413 ps at SS and 240 ps at FF).
 
 Over every flop and SRAM, including the top's flops, the latest arrival was
-483.2 ps at SS and 272.9 ps at FF, and the worst skew between a partition
-flop and a top flop or SRAM 57.7 ps and 39.9 ps (``make check-clocks`` in
-``clean-2``). The twelve spine SRAMs are clocked ahead of the partitions'
+458.3 ps at SS and 266.8 ps at FF, and the worst skew between a partition
+flop and a top flop or SRAM 45.0 ps and 30.3 ps (``make check-clocks`` in
+``clean-3``). The twelve spine SRAMs are clocked ahead of the partitions'
 flops, so that the tile writes from the partitions keep the SRAMs' hold
-time. In the same run they were 14 to 33 ps before the partitions' mean
-flop arrival at SS and 11 to 25 ps before it at FF.
+time. In the same run, on the middle of the early and late arrival, they
+were 23 to 31 ps before the partitions' mean flop arrival at SS and 16 to
+21 ps before it at FF. The tile banks alone were at 384.0 to 390.2 ps
+against a mean of 413.2 ps at SS, and at 220.9 to 224.2 ps against
+240.2 ps at FF.
 
 Reset
 -----
@@ -149,9 +177,10 @@ Scan
 
 Every flop is a scan flop, in 22 chains that all start and end at the
 middle of the west edge. Shift runs at 100 MHz with ``scan_en`` high.
-``scan_en`` is also the test enable of every clock gate, so all gated
-clocks run during shift. Each scan flop stores the inverse of its scan
-input, so a chain of odd length delivers the inverse of what was shifted in.
+``scan_en`` is also the test enable of every clock gate, the 44 SRAM clock
+gates included, so all gated clocks run during shift. Each scan flop stores
+the inverse of its scan input, so a chain of odd length delivers the inverse
+of what was shifted in.
 
 ======== ============== ======================================= ===== =============
 chains   flops in       ports                                   flops polarity
@@ -169,9 +198,9 @@ chains   flops in       ports                                   flops polarity
 ======== ============== ======================================= ===== =============
 
 The hand-off lists every chain with its ports, length and polarity in
-``build/handoff/scan_chains.tsv`` (``handoff-2``). A full load takes 1,084
+``build/handoff/scan_chains.tsv`` (``handoff-3``). A full load takes 1,084
 shift cycles, 10.84 us. Every chain was shifted through on the routed
-netlists (``make check-scan`` in ``clean-2``). Both modes hold ``scan_en``
+netlists (``make check-scan`` in ``clean-3``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
 
 Power
@@ -189,7 +218,8 @@ M9 straps under the bump columns and over the spine. M8 and M9 carry no
 signal.
 
 The M9 straps are the macro's power pins. Each runs the full height, from
-y = 1.071 to 185.769 um.
+y = 1.071 to 185.769 um. The grid and the straps are those of release 1.0
+(LEF of ``handoff-3``).
 
 ==== ========================================================= ==========================
 rail M9 strap centres under the bump columns, x (um)           further straps, x (um)
@@ -236,23 +266,26 @@ inside a partition and 2.0% in the top's grid, because the drops of the two
 levels add. Sign-off measures power on the testbench's workload run and the
 drop at that power.
 
-=========================================== ===== =================================
-figure                                      limit ``clean-2``
-=========================================== ===== =================================
-slice power on the workload (TT)                  172.5 mW
-each partition, SRAMs included                    22.99 mW
-the top's 12 SRAMs, as sign-off counts them       72.6 mW
-the top's cells                                   8.0 mW
-static drop in the top's grid, VDD          2.0%  1.74% (12.1 mV) at ``u_blend_se``
-static drop in the top's grid, VSS          2.0%  1.54% (10.8 mV) at ``u_blend_sw``
-static drop in a partition, VDD             0.5%  0.29% (2.05 mV)
-static drop in a partition, VSS             0.5%  0.23% (1.64 mV)
-=========================================== ===== =================================
+=========================================== ===== ==================================================
+figure                                      limit ``clean-3``
+=========================================== ===== ==================================================
+slice power on the workload (TT)                  104.6 mW
+each partition, SRAMs included                    12.09 mW
+the top's 12 SRAMs, as sign-off counts them       48.3 mW
+the top's cells                                   7.9 mW
+static drop in the top's grid, VDD          2.0%  0.93% (6.53 mV) at ``u_blend_se``
+static drop in the top's grid, VSS          2.0%  0.88% (6.17 mV) at ``u_color_queue.u_queue_0.u_macro``
+static drop in a partition, VDD             0.5%  0.11% (0.77 mV)
+static drop in a partition, VSS             0.5%  0.13% (0.91 mV)
+=========================================== ===== ==================================================
 
-The slice's 172.5 mW counts each of the four partitions with the 22.99 mW of
-the partition's own sign-off run. Of the spine SRAMs' 72.6 mW, 53.4 mW is
-the internal power of their Liberty views at the workload's activity and
-19.2 mW their locked macro power.
+The slice's 104.6 mW counts each of the four partitions with the 12.09 mW of
+the partition's own sign-off run. Of the spine SRAMs' 48.3 mW, 29.1 mW is
+the power of their Liberty views at the workload's activity and 19.2 mW
+their locked macro power. The 29.1 mW and the top's 7.9 mW were summed from
+the instance table of the top's sign-off report. The partition's own report
+of ``clean-3`` was written over by its release run ``blend-release-3`` on
+the same layouts, so the two partition drop figures come from that run.
 
 Views
 -----
@@ -261,10 +294,15 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-2`` was built from the layouts of ``clean-2``, and its
-``MANIFEST`` finds both levels' sign-off reports (SIGNOFF PASS) and states
-that they cover these files (``runs/handoff-2.rst``). Cell names are
-unique across the partition, the top and the SRAM abstracts.
+``handoff-3`` was built from the layouts of ``clean-3`` in the same clone,
+after that run. Its ``MANIFEST`` finds both levels' sign-off reports
+(SIGNOFF PASS) and states that they cover these files. For the partition it
+finds the report of ``blend-release-3``, which read the same GDS. The
+``MANIFEST`` marks the commit as modified, for four files that the sign-off
+and release runs had changed in the clone (the clock latency document, the
+layout picture, the sign-off record and a power configuration variant). None
+of them is a source of the views. Cell names are unique across the
+partition, the top and the SRAM abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -325,18 +363,17 @@ unique across the partition, the top and the SRAM abstracts.
 Read-back
 ~~~~~~~~~
 
-In ``handoff-2`` the check timed the SS and FF Liberty models as a
+In ``handoff-3`` the check timed the SS and FF Liberty models as a
 black box against both levels flat (the two netlists and SPEF files), in
-both modes at SS and at FF, with the hand-off SDC. The largest difference
-at any port was 3.3 ps (setup of ``scan_out[16]`` at SS), against a
-tolerance of 5 ps. The differences have the pattern of the first
-read-back, in which the model clocks the slice slightly late because it
-carries the clock pin's wire as a lumped capacitance. The model is up to
-1.2 ps optimistic for input setup at SS and 1.0 ps for output hold at FF,
-and up to 1.3 ps pessimistic for input hold at FF and 3.3 ps for output
-setup at SS. The GDS has one top cell with the LEF's outline, and all 624
-pin labels lie on their LEF pin shapes. The tables are in
-``runs/handoff-2.rst``.
+both modes at SS and at FF, with the hand-off SDC, and passed with no
+fault. The largest difference at any port was 2.9 ps (setup of
+``scan_out[13]`` at SS), against a tolerance of 5 ps. The differences have
+the pattern of the first read-back, in which the model clocks the slice
+slightly late because it carries the clock pin's wire as a lumped
+capacitance. The model is up to 1.4 ps optimistic for input setup at SS and
+1.3 ps for output hold at FF, and up to 1.6 ps pessimistic for input hold
+at FF and 2.9 ps for output setup at SS. The GDS has one top cell with the
+LEF's outline, and all 624 pin labels lie on their LEF pin shapes.
 
 Keep the SDC's derates on the model's instance. The model's setup and hold
 arcs already hold the slice's 5% on-chip variation, but its clock-to-output
@@ -366,35 +403,33 @@ and the router's crosstalk repair is off (*Maroua-ROP design review*, row
 D9). The 40 ps setup uncertainty is the only allowance for coupling in
 every setup figure here.
 
-Sign-off counts each SRAM's power as the internal power of its Liberty view
-at the workload's activity plus the locked macro power from the
-requirements (1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the
-256x64). Both parts are in the power and drop figures.
+Sign-off counts each SRAM's power as what its Liberty view gives at the
+workload's activity plus the locked macro power from the requirements
+(1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the 256x64). Both
+parts are in the power and drop figures, which are therefore estimates too.
+The gain of release 1.1 rests on the Liberty views charging almost all of
+an SRAM's internal power to its clock pins.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
-108 windows and 111 of the top's 551 in each draw). Each level gets three
-draws: seed 0 in ``clean-2``, seed 2 in ``blend-drc-2`` and
-``slice-drc-2``, and seed 3 in ``blend-drc-3`` and ``slice-drc-3``. The
-draws of ``clean-2``, ``blend-drc-3`` and ``slice-drc-3`` ran on the final
-layouts and found no violation. ``blend-drc-2`` and ``slice-drc-2`` found
-none on the layouts of commit 2230154. The partition's layout has not
-changed since, but the top's grid has, so the seed-2 draw was repeated on
-the final top (``slice-drc-2b``) and passed too.
-In ``clean-2``, 21,954 markers
-in the partition lie in 9 rules that stock blocks break too, and 178,869 at
-the top in 13 such rules. These are not judged.
+108 windows and 111 of the top's 551 in each draw). On the layouts of
+release 1.1 one draw has run at each level, seed 0 in ``clean-3``, and it
+found no violation. The draws with seeds 2 and 3 ran on the layouts of
+release 1.0 and do not cover these. In ``clean-3``, 21,449 markers in the
+partition lie in 9 rules that stock blocks break too, and 178,057 at the
+top in 13 such rules. These are not judged.
 
 The final netlists were proved equal to the synthesized ones at both levels
-(``clean-2``). The check of the final netlist against the RTL is a proof at
-the top. In the partition, 24 of its 13,452 compare points, all in the
-FMA's partial products, rest on 64 random runs of 20,000 cycles and not on
-a proof (``clean-2``).
+(``clean-3``). The check of the final netlist against the RTL is a proof at
+the top. In the partition, 20 of its 13,457 compare points, all in the
+FMA's partial products, rest on random runs of 20,000 cycles and not on a
+proof (``clean-3``).
 
 The testbench reaches 100% of lines and branches at both levels. It catches
 all 30 of the partition's drawn mutants and all 20 control mutants, and at
-the top 27 of 30 and 20 of 20 (``clean-2``). The three survivors at the top
-are reached by legal traffic, and none can be seen at a port
-(``runs/signoff-bench-3.rst``):
+the top 27 of 30 and 20 of 20 (``clean-3``). The three survivors at the top
+are those of release 1.0. They are reached by legal traffic, and none can
+be seen at a port (``runs/signoff-bench-3.rst``). The analyses below were
+made on the RTL of release 1.0 and were not repeated on 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +453,8 @@ are reached by legal traffic, and none can be seen at a port
        nothing.
 
 A fourth mutant, ``retired_tag[4]`` inverted while held, was proved
-equivalent in ``clean-2``. When that proof does not finish in time it
-counts as a survivor, so the top's score can move by one between runs. The
-tag is read only together with the credit, and a proof by induction holds
-the retire unit's credit and the tag as the kill table reads it equal to
-the mutant's (``formal-survivors-3``).
+equivalent in ``clean-2`` and again in ``clean-3``. When that proof does not
+finish in time it counts as a survivor, so the top's score can move by one
+between runs. The tag is read only together with the credit, and a proof by
+induction holds the retire unit's credit and the tag as the kill table reads
+it equal to the mutant's (``formal-survivors-3``).
