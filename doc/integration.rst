@@ -301,8 +301,8 @@ finds the report of ``blend-release-3``, which read the same GDS. The
 ``MANIFEST`` marks the commit as modified, for four files that the sign-off
 and release runs had changed in the clone (the clock latency document, the
 layout picture, the sign-off record and a power configuration variant). None
-of them is a source of the views. Cell names are unique across the
-partition, the top and the SRAM abstracts.
+of them is a source of the views (``runs/handoff-3.rst``). Cell names are
+unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::
    :header-rows: 1
