@@ -8,10 +8,10 @@ cases of the plan were worked again for the specification, and they stay
 open until the run named in the row has been made. Rows D4 and D5 came from
 the first flat runs of the two routed levels, and rows D6 to D9 from the
 closing runs and the hand-off. Rows G1 and G2 came from the review of the
-plan's change for release 1.1, the SRAM clock gating, by a reviewer who had
-no part in it, and they stay open until the closing run of that release
-(``clean-3``) has been made. Bench runs are named by their plusargs. A test
-or run that does not exist yet is marked so.
+plan's change for release 1.1, the SRAM clock gating, and rows D10 to D13
+from the runs of that release up to its closing run (``clean-3``). Bench
+runs are named by their plusargs. A test or run that does not exist yet is
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +332,52 @@ or run that does not exist yet is marked so.
        constraint of the top's repair (``runs/slice-cells-1.rst``).
      - ``make cell-origins`` and ``make check-budgets`` on ``clean-2``: the
        top holds 21,581 cells, budgets met at SS and FF
+     - fixed
+   * - D10
+     - The plan put the gate alone in front of each SRAM clock pin. An
+       ``ICGx1`` driving the 25 fF of a register file's read clock gave
+       387 ps of slew and 189 ps of delay in the first partition build.
+     - medium
+     - A BUFx12 beside each SRAM pin takes the load from its gate
+       (``runs/slice-gates-1.rst``). The gate then takes 27 to 28 ps at SS,
+       and the gate with its buffer 69 to 73 ps.
+     - ``make report-gates`` and sign-off's clocks and electrical checks on
+       ``clean-3``
+     - fixed
+   * - D11
+     - The spine taps aimed at the top flops' mean as measured before the
+       partitions' clock buffers and the repairs. With the longer gated
+       path the south tap's SRAMs ended 70 ps before the partitions' mean
+       and the skew reached 91.2 ps of 100 (``slice-gates-1``).
+     - medium
+     - After repair each tap is brought to the partitions' mean less 20 ps
+       by delay steps, and ``check-clocks`` fails a tile-bank pin clocked
+       after that mean.
+     - ``make check-clocks`` on ``clean-3``: spine SRAMs 23 to 31 ps before
+       the mean at SS, skew 45.0 ps
+     - fixed
+   * - D12
+     - The top's port budgets count from the register nearest the mean
+       clock arrival, which the flow chose when it read the SDC, before any
+       wire was estimated. That register landed 7 to 13 ps before the mean
+       at FF, and the top kept a 20 ps hold margin everywhere to cover it,
+       at 2,698 hold buffers (``clean-2``).
+     - low
+     - Each hold repair reads the SDC again on the estimated tree, and only
+       the input ports keep 10 ps more (``runs/slice-hold-1.rst``).
+     - sign-off and ``make check-flat`` at FF on ``clean-3``: +6.7 ps and
+       +7.3 ps, 765 hold buffers at the top
+     - fixed
+   * - D13
+     - ``scan_en`` is constant in both modes, so no repair saw its tree, and
+       a trial failed sign-off's slew check on 87 scan enables
+       (``slice-cells-5``). The clock tree step also moves clock gates,
+       whose test inputs are on that tree, by up to 61 um.
+     - medium
+     - The tree is built by location at placement and again after the
+       clock tree, each driver sized to 80 ps with the case lifted in the
+       flow only (``runs/slice-scan-1.rst``).
+     - sign-off's electrical check on ``clean-3`` at both levels
      - fixed
    * - G1
      - The plan put the 44 SRAM clock pins at 96 mW. At 1.345 pJ on each
