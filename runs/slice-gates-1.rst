@@ -40,7 +40,11 @@ commit 1bf2535, the south tap took two steps and all
 twelve spine SRAMs landed 24 to 34 ps before the partitions' mean on the
 flow's own extraction. ``check-clocks`` now also fails if a tile-bank pin
 is clocked after the partitions' mean leaf arrival, which the clock plan
-asks and which had only been read off its table before.
+asks and which had only been read off its table before. On the two-level
+stand-in of ``make own-checks-selftest`` a heavy net on the tile bank's
+write clock fails it::
+
+    PASS  clocks_late_bank: FAULT tile bank u_tile_buffer_bank/wclk clocked at 133.0 ps, after the partitions' mean 113.7 ps
 
 The partition's three SRAMs keep the old scheme. Their pins aim at the
 flops' mean, and the second pass measures the buffer, gate and wire.
