@@ -75,6 +75,16 @@ own check              result
 ``check-four-state``   no unknown control output after reset, RTL and netlists
 ====================== =====================================================================
 
+Scan shift at 100 MHz, from sign-off's slack check: the partition has
++4,785.1 ps of setup at SS and +4,874.9 ps at FF, with +23.7 ps of hold at
+SS and +8.1 ps at FF (the partition's figures as its release run read them
+on the same layouts); the top has +4,460.2 ps and +4,719.5 ps of setup and
++34.5 ps and +6.7 ps of hold. Sign-off's electrical check, which judges
+slew and capacitance on every net the timer gives a slew, passed at both
+levels. The ``scan_en`` tree itself was read with the case lifted only in
+``slice-scan-2`` and ``blend-scan-4``, built from the same commit at four
+threads (``runs/slice-scan-1.rst``), and not on these layouts.
+
 The floorplan check passes on the partition at 54.8% placed. On the top it
 fails as in ``clean-2``: 50.8% of the top's own area placed, against
 54% +/- 3, and 51.3% routed. It is listed in ``signoff/pending``.
