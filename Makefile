@@ -240,7 +240,7 @@ signoff:
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
-	early bench checks cell-origins test model signoff report-gates
+	early bench checks cell-origins test model signoff report-gates report-scan-enable
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose
@@ -288,6 +288,12 @@ report-gates:
 		sed -n '/^SRAM clock pins/,/^color queue/p' $(FLAT_OUT)/gates_$$corner.log; \
 		grep -h "^Error\|^FAIL" $(FLAT_OUT)/gates_$$corner.log; \
 	done; exit $$status
+
+# The scan_en tree of one routed level with the case lifted. A report, not a
+# check.
+report-scan-enable:
+	CORNERS="SS FF" SCAN_ENABLE_DB=$(BUILD)/final.odb SCAN_ENABLE_SPEF=$(BUILD)/final.spef \
+		$(RUN_PNR) checks/scan_enable_report.tcl 2>&1 | tee $(BUILD)/scan_enable.log | grep "^scan_en tree\|^FAIL\|^Error"
 
 # Partition port budgets against the flat paths, late at SS and early at FF
 check-budgets:

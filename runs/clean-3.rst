@@ -81,9 +81,17 @@ SS and +8.1 ps at FF (the partition's figures as its release run read them
 on the same layouts); the top has +4,460.2 ps and +4,719.5 ps of setup and
 +34.5 ps and +6.7 ps of hold. Sign-off's electrical check, which judges
 slew and capacitance on every net the timer gives a slew, passed at both
-levels. The ``scan_en`` tree itself was read with the case lifted only in
-``slice-scan-2`` and ``blend-scan-4``, built from the same commit at four
-threads (``runs/slice-scan-1.rst``), and not on these layouts.
+levels. ``make report-scan-enable`` read the ``scan_en`` tree itself on
+these layouts with the case lifted, on the flow's own extraction, and gave
+the figures of ``blend-scan-4`` and ``slice-scan-2`` (``runs/slice-scan-1.rst``)::
+
+    scan_en tree: 4416 loads, 217 buffers and inverters, 6 deep
+    scan_en tree slow: worst slew 93.7 ps at scan_enable_leaf_59/A (limit 320), worst load 30.18 fF at scan_enable_leaf_23/Y, 16% of its limit
+    scan_en tree: 4166 loads, 235 buffers and inverters, 9 deep
+    scan_en tree slow: worst slew 100.3 ps at scan_enable_branch_2_3/A (limit 320), worst load 31.58 fF at scan_enable_branch_2_1/Y, 17% of its limit
+
+The first pair of lines is the partition, the second the top. At FF the
+worst slews are 64.8 ps and 61.8 ps.
 
 The floorplan check passes on the partition at 54.8% placed. On the top it
 fails as in ``clean-2``: 50.8% of the top's own area placed, against
