@@ -130,3 +130,6 @@ clean-3,both,signoff,,,,,,,,c84445e
 power-n3-1.1-blend,rop_blend,signoff,,,,,,,,c84445e
 power-n3-1.1-slice,rop_slice,signoff,,,,,,,,c84445e
 handoff-3,rop_slice,handoff,,,,,,,,c84445e
+blend-release-3,rop_blend,signoff,0.0351,0,0.0081,,0,5324,28017,c84445e
+slice-release-3,rop_slice,signoff,0.1189,0,0.0067,,0,45585,19514,c84445e
+blend-drc-4,rop_blend,signoff,,,,,0,,,c84445e

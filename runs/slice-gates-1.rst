@@ -124,8 +124,11 @@ flat setup at SS, hold at FF     +33.3, +7.8 +40.4, +7.3
 From ``make check-clocks`` on ``clean-3``, the twelve spine SRAMs sit 23 to
 31 ps before the partitions' mean leaf arrival at SS and 16 to 21 ps before
 it at FF, on the middle of the early and late arrival. The partitions' own
-SRAMs land 6 to 14 ps after their flops' mean at SS, where the flow aims
-them at that mean.
+SRAMs, which the flow aims at their flops' mean, land on average 10 ps
+after it at SS and 7 ps after it at FF (``u_blend_ne``: SRAM pins 419.0 to
+426.5 ps against a flop mean of 412.9 ps at SS). In ``clean-2`` they
+landed 4 ps and 6 ps after it, so the partition's balance moved by about
+6 ps at SS.
 
 Not checked
 -----------

@@ -13,37 +13,38 @@ instruction set, and `doc/integration.rst` for the chip team.
 ## Targets
 
 Figures from the runs named in the last column (`runs/runs.csv`, records in
-`runs/`). Sign-off figures come from the rebuild from a clean checkout at
-commit 7b87c97 (`clean-2`, `runs/clean-2.rst`). Figures that rest on the
-SRAMs' typical-only timing view (derated 10%) are estimates.
+`runs/`). Sign-off figures come from the rebuild of release 1.1 from a clean
+checkout at commit c84445e (`clean-3`, `runs/clean-3.rst`). Figures that
+rest on the SRAMs' typical-only views (timing derated 10%, power from
+Liberty plus the locked macro power) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | clean-2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean-2 |
-| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +18.3 ps, top +65.7 ps (estimate) | clean-2 |
-| hold at FF | at least 0 | partition +7.8 ps, top +14.8 ps | clean-2 |
-| flat setup and hold across both levels | at least 0 | +33.3 ps at SS, +7.8 ps at FF | make check-flat, clean-2 |
-| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-2 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared | clean-3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared | clean-3 |
+| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +35.1 ps, top +118.9 ps (estimate) | clean-3 |
+| hold at FF | at least 0 | partition +8.1 ps, top +6.7 ps | clean-3 |
+| flat setup and hold across both levels | at least 0 | +40.4 ps at SS, +7.3 ps at FF | make check-flat, clean-3 |
+| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-3 |
+| power on the workload at TT | at most 15 mW partition, 130 mW slice | 12.09 mW partition; 104.6 mW slice (4 x 12.09 mW partitions, 56.3 mW top) | clean-3 |
 | quad rate, one-instruction program | at least 98 per 100 cycles | 100.00 | bench, workload |
 | quad latency, accept to retire credit | at most 14 cycles | 13 | bench, workload |
 | pixel rate at N = 2 and N = 3 | at least 95% of 4/N | 99.88% and 99.53% | bench, rate_n2 and rate_n3 |
 | program timing without contention | the interface's write and credit edges | exact for 44 quads of 22 programs | bench, latency |
-| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 483.2 ps at SS, 272.9 ps at FF | make check-clocks, clean-2 |
-| skew, partition flop to top flop or SRAM | at most 100 ps | 57.7 ps at SS, 39.9 ps at FF | make check-clocks, clean-2 |
-| tile SRAM clock against the partitions' mean | no later | 14 to 33 ps before at SS, 11 to 25 ps before at FF | make check-clocks, clean-2 |
-| SLVT cells | at most 32% | 9.6% partition, 2.7% top, 8.5% slice | make check-vt, clean-2 |
-| hold buffers | under 10% of cell area | 2.46% partition, 6.72% top, 3.16% slice | make check-hold, clean-2 |
-| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.29%; top 1.74% VDD, 1.54% VSS | clean-2 |
-| power on the workload | none | 172.5 mW at TT: 4 x 22.99 mW partitions, 72.6 mW top SRAMs, 8.0 mW top cells | clean-2 |
-| utilization | 54% partition, 54% top | 54.8% and 50.6% placed (top outside 54 +/- 3, see Status); 56.5% and 53.3% routed | floorplan check, clean-2 |
-| scan chains | at most 1,100 flops | 4 x 1,084 a partition, 6 x 663 top | make check-scan, clean-2 |
-| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-2 |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-2 |
-| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,503 + 14,074 = 112,086 | clean-2 |
-| cells, placed and routed | none | 4 x 27,962 + 21,581 = 133,429 | make cell-origins, clean-2 |
-| SRAMs | 24 | 24 (3 in each partition, 12 in the spine) | design |
-| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-2 |
+| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 458.3 ps at SS, 266.8 ps at FF | make check-clocks, clean-3 |
+| skew, partition flop to top flop or SRAM | at most 100 ps | 45.0 ps at SS, 30.3 ps at FF | make check-clocks, clean-3 |
+| tile SRAM clock against the partitions' mean | no later | 23 to 31 ps before at SS, 16 to 21 ps before at FF | make check-clocks, clean-3 |
+| SLVT cells | at most 32% | 11.7% partition, 3.4% top, 10.5% slice | make check-vt, clean-3 |
+| hold buffers | under 10% of cell area | 2.34% partition, 2.02% top, 2.29% slice | make check-hold, clean-3 |
+| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.13%; top 0.93% VDD, 0.88% VSS | clean-3 |
+| utilization | 54% partition, 54% top | 54.8% and 50.8% placed (top outside 54 +/- 3, see Status); 56.3% and 51.3% routed | floorplan check, clean-3 |
+| scan chains | at most 1,100 flops | 4 x 1,084 a partition, 6 x 663 top | make check-scan, clean-3 |
+| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-3 |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-3 |
+| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,619 + 14,074 = 112,550 | clean-3 |
+| cells, placed and routed | none | 4 x 28,017 + 19,514 = 131,582 | clean-3 |
+| SRAMs | 24 | 24 (3 in each partition, 12 in the spine), 44 clock pins each behind its own gate | design |
+| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-3 |
 
 ## Build and test
 
@@ -57,6 +58,8 @@ make own-checks                # the project's own checks on the final netlists
 make signoff                   # every level to GDS, then the sign-off command and own checks
 make handoff                   # the views for chip integration in build/handoff
 make handoff-check             # reads the hand-off back as the chip team would
+make report-gates              # SRAM clock pins and gates: arrival, gate delay, enable slack
+make check-power-groups        # sign-off power split by SRAM group
 make LEVEL=rop_slice image     # the floorplan picture above
 ```
 
@@ -75,56 +78,77 @@ and KLayout merges the GDS.
 
 ## Status
 
-Signed off. One run of `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
-a clean checkout of commit 7b87c97 (`clean-2`, `runs/clean-2.rst`) gave
-SIGNOFF PASS for the partition `rop_blend` (27 checks) and for the top
-`rop_slice` (28 checks), and every own check passed in it. The figures above
-come from that run. `signoff/pending` holds one row of the project's own,
-the top's placed utilization below. The RTL is frozen at commit 98946f8
-(see the specification, section RTL freeze).
+Release 1.1 is signed off. One run of `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit c84445e, with the
+locked files beside it (`clean-3`, `runs/clean-3.rst`), gave SIGNOFF PASS
+for the partition `rop_blend` (28 checks) and for the top `rop_slice` (29
+checks), and every own check passed in it. The figures above come from that
+run. `signoff/pending` holds one row of the project's own, the top's placed
+utilization below. The RTL was frozen at commit 98946f8 and changed once
+since, for the SRAM clock gates of release 1.1 (see the specification,
+section RTL freeze).
 
 What the sign-off rests on or leaves out, and what is still weak:
 
 - The SRAMs have a typical-only timing view, derated 10%, so every path
-  through them is an estimate.
+  through them is an estimate. Their power is what their Liberty and the
+  locked macro power state, so the power figures are estimates too.
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
-  108 windows and 111 of the top's 551. Three draws (`--seed` 0, 2 and 3)
-  passed on each final layout (`clean-2`, `blend-drc-2`, `blend-drc-3`,
-  `slice-drc-2b`, `slice-drc-3`). Draws may overlap, so parts of each die
-  are still unchecked.
-- The partition's RTL check proves 4,311 of 4,335 register next states. The
-  other 24, the FMA's partial products, rest on 64 random runs of 20,000
-  cycles.
+  108 windows and 111 of the top's 551. [DRC draws of release 1.1]
+- The partition's RTL check proves all but 20 of 13,457 compare points.
+  The other 20, the FMA's partial products, rest on 20,000 random cycles.
 - Three top-level mutants survive (`runs/signoff-bench-3.rst`): an FMA
   sticky bit that is never alone (a formal check finds no input that shows
   it), reserved microcode bit 51 (its SRAM output drives nothing), and extra
   queue reads whose data is never used. The last rests on simulation only.
-- The top's placed utilization is 50.6%, outside the floorplan check's
+  A fourth, an inverted bit of the retired tag, is proved harmless within
+  sign-off's time in `clean-3`, but on a busy machine the proof was not
+  settled and it counted as a survivor, which leaves the top at the bar
+  of 26 of 30 (`runs/clean-3.rst`).
+- The top's placed utilization is 50.8%, outside the floorplan check's
   54% +/- 3. The die is fixed by the partition outline, the 1.5:1 ratio and
   the spine's macro columns, so the top's own area cannot shrink, and its
   utilization fell as repair buffers that no limit asks for were taken out.
-  It is 53.3% routed. The outline is frozen, so the check is a listed miss
+  It is 51.3% routed. The outline is frozen, so the check is a listed miss
   for the top (CI runs it on the partition, which passes at 54.8%).
 - No crosstalk (coupling) delay analysis was run, in the flow or in
   sign-off. The router's crosstalk repair is off (row D9 of the design
   review), and the 40 ps setup uncertainty is the only allowance for
   coupling.
-- Hold at FF is +14.8 ps at the top and +7.8 ps in flat timing. The top
-  keeps a 20 ps hold margin because its input ports lost 9 ps between the
-  flow's estimate and extraction.
-- The slice holds 133,429 placed cells against the requirements' "about
-  110,000", which count the synthesized logic alone (112,086).
+- Hold at FF is +6.7 ps at the top and +7.3 ps in flat timing. The top
+  repairs hold to 10 ps, as the partition does, and to 20 ps on its input
+  ports, whose reference register moves between the flow's estimate and
+  extraction (`runs/slice-hold-1.rst`).
+- `scan_en` is built as a designed tree with its slew held to 80 ps on the
+  flow's estimate (`runs/slice-scan-1.rst`), but both modes hold it
+  constant, so no check times the switch between shift and capture.
+- The slice holds 131,582 placed cells against the requirements' "about
+  110,000", which count the synthesized logic alone (112,550).
+
+## Release 1.1
+
+Version 1.1 is built from commit c84445e, the commit of the closing run
+`clean-3`. Later commits change documents, run records, the pending list and
+the `rate_n3` power variant only. It puts a clock gate in front of every
+SRAM clock pin, builds the `scan_en` tree by design, and repairs the top's
+hold to the partition's 10 ps with 10 ps more on the input ports. Nothing
+that a port can see changes, and the locked testbench passes unchanged at
+both levels. On the workload at TT the slice draws 104.6 mW in place of
+172.5 mW (`runs/power-1.rst`).
+
+The hand-off views come from `make handoff` on its layouts (`handoff-3`,
+`runs/handoff-3.rst`), and `make handoff-check` passes on them.
+`signoff run signoff/NAME.toml --release` gave SIGNOFF PASS for `rop_blend`
+(29 checks) and for `rop_slice` (30 checks, the record of `clean-3` among
+them) on the same layouts, in the clean
+clone, one run at a time after the closing run (`blend-release-3`,
+`slice-release-3`). One target of the project's own stays open: the top's
+placed utilization (50.8% against 54% +/- 3), for the reason above.
 
 ## Release 1.0
 
-Version 1.0 is built from commit 7b87c97, the commit of the closing run
-`clean-2`. Later commits change documents and run records only. The
-hand-off views come from `make handoff` on its layouts (`handoff-2`,
-`runs/handoff-1.rst` for how they are read back), and `make handoff-check`
-passes on them. `signoff run signoff/NAME.toml --release` gave SIGNOFF
-PASS for `rop_blend` (28 checks) and for `rop_slice` (29 checks, the record
-of `clean-2` among them) on the same layouts, in the clean clone, one run at
-a time after the closing run (`blend-release-2`, `slice-release-2`). A first
-pair of release runs, which a script started too early beside the closing
-run's own sign-off, had given the same verdicts (`runs/clean-2.rst`). One target of the project's own stays open: the top's placed
-utilization (50.6% against 54% +/- 3), for the reason above.
+Version 1.0 is commit 7b87c97 (`clean-2`, `runs/clean-2.rst`, hand-off
+`handoff-2`). `git checkout 7b87c97` and `make signoff THREADS=8` rebuild it.
+Its limits files are those of 1.0, without the power goals of 1.1, so with
+the locked files of 1.1 beside the checkout, sign-off's lock check reports
+the difference.
