@@ -412,9 +412,10 @@ an SRAM's internal power to its clock pins.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). On the layouts of
-release 1.1 one draw has run at each level, seed 0 in ``clean-3``, and it
-found no violation. The draws with seeds 2 and 3 ran on the layouts of
-release 1.0 and do not cover these. In ``clean-3``, 21,449 markers in the
+release 1.1 three draws have run at each level, seed 0 in ``clean-3`` and
+seeds 2 and 3 after it (``blend-drc-4``, ``blend-drc-5``, ``slice-drc-4``,
+``slice-drc-5``), and none found a violation. Draws may overlap, so parts of
+each die are still unchecked. In ``clean-3``, 21,449 markers in the
 partition lie in 9 rules that stock blocks break too, and 178,057 at the
 top in 13 such rules. These are not judged.
 

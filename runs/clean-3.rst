@@ -118,8 +118,13 @@ skew at SS                           57.7 ps           45.0 ps
 After the run
 -------------
 
-The release runs, the hand-off and the power check on ``rate_n3`` ran
-afterwards in the same clone (README, section Release 1.1). The partition's
+The release runs, the hand-off, the power check on ``rate_n3`` and two more
+DRC draws at each level ran afterwards in the same clone. ``signoff run
+signoff/NAME.toml --release`` gave SIGNOFF PASS for ``rop_blend`` (29
+checks, ``blend-release-3``) and ``rop_slice`` (30 checks, the record among
+them, ``slice-release-3``), one run at a time. The draws with seeds 2 and 3
+passed on both levels (``blend-drc-4``, ``blend-drc-5``, ``slice-drc-4``,
+``slice-drc-5``), the top's two side by side at six threads each. The partition's
 release run wrote into ``build/signoff/rop_blend``, the closing run's own
 report folder, so the partition's closing report was replaced by the
 release run's on the same layouts. Its figures were compared with the ones

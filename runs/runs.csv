@@ -133,3 +133,6 @@ handoff-3,rop_slice,handoff,,,,,,,,c84445e
 blend-release-3,rop_blend,signoff,0.0351,0,0.0081,,0,5324,28017,c84445e
 slice-release-3,rop_slice,signoff,0.1189,0,0.0067,,0,45585,19514,c84445e
 blend-drc-4,rop_blend,signoff,,,,,0,,,c84445e
+blend-drc-5,rop_blend,signoff,,,,,0,,,c84445e
+slice-drc-4,rop_slice,signoff,,,,,0,,,c84445e
+slice-drc-5,rop_slice,signoff,,,,,0,,,c84445e

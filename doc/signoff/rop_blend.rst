@@ -44,8 +44,14 @@ below therefore come from ``blend-release-3``::
     slack setup/func/SS 0.035149 ns (at least 0), scan_in[3] to u_port.disp_cov_q[0]$_DFF_P_/SI
     slack hold/func/FF 0.008065 ns (at least 0), stage2_e[6]$_DFF_P_/QN to stage0_e[8]$_DFF_P_/SI
 
-Only the seed-0 DRC draw of ``clean-3`` has run on this layout. The draws
-with seeds 2 and 3 below ran on the layout of release 1.0.
+Two more DRC draws passed on this layout after ``clean-3``, with
+``signoff run signoff/rop_blend.toml --only drc --seed N`` and an output
+folder of their own: ``blend-drc-4`` (seed 2) and ``blend-drc-5`` (seed 3)::
+
+    PASS  drc          3 of 3 items passed, 693 s
+            note: the deck ran on 36 of the die's 108 windows; --seed draws others
+
+The draws with seeds 2 and 3 below ran on the layout of release 1.0.
 
 Release 1.0
 -----------

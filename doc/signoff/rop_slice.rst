@@ -58,8 +58,13 @@ parasitics of both levels::
     tile-bank clock pins 220.9 to 224.2 ps, partitions' mean leaf arrival 240.2 ps
     CLOCK CHECK PASS FF
 
-Only the seed-0 DRC draw of ``clean-3`` has run on this layout. The draws
-with seeds 2 and 3 below ran on the layout of release 1.0.
+Two more DRC draws passed on this layout after ``clean-3``, with
+``signoff run signoff/rop_slice.toml --only drc --seed N`` and an output
+folder of their own: ``slice-drc-4`` (seed 2, 2,108 s) and ``slice-drc-5``
+(seed 3, 2,068 s), each ``PASS  drc  3 of 3 items passed`` on 111 of the
+die's 551 windows.
+
+The draws with seeds 2 and 3 below ran on the layout of release 1.0.
 
 Release 1.0
 -----------

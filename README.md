@@ -94,7 +94,10 @@ What the sign-off rests on or leaves out, and what is still weak:
   through them is an estimate. Their power is what their Liberty and the
   locked macro power state, so the power figures are estimates too.
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
-  108 windows and 111 of the top's 551. [DRC draws of release 1.1]
+  108 windows and 111 of the top's 551. Three draws (`--seed` 0, 2 and 3)
+  passed on each final layout of release 1.1 (`clean-3`, `blend-drc-4`,
+  `blend-drc-5`, `slice-drc-4`, `slice-drc-5`). Draws may overlap, so parts
+  of each die are still unchecked.
 - The partition's RTL check proves all but 20 of 13,457 compare points.
   The other 20, the FMA's partial products, rest on 20,000 random cycles.
 - Three top-level mutants survive (`runs/signoff-bench-3.rst`): an FMA
