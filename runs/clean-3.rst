@@ -131,3 +131,26 @@ release run's on the same layouts. Its figures were compared with the ones
 that the closing run recorded, by the release run's record check. The top's
 closing report was copied aside first, and the top's release run had a
 folder of its own.
+
+Repeat on another machine (``clean-3r``)
+----------------------------------------
+
+The same command ran again on a replaced machine (15 cores), in a fresh
+clone of commit 231f273 with an empty build folder, an empty home folder and
+the locked files beside it. Commits after c84445e change documents, run
+records, one report target outside the flow and the ``rate_n3`` variant
+so the flow's inputs were those of ``clean-3``. It exited 0 after 27 minutes
+12 seconds, with SIGNOFF PASS for ``rop_blend`` (28 checks) and
+``rop_slice`` (29 checks), and own checks failed: none. Its ``--record``
+left ``runs/signoff.csv`` unchanged, so every recorded figure equals
+``clean-3``'s to the last digit: setup +35.1 and +118.9 ps, hold +8.1 and
++6.7 ps, power 12.092 and 104.64 mW, cell area 4,019.8 and 3,024.5 um2. The
+mutants came out as in ``clean-3``: 30 of 30 and 20 of 20 on the partition;
+27 of 30 and 20 of 20 on the top, with mutant 4 proved equivalent and
+mutants 5, 6 and 20 the survivors named above. The own checks gave the same
+flat timing, insertion (458.3 and 266.8 ps), skew (45.0 and 30.3 ps) and hold
+buffer shares (2.34% and 2.02%).
+
+Before it, ``.ci/run`` on a fresh clone of 231f273 with an empty home
+folder (``ci-dry-5``) printed ``ci: 6 passed, 0 failed`` in 6 minutes 2
+seconds.

@@ -136,3 +136,5 @@ blend-drc-4,rop_blend,signoff,,,,,0,,,c84445e
 blend-drc-5,rop_blend,signoff,,,,,0,,,c84445e
 slice-drc-4,rop_slice,signoff,,,,,0,,,c84445e
 slice-drc-5,rop_slice,signoff,,,,,0,,,c84445e
+ci-dry-5,both,ci,,,,,,,,231f273
+clean-3r,both,signoff,,,,,,,,231f273

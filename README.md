@@ -83,7 +83,9 @@ SIGNOFF_ARGS=--record` from a clean checkout of commit c84445e, with the
 locked files beside it (`clean-3`, `runs/clean-3.rst`), gave SIGNOFF PASS
 for the partition `rop_blend` (28 checks) and for the top `rop_slice` (29
 checks), and every own check passed in it. The figures above come from that
-run. `signoff/pending` holds one row of the project's own, the top's placed
+run. The same command on a replaced machine, from a clean checkout of
+commit 231f273, gave the same verdicts and every recorded figure to the
+last digit (`clean-3r`, same record). `signoff/pending` holds one row of the project's own, the top's placed
 utilization below. The RTL was frozen at commit 98946f8 and changed once
 since, for the SRAM clock gates of release 1.1 (see the specification,
 section RTL freeze).
