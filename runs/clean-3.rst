@@ -138,7 +138,7 @@ Repeat on another machine (``clean-3r``)
 The same command ran again on a replaced machine (15 cores), in a fresh
 clone of commit 231f273 with an empty build folder, an empty home folder and
 the locked files beside it. Commits after c84445e change documents, run
-records, one report target outside the flow and the ``rate_n3`` variant
+records, one report target outside the flow and the ``rate_n3`` variant,
 so the flow's inputs were those of ``clean-3``. It exited 0 after 27 minutes
 12 seconds, with SIGNOFF PASS for ``rop_blend`` (28 checks) and
 ``rop_slice`` (29 checks), and own checks failed: none. Its ``--record``
