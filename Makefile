@@ -370,3 +370,4 @@ own-checks-selftest:
 .PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups
 
 include flow/handoff.mk
+include flow/eco.mk

@@ -1,0 +1,83 @@
+# Release 1.2: the channel write disable as a functional ECO on the routed
+# top of release 1.1. The change is a patch, applied to a copy of the sources
+# under build/, so that the frozen sources rebuild the 1.1 layout unchanged.
+#   make eco          the patched copy, its synthesis, the ECO stage and GDS
+#   make eco-bench    the ECO configuration's design and bench checks (CI)
+#   make eco-signoff  the ECO configuration's sign-off
+
+ECO_PATCH := eco/write_disable.patch
+ECO_SRC := build/eco/src
+ECO_BUILD := build/rop_slice_eco
+ECO_COPIED := rtl tb tests model sim
+ECO_CONFIG := signoff/rop_slice.eco.toml
+ECO_LOG = 2>&1 | tee $(ECO_BUILD)/$(1).log > /dev/null || { tail -30 $(ECO_BUILD)/$(1).log; exit 1; }
+
+# Patched copy, remade when the patch or any copied source changes
+$(ECO_BUILD)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),,)
+
+$(ECO_SRC)/.applied: $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/.applied
+
+# The patched RTL, synthesized as the 1.1 top is: the ECO's reference. The
+# copy appears during the run, so its files are listed by the shell.
+ECO_RTL = $$(cd $(ECO_SRC)/rtl && LC_ALL=C ls blend/*_pkg.sv; LC_ALL=C ls blend/*.sv | grep -v _pkg.sv; \
+	LC_ALL=C ls top/*_pkg.sv; LC_ALL=C ls top/*.sv | grep -v _pkg.sv; LC_ALL=C ls common/*.sv) 
+
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/.applied tools/synth.tcl flow/platform.tcl flow/rop_slice.tcl constraints/rop_slice.func.sdc
+	rm -rf $(ECO_BUILD)/synth_stages
+	LEVEL=rop_slice BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/rop_slice.func.sdc \
+		RTL_FILES="$$(for file in $(ECO_RTL); do echo $(ECO_SRC)/rtl/$$file; done)" \
+		$(RUN_SYNTH) $(call ECO_LOG,synth)
+	@$(SYNTH_SUMMARY) $(ECO_BUILD)/synth.results.rpt
+
+# New and changed logic against the 1.1 synthesis
+ECO_LIBERTY = $(SS_LIBS) $(SRAM_LIBS) build/rop_blend/rop_blend_slow.lib
+$(ECO_BUILD)/eco_cells.tcl: $(ECO_BUILD)/synth.v build/rop_slice/synth.v flow/eco_logic.py
+	python3 flow/eco_logic.py --reference $(ECO_BUILD)/synth.v --base build/rop_slice/synth.v \
+		--liberty $(ECO_LIBERTY) --rewire 'u_tile_buffer.u_bank_*.u_macro/wmask_in' --out $@ \
+		| tee $(ECO_BUILD)/eco_logic.log | head -1
+
+# The ECO stage on the routed 1.1 top
+$(ECO_BUILD)/final.odb: build/rop_slice/final.odb $(ECO_BUILD)/eco_cells.tcl flow/eco.tcl flow/load.tcl \
+		flow/platform.tcl flow/rop_slice.tcl $(REPAIR_SETTINGS_SCRIPT)
+	LEVEL=rop_slice BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/rop_slice.func.sdc CORNERS="SS FF" \
+		ECO_START=build/rop_slice/final.odb ECO_CELLS=$(ECO_BUILD)/eco_cells.tcl \
+		ECO_CHAINS_IN=build/rop_slice/scan_chains.txt REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) \
+		$(RUN_PNR) flow/eco.tcl $(call ECO_LOG,eco)
+	@cat $(ECO_BUILD)/eco.rpt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py build/rop_blend/final.gds
+	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_BUILD)/final.def --top rop_slice \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) build/rop_blend/rop_blend.lef \
+		--gds $(KIT_GDS) build/rop_blend/final.gds --allow-empty 'fake.*' --out $@ $(call ECO_LOG,gds)
+	@tail -1 $(ECO_BUILD)/gds.log
+
+# The 1.1 layouts come first, through the levels' own rules
+eco:
+	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
+	$(MAKE) --no-print-directory LEVEL=rop_slice finish
+	$(MAKE) --no-print-directory LEVEL=rop_slice $(ECO_BUILD)/final.gds
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff_ci/rop_slice_eco
+
+eco-signoff: eco
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Own checks on the final slice, the ECO's
+ECO_SIGNOFF := build/signoff/rop_slice-eco
+ECO_CHECKS := FINAL_TOP=$(ECO_BUILD)/final.v \
+	FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
+	FOUR_STATE_RTL="$$(for file in $(ECO_RTL); do echo $(ECO_SRC)/rtl/$$file; done) sim/ICGx1_ASAP7_75t_R.v"
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+.PHONY: eco eco-src eco-bench eco-signoff eco-own-checks
