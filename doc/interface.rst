@@ -322,7 +322,8 @@ Written by state words, read by every pixel issued after the write.
 ===== ======= ====================================================================
 index name    fields
 ===== ======= ====================================================================
-0     CTRL    ``[7:0]`` program start, ``[9:8]`` format, ``[10]`` logic op enable, ``[14:11]`` logic op
+0     CTRL    ``[7:0]`` program start, ``[9:8]`` format, ``[10]`` logic op enable, ``[14:11]`` logic op,
+              ``[18:15]`` write disable (R, G, B, A), from release 1.2
 1     CONST0  four FP16 channels, R in ``[15:0]``
 2     CONST1  four FP16 channels
 ===== ======= ====================================================================
@@ -354,7 +355,42 @@ thread's registers hold values from earlier pixels. The result is undefined
 register before writing it, sets reserved bits, runs 256 instructions
 without ``last``, or runs from microcode never written since reset. Pixels
 with zero coverage in a partly covered quad run the program like the
-others. CTRL keeps bits 14:0 only.
+others. CTRL keeps bits 18:0 only (14:0 before release 1.2).
+
+Channel write disable
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, ``CTRL[18:15]`` disables the tile write of single
+channels: R in bit 15, G in 16, B in 17 and A in 18. Its reset value is 0,
+which writes every channel as in earlier releases. A partition write of a
+pixel stores the program's word only in the bits of enabled channels, and
+the bits of a disabled channel keep the value stored in the tile. This is
+the channel write mask of the graphics APIs. Without it a program needs one
+more instruction with ``sel`` to keep a channel, which halves the rate of a
+one-instruction program.
+
+The bits of a channel follow the format in force, the ``CTRL.format`` set by
+the same state word or an earlier one:
+
+======= =============== =============== =============== ===============
+format  R               G               B               A
+======= =============== =============== =============== ===============
+FP16    ``[15:0]``      ``[31:16]``     ``[47:32]``     ``[63:48]``
+UNORM8  ``[7:0]``       ``[15:8]``      ``[23:16]``     ``[31:24]``
+UNORM10 ``[9:0]``       ``[19:10]``     ``[29:20]``     ``[31:30]``
+======= =============== =============== =============== ===============
+
+Format 3 is treated as FP16. For the UNORM formats, bits 63:32 belong to no
+channel and are written (as zero) whatever the field holds. The mask acts on
+the word after the logic op, so the logic op on or off makes no difference
+to which bits are kept. For example, UNORM10 with G and A disabled
+(``CTRL[18:15]`` = 4'b1010) writes bits 9:0, 29:20 and 63:32 and keeps
+bits 19:10 and 31:30.
+
+A clear write (the clear after each resolve beat, and a clear without
+output) ignores the field and writes the whole word with the clear color. A
+pixel whose write is suppressed writes nothing, as before. The retire edges,
+the tile slots and the rate do not change.
 
 Instruction word
 ~~~~~~~~~~~~~~~~
@@ -496,4 +532,13 @@ in-band packet against a running resolve         the packet waits until the reso
 next tile's quads against a resolve              they wait until the resolve's last clear write
 retire order                                     strictly by tag, whatever order the partitions finish
 reset in mid-traffic                             all in flight is lost, then clear, then restart
+partition write with a channel disabled          the disabled channel's bits keep the stored value,
+                                                 the others take the program's word
+state word that changes ``CTRL[18:15]`` between  the older quad is written under the old field and
+two quads at one position                        the younger under the new one, since the state word
+                                                 waits until the older quad has retired
+resolve while ``CTRL[18:15]`` is set             the beats carry the stored words, and each clear
+                                                 write stores the whole clear color
+reset while ``CTRL[18:15]`` is set               the field returns to 0, so the first quad after the
+                                                 restart writes every channel
 ================================================ =====================================================

@@ -873,6 +873,106 @@ TT are locked at 15 mW for a partition and 130 mW for the slice. In
 ``clean-3`` the slice draws 104.6 mW and a partition 12.09 mW. The split by
 SRAM group of ``clean-2`` and ``clean-3`` is in ``runs/power-1.rst``.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the channel write disable, ``CTRL[18:15]`` (*Maroua-ROP
+interface*, section Channel write disable), as a functional ECO on the
+routed top of release 1.1. The partition keeps ``CTRL[14:0]`` and is not
+touched, so its layout and sign-off stand as built. The RTL and scripts of
+1.1 stay as they are and ``make`` still rebuilds that layout. The change is
+the patch ``eco/write_disable.patch``, which ``make eco`` applies to a copy
+of the sources in ``build/eco/src``.
+
+The change
+~~~~~~~~~~
+
+The top keeps its own copy of ``CTRL.format`` and ``CTRL.write_disable`` in
+six registers (``rop_write_mask``), loaded by the same state word at the same
+apply edge as the partitions' CTRL, and reset to 0. The tile banks get a
+wrapper with a mask port (``rop_sram_2p_128x64_mask``) in place of the tied
+``wmask_in``. The copy is static at every partition write, because a state
+word is applied only after every earlier quad has retired and any resolve
+has made its last clear write, and the next quad issues at least five
+cycles later. A clear write forces every mask bit high. With the field at 0
+after reset, the mask is all ones whatever the format copy holds.
+
+Across the three formats the channel boundaries fall at bits 8, 10, 16, 20,
+24, 30, 32 and 48, so the 64 mask bits take only nine distinct values:
+
+========= ========== ========== ==========
+bits      FP16       UNORM8     UNORM10
+========= ========== ========== ==========
+7:0       R          R          R
+9:8       R          G          R
+15:10     R          G          G
+19:16     G          B          G
+23:20     G          B          B
+29:24     G          A          B
+31:30     G          A          A
+47:32     B          none       none
+63:48     A          none       none
+========= ========== ========== ==========
+
+Partition writes and clear writes never share a cycle, so one set of nine
+nets serves all eight banks.
+
+Fan-out
+~~~~~~~
+
+Each ``wmask_in`` pin is 5 fF in the macro's view, and its transition limit
+is the view's 227 ps. The eight banks have 512 mask pins, 2.56 pF before
+any wire, and the widest group (bits 47:32, 16 bits in each bank) alone is
+640 fF. A BUFx4-class buffer stays under 227 ps at SS up to about 60 fF with
+its wire, so a leaf buffer can take about ten pins of one bank. That makes
+about 45 leaf buffers and one driver for each group in each bank column,
+some 63 cells. The mask pins have the same 50 ps setup and hold in the view
+as the data pins and are timed like any path. The copy's paths are static
+in use, and only the clear gating switches near a write. It starts at the
+resolve's mode and ``read_pending`` registers and has most of the 1.25 ns
+period.
+
+Cells and ceiling
+~~~~~~~~~~~~~~~~~
+
+``flow/eco_logic.py`` compares the synthesized patched RTL with the 1.1
+synthesis. Registers keep their RTL names in both, so the six registers of
+the copy are the new ones. The script walks back from their data pins and
+from the 512 mask pins to existing registers and copies every combinational
+cell on the way, since combinational cells have no stable names to match.
+That gives 72 cells: the six registers, 37 cells of decode, load enable and
+clear gating, and 29 copies of logic that the 1.1 top already has (the
+state-word apply condition, from ``port_valid``, the packet kind, the
+retire and next pointers and the resolve's mode). The copies leave every
+existing cell as it is, at the price of about 30 cells.
+
+With the fan-out estimate above, the ECO comes to about 135 cells. The
+ceiling in the ECO's sign-off goals is 150, which leaves 10% for hold
+buffers and repair. The start has 23,341 cells, so the ECO adds about 0.6%.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of the 1.1 layout is locked. Each new cell starts at the mean
+of the pins on its nets and is legalized into free rows, which puts the
+copy and its decode beside the ingress port register and the fan-out
+buffers beside the bank columns. The spine (the core between the
+partitions' columns) was placed at 37.4% of its free area in 1.1 and is
+37.6% after the ECO (run ``eco-1``). The six registers are scan flops, like
+every top register. Each takes the nearest leaf of the ungated clock tree
+that already clocks top flops, so its clock arrives with theirs, and all six
+are stitched into the chain of the nearest flop, right after it, on that
+flop's ``scan_en`` leaf. That chain grows from 663 to 669 flops, under the
+limit of 1,100. Only the nets whose pins changed are routed again, and the
+512 tie cells that held the mask pins high stay in place with nothing to
+drive, because the ECO removes no cell.
+
+The ECO has its own sign-off configuration, ``signoff/rop_slice.eco.toml``,
+with the locked limits of the top and a frozen table whose start is the
+rebuilt 1.1 layout. It keeps the ports, pins, pin order, outline, placement
+and clock tree, with the six registers listed as added sinks. Its goals
+are no cell moved, no cell removed and at most 150 cells added.
+
 Verification
 ------------
 

@@ -339,6 +339,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement -verbose
 
+# The start's cells and nets are free again for routing and fill
+unset_dont_touch [get_cells [dict keys $start_cells]]
+unset_dont_touch [get_nets $start_nets]
+
 # Every cell that the ECO added, and every net that it touched, loses its
 # wires and is routed again
 foreach inst [$block getInsts] {

@@ -197,12 +197,15 @@ def main():
         return ["new", args.prefix + net.strip("_").replace("[", "_").replace("]", "")]
 
     def tcl(items):
-        return "{" + " ".join(tcl(item) if isinstance(item, list) else item for item in items) + "}"
+        return "{" + " ".join(tcl(item) if isinstance(item, list) else "{%s}" % item if "\\" in item else item
+                              for item in items) + "}"
 
     cells = []
     for name in sorted(copied):
         master, pins = reference[name]
-        cell_name = name if name in new_registers else args.prefix + name.strip("_")
+        # The database keeps the brackets of an escaped Verilog name escaped
+        cell_name = (name.replace("[", "\\[").replace("]", "\\]") if name in new_registers
+                     else args.prefix + name.strip("_"))
         connections = []
         for pin, nets in sorted(pins.items()):
             for position, net in enumerate(nets):
