@@ -330,6 +330,12 @@ if {!$inserted} {
 set_dont_touch [get_cells [dict keys $start_cells]]
 set_dont_touch [get_nets $start_nets]
 set_max_fanout $repair_max_fanout [current_design]
+
+# The SRAM views give their inputs a 227 ps transition limit only as the
+# library's default, which the timer does not apply to macro pins, so the
+# design gets it. The start's nets are dont_touch and keep what they have.
+set mask_slew_limit 227
+set_max_transition $mask_slew_limit [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
@@ -434,6 +440,32 @@ foreach side {max min} {
     set scene [dict get {max slow min fast} $side]
     note "worst $side slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] ps"
 }
+
+# Mask pins: worst slew, net load, setup and hold over both corners
+set mask_pins [get_pins u_tile_buffer.u_bank_*.u_macro/wmask_in*]
+set worst_slew 0.0
+set worst_load 0.0
+set worst_setup ""
+set worst_hold ""
+foreach pin $mask_pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set load [get_property [get_nets -of_objects $pin] capacitance]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    set worst_load [expr {max($worst_load, $load)}]
+    if {$worst_setup eq "" || $setup < $worst_setup} {
+        set worst_setup $setup
+    }
+    if {$worst_hold eq "" || $hold < $worst_hold} {
+        set worst_hold $hold
+    }
+}
+if {$worst_slew > $mask_slew_limit} {
+    note "FAIL mask pin slew [format %.1f $worst_slew] ps over the limit of $mask_slew_limit ps"
+}
+note "mask pins [llength $mask_pins]: worst slew [format %.1f $worst_slew] ps, worst net load\
+    [format %.1f $worst_load] fF, setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
 report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_nets eco_*]] \
     -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/eco.paths.rpt
 report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_nets eco_*]] \
