@@ -9,7 +9,9 @@ open until the run named in the row has been made. Rows D4 and D5 came from
 the first flat runs of the two routed levels, and rows D6 to D9 from the
 closing runs and the hand-off. Rows G1 and G2 came from the review of the
 plan's change for release 1.1, the SRAM clock gating, and rows D10 to D13
-from the runs of that release up to its closing run (``clean-3``). Bench
+from the runs of that release up to its closing run (``clean-3``). Rows E1
+and E2 came from the review of the release 1.2 ECO, and rows D14 to D17
+from its runs. Bench
 runs are named by their plusargs. A test or run that does not exist yet is
 marked so.
 
@@ -406,6 +408,85 @@ marked so.
        and the partition's sign-off setup at SS (+35.1 ps). No enable path
        missed, so no fix was needed.
      - fixed
+   * - E1
+     - Spare cells cannot drive the 512 tile-bank mask pins. Each
+       ``wmask_in`` pin is 5 fF with a 227 ps transition limit, so the eight
+       banks are 2.56 pF before wire and the bits 47:32 group alone is
+       640 fF over two bank columns. A BUFx4 at SS stays under 227 ps only
+       to about 60 fF, so the fan-out needs about 45 leaf buffers and 18
+       drivers, against 25 to 33 spare buffers over the whole top. A
+       metal-only ECO would fail slew and capacitance or add cells.
+     - high
+     - The change is a functional ECO with placement frozen on the routed
+       1.1 top: new cells in free rows, every existing cell locked, the
+       partition untouched. Spare cells are left out of 1.2. The
+       specification gives the nine mask groups, the fan-out and the
+       ceiling of 150 cells added.
+     - sign-off of ``rop_slice-eco``: electrical and slack at SS and FF,
+       frozen with no cell moved or removed, goals with cells added under
+       150. The ECO stage's mask-pin report and ``make check-flat`` on the
+       ECO's layout.
+     - fixed
+   * - E2
+     - Spare cells would raise the partition's utilization. 360 to 480
+       spare cells (43 to 58 um2) lift the partition from 54.8% to about
+       55.4% on its frozen outline, inside the floorplan check's band of
+       54% +/- 3, so it is not a failure today.
+     - low
+     - Moot for 1.2, which adds no spare cells. A later spare-cell release
+       sizes them within that band and states the figure.
+     - the floorplan check, if spares are added later
+     - open
+   * - D14
+     - The routing stage takes its M5 strips along the SRAMs' pin edges out
+       again after routing, so the routed 1.1 database has none. The first
+       ECO route dropped onto the new mask pins from M5 inside the macros
+       and ended with 331 violations, shorts with the macros' M4 supply
+       straps among them (trial ``eco-0``).
+     - medium
+     - The ECO stage puts the same strips back for its detailed route and
+       takes them out after it.
+     - the ECO stage's router check (0 violations) and sign-off's drc and
+       routing checks on ``rop_slice-eco``
+     - fixed
+   * - D15
+     - The ECO held every net of the start as dont_touch through repair.
+       The router then left the touched clock leaves and scan nets without
+       wires, and the supply connection skipped the new cells and the fill,
+       so sign-off's parasitics check found 17 open nets and its grid check
+       266,334 unconnected supply pins (trial ``eco-0``).
+     - medium
+     - The start's cells and nets are dont_touch only for repair and are
+       freed before routing and fill. New registers also keep the escaped
+       names that the database gives registers of the start.
+     - sign-off's parasitics and grid checks on ``rop_slice-eco``
+     - fixed
+   * - D16
+     - The timer applies no transition limit to the SRAMs' inputs, since
+       their views give 227 ps only as the library default. The first
+       buffered mask nets reached 356 ps at SS and sign-off's electrical
+       check passed them. In the 1.1 layout the tile-bank data pins
+       already reach 308.8 ps at SS, which neither the flow nor sign-off
+       flags.
+     - medium
+     - The ECO gives the design a 227 ps limit for its repair, so the mask
+       pins come to 146.4 ps at SS. The ECO stage fails on a mask pin over
+       227 ps. The data pins of 1.1 are frozen and stay as they are.
+     - the ECO stage's mask-pin report on ``clean-4``
+     - open for the 1.1 data pins
+   * - D17
+     - A copy of the CTRL fields loaded late cannot be seen at the ports
+       when its delay register is also cleared by reset. The first tile
+       write after a state word comes 14 edges after its apply (accepted
+       at +4, written 10 edges later), so a copy up to 13 edges late gives
+       the same results in every test.
+     - low
+     - None needed for the function, since no write can use the copy
+       earlier. The patched bench puts a quad at that first edge, and
+       sweeps one-cycle resets around the apply edge, which catches a late
+       copy without a reset and any copy 14 or more edges late.
+     - ``+test=write_disable`` in the patched bench
+     - accepted
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the

@@ -81,3 +81,20 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
 .PHONY: eco eco-src eco-bench eco-signoff eco-own-checks
+
+# Views of the ECO's top for the hand-off, each corner in a session of its own
+$(ECO_BUILD)/views.sdc: constraints/rop_slice.func.sdc
+	@mkdir -p $(@D)
+	{ echo 'set ::skip_port_drivers 1'; cat $<; } > $@
+
+$(ECO_BUILD)/rop_slice_%.lib: $(ECO_BUILD)/final.odb $(ECO_BUILD)/views.sdc flow/views.tcl
+	LEVEL=rop_slice BUILD_DIR=$(ECO_BUILD) CORNER=$(VIEW_CORNER_$*) VIEW_NAME=rop_slice_$* \
+		SDC_FILE=$(ECO_BUILD)/views.sdc $(RUN_PNR) flow/views.tcl $(call ECO_LOG,views_$*)
+
+$(ECO_BUILD)/rop_slice.lef: $(ECO_BUILD)/rop_slice_slow.lib
+
+eco-views: eco
+	$(MAKE) --no-print-directory $(foreach role,slow typical fast,$(ECO_BUILD)/rop_slice_$(role).lib) \
+		$(ECO_BUILD)/rop_slice.lef
+
+.PHONY: eco-views

@@ -1,4 +1,7 @@
-# Hand-off views of the slice for chip integration
+# Hand-off views of the slice for chip integration, from release 1.2's
+# layout: the 1.1 top with the ECO
+
+HANDOFF_TOP := build/rop_slice_eco
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -8,13 +11,13 @@ HANDOFF_MODES := func shift
 
 # Files taken as the levels' rules left them
 HANDOFF_COPIES := \
-	gds/rop_slice.gds=build/rop_slice/final.gds \
-	lib/rop_slice_ss.lib=build/rop_slice/rop_slice_slow.lib \
-	lib/rop_slice_tt.lib=build/rop_slice/rop_slice_typical.lib \
-	lib/rop_slice_ff.lib=build/rop_slice/rop_slice_fast.lib \
-	netlist/rop_slice.v=build/rop_slice/final.v \
+	gds/rop_slice.gds=$(HANDOFF_TOP)/final.gds \
+	lib/rop_slice_ss.lib=$(HANDOFF_TOP)/rop_slice_slow.lib \
+	lib/rop_slice_tt.lib=$(HANDOFF_TOP)/rop_slice_typical.lib \
+	lib/rop_slice_ff.lib=$(HANDOFF_TOP)/rop_slice_fast.lib \
+	netlist/rop_slice.v=$(HANDOFF_TOP)/final.v \
 	netlist/rop_blend.v=build/rop_blend/final.v \
-	spef/rop_slice.spef=build/rop_slice/final.spef \
+	spef/rop_slice.spef=$(HANDOFF_TOP)/final.spef \
 	spef/rop_blend.spef=build/rop_blend/final.spef \
 	models/rop_blend.lef=build/rop_blend/rop_blend.lef \
 	models/rop_blend_ss.lib=build/rop_blend/rop_blend_slow.lib \
@@ -22,27 +25,27 @@ HANDOFF_COPIES := \
 	models/rop_blend_ff.lib=build/rop_blend/rop_blend_fast.lib
 # Files made from build files or sources
 HANDOFF_MADE := \
-	lef/rop_slice.lef=build/rop_slice/rop_slice.lef \
+	lef/rop_slice.lef=$(HANDOFF_TOP)/rop_slice.lef \
 	sdc/rop_slice.func.sdc=constraints/rop_slice.func.sdc \
 	sdc/rop_slice.shift.sdc=constraints/rop_slice.shift.sdc
 
 # The folder is written beside the old one and replaces it only when whole
 handoff:
 	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
-	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
+	$(MAKE) --no-print-directory eco-views
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models)
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
 
 # Abstract
-	$(PYTHON_EXE) flow/handoff_lef.py build/rop_slice/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_TOP)/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
 
 # Constraints: each mode read on the routed top at SS and FF and written out
 # with numbers, then timed again with the numbers
 	@for mode in $(HANDOFF_MODES); do \
 		for corner in SS FF; do \
 			prefix=$(HANDOFF_WORK)/sdc_$${mode}_$$corner; \
-			CORNER=$$corner HANDOFF_SDC_SOURCE=constraints/rop_slice.$$mode.sdc HANDOFF_SDC_OUT=$$prefix \
+			CORNER=$$corner HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_SDC_SOURCE=constraints/rop_slice.$$mode.sdc HANDOFF_SDC_OUT=$$prefix \
 				$(RUN_PNR) flow/handoff_sdc.tcl > $$prefix.log 2>&1 || { tail -20 $$prefix.log; exit 1; }; \
 		done; \
 		$(PYTHON_EXE) flow/handoff_sdc.py merge --source constraints/rop_slice.$$mode.sdc \
@@ -50,7 +53,7 @@ handoff:
 			--out $(HANDOFF_NEW)/sdc/rop_slice.$$mode.sdc || exit 1; \
 		for corner in SS FF; do \
 			prefix=$(HANDOFF_WORK)/sdc_$${mode}_$$corner; \
-			CORNER=$$corner HANDOFF_SDC_SOURCE=$(HANDOFF_NEW)/sdc/rop_slice.$$mode.sdc HANDOFF_SDC_OUT=$${prefix}_numbers \
+			CORNER=$$corner HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_SDC_SOURCE=$(HANDOFF_NEW)/sdc/rop_slice.$$mode.sdc HANDOFF_SDC_OUT=$${prefix}_numbers \
 				$(RUN_PNR) flow/handoff_sdc.tcl > $${prefix}_numbers.log 2>&1 || { tail -20 $${prefix}_numbers.log; exit 1; }; \
 			$(PYTHON_EXE) flow/handoff_sdc.py verify --mode $$mode --corner $$corner \
 				--reference $$prefix --numeric $${prefix}_numbers || exit 1; \
@@ -66,12 +69,12 @@ handoff:
 	$(PYTHON_EXE) flow/handoff_clocks.py $(HANDOFF_NEW)/clock_latency.rst --out $(HANDOFF_NEW)/clock_latency.tsv
 
 # Scan chains
-	$(PYTHON_EXE) flow/handoff_scan.py --top build/rop_slice/final.v --block build/rop_blend/final.v \
-		--top-chains build/rop_slice/scan_chains.txt --block-chains build/rop_blend/scan_chains.txt \
+	$(PYTHON_EXE) flow/handoff_scan.py --top $(HANDOFF_TOP)/final.v --block build/rop_blend/final.v \
+		--top-chains $(HANDOFF_TOP)/scan_chains.txt --block-chains build/rop_blend/scan_chains.txt \
 		--out $(HANDOFF_NEW)/scan_chains.tsv
 
 # Checksums, origin and sign-off coverage
-	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" \
+	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" --builds rop_blend rop_slice rop_slice_eco \
 		--source $(HANDOFF_COPIES) $(HANDOFF_MADE)
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

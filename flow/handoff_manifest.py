@@ -86,6 +86,8 @@ def main():
                         help="hand-off file and the build file it was copied or made from")
     parser.add_argument("--reports", default="build/signoff/*/report.json")
     parser.add_argument("--run", default="", help="run name of this hand-off")
+    parser.add_argument("--builds", nargs="+", default=["rop_blend", "rop_slice"],
+                        help="build folders whose final databases the files come from")
     args = parser.parse_args()
 
     sources = dict(item.split("=", 1) for item in args.source)
@@ -116,16 +118,20 @@ def main():
 
     # Builds the files came from, by their databases and stage stamps
     lines += ["", "# builds"]
-    for level in ("rop_blend", "rop_slice"):
+    for level in args.builds:
         database = f"build/{level}/final.odb"
         if not os.path.isfile(database):
             print(f"FAIL  manifest: missing {database}")
             return 2
-        with open(f"build/{level}/finish.stamp") as handle:
-            stamp = handle.read().split()[0]
+        stamp_file = f"build/{level}/finish.stamp"
+        if os.path.isfile(stamp_file):
+            with open(stamp_file) as handle:
+                inputs = f"finish inputs {handle.read().split()[0][:16]}"
+        else:
+            inputs = f"ECO cells {digest(f'build/{level}/eco_cells.tcl')[:16]}"
         made = datetime.datetime.fromtimestamp(os.path.getmtime(database), datetime.timezone.utc)
         lines.append(f"{level}: final.odb {digest(database)} written {made.strftime('%Y-%m-%d %H:%M:%S UTC')}, "
-                     f"finish inputs {stamp[:16]}")
+                     f"{inputs}")
 
     # Sign-off runs and whether they cover exactly these files
     lines += ["", "# sign-off reports"]

@@ -7,7 +7,7 @@ source flow/rop_slice.tcl
 
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
-set build build/rop_slice
+set build [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "build/rop_slice"}]
 set out $::env(HANDOFF_SDC_OUT)
 
 read_lef $tech_lef
