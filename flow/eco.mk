@@ -76,7 +76,7 @@ ECO_SIGNOFF := build/signoff/rop_slice-eco
 ECO_CHECKS := FINAL_TOP=$(ECO_BUILD)/final.v \
 	FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
-	FOUR_STATE_RTL="$$(for file in $(ECO_RTL); do echo $(ECO_SRC)/rtl/$$file; done) sim/ICGx1_ASAP7_75t_R.v"
+	FOUR_STATE_RTL="$$(for file in $(ECO_RTL); do printf '%s ' $(ECO_SRC)/rtl/$$file; done) sim/ICGx1_ASAP7_75t_R.v"
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
