@@ -186,6 +186,7 @@ $(IMAGE_PNG): $(BUILD)/final.odb flow/image.tcl
 		$(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
 IMAGE_RESOLUTION_rop_blend := 0.25
 IMAGE_RESOLUTION_rop_slice := 0.26
+IMAGE_PNG_rop_slice := doc/images/rop_slice.png
 image: $(IMAGE_PNG)
 
 # Equivalence of the globally placed partition netlist with its RTL

@@ -27,6 +27,27 @@ hold at FF             +8.1 ps   +6.7 ps   +7.3 ps
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds a per-channel write disable to the blend state:
+``CTRL[18:15]`` (R, G, B, A), reset to 0 (*Maroua-ROP interface*, section
+Channel write disable). A software driver that never sets those bits sees
+release 1.1. The change was made as a functional ECO on the routed top of
+1.1, and for the chip team nothing at the boundary moves: the outline, the
+pins and their positions, the power pins, the budgets and the protocols are
+those of 1.1. The partition is the same layout, GDS cell and set of models.
+
+Inside the top, 129 cells were added in free rows, and no cell of 1.1 moved
+or was removed. Six new registers hold the top's copy of the CTRL fields.
+They sit on existing leaves of the clock tree and are stitched into top
+chain 4, which grows from 663 to 669 flops (the full load is still 1,084
+shift cycles, set by the partitions' chains). The hand-off scan table lists
+them. The 512 tie cells that held the tile banks' mask pins high in 1.1
+stay in place with no load. The slice's power on the workload is
+104.7 mW (104.6 mW in 1.1), and the hand-off's numbers and clock table are
+measured again on the ECO's layout (``clean-4``, ``handoff-4``).
+
 Changes in release 1.1
 ----------------------
 

@@ -949,6 +949,9 @@ existing cell as it is, at the price of about 30 cells.
 With the fan-out estimate above, the ECO comes to about 135 cells. The
 ceiling in the ECO's sign-off goals is 150, which leaves 10% for hold
 buffers and repair. The start has 23,341 cells, so the ECO adds about 0.6%.
+In ``clean-4`` it added 129: the 72 cells of logic and 57 buffers, with no
+hold buffer. The worst mask pin then has 146.4 ps of slew and 82.3 fF of
+net load at SS, and +212.5 ps of setup and +40.6 ps of hold.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,7 +961,7 @@ of the pins on its nets and is legalized into free rows, which puts the
 copy and its decode beside the ingress port register and the fan-out
 buffers beside the bank columns. The spine (the core between the
 partitions' columns) was placed at 37.4% of its free area in 1.1 and is
-37.6% after the ECO (run ``eco-1``). The six registers are scan flops, like
+37.7% after the ECO (``clean-4``). The six registers are scan flops, like
 every top register. Each takes the nearest leaf of the ungated clock tree
 that already clocks top flops, so its clock arrives with theirs, and all six
 are stitched into the chain of the nearest flop, right after it, on that

@@ -98,3 +98,10 @@ eco-views: eco
 		$(ECO_BUILD)/rop_slice.lef
 
 .PHONY: eco-views
+
+# The README's floorplan picture, from the ECO's layout
+eco-image: $(ECO_BUILD)/final.odb flow/image.tcl
+	LEVEL=rop_slice IMAGE_DEF=$(ECO_BUILD)/final.def IMAGE_PNG=$(abspath $(IMAGE_PNG_rop_slice)) \
+		IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_rop_slice) $(RUN_PICTURE) flow/image.tcl $(call ECO_LOG,image)
+
+.PHONY: eco-image

@@ -138,3 +138,11 @@ slice-drc-4,rop_slice,signoff,,,,,0,,,c84445e
 slice-drc-5,rop_slice,signoff,,,,,0,,,c84445e
 ci-dry-5,both,ci,,,,,,,,231f273
 clean-3r,both,signoff,,,,,,,,231f273
+base-1.1,both,signoff,0.1189,0,0.0067,,0,,,6c39f66
+eco-0,rop_slice,eco,,,,,331,,,none
+eco-1,rop_slice,eco,0.1005,0,0.0082,,0,,23451,none
+eco-2,rop_slice,eco,0.1018,0,0.0084,,0,,23470,e2325a7
+eco-signoff-1,rop_slice,signoff,0.1174,0,0.0067,,0,,,e2325a7
+sdc-1.0,rop_slice,handoff,,,,,,,,7b87c97
+sdc-1.1,rop_slice,handoff,,,,,,,,6c39f66
+clean-4,both,signoff,0.1174,0,0.0067,0,0,,,4c50bbc

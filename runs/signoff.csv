@@ -33,3 +33,20 @@ rop_slice,setup_slack_ns,0.118896
 rop_slice,synth_cells,14074
 rop_slice,timed_endpoints,20020
 rop_slice,wire_length_um,368983
+rop_slice-eco,bench_cycles,3631
+rop_slice-eco,bench_quad_latency_cycles,13
+rop_slice-eco,bench_quad_rate_pct,100
+rop_slice-eco,bench_rate_n2_pct,99.88
+rop_slice-eco,bench_rate_n3_pct,99.53
+rop_slice-eco,cell_area_um2,3040.62
+rop_slice-eco,core_area_um2,51359.5
+rop_slice-eco,die_area_um2,52363.8
+rop_slice-eco,excepted_endpoints,0
+rop_slice-eco,exceptions,2
+rop_slice-eco,hold_slack_ns,0.006717
+rop_slice-eco,period_ns,1.25
+rop_slice-eco,power_mw,104.66
+rop_slice-eco,setup_slack_ns,0.117432
+rop_slice-eco,synth_cells,14107
+rop_slice-eco,timed_endpoints,21068
+rop_slice-eco,wire_length_um,372097
