@@ -12,9 +12,11 @@ ECO_COPIED := rtl tb tests model sim
 ECO_CONFIG := signoff/rop_slice.eco.toml
 ECO_LOG = 2>&1 | tee $(ECO_BUILD)/$(1).log > /dev/null || { tail -30 $(ECO_BUILD)/$(1).log; exit 1; }
 
-# Patched copy, remade when the patch or any copied source changes
+# Patched copy, remade when the patch or any copied source changes. No
+# section of a level's settings goes into the stamp, so that a call from
+# either level finds the same stamp.
 $(ECO_BUILD)/src.stamp: FORCE
-	$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),,)
+	$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),ECO,)
 
 $(ECO_SRC)/.applied: $(ECO_BUILD)/src.stamp
 	rm -rf $(ECO_SRC)
@@ -94,7 +96,7 @@ $(ECO_BUILD)/rop_slice_%.lib: $(ECO_BUILD)/final.odb $(ECO_BUILD)/views.sdc flow
 $(ECO_BUILD)/rop_slice.lef: $(ECO_BUILD)/rop_slice_slow.lib
 
 eco-views: eco
-	$(MAKE) --no-print-directory $(foreach role,slow typical fast,$(ECO_BUILD)/rop_slice_$(role).lib) \
+	$(MAKE) --no-print-directory LEVEL=rop_slice $(foreach role,slow typical fast,$(ECO_BUILD)/rop_slice_$(role).lib) \
 		$(ECO_BUILD)/rop_slice.lef
 
 .PHONY: eco-views
