@@ -12,15 +12,20 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-Release 1.1 of the slice is signed off. In its closing run ``clean-3``, a
-rebuild from a clean checkout of commit c84445e, sign-off passed the
-partition on 28 checks and the top on 29, and every own check that the run
-makes passed. Every figure below names the run that made it.
+Release 1.2 of the slice is signed off. In its closing run ``clean-4``, a
+rebuild from a clean checkout of commit 4c50bbc, sign-off passed the
+partition on 28 checks, the 1.1 top on 29 and the 1.2 top, the ECO's
+layout, on 30, and every own check passed on the 1.2 slice. Every figure
+below names the run that made it. Figures named ``clean-3`` or ``handoff-3``
+were measured on the 1.1 layout, which the ECO keeps cell for cell. Where
+``clean-4`` measured them again on the 1.2 slice (clock checks, flat
+timing, budgets, scan, VT and hold shares) they moved by at most 0.2 ps or
+0.1 point, except where this document says otherwise.
 
 ====================== ========= ========= ==========
-slack (``clean-3``)    partition top       flat slice
+slack (``clean-4``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +35.1 ps  +118.9 ps +40.4 ps
+setup at SS            +35.1 ps  +117.4 ps +40.4 ps
 hold at FF             +8.1 ps   +6.7 ps   +7.3 ps
 ====================== ========= ========= ==========
 
@@ -113,28 +118,28 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-3``
+delay            number in the hand-off SDC  ``handoff-4``
 ================ =========================== ===========================================
-input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 438.7 = 998.7 ps
-input ``-min``   0 + early arrival, FF       219.1 ps
-output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 380.6 = 429.4 ps
-output ``-min``  0 - late arrival, FF        -250.6 ps
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 437.2 = 997.2 ps
+input ``-min``   0 + early arrival, FF       219.5 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 382.3 = 427.7 ps
+output ``-min``  0 - late arrival, FF        -250.3 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-3`` they are
-``u_color_queue.g_slot[5].slot_pos[6]`` at SS (late 438.7 ps, early
-380.6 ps) and ``u_color_queue.g_slot[51].slot_pos[7]`` at FF (late
-250.6 ps, early 219.1 ps). The numbers are exact for setup at SS and for
-hold at FF. At the other corner the arrival differs by 162 to 188 ps, so
-setup at FF and hold at SS come out 142 to 188 ps off with these numbers,
-and those two checks belong to the Liberty model. For example,
-``rsv_ready`` reads -99.6 ps of hold at SS with the numbers and +61.9 ps
-against the reference register (``handoff-3``). Outputs also come out
-tighter than against the reference register, because a number cannot carry
-the clock reconvergence credit that the timer gives there. The functional
-outputs lose 21.1 ps at SS and 11.7 ps at FF, and ``scan_out`` up to
-46.0 ps and 17.6 ps (``handoff-3``). Inputs come out equal.
+hand-off SDC. In ``handoff-4`` they are
+``u_resolve.g_skid[0].entry_data[98]`` at SS (late 437.2 ps, early
+382.3 ps) and ``u_kill_table.g_entry[10].entry_mask[9]`` at FF (late
+250.3 ps, early 219.5 ps). The numbers are exact for setup at SS and for
+hold at FF. At the other corner the arrival differs by about 160 to 190 ps,
+so setup at FF and hold at SS come out that far off with these numbers, and
+those two checks belong to the Liberty model. Outputs also come out tighter
+than against the reference register, because a number cannot carry the
+clock reconvergence credit that the timer gives there: up to 34.4 ps at SS
+and 17.6 ps at FF in ``handoff-4``. The credit depends on how much clock
+path an output's register shares with the reference register, which is why
+``scan_out`` lost up to 46.0 ps in 1.1 and 22.6 ps in 1.0
+(``runs/handoff-4.rst``). Inputs come out equal.
 
 Clock
 -----

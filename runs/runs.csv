@@ -146,3 +146,4 @@ eco-signoff-1,rop_slice,signoff,0.1174,0,0.0067,,0,,,e2325a7
 sdc-1.0,rop_slice,handoff,,,,,,,,7b87c97
 sdc-1.1,rop_slice,handoff,,,,,,,,6c39f66
 clean-4,both,signoff,0.1174,0,0.0067,0,0,,,4c50bbc
+handoff-4,rop_slice,handoff,,,,,,,,4c50bbc
