@@ -147,3 +147,6 @@ sdc-1.0,rop_slice,handoff,,,,,,,,7b87c97
 sdc-1.1,rop_slice,handoff,,,,,,,,6c39f66
 clean-4,both,signoff,0.1174,0,0.0067,0,0,,,4c50bbc
 handoff-4,rop_slice,handoff,,,,,,,,4c50bbc
+blend-release-4,rop_blend,signoff,0.0351,0,0.0081,,0,,,4c50bbc
+eco-release-1,rop_slice,signoff,0.1174,0,0.0067,,0,,,4c50bbc
+ci-dry-6,both,ci,,,,,,,,86477a9

@@ -155,8 +155,9 @@ What the sign-off rests on or leaves out, and what is still weak:
 ## Release 1.2
 
 Version 1.2 is built from commit 4c50bbc, the commit of the closing run
-`clean-4`. Later commits change documents, run records, the picture target
-and the tools' README only. It adds the channel write disable `CTRL[18:15]`
+`clean-4`. Later commits change documents, run records, the picture target,
+the tools' README and one make rule (00e0b91, which stops `make handoff`
+from remaking the ECO's copy) only. It adds the channel write disable `CTRL[18:15]`
 (interface, section Channel write disable) as a functional ECO on the routed
 top of 1.1: the patch in `eco/` is applied to a copy of the sources, the
 patched RTL is synthesized as the reference, and `flow/eco.tcl` places the
@@ -169,9 +170,11 @@ the fourth random seed, and every fault planted in the mask logic fails it.
 
 The hand-off views come from `make handoff` on the ECO's layout
 (`handoff-4`, `runs/handoff-4.rst`), and `make handoff-check` passes on
-them. `signoff run ... --release` gave SIGNOFF PASS for `rop_blend` and for
-`rop_slice-eco` on the `clean-4` layouts, one run at a time after the
-closing run (`blend-release-4`, `eco-release-1`). What stays open is the
+them. `signoff run ... --release` gave SIGNOFF PASS for `rop_blend` (29
+checks) and for `rop_slice-eco` (31 checks, the record of `clean-4` among
+them) on the `clean-4` layouts, in the clean clone, one run at a time after
+the closing run (`blend-release-4`, `eco-release-1`). A CI dry run on a
+clean clone of 86477a9 passed in 6 min 39 s (`ci-dry-6`). What stays open is the
 top's placed utilization and the weaknesses listed above.
 
 ## Release 1.1
