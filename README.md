@@ -86,7 +86,8 @@ equivalence run on the tools listed, with versions and the step each one
 runs, in `tools/README.rst`. The protocol models need the Murphi model
 checker `rumur` (Debian package), the reference model needs Python 3.11 with
 pytest, Verilator builds the testbench, OpenROAD draws the layout pictures
-and KLayout merges the GDS.
+and KLayout merges the GDS. GNU patch applies the release 1.2 patch to its
+copy of the sources.
 
 ## Status
 
