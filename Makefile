@@ -227,8 +227,7 @@ test:
 model:
 	$(MAKE) -C model/murphi
 
-# Both levels of release 1.1 to GDS and through sign-off, the partition
-# first, then the release 1.2 ECO on the routed top and its sign-off, and the
+# Both levels to GDS and through sign-off, the partition first, then the
 # own checks on the final slice. Each step runs even when an earlier sign-off
 # fails, and the target fails if any does. SIGNOFF_ARGS=--record also renews
 # runs/signoff.csv.
@@ -238,9 +237,7 @@ signoff:
 	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) LEVEL=rop_slice finish || exit 1; \
 	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco || exit 1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 FORCE:

@@ -24,6 +24,8 @@
     "rtl/top/rop_color_queue.sv",
     "rtl/top/rop_dispatch.sv",
     "rtl/top/rop_retire.sv",
+    "rtl/top/rop_sram_2p_128x64_mask.sv",
+    "rtl/top/rop_write_mask.sv",
     "rtl/top/rop_tile_buffer.sv",
     "rtl/top/rop_xbar.sv",
     "rtl/top/rop_resolve.sv",
@@ -64,7 +66,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=write_disable"
     ]
   },
   "spec": "doc/plan.rst",

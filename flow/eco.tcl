@@ -325,17 +325,16 @@ if {!$inserted} {
     error "$anchor_name is missing from the chain record"
 }
 
-# Mask nets: buffered to their slew, capacitance and fanout limits. Every
+# New nets: buffered to their slew, capacitance and fanout limits. Every
 # cell and net of the start stays as it is.
 set_dont_touch [get_cells [dict keys $start_cells]]
 set_dont_touch [get_nets $start_nets]
 set_max_fanout $repair_max_fanout [current_design]
 
-# The SRAM views give their inputs a 227 ps transition limit only as the
-# library's default, which the timer does not apply to macro pins, so the
-# design gets it. The start's nets are dont_touch and keep what they have.
-set mask_slew_limit 227
-set_max_transition $mask_slew_limit [current_design]
+# The SRAM views' 227 ps input limit, which the constraints give the whole
+# design. The start's nets are dont_touch and keep what they have.
+set pin_slew_limit 227
+set_max_transition $pin_slew_limit [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
@@ -369,7 +368,7 @@ foreach name [dict keys $rerouted] {
 global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
 
 # The same M5 strips along the SRAMs' pin edges as in routing, so that the
-# mask pins are reached along M4 from outside the macro. They only steer the
+# SRAM pins are reached along M4 from outside the macro. They only steer the
 # router and go again afterwards.
 set m5 [[ord::get_db_tech] findLayer M5]
 set strip [expr {round(1.0 * $dbu)}]
@@ -441,13 +440,14 @@ foreach side {max min} {
     note "worst $side slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] ps"
 }
 
-# Mask pins: worst slew, net load, setup and hold over both corners
-set mask_pins [get_pins u_tile_buffer.u_bank_*.u_macro/wmask_in*]
+# The pins the change drives: worst slew, net load, setup and hold over
+# both corners
+set changed_pins [get_pins $::env(ECO_PINS)]
 set worst_slew 0.0
 set worst_load 0.0
 set worst_setup ""
 set worst_hold ""
-foreach pin $mask_pins {
+foreach pin $changed_pins {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set load [get_property [get_nets -of_objects $pin] capacitance]
     set setup [get_property $pin slack_max]
@@ -461,10 +461,10 @@ foreach pin $mask_pins {
         set worst_hold $hold
     }
 }
-if {$worst_slew > $mask_slew_limit} {
-    note "FAIL mask pin slew [format %.1f $worst_slew] ps over the limit of $mask_slew_limit ps"
+if {$worst_slew > $pin_slew_limit} {
+    note "FAIL changed pin slew [format %.1f $worst_slew] ps over the limit of $pin_slew_limit ps"
 }
-note "mask pins [llength $mask_pins]: worst slew [format %.1f $worst_slew] ps, worst net load\
+note "changed pins [llength $changed_pins]: worst slew [format %.1f $worst_slew] ps, worst net load\
     [format %.1f $worst_load] fF, setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
 report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_nets eco_*]] \
     -group_path_count 20 -fields {fanout cap slew} -digits 1 > $build/eco.paths.rpt

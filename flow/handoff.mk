@@ -1,7 +1,6 @@
-# Hand-off views of the slice for chip integration, from release 1.2's
-# layout: the 1.1 top with the ECO
+# Hand-off views of the slice for chip integration, from the routed top
 
-HANDOFF_TOP := build/rop_slice_eco
+HANDOFF_TOP := build/rop_slice
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -32,7 +31,7 @@ HANDOFF_MADE := \
 # The folder is written beside the old one and replaces it only when whole
 handoff:
 	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models)
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
@@ -74,7 +73,7 @@ handoff:
 		--out $(HANDOFF_NEW)/scan_chains.tsv
 
 # Checksums, origin and sign-off coverage
-	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" --builds rop_blend rop_slice rop_slice_eco \
+	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" --builds rop_blend rop_slice \
 		--source $(HANDOFF_COPIES) $(HANDOFF_MADE)
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)

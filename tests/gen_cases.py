@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from rop_model import asm  # noqa: E402
 from rop_model import isa  # noqa: E402
+from rop_model import pack  # noqa: E402
 from rop_model import slice as slice_model  # noqa: E402
 from rop_model import timing  # noqa: E402
 
@@ -257,8 +258,11 @@ class Vectors:
 
     # segments: the traffic between two resets
 
+    def new_model(self):
+        return slice_model.SliceModel()
+
     def open_segment(self):
-        self.model = slice_model.SliceModel()
+        self.model = self.new_model()
         self.model.reset()
         self.segment_op = len(self.ops)
         self.ops.append(None)
@@ -369,9 +373,13 @@ class Vectors:
             self.select(stem)
         return program
 
-    def select(self, stem, fmt=None):
+    def select(self, stem, fmt=None, **fields):
+        """CTRL and constants of a loaded program. fields: CTRL fields that replace the program's own."""
         program = self.loaded[stem]
-        self.state(STATE_CTRL, program.ctrl(fmt))
+        value = program.ctrl(fmt)
+        if fields:
+            value = isa.ctrl_value({**isa.ctrl_fields(value), **fields})
+        self.state(STATE_CTRL, value)
         for index, key in ((STATE_CONST0, "const0"), (STATE_CONST1, "const1")):
             if key in program.state:
                 self.state(index, program.state[key])
@@ -494,6 +502,74 @@ class Vectors:
         if choice < 0.7:
             return 0
         return self.rng.getrandbits(16)
+
+
+# Bit columns of the tile word that always share one write-mask value
+MASK_GROUPS = ((0, 7), (8, 9), (10, 15), (16, 19), (20, 23), (24, 29), (30, 31), (32, 47), (48, 63))
+
+
+def mask_cases_needed():
+    """(format, group, kept or written) cases that a run must show at a resolve."""
+    needed = set()
+    for fmt in range(4):
+        channel_bits = ~pack.write_mask(fmt, 0b1111)
+        for group, (low, high) in enumerate(MASK_GROUPS):
+            needed.add((fmt, group, "written"))
+            if (channel_bits >> low) & 1:
+                needed.add((fmt, group, "kept"))
+    return needed
+
+
+class MaskTrackingModel(slice_model.SliceModel):
+    """The reference model, noting the pixel writes in which a kept or a written bit of a mask
+    group differs between the new word and the stored one. A mask bit stuck at either value
+    then changes the tile, and the case counts once a resolve reads that pixel."""
+
+    def __init__(self, seen):
+        self.seen = seen
+        super().__init__()
+
+    def reset(self):
+        super().reset()
+        self.pending = {}
+
+    def _store(self, position, word, mask):
+        fmt = isa.ctrl_fields(self.ctrl)["format"]
+        changed = word ^ self.tile[position]
+        cases = set()
+        for group, (low, high) in enumerate(MASK_GROUPS):
+            bits = (1 << (high + 1)) - (1 << low)
+            if changed & bits:
+                cases.add((fmt, group, "written" if mask & bits else "kept"))
+        self.pending[position] = cases
+        super()._store(position, word, mask)
+
+    def _apply(self, kind, packet):
+        operation = (packet >> 64) & 3
+        if kind == slice_model.TILE_COMMAND and operation == slice_model.RESOLVE:
+            for cases in self.pending.values():
+                self.seen.update(cases)
+        if kind == slice_model.TILE_COMMAND and operation in (slice_model.RESOLVE, slice_model.CLEAR):
+            self.pending = {}
+        super()._apply(kind, packet)
+
+
+class MaskVectors(Vectors):
+    """A run that must show every mask group kept and written in every format."""
+
+    def __init__(self, name, seed, programs):
+        self.seen = set()
+        super().__init__(name, seed, programs)
+
+    def new_model(self):
+        return MaskTrackingModel(self.seen)
+
+    def finish(self):
+        super().finish()
+        missing = sorted(mask_cases_needed() - self.seen)
+        assert not missing, "%s: mask groups never seen at a resolve (format, bits, case): %s" % (
+            self.name, ", ".join("(%d, %d-%d, %s)" % (fmt, *MASK_GROUPS[group], case)
+                                 for fmt, group, case in missing))
 
 
 # runs
@@ -902,15 +978,34 @@ def run_programs(programs):
 
 def run_random(programs, seed):
     vectors = Vectors("random_%d" % seed, 100 + seed, programs)
+    random_traffic(vectors, seed)
+    vectors.tile(0)
+    vectors.finish()
+    return vectors
+
+
+def random_traffic(vectors, seed, channel_fields=False):
+    """Chunks of random quads, each followed by a tile command, a state word or a reset.
+    channel_fields: every CTRL word also draws the write disable and the logic op."""
     rng = vectors.rng
+    programs = vectors.programs
     stems = sorted(programs)
+
+    def select():
+        stem = rng.choice(stems)
+        fmt = rng.choice((None, None, 0, 1, 2, 3))
+        if not channel_fields:
+            vectors.select(stem, fmt)
+            return
+        vectors.select(stem, fmt, write_disable=rng.randrange(16), logic_op_enable=int(rng.random() < 0.4),
+                       logic_op=rng.randrange(16))
 
     def load_all():
         base = rng.randrange(256)
         for stem in stems:
             vectors.load(stem, base, select=False)
             base = (base + programs[stem]["length"] + rng.randrange(3)) % 256
-        vectors.select(rng.choice(stems), rng.choice((None, None, 0, 1, 2, 3)))
+        select()
 
     vectors.ready(READY_RANDOM, percent=rng.choice((30, 60, 90)))
     load_all()
@@ -933,11 +1028,148 @@ def run_random(programs, seed):
         elif action < 0.3:
             vectors.tile(rng.choice((0, 0, 1, 2, 3)), vectors.color())
         elif action < 0.8:
-            vectors.select(rng.choice(stems), rng.choice((None, None, 0, 1, 2, 3)))
+            select()
         else:
             vectors.state(rng.choice((STATE_CONST0, STATE_CONST1)), vectors.wild_color())
         if chunk % 5 == 4:
             vectors.ready(READY_RANDOM, percent=rng.choice((20, 50, 80, 100)))
+
+
+def run_write_disable(programs):
+    vectors = MaskVectors("write_disable", 9, programs)
+    rng = vectors.rng
+    replace = pick(programs, "replace", "copy", length=1)
+    additive = pick(programs, "additive", "add", length=1)
+    vectors.load(replace, 0)
+    vectors.load(additive, 1, select=False)
+    other_indexes = (STATE_CONST0, STATE_CONST1, 3, 15)
+
+    def word():
+        return rng.getrandbits(64)
+
+    # CTRL alone, since select() also sends the program's constants after it
+    def control(program, fmt, write_disable, upper=0, **fields):
+        value = isa.ctrl_value({"program_start": vectors.loaded[program].base, "format": fmt,
+                                "write_disable": write_disable, **fields})
+        vectors.state(STATE_CTRL, value | upper << 19)
+
+    def quad_at(index, coverage=FULL, mask=0, when="with"):
+        qx, qy = vectors.position(index)
+        vectors.quad(vectors.pixels(wild=rng.random() < 0.5), coverage, qx, qy, mask, when=when)
+
+    # every format and field, logic op off and on, against a busy clear color
+    vectors.tile(1, word())
+    patterns = [(FULL, 0), (FULL, 0x00F0), (0xF0FF, 0), (None, None), (0, 0), (FULL, FULL), (FULL, 0), (FULL, 0)]
+    spot = 0
+    step = 0
+    for fmt in (FMT_FP16, FMT_UNORM8, FMT_UNORM10, 3):
+        for write_disable in range(16):
+            for logic in (False, True):
+                if spot + len(patterns) > QUADS_PER_TILE:
+                    vectors.tile(0, word())
+                    spot = 0
+                control(replace, fmt, write_disable, rng.getrandbits(45), logic_op_enable=int(logic),
+                        logic_op=step % 16)
+
+                # A state word to any other index carries another field and format, which must not load.
+                other = (~write_disable & 0xF) << 15 | (fmt ^ 1) << 8
+                vectors.state(other_indexes[step % 4], word() & ~(0xF << 15 | 3 << 8) | other)
+
+                for coverage, mask in patterns:
+                    if coverage is None:
+                        coverage, mask = vectors.random_coverage(), vectors.random_mask(0.3)
+                    quad_at(spot, coverage, mask, when=("with", "before", "after")[(spot + step) % 3])
+                    spot += 1
+                step += 1
+    vectors.tile(0, word())
+
+    # clears write the whole word while the field is set, and later writes keep the clear color
+    control(replace, FMT_FP16, 0b0110)
+    for index in range(32):
+        quad_at(index)
+    vectors.tile(0, word())
+    for index in range(32, 64):
+        quad_at(index)
+    control(replace, FMT_UNORM8, 0b1001)
+    for index in range(64, 96):
+        quad_at(index)
+    vectors.tile(0, word())
+    control(additive, FMT_UNORM10, 0b1111)
+    vectors.tile(1, word())
+    for index in range(96, 128):
+        quad_at(index)
+    vectors.tile(0, word())
+    control(replace, 3, 0b1011, logic_op_enable=1, logic_op=0b0110)
+    for index in range(128, 160):
+        quad_at(index)
+    vectors.tile(1, word())
+    for index in range(160, 192):
+        quad_at(index)
+    vectors.tile(0, word())
+
+    # The quads just before and just after a CTRL word write the same pixels under different
+    # masks, so a quad masked with the other word's field changes the stored word.
+    changes = []
+    for fmt in (FMT_FP16, FMT_UNORM8, FMT_UNORM10, 3):
+        for first, second in ((0b0011, 0b1100), (0b0101, 0b1010), (0b0000, 0b1111), (0b1111, 0b0000),
+                              (0b1001, 0b0110)):
+            changes.append((fmt, first, fmt, second))
+    changes += [(FMT_UNORM8, 0b0001, FMT_UNORM10, 0b0001), (FMT_UNORM10, 0b1000, FMT_UNORM8, 0b1000),
+                (FMT_FP16, 0b0100, FMT_UNORM8, 0b0100), (FMT_UNORM10, 0b0010, 3, 0b0010),
+                (FMT_UNORM8, 0b1111, FMT_FP16, 0b1110)]
+    for number, (fmt, first, next_fmt, second) in enumerate(changes):
+        program = (replace, additive)[number % 2]
+        control(program, fmt, first)
+        quad_at(2 * number + 1)
+        quad_at(2 * number, when=("with", "before", "after")[number % 3])
+        control(program, next_fmt, second)
+        quad_at(2 * number)
+        quad_at(2 * number + 1)
+    vectors.tile(0, word())
+
+    # reset with masked quads in flight, then the first quad with the field back at 0
+    control(replace, FMT_UNORM8, 0b1111)
+    for index in range(60):
+        quad_at(index, vectors.random_coverage(), vectors.random_mask(0.1))
+    vectors.reset(low_cycles=4)
+    vectors.load(replace, 0, select=False)
+    for index in range(40):
+        quad_at(index)
+    vectors.tile(0, word())
+
+    # one-cycle pulse with old traffic held, then a reset right behind a CTRL word
+    control(replace, FMT_FP16, 0b0101)
+    for index in range(80):
+        quad_at(index, vectors.random_coverage(), vectors.random_mask(0.1))
+    vectors.reset(low_cycles=1, hold=True)
+    vectors.load(replace, 0, select=False)
+    for index in range(30):
+        quad_at(index)
+    vectors.tile(0, word())
+    vectors.idle(4)
+    control(replace, FMT_UNORM10, 0b1110)
+    vectors.reset(low_cycles=2)
+    vectors.load(replace, 0, select=False)
+    for index in range(30):
+        quad_at(index + 40)
+    vectors.tile(0, word())
+    vectors.idle(4)
+
+    # A CTRL word waits for the quad ahead of it and is applied near that quad's credit. One-cycle
+    # resets at successive edges across that window, each tile then written with the field at 0.
+    for delay in range(8, 20):
+        quad_at(200 + delay)
+        control(replace, (FMT_FP16, FMT_UNORM8, FMT_UNORM10, 3)[delay % 4], 0b1111)
+        vectors.reset(low_cycles=1, trigger=TRIGGER_DELAY, count=delay)
+        vectors.load(replace, 0, select=False)
+        for index in range(8):
+            quad_at(8 * (delay - 8) + index)
+        vectors.tile(0, word())
+        vectors.idle(4)
+
+    # random traffic in the manner of random seed 4, with the field and logic op drawn
+    vectors.rng.seed(100 + 4)
+    random_traffic(vectors, 4, channel_fields=True)
     vectors.tile(0)
     vectors.finish()
     return vectors
@@ -955,6 +1187,7 @@ RUNS = {
 }
 for _seed in range(1, 5):
     RUNS["random_%d" % _seed] = (lambda seed: lambda programs: run_random(programs, seed))(_seed)
+RUNS["write_disable"] = run_write_disable
 
 
 def main(names):

@@ -19,7 +19,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
-  "+test=random +seed=4"
+  "+test=write_disable"
 )
 
 # packages ahead of the modules that import them

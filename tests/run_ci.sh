@@ -7,7 +7,6 @@ mkdir -p build/ci
 steps=(
   "model:python3 -m pytest -q model/tests tests/floorplan"
   "bench:make bench"
-  "eco-bench:make eco-bench"
   "early:make early"
   "place:make ci-place"
   "equiv:make ci-equiv"

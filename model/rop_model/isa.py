@@ -56,7 +56,8 @@ def ctrl_value(state):
     return (state.get("program_start", 0) & 0xFF
             | (state.get("format", 0) & 3) << 8
             | (state.get("logic_op_enable", 0) & 1) << 10
-            | (state.get("logic_op", 0) & 0xF) << 11)
+            | (state.get("logic_op", 0) & 0xF) << 11
+            | (state.get("write_disable", 0) & 0xF) << 15)
 
 
 def ctrl_fields(value):
@@ -65,6 +66,7 @@ def ctrl_fields(value):
         "format": (value >> 8) & 3,
         "logic_op_enable": (value >> 10) & 1,
         "logic_op": (value >> 11) & 0xF,
+        "write_disable": (value >> 15) & 0xF,
     }
 
 

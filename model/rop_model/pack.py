@@ -13,6 +13,7 @@ _FIELDS = {
     FMT_UNORM8: ((0, 8), (8, 8), (16, 8), (24, 8)),
     FMT_UNORM10: ((0, 10), (10, 10), (20, 10), (30, 2)),
 }
+_FP16_FIELDS = ((0, 16), (16, 16), (32, 16), (48, 16))
 
 
 def _unpack_table(width):
@@ -66,6 +67,17 @@ def pack(channels, fmt):
     for value, (offset, width) in zip(channels, _FIELDS[fmt]):
         word |= to_unorm(value, width) << offset
     return word
+
+
+def write_mask(fmt, write_disable):
+    """Bits of the tile word that a pixel write stores, 1 = written.
+
+    Bits 63:32 of a UNORM word belong to no channel and are always written."""
+    mask = (1 << 64) - 1
+    for channel, (offset, width) in enumerate(_FIELDS.get(fmt, _FP16_FIELDS)):
+        if (write_disable >> channel) & 1:
+            mask &= ~(((1 << width) - 1) << offset)
+    return mask
 
 
 def logic_op(src_word, dst_word, op, fmt=FMT_FP16):

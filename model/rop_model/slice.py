@@ -10,7 +10,7 @@ the result lists.
 
 from collections import deque
 
-from . import isa
+from . import isa, pack
 
 MASK64 = (1 << 64) - 1
 
@@ -172,6 +172,7 @@ class SliceModel:
         state = isa.ctrl_fields(self.ctrl)
         state["const0"] = self.const0
         state["const1"] = self.const1
+        mask = pack.write_mask(state["format"], state["write_disable"])
 
         # pixels without coverage still run, only their write is dropped
         for index in range(4):
@@ -183,7 +184,11 @@ class SliceModel:
             word, executed = isa.run_pixel(self.ucode, state)
             self.instructions_executed += executed
             if (coverage >> (4 * index)) & 0xF:
-                self.tile[position] = word
+                self._store(position, word, mask)
+
+    def _store(self, position, word, mask):
+        """Pixel write through the channel write mask. Clear writes bypass it."""
+        self.tile[position] = (word & mask) | (self.tile[position] & ~mask)
 
     def _apply(self, kind, packet):
         value = packet & MASK64
@@ -192,7 +197,7 @@ class SliceModel:
         elif kind == STATE:
             index = (packet >> 64) & 0xF
             if index == CTRL:
-                self.ctrl = value & 0x7FFF
+                self.ctrl = value & 0x7FFFF
             elif index == CONST0:
                 self.const0 = value
             elif index == CONST1:

@@ -64,9 +64,10 @@ def test_encode_rejects_wide_values():
 
 
 def test_ctrl_packing():
-    fields = {"program_start": 0xA5, "format": 2, "logic_op_enable": 1, "logic_op": 0b0110}
+    fields = {"program_start": 0xA5, "format": 2, "logic_op_enable": 1, "logic_op": 0b0110,
+              "write_disable": 0b1001}
     value = isa.ctrl_value(fields)
-    assert value == 0xA5 | 2 << 8 | 1 << 10 | 0b0110 << 11
+    assert value == 0xA5 | 2 << 8 | 1 << 10 | 0b0110 << 11 | 0b1001 << 15
     assert isa.ctrl_fields(value) == fields
 
 

@@ -142,3 +142,46 @@ def test_logic_op_unorm_clears_upper_half():
     assert pack.logic_op(s, d, 0b0110, pack.FMT_UNORM8) == 0x0FF0_0FF0
     assert pack.logic_op(s, d, 0b1111, pack.FMT_UNORM10) == 0xFFFF_FFFF
     assert pack.logic_op(s, d, 0b1111, pack.FMT_FP16) == (1 << 64) - 1
+
+
+# channel write mask
+
+# bits of R, G, B and A in each format, typed from the stored word layouts
+CHANNEL_BITS = {
+    pack.FMT_FP16: (0x0000_0000_0000_FFFF, 0x0000_0000_FFFF_0000, 0x0000_FFFF_0000_0000, 0xFFFF_0000_0000_0000),
+    pack.FMT_UNORM8: (0x0000_00FF, 0x0000_FF00, 0x00FF_0000, 0xFF00_0000),
+    pack.FMT_UNORM10: (0x0000_03FF, 0x000F_FC00, 0x3FF0_0000, 0xC000_0000),
+}
+CHANNEL_BITS[3] = CHANNEL_BITS[pack.FMT_FP16]
+MASK_GROUPS = [(0, 7), (8, 9), (10, 15), (16, 19), (20, 23), (24, 29), (30, 31), (32, 47), (48, 63)]
+
+
+@pytest.mark.parametrize("fmt", range(4))
+@pytest.mark.parametrize("write_disable", range(16))
+def test_write_mask_every_channel(fmt, write_disable):
+    kept = 0
+    for channel in range(4):
+        if (write_disable >> channel) & 1:
+            kept |= CHANNEL_BITS[fmt][channel]
+    assert pack.write_mask(fmt, write_disable) == ((1 << 64) - 1) & ~kept
+
+
+@pytest.mark.parametrize("fmt", (pack.FMT_UNORM8, pack.FMT_UNORM10))
+def test_write_mask_unorm_upper_half_always_written(fmt):
+    assert pack.write_mask(fmt, 0b1111) == 0xFFFF_FFFF_0000_0000
+
+
+def test_write_mask_field_zero_writes_everything():
+    for fmt in range(4):
+        assert pack.write_mask(fmt, 0) == (1 << 64) - 1
+
+
+def test_write_mask_groups():
+    columns = {}
+    for bit in range(64):
+        columns[bit] = tuple((pack.write_mask(fmt, field) >> bit) & 1 for fmt in range(4) for field in range(16))
+    groups = []
+    for first, last in MASK_GROUPS:
+        assert len({columns[bit] for bit in range(first, last + 1)}) == 1
+        groups.append(columns[first])
+    assert len(set(groups)) == len(MASK_GROUPS)

@@ -228,7 +228,7 @@ def test_state_indexes():
     model.fragment(rop.make_state(rop.CONST1, 0x2222))
     model.fragment(rop.make_state(3, 0x3333))
     model.fragment(rop.make_state(15, 0x4444))
-    assert model.ctrl == 0x7FFF
+    assert model.ctrl == 0x7FFFF
     assert (model.const0, model.const1) == (0x1111, 0x2222)
 
 
@@ -293,3 +293,102 @@ def test_blend_uses_stored_format():
     assert word & 0x3FF == 767
     assert word >> 30 == 2
     assert word >> 32 == 0
+
+
+# channel write disable
+
+def ctrl(start=0, fmt=0, write_disable=0, logic_op=None):
+    fields = {"program_start": start, "format": fmt, "write_disable": write_disable}
+    if logic_op is not None:
+        fields["logic_op_enable"] = 1
+        fields["logic_op"] = logic_op
+    return rop.make_state(rop.CTRL, isa.ctrl_value(fields))
+
+
+OLD_WORD = 0x5A5A_C3C3_0F0F_A5A5
+SOURCE = isa.join([h(1), h(0.25), h(0.75), h(0.5)])
+PACKED = {0: SOURCE, 1: 0x80BF_40FF, 2: 2 << 30 | 767 << 20 | 256 << 10 | 1023, 3: SOURCE}
+
+
+@pytest.mark.parametrize("fmt", range(4))
+@pytest.mark.parametrize("write_disable", range(16))
+def test_write_disable_keeps_disabled_channels(fmt, write_disable):
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(fmt=fmt, write_disable=write_disable))
+    send(model, 0, [SOURCE] * 4)
+    mask = pack.write_mask(fmt, write_disable)
+    assert at(model, 0, 0) == (PACKED[fmt] & mask) | (OLD_WORD & ~mask)
+    assert at(model, 2, 0) == OLD_WORD
+
+
+def test_write_disable_unorm_clears_upper_half():
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(fmt=pack.FMT_UNORM8, write_disable=0b1111))
+    send(model, 0, [SOURCE] * 4)
+    assert at(model, 0, 0) == OLD_WORD & 0xFFFF_FFFF
+
+
+@pytest.mark.parametrize("fmt", range(4))
+def test_write_disable_after_logic_op(fmt):
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(fmt=fmt, write_disable=0b0101, logic_op=0b0110))
+    send(model, 0, [SOURCE] * 4)
+    mask = pack.write_mask(fmt, 0b0101)
+    result = pack.logic_op(PACKED[fmt], OLD_WORD, 0b0110, fmt)
+    assert at(model, 0, 0) == (result & mask) | (OLD_WORD & ~mask)
+
+
+def test_write_disable_suppressed_pixels_write_nothing():
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(write_disable=0b0010))
+    send(model, 0, [SOURCE] * 4, coverage=0xF0F0, kill=0x0F00)
+    assert [at(model, 0, 0), at(model, 0, 1)] == [OLD_WORD, OLD_WORD]
+    assert at(model, 1, 0) == (SOURCE & ~0xFFFF_0000) | (OLD_WORD & 0xFFFF_0000)
+
+
+@pytest.mark.parametrize("operation", [rop.RESOLVE, rop.CLEAR])
+def test_clear_ignores_write_disable(operation):
+    model = loaded()
+    model.fragment(ctrl(fmt=pack.FMT_UNORM10, write_disable=0b1111))
+    send(model, 0, [SOURCE] * 4)
+    model.fragment(rop.make_tile_command(operation, OLD_WORD))
+    assert model.tile == [OLD_WORD] * 1024
+    send(model, 1, [SOURCE] * 4)
+    assert at(model, 0, 0) == OLD_WORD & 0xFFFF_FFFF
+
+
+def test_write_disable_applies_from_its_state_word():
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    send(model, 0, [SOURCE] * 4, kill=None)
+    model.fragment(ctrl(write_disable=0b1000))
+    send(model, 1, [gray(2)] * 4, qx=1)
+    assert at(model, 2, 0) == OLD_WORD
+    model.kill(0, 0)
+    assert at(model, 0, 0) == SOURCE
+    assert at(model, 2, 0) == (gray(2) & 0xFFFF_FFFF_FFFF) | (OLD_WORD & 0xFFFF << 48)
+
+
+def test_write_disable_only_from_ctrl():
+    model = loaded()
+    model.fragment(ctrl(write_disable=0b0001))
+    for index in (rop.CONST0, rop.CONST1, 3, 15):
+        model.fragment(rop.make_state(index, 0xF << 15 | 2 << 8))
+    model.fragment(rop.make_state(rop.CTRL, (1 << 64) - 1 << 19 | 0b0100 << 15))
+    assert isa.ctrl_fields(model.ctrl)["write_disable"] == 0b0100
+    assert isa.ctrl_fields(model.ctrl)["format"] == 0
+
+
+def test_reset_returns_write_disable_to_zero():
+    model = loaded()
+    model.fragment(ctrl(fmt=pack.FMT_UNORM8, write_disable=0b1111))
+    model.reset()
+    assert model.ctrl == 0
+    for packet in rop.program_packets(asm.assemble_file(PROGRAMS / "replace.asm"))[:1]:
+        model.fragment(packet)
+    send(model, 0, [SOURCE] * 4)
+    assert at(model, 0, 0) == SOURCE

@@ -103,6 +103,7 @@ module rop_slice (
   logic                clear_both;
   logic [7:0]          clear_row;
   logic [63:0]         clear_data;
+  logic [63:0]         write_mask;
 
   // Top scan chains are stitched after placement
   assign scan_out[5:0] = 6'd0;
@@ -256,7 +257,19 @@ module rop_slice (
     .clear_valid         (clear_valid),
     .clear_both          (clear_both),
     .clear_row           (clear_row),
-    .clear_data          (clear_data)
+    .clear_data          (clear_data),
+    .write_mask          (write_mask)
+  );
+
+  rop_write_mask u_write_mask (
+    .clk                 (clk),
+    .reset               (reset),
+    .state_apply         (state_apply),
+    .state_index         (config_index[3:0]),
+    .state_format        (config_word[9:8]),
+    .state_write_disable (config_word[18:15]),
+    .clear_valid         (clear_valid),
+    .write_mask          (write_mask)
   );
 
   rop_xbar u_xbar (

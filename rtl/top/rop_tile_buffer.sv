@@ -17,7 +17,9 @@ module rop_tile_buffer (
   input  logic             clear_valid,
   input  logic             clear_both,
   input  logic [7:0]       clear_row,
-  input  logic [63:0]      clear_data
+  input  logic [63:0]      clear_data,
+
+  input  logic [63:0]      write_mask
 );
 
   logic [3:0]       read_valid;
@@ -70,7 +72,7 @@ module rop_tile_buffer (
   end
 
   // Bank pairs
-  rop_sram_2p_128x64 u_bank_0_low (
+  rop_sram_2p_128x64_mask u_bank_0_low (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[0] & !read_row[0][7]),
@@ -78,10 +80,11 @@ module rop_tile_buffer (
     .rd_data     (low_data[0]),
     .wr_en       (write_low[0]),
     .wr_addr     (write_addr[0]),
-    .wr_data     (write_data[0])
+    .wr_data     (write_data[0]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_0_high (
+  rop_sram_2p_128x64_mask u_bank_0_high (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[0] & read_row[0][7]),
@@ -89,10 +92,11 @@ module rop_tile_buffer (
     .rd_data     (high_data[0]),
     .wr_en       (write_high[0]),
     .wr_addr     (write_addr[0]),
-    .wr_data     (write_data[0])
+    .wr_data     (write_data[0]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_1_low (
+  rop_sram_2p_128x64_mask u_bank_1_low (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[1] & !read_row[1][7]),
@@ -100,10 +104,11 @@ module rop_tile_buffer (
     .rd_data     (low_data[1]),
     .wr_en       (write_low[1]),
     .wr_addr     (write_addr[1]),
-    .wr_data     (write_data[1])
+    .wr_data     (write_data[1]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_1_high (
+  rop_sram_2p_128x64_mask u_bank_1_high (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[1] & read_row[1][7]),
@@ -111,10 +116,11 @@ module rop_tile_buffer (
     .rd_data     (high_data[1]),
     .wr_en       (write_high[1]),
     .wr_addr     (write_addr[1]),
-    .wr_data     (write_data[1])
+    .wr_data     (write_data[1]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_2_low (
+  rop_sram_2p_128x64_mask u_bank_2_low (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[2] & !read_row[2][7]),
@@ -122,10 +128,11 @@ module rop_tile_buffer (
     .rd_data     (low_data[2]),
     .wr_en       (write_low[2]),
     .wr_addr     (write_addr[2]),
-    .wr_data     (write_data[2])
+    .wr_data     (write_data[2]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_2_high (
+  rop_sram_2p_128x64_mask u_bank_2_high (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[2] & read_row[2][7]),
@@ -133,10 +140,11 @@ module rop_tile_buffer (
     .rd_data     (high_data[2]),
     .wr_en       (write_high[2]),
     .wr_addr     (write_addr[2]),
-    .wr_data     (write_data[2])
+    .wr_data     (write_data[2]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_3_low (
+  rop_sram_2p_128x64_mask u_bank_3_low (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[3] & !read_row[3][7]),
@@ -144,10 +152,11 @@ module rop_tile_buffer (
     .rd_data     (low_data[3]),
     .wr_en       (write_low[3]),
     .wr_addr     (write_addr[3]),
-    .wr_data     (write_data[3])
+    .wr_data     (write_data[3]),
+    .wr_mask     (write_mask)
   );
 
-  rop_sram_2p_128x64 u_bank_3_high (
+  rop_sram_2p_128x64_mask u_bank_3_high (
     .clk         (clk),
     .test_enable (scan_en),
     .rd_en       (read_valid[3] & read_row[3][7]),
@@ -155,7 +164,8 @@ module rop_tile_buffer (
     .rd_data     (high_data[3]),
     .wr_en       (write_high[3]),
     .wr_addr     (write_addr[3]),
-    .wr_data     (write_data[3])
+    .wr_data     (write_data[3]),
+    .wr_mask     (write_mask)
   );
 
   // One writer per pair at a time
