@@ -54,7 +54,7 @@ $(BLOCK_VIEWS) &: FORCE
 	$(MAKE) LEVEL=rop_blend views finish
 endif
 
-STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(SDC_FILE)
+STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl flow/sram_slew.tcl $(SDC_FILE)
 # Port budgets in the repair after the tree: the partition's, and the
 # top's own counted from the estimated tree
 BUDGET_SCRIPTS := flow/block_budgets.tcl constraints/rop_blend.func.sdc flow/hold_reference.tcl
@@ -77,7 +77,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 # Floorplan: outline, macros, pins, taps, power grid, scan flops
 $(BUILD)/floorplan.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pdn.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp $(BLOCK_VIEWS)
 	$(RUN_PNR) flow/floorplan.tcl $(call PNR_LOG,floorplan)
@@ -257,10 +257,10 @@ SCAN_LEVELS ?= rop_blend rop_slice
 FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
 FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
 SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
-OWN_CHECKS := check-flat check-clocks check-budgets check-vt check-hold check-congestion check-scan check-four-state
+OWN_CHECKS := check-flat check-clocks check-sram-slew check-budgets check-vt check-hold check-congestion check-scan check-four-state
 export FLAT_OUT
 
-check-flat check-clocks check-budgets check-congestion report-gates: THREADS = 4
+check-flat check-clocks check-sram-slew check-budgets check-congestion report-gates: THREADS = 4
 
 # Flat setup at SS and hold at FF, in both modes
 check-flat:
@@ -296,6 +296,13 @@ report-gates:
 report-scan-enable:
 	CORNERS="SS FF" SCAN_ENABLE_DB=$(BUILD)/final.odb SCAN_ENABLE_SPEF=$(BUILD)/final.spef \
 		$(RUN_PNR) checks/scan_enable_report.tcl 2>&1 | tee $(BUILD)/scan_enable.log | grep "^scan_en tree\|^FAIL\|^Error"
+
+# Slew of every SRAM input pin of the slice at SS, by group and pin kind
+check-sram-slew:
+	@mkdir -p $(FLAT_OUT)
+	@FLAT_CORNER=SS $(RUN_PNR) checks/sram_slew.tcl > $(FLAT_OUT)/sram_slew.log 2>&1; status=$$?; \
+	sed -n '/^group/,/^worst SRAM/p; /^FAIL/p; /^FAULT/p; /^SRAM SLEW/p' $(FLAT_OUT)/sram_slew.log; \
+	grep -q "^SRAM SLEW PASS" $(FLAT_OUT)/sram_slew.log && exit $$status || exit 1
 
 # Partition port budgets against the flat paths, late at SS and early at FF
 check-budgets:

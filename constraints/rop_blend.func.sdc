@@ -24,6 +24,10 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
+# Every SRAM input is held to 227 ps, where its views' transition index ends.
+# The timer takes a limit only for the whole design, so every net gets it.
+set_max_transition 227 [current_design]
+
 # Port loads and drivers
 # Every port is taken to face a BUFx4 (drive 4) on the other side, with about
 # 50 um of M4/M5 wire to it (0.17 fF/um), hence 10 fF on each output. The

@@ -24,6 +24,10 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
+# Every SRAM input is held to 227 ps, where its views' transition index ends.
+# The timer takes a limit only for the whole design, so every net gets it.
+set_max_transition 227 [current_design]
+
 # Port loads and drivers, as in functional mode
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -423,5 +423,7 @@ report_checks -path_delay max -group_path_count $report_path_count -fields {fano
     -digits 1 > $build/cts.paths.rpt
 report_checks -path_delay min -group_path_count $report_path_count -digits 1 > $build/cts.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts.electrical.rpt
+source flow/sram_slew.tcl
+check_sram_slew cts
 report_stage cts
 save_stage cts

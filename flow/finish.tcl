@@ -47,6 +47,8 @@ report_checks -path_delay max -scenes slow -group_path_count $report_path_count 
     -fields {fanout cap slew} -digits 1 > $build/final.paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count $report_path_count -digits 1 > $build/final.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.electrical.rpt
+source flow/sram_slew.tcl
+check_sram_slew final
 
 # Clock latency at each corner, midway between early and late as sign-off
 # takes it: the spread over the flops, and each SRAM and block clock pin

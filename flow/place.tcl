@@ -16,5 +16,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $report_path_count -fields {fanout cap slew} \
     -digits 1 > $build/place.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place.electrical.rpt
+source flow/sram_slew.tcl
+check_sram_slew place clock
 report_stage place
 save_stage place

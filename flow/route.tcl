@@ -44,8 +44,28 @@ set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+
+# Setup repair's own buffers can leave an SRAM pin over its slew limit
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion_repair.rpt
+
+# SRAM pins on the repaired global routes. A net that the end of the
+# incremental session routed round the macro's pin-edge strip can land over
+# the limit, so it is repaired on its new route, up to three rounds. The
+# finish stage judges the pins again on extracted wires.
+source flow/sram_slew.tcl
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set worst [sram_slew_table $build/route.sram_slew.rpt]
+    puts "SRAM input slew on global routes, round $round: worst [format %.1f $worst] ps"
+    if {$worst <= $sram_slew_limit} break
+    global_route -start_incremental
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/route.congestion_repair.rpt
+}
+check_sram_slew route
 
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter $droute_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
