@@ -16,6 +16,7 @@ STAGES = ["synth", "floorplan", "global_place", "place", "cts", "route", "final"
 # adding it gives. The first match wins.
 NAMED_ORIGINS = [
     ("taps", r"TAP_TAPCELL_ROW_"),
+    ("spare cells", r"spare_c\d+_"),
     ("boundary cells", r"PHY_EDGE_ROW_"),
     ("clock tree", r"clk(buf|delay|load|inv)_"),
     ("hold buffers", r"hold\d+$"),

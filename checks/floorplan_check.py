@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 from collections import defaultdict
@@ -13,6 +14,16 @@ UTILIZATION_TOLERANCE_PCT = 3.0
 MAX_CHAIN_FLOPS = 1100
 CLOCK_PIN_TOLERANCE = 0.10
 EDGE_TOLERANCE_UM = 0.5
+
+# Spare clusters
+SPARE_ROLES = ("flop", "tie", "inv_0", "inv_1", "buf_0", "buf_1", "nand_0", "nand_1",
+               "nor_0", "nor_1", "aoi", "oai")
+SPARE_NAME = re.compile(r"spare_c(\d{2,})_(.+)$")
+SPARE_FLOP_ROLE = "flop"
+SPARE_TIE_ROLE = "tie"
+SPARE_FLOP_FREE_PINS = ("CLK", "SE", "SI")
+SPARE_REACH_UM = 25.0
+SPARE_SAMPLE_UM = 1.0
 
 PARTITIONS = ["u_blend_sw", "u_blend_nw", "u_blend_ne", "u_blend_se"]
 
@@ -25,6 +36,7 @@ LEVELS = {
             ("*", "E", "any"),
         ],
         "clock_side": "E",
+        "spare_clusters": (30, 45),
     },
     "rop_slice": {
         "top_layer": "M7",
@@ -39,6 +51,7 @@ LEVELS = {
             ("rsv_", "E", "middle"),
         ],
         "clock_side": "W",
+        "spare_clusters": (45, 65),
     },
 }
 
@@ -283,6 +296,7 @@ def area(box):
 
 def check_utilization(report, design, masters, level, core, settings):
     cells = 0.0
+    spares = 0.0
     srams = 0.0
     partitions = 0.0
     for name, component in design.components.items():
@@ -292,13 +306,22 @@ def check_utilization(report, design, masters, level, core, settings):
                 partitions += master.width * master.height
             else:
                 srams += master.width * master.height
-        elif not master.kind.startswith(("CORE SPACER", "CORE ANTENNACELL")):
+        elif master.kind.startswith(("CORE SPACER", "CORE ANTENNACELL")):
+            continue
+        elif SPARE_NAME.match(name):
+            spares += master.width * master.height
+        else:
             cells += master.width * master.height
     own = area(core) - partitions
-    utilization = 100.0 * (cells + srams) / own
-    ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+
+    # Spares serve no function until a fix uses them, so the band is judged
+    # without them and the figure with them is only reported.
+    functional = 100.0 * (cells + srams) / own
+    with_spares = 100.0 * (cells + spares + srams) / own
+    ok = abs(functional - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
     report.item("utilization", ok,
-                f"{utilization:.1f}% ({cells:.0f} um2 cells, {srams:.0f} um2 SRAMs, {own:.0f} um2 own core)"
+                f"{functional:.1f}% functional cells (judged), {with_spares:.1f}% with spares"
+                f" ({cells:.0f} um2 cells, {spares:.1f} um2 spares, {srams:.0f} um2 SRAMs, {own:.0f} um2 own core)"
                 f", target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
     setting = settings.get("core_utilization")
     if setting is not None:
@@ -544,6 +567,239 @@ def check_scan(report, design, masters, level, settings):
                 + (": " + "; ".join(problems[:4]) if problems else ""))
 
 
+# Spare cells
+
+def spare_clusters(design):
+    """Spare instances by cluster number and role."""
+    clusters = defaultdict(dict)
+    for name in design.components:
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match.group(1)][match.group(2)] = name
+    return clusters
+
+
+def pin_nets(design):
+    nets = defaultdict(list)
+    for net, connections in design.nets.items():
+        for connection in connections:
+            nets[connection].append(net)
+    return nets
+
+
+def signal_pins(master, direction):
+    return [pin for pin, data in master.pins.items()
+            if data["use"] not in ("POWER", "GROUND") and data["direction"] == direction]
+
+
+def tie_net_of(design, masters, nets, number, roles):
+    """The net on the cluster's tie output, else the net of the tie's name."""
+    tie = roles.get(SPARE_TIE_ROLE)
+    if tie is not None:
+        master = masters[design.components[tie]["master"]]
+        found = [net for pin in signal_pins(master, "OUTPUT") for net in nets.get((tie, pin), [])]
+        if len(found) == 1:
+            return found[0]
+    return f"spare_c{number}_low"
+
+
+def check_spare_clusters(report, design, masters, level, clusters):
+    low, high = LEVELS[level]["spare_clusters"]
+    nets = pin_nets(design)
+    problems = []
+    cells = 0
+    cell_area = 0.0
+    for number, roles in sorted(clusters.items()):
+        cluster = f"c{number}"
+        missing = [role for role in SPARE_ROLES if role not in roles]
+        unknown = sorted(role for role in roles if role not in SPARE_ROLES)
+        if missing:
+            problems.append(f"{cluster} lacks {' '.join(missing)}")
+        if unknown:
+            problems.append(f"{cluster} has unknown roles {' '.join(unknown)}")
+        for name in roles.values():
+            component = design.components[name]
+            master = masters[component["master"]]
+            cells += 1
+            cell_area += master.width * master.height
+            if component["status"] == "UNPLACED":
+                problems.append(f"{name} unplaced")
+
+        # One tie, driving nothing but its own cluster's inputs
+        tie = roles.get(SPARE_TIE_ROLE)
+        tie_net = tie_net_of(design, masters, nets, number, roles)
+        if tie_net != f"spare_{cluster}_low":
+            problems.append(f"{cluster} ties to {tie_net}, not spare_{cluster}_low")
+        connections = design.nets.get(tie_net)
+        if connections is None:
+            problems.append(f"no net {tie_net}")
+            continue
+        drivers = []
+        strangers = []
+        for instance, pin in connections:
+            component = design.components.get(instance)
+            if component is None:
+                strangers.append(f"{instance}/{pin}")
+                continue
+            direction = masters[component["master"]].pins.get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                drivers.append(f"{instance}/{pin}")
+            elif direction != "INPUT" or not instance.startswith(f"spare_{cluster}_") or instance == tie:
+                strangers.append(f"{instance}/{pin}")
+        if tie is None or len(drivers) != 1 or not drivers[0].startswith(f"{tie}/"):
+            problems.append(f"{tie_net} driven by {' '.join(drivers) or 'nothing'}")
+        if strangers:
+            problems.append(f"{tie_net} reaches {' '.join(strangers[:3])}")
+
+    count = len(clusters)
+    if not low <= count <= high:
+        problems.append(f"{count} clusters, expected {low} to {high}")
+    report.item("spare_clusters", not problems,
+                f"{count} clusters ({low} to {high}), {cells} cells, {cell_area:.1f} um2"
+                + (f": {len(problems)} faults, " + "; ".join(problems[:4]) if problems else ", every cluster complete"))
+
+
+def check_spare_nets(report, design, masters, clusters):
+    nets = pin_nets(design)
+    drivers = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            component = design.components.get(instance)
+            if component and masters[component["master"]].pins.get(pin, {}).get("direction") == "OUTPUT":
+                drivers.setdefault(net, []).append((instance, pin))
+
+    def scan_only(net, depth=0):
+        """The net feeds scan inputs alone, through buffers at most."""
+        if len(drivers.get(net, [])) != 1:
+            return False
+        for instance, pin in design.nets[net]:
+            if (instance, pin) in drivers[net]:
+                continue
+            if instance == "PIN":
+                if not pin.startswith("scan_out"):
+                    return False
+                continue
+            component = design.components.get(instance)
+            if component is None:
+                return False
+            master = masters[component["master"]]
+            if master.kind.startswith("BLOCK") and pin.startswith("scan_in"):
+                continue
+            if pin == "SI" and master.name.startswith("SDF"):
+                continue
+            if not is_buffer(master) or depth >= 20:
+                return False
+            for out in signal_pins(master, "OUTPUT"):
+                for next_net in nets.get((instance, out), []):
+                    if not scan_only(next_net, depth + 1):
+                        return False
+        return True
+
+    problems = []
+    tied = 0
+    chained = 0
+    for number, roles in sorted(clusters.items()):
+        tie_net = tie_net_of(design, masters, nets, number, roles)
+        for role, name in sorted(roles.items()):
+            master = masters[design.components[name]["master"]]
+            if role == SPARE_TIE_ROLE:
+                continue
+            for pin in signal_pins(master, "INPUT"):
+                on = nets.get((name, pin), [])
+                if role == SPARE_FLOP_ROLE and pin in SPARE_FLOP_FREE_PINS:
+                    if len(on) != 1 or (on[0].startswith("spare_c") and on[0].endswith("_low")):
+                        problems.append(f"{name}/{pin} on {' '.join(on) or 'no net'}")
+                elif on != [tie_net]:
+                    problems.append(f"{name}/{pin} on {' '.join(on) or 'no net'}")
+                else:
+                    tied += 1
+            for pin in signal_pins(master, "OUTPUT"):
+                on = nets.get((name, pin), [])
+                if not on:
+                    continue
+                if role == SPARE_FLOP_ROLE and len(on) == 1 and scan_only(on[0]):
+                    chained += 1
+                    continue
+                problems.append(f"{name}/{pin} drives {' '.join(on)}")
+    report.item("spare_nets", not problems,
+                f"{tied} inputs tied, {chained} flop outputs on a scan path"
+                + (f"; {len(problems)} pins wrong: {'; '.join(problems[:4])}" if problems else ", other outputs open"))
+
+
+def nearest(points, centres):
+    """Manhattan distance from each point of a row, in ascending order, to the
+    nearest centre, each centre given as (x, distance from the row)."""
+    order = sorted(centres)
+    distances = []
+    best = float("inf")
+    k = 0
+    for point in points:
+        while k < len(order) and order[k][0] <= point:
+            best = min(best, order[k][1] - order[k][0])
+            k += 1
+        distances.append(point + best)
+    best = float("inf")
+    k = len(order) - 1
+    for i in range(len(points) - 1, -1, -1):
+        while k >= 0 and order[k][0] >= points[i]:
+            best = min(best, order[k][0] + order[k][1])
+            k -= 1
+        distances[i] = min(distances[i], best - points[i])
+    return distances
+
+
+def check_spare_reach(report, design, masters, clusters, settings):
+    row_height = float(settings.get("row_height", "0.27"))
+    halo = float(settings.get("macro_halo", "0").split()[0])
+    centres = {}
+    for number, roles in clusters.items():
+        boxes = [outline(design.components[name], masters[design.components[name]["master"]])
+                 for name in roles.values()]
+        centres[f"c{number}"] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                 (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    if not centres or not design.rows:
+        report.item("spare_reach", False, f"{len(centres)} clusters, {len(design.rows)} rows: nothing to measure")
+        return
+
+    # Macros and partitions with their halo, where no cell can stand
+    blocked = []
+    for component in design.components.values():
+        master = masters[component["master"]]
+        if master.kind.startswith("BLOCK") and component["status"] != "UNPLACED":
+            box = outline(component, master)
+            blocked.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+
+    worst = (-1.0, 0.0, 0.0)
+    points = 0
+    for _, x, y, count, step in design.rows:
+        left = x / design.dbu
+        right = (x + count * step) / design.dbu
+        bottom = y / design.dbu
+        middle = bottom + row_height / 2
+        spans = [(b[0], b[2]) for b in blocked if b[1] < bottom + row_height - 1e-6 and b[3] > bottom + 1e-6]
+        samples = int((right - left) / SPARE_SAMPLE_UM + 1e-9)
+        xs = [left + k * SPARE_SAMPLE_UM for k in range(samples + 1)]
+        if xs[-1] < right - 1e-6:
+            xs.append(right)
+        xs = [p for p in xs if not any(a < p < b for a, b in spans)]
+        if not xs:
+            continue
+        points += len(xs)
+        distances = nearest(xs, [(cx, abs(cy - middle)) for cx, cy in centres.values()])
+        far = max(range(len(xs)), key=distances.__getitem__)
+        if distances[far] > worst[0]:
+            worst = (distances[far], xs[far], middle)
+
+    distance, px, py = worst
+    if not points:
+        report.item("spare_reach", False, "no row point outside the macros and their halos")
+        return
+    closest = min(centres, key=lambda c: abs(centres[c][0] - px) + abs(centres[c][1] - py))
+    report.item("spare_reach", distance <= SPARE_REACH_UM,
+                f"worst {distance:.1f} um to a cluster centre at ({px:.1f}, {py:.2f}), nearest {closest}"
+                f", limit {SPARE_REACH_UM:g} um ({points} row points at {SPARE_SAMPLE_UM:g} um)")
+
+
 def check_layers(report, design, level, settings):
     top = LEVELS[level]["top_layer"]
     allowed = LAYERS[:LAYERS.index(top) + 1]
@@ -609,6 +865,10 @@ def main():
     check_orientation(report, design, masters, core)
     check_scan(report, design, masters, args.level, settings)
     check_layers(report, design, args.level, settings)
+    clusters = spare_clusters(design)
+    check_spare_clusters(report, design, masters, args.level, clusters)
+    check_spare_reach(report, design, masters, clusters, settings)
+    check_spare_nets(report, design, masters, clusters)
     print(f"{'FLOORPLAN CHECK PASS' if not report.failed else 'FLOORPLAN CHECK FAIL'} {args.level}")
     return 1 if report.failed else 0
 

@@ -1,4 +1,5 @@
-# Floorplan: outline, rows, macros, pins, taps, power grid and scan flops
+# Floorplan: outline, rows, macros, pins, taps, power grid, spare cells and
+# scan flops
 
 source flow/load.tcl
 load_design $build/synth.v
@@ -19,6 +20,7 @@ source flow/floorplan_$level.tcl
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
     -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/pdn.tcl
+source flow/spares.tcl
 
 source flow/scan_swap.tcl
 

@@ -21,6 +21,21 @@ set macro_halo 1.5
 set regfile_gap 18.0
 set tap_distance 25
 
+# Spare cells: a cluster near each point of a 15 um grid over the rows (see
+# the specification, section Release 1.3, spare cells)
+set spare_pitch 15.0
+set spare_cells {
+    flop SDFHx1_ASAP7_75t_R
+    inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R
+    buf_0 BUFx4f_ASAP7_75t_R buf_1 BUFx4f_ASAP7_75t_R
+    nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R
+    nor_0 NOR2x1_ASAP7_75t_R nor_1 NOR2x1_ASAP7_75t_R
+    aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R
+}
+set spare_tie {tie TIELOx1_ASAP7_75t_R L}
+set spare_flop_role flop
+set spare_clock_port clk
+
 set pin_layer M4
 set clock_keepout 1.0
 set pin_end_margin 2.0

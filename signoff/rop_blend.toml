@@ -72,3 +72,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Spare cells for metal-only fixes, placed at the floorplan: each cluster's
+# gates have every input on its own tie cell and no output connected, and
+# its flop takes the tie on D and stands in a scan chain
+[[allow]]
+what = "constant_output"
+names = ["spare_c*"]
+reason = "spare cells: inputs tied low until a metal fix uses them"

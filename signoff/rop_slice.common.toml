@@ -1,4 +1,5 @@
-# What the 1.1 top and its ECO share: limits, modes, ports, macros, scan and bumps
+# The top's settings, shared with the configuration of any ECO on its layout:
+# limits, modes, ports, macros, scan, spares and bumps
 include = "signoff/rop_slice.limits.toml"
 patience = 3
 
@@ -66,6 +67,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Spare cells for metal-only fixes, placed at the floorplan: each cluster's
+# gates have every input on its own tie cell and no output connected, and
+# its flop takes the tie on D and stands in a scan chain
+[[allow]]
+what = "constant_output"
+names = ["spare_c*"]
+reason = "spare cells: inputs tied low until a metal fix uses them"
 
 # The chip's bumps are 16 um pads on M9, 50 um apart for each rail, in four
 # rows at y = 18.42, 68.42, 118.42 and 168.42 um. VSS pads stand at x = 13.556

@@ -1,4 +1,4 @@
-"""The floorplan check on a small partition layout made here, and on copies with one fault each."""
+"""The floorplan check on small partition layouts made here, and on copies with one fault each."""
 
 import json
 import os
@@ -125,9 +125,11 @@ def failed_items(output):
     return {line.split()[1] for line in output.splitlines() if line.startswith("FAIL ")}
 
 
-def test_clean_layout_passes(tmp_path):
+def test_clean_layout_fails_on_spares_alone(tmp_path):
+    # This layout holds no spare cells, which a level must have
     code, output = run_check(tmp_path)
-    assert code == 0, output
+    assert code == 1, output
+    assert failed_items(output) == {"spare_clusters", "spare_reach"}, output
 
 
 @pytest.mark.parametrize("fault, item", [
@@ -142,3 +144,191 @@ def test_fault_fails(tmp_path, fault, item):
     code, output = run_check(tmp_path, **fault)
     assert code == 1, output
     assert item in failed_items(output), output
+
+
+# Spare cells
+
+CASES = os.path.join(ROOT, "tests", "cases", "floorplan_spares")
+ROW = 0.27
+SITE = 0.054
+SPARE_ROWS = [
+    [("flop", "SDFHx1_ASAP7_75t_R", 1.35, ["D"]), ("tie", "TIELOx1_ASAP7_75t_R", 0.162, []),
+     ("inv_0", "INVx2_ASAP7_75t_R", 0.216, ["A"]), ("inv_1", "INVx2_ASAP7_75t_R", 0.216, ["A"]),
+     ("buf_0", "BUFx4f_ASAP7_75t_R", 0.432, ["A"]), ("buf_1", "BUFx4f_ASAP7_75t_R", 0.432, ["A"])],
+    [("nand_0", "NAND2x1_ASAP7_75t_R", 0.324, ["A", "B"]), ("nand_1", "NAND2x1_ASAP7_75t_R", 0.324, ["A", "B"]),
+     ("nor_0", "NOR2x1_ASAP7_75t_R", 0.324, ["A", "B"]), ("nor_1", "NOR2x1_ASAP7_75t_R", 0.324, ["A", "B"]),
+     ("aoi", "AOI22x1_ASAP7_75t_R", 0.54, ["A1", "A2", "B1", "B2"]),
+     ("oai", "OAI22x1_ASAP7_75t_R", 0.54, ["A1", "A2", "B1", "B2"])],
+]
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
+def spare_layout(pitch=15.0, hole=False, drop_role=None, drive_net=None, tie_input=True, tie_suffix="low",
+                 shared_tie=False, utilization=0.54):
+    """A partition-sized DEF with a register-file macro on the west edge, spare
+    clusters on a square grid, four scan chains through the spare flops and
+    stand-in logic up to the given utilization."""
+    width, rows = 105.0, 333
+    height = rows * ROW
+    core = (1.0, 1.0)
+    die = (width + 2.0, height + 2.0)
+    halo = 2.0
+    macro = (core[0], core[1], core[0] + 8.36, core[1] + 33.6)
+    blocked = (macro[0] - halo, macro[1] - halo, macro[2] + halo, macro[3] + halo)
+    components = [("u_regfile", "fakeregfile_128x64", core[0], core[1], "FN")]
+    nets = []
+
+    # Clusters near each grid point clear of the macro
+    clusters = []
+    gy = core[1] + pitch / 2
+    while gy < core[1] + height:
+        gx = core[0] + pitch / 2
+        while gx < core[0] + width:
+            inside = gx - 1.404 < blocked[2] and gy - ROW < blocked[3]
+            lost = hole and 45.0 < gx < 75.0 and 30.0 < gy < 60.0
+            if not inside and not lost:
+                clusters.append((snap(gx - 1.404 - core[0], SITE) + core[0], snap(gy - ROW - core[1], ROW) + core[1]))
+            gx += pitch
+        gy += pitch
+
+    flops = []
+    for number, (x, y) in enumerate(clusters):
+        cluster = f"c{number:02d}"
+        tie_net = []
+        for level, cells in enumerate(SPARE_ROWS):
+            cx = x
+            for role, master, cell_width, inputs in cells:
+                name = f"spare_{cluster}_{role}"
+                if role != drop_role or number != 5:
+                    components.append((name, master, cx, y + level * ROW, "FS" if level == 0 else "N"))
+                    tie_net += [(name, pin) for pin in inputs] + ([(name, "L")] if role == "tie" else [])
+                cx += cell_width
+        if not tie_input and number == 7:
+            tie_net.remove((f"spare_{cluster}_nor_1", "B"))
+        if shared_tie and number == 6:
+            tie_net.remove(("spare_c06_inv_0", "A"))
+        if shared_tie and number == 5:
+            tie_net.append(("spare_c06_inv_0", "A"))
+        nets.append((f"spare_{cluster}_{tie_suffix}", tie_net))
+        flops.append(f"spare_{cluster}_flop")
+
+    # Four chains, each a functional flop, a quarter of the spare flops and a
+    # second functional flop
+    for chain in range(4):
+        members = [f"u_chain{chain}_first"] + flops[chain::4] + [f"u_chain{chain}_last"]
+        for k, name in enumerate((members[0], members[-1])):
+            components.append((name, "SDFHx1_ASAP7_75t_R", snap(width - 10.0 - 2.0 * chain, SITE) + core[0],
+                               core[1] + (10 + 250 * k + 2 * chain) * ROW, "N"))
+        previous = ("PIN", f"scan_in[{chain}]")
+        for name in members:
+            nets.append((f"n_{name}_si", [previous, (name, "SI")]))
+            previous = (name, "QN")
+        nets.append((f"n_chain{chain}_out", [previous, ("PIN", f"scan_out[{chain}]")]))
+    all_flops = [c[0] for c in components if c[1].startswith("SDF")]
+    nets.append(("clk", [("PIN", "clk")] + [(name, "CLK") for name in all_flops]))
+    nets.append(("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name in all_flops]))
+    nets.append(("d_tie", [(name, "D") for name in all_flops if name.startswith("u_chain")]))
+
+    # Stand-in logic in the free quarters of each grid square, clear of the
+    # clusters and the macro's halo
+    core_area = width * height
+    used = 8.36 * 33.6 + 8 * 1.35 * ROW
+    count = round((utilization * core_area - used) / (7.02 * 5.4))
+    slots = []
+    for x in range(int(width // 7.56)):
+        for y in range(int(height // 7.56)):
+            sx, sy = core[0] + snap(x * 7.56, SITE), core[1] + snap(y * 7.56 + 0.54, ROW)
+            clear = sx >= blocked[2] or sy >= blocked[3]
+            if clear and sx + 7.02 <= core[0] + width and sy + 5.4 <= core[1] + height:
+                slots.append((sx, sy))
+    assert count <= len(slots)
+    logic = [f"u_logic{k}" for k in range(count)]
+    for name, (sx, sy) in zip(logic, slots):
+        components.append((name, "LOGIC_STANDIN", sx, sy, "N"))
+    nets.append(("rst_n", [("PIN", "rst_n")] + [(name, "A") for name in logic]))
+    if drive_net:
+        nets = [(n, c + [("spare_c05_nand_0", "Y")]) if n == drive_net else (n, c) for n, c in nets]
+
+    # Signal pins along the east edge, the clock at its middle
+    names = [("rst_n", "INPUT"), ("scan_en", "INPUT")]
+    names += [(f"scan_in[{k}]", "INPUT") for k in range(4)] + [(f"scan_out[{k}]", "OUTPUT") for k in range(4)]
+    pins = [(name, direction, die[0], 4.0 + 3.0 * k) for k, (name, direction) in enumerate(names)]
+    pins.append(("clk", "INPUT", die[0], die[1] / 2))
+
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN rop_blend ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;",
+             f"DIEAREA ( 0 0 ) ( {round(die[0] * DBU)} {round(die[1] * DBU)} ) ;"]
+    for r in range(rows):
+        lines.append(f"ROW ROW_{r} asap7sc7p5t {round(core[0] * DBU)} {round((core[1] + r * ROW) * DBU)} "
+                     f"{'FS' if r % 2 else 'N'} DO {round(width / SITE)} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, cx, cy, orient in components:
+        status = "FIXED" if name.startswith(("spare_", "u_regfile")) else "PLACED"
+        lines.append(f"- {name} {master} + {status} ( {round(cx * DBU)} {round(cy * DBU)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    for name, direction, px, py in pins:
+        lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PORT + LAYER M5 "
+                     f"( -12 -12 ) ( 12 12 ) + PLACED ( {round(px * DBU)} {round(py * DBU)} ) N ;")
+    lines.append("END PINS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, connections in nets:
+        text = " ".join(f"( {a} {b} )" for a, b in connections)
+        lines.append(f"- {name} {text} + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def run_spare_check(tmp_path, **fault):
+    def_file = tmp_path / "rop_blend.def"
+    def_file.write_text(spare_layout(**fault))
+    result = subprocess.run([sys.executable, CHECK, "rop_blend", "--def", str(def_file),
+                             "--lef", os.path.join(CASES, "standin.lef"),
+                             "--settings", os.path.join(CASES, "settings.json")],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def figure(output, item):
+    for line in output.splitlines():
+        if line.split()[1:2] == [item]:
+            return line
+    raise AssertionError(f"no {item} line in:\n{output}")
+
+
+def test_spare_layout_passes(tmp_path):
+    code, output = run_spare_check(tmp_path)
+    assert code == 0, output
+    assert "40 clusters" in figure(output, "spare_clusters"), output
+    assert "with spares" in figure(output, "utilization"), output
+
+
+@pytest.mark.parametrize("fault, item", [
+    ({"drop_role": "aoi"}, "spare_clusters"),
+    ({"drop_role": "tie"}, "spare_clusters"),
+    ({"pitch": 17.0}, "spare_clusters"),
+    ({"drive_net": "rst_n"}, "spare_nets"),
+    ({"drive_net": "n_chain0_out"}, "spare_nets"),
+    ({"tie_input": False}, "spare_nets"),
+    ({"tie_suffix": "tie"}, "spare_clusters"),
+    ({"shared_tie": True}, "spare_clusters"),
+    ({"hole": True}, "spare_reach"),
+])
+def test_spare_fault_fails(tmp_path, fault, item):
+    code, output = run_spare_check(tmp_path, **fault)
+    assert code == 1, output
+    assert item in failed_items(output), output
+
+
+def test_utilization_left_without_spares(tmp_path):
+    # Inside the band only when the spares are counted
+    code, output = run_spare_check(tmp_path, utilization=0.508)
+    assert code == 1, output
+    line = figure(output, "utilization")
+    assert line.startswith("FAIL"), output
+    with_spares = float(line.split("% with spares")[0].split()[-1])
+    assert with_spares >= 51.0, output
