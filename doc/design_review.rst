@@ -3,7 +3,7 @@ Maroua-ROP design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it (rows R1 to R11). A second review
-added five cases at the ports (S1 to S5). Rows D1 to D3 came up while the
+added five cases at the ports (P1 to P5). Rows D1 to D3 came up while the
 cases of the plan were worked again for the specification, and they stay
 open until the run named in the row has been made. Rows D4 and D5 came from
 the first flat runs of the two routed levels, and rows D6 to D9 from the
@@ -11,7 +11,8 @@ closing runs and the hand-off. Rows G1 and G2 came from the review of the
 plan's change for release 1.1, the SRAM clock gating, and rows D10 to D13
 from the runs of that release up to its closing run (``clean-3``). Rows E1
 and E2 came from the review of the release 1.2 ECO, and rows D14 to D17
-from its runs. Bench
+from its runs. Rows S1 to S4 came from the review of the plan for release
+1.3, the base-layer re-spin. Bench
 runs are named by their plusargs. A test or run that does not exist yet is
 marked so.
 
@@ -156,7 +157,7 @@ marked so.
        top's global routing over the partitions' abstracts, in ``clean-1``
        and ``clean-2``: no overflow, M6 at most 11.4% used over a partition
      - fixed
-   * - S1
+   * - P1
      - After ``retire_restart`` the senders still have quads and kills of
        the old tag sequence in their pipelines. Accepted in the cycles
        after the restart, an old kill completes a new quad of the same tag
@@ -167,7 +168,7 @@ marked so.
        first transfer is at R + 5.
      - ``+test=reset``, Murphi tag protocol model
      - fixed
-   * - S2
+   * - P2
      - No rule said that every tag is sent, in order. A source that skips
        the tag of a quad the shader discarded leaves a hole that the retire
        head waits on forever.
@@ -176,7 +177,7 @@ marked so.
        with zero coverage. The RTL asserts tag order at the port.
      - port assertion in the RTL, ``+test=hazards``
      - fixed
-   * - S3
+   * - P3
      - The polarity of ``kill_mask`` was not stated. Read the other way, a
        kill draws exactly the samples that the depth test rejected.
      - high
@@ -184,7 +185,7 @@ marked so.
        and bit k matches ``frag_data[256+k]``.
      - ``+test=hazards``
      - fixed
-   * - S4
+   * - P4
      - The tile was not cleared after reset, so the first tile blends with
        whatever the banks held before.
      - medium
@@ -192,7 +193,7 @@ marked so.
        in 128 cycles before the restart.
      - ``+test=reset``
      - fixed
-   * - S5
+   * - P5
      - The resolve consumer was not told of a reset. A reset in mid-resolve
        leaves it waiting for rows that never come, and it takes the next
        tile's row 0 for the row it expected.
@@ -433,10 +434,11 @@ marked so.
        55.4% on its frozen outline, inside the floorplan check's band of
        54% +/- 3, so it is not a failure today.
      - low
-     - Moot for 1.2, which adds no spare cells. A later spare-cell release
-       sizes them within that band and states the figure.
-     - the floorplan check, if spares are added later
-     - open
+     - Moot for 1.2, which adds no spare cells. Release 1.3 adds them and
+       the floorplan check judges the band on functional cells, with the
+       figure with spares beside it.
+     - the floorplan check on ``clean-5``: partition {{BLEND_UTIL}}
+     - fixed
    * - D14
      - The routing stage takes its M5 strips along the SRAMs' pin edges out
        again after routing, so the routed 1.1 database has none. The first
@@ -471,9 +473,13 @@ marked so.
      - medium
      - The ECO gives the design a 227 ps limit for its repair, so the mask
        pins come to 146.4 ps at SS. The ECO stage fails on a mask pin over
-       227 ps. The data pins of 1.1 are frozen and stay as they are.
-     - the ECO stage's mask-pin report on ``clean-4``
-     - open for the 1.1 data pins
+       227 ps. The data pins of 1.1 were frozen and stayed as they were
+       (299.2 ps on sign-off's parasitics of ``clean-4``). Release 1.3 sets
+       the limit on the whole design in both modes at both levels (rows S1
+       and S2).
+     - the ECO stage's mask-pin report on ``clean-4``, and
+       ``make check-sram-slew`` on ``clean-5``: {{SRAM_WORST}}
+     - fixed
    * - D17
      - A copy of the CTRL fields loaded late cannot be seen at the ports
        when its delay register is also cleared by reset. The first tile
@@ -487,6 +493,58 @@ marked so.
        copy without a reset and any copy 14 or more edges late.
      - ``+test=write_disable`` in the patched bench
      - accepted
+   * - S1
+     - The 227 ps rule of the plan listed data, address, enable and mask
+       pins, but not the 44 SRAM clock pins. Each is 25 fF, five times a
+       data pin, and its tables end at 227 ps too. A bare ICGx1 at SS
+       gives about 399 ps into 28 fF. Since 1.1 each clock pin has a pin
+       buffer behind its gate (row D10), so the built design does not have
+       a bare gate, but nothing would measure it.
+     - medium
+     - The rule and the report cover every SRAM input, the clock pins
+       included, by SRAM group and pin kind. Every stage from the tree on
+       fails on a clock pin over 227 ps.
+     - ``make check-sram-slew`` on ``clean-5`` ({{CLOCK_WORST}}),
+       sign-off's electrical check at both levels
+     - fixed
+   * - S2
+     - No tool applies the 227 ps limit from the SRAM views. Every input
+       has only the library's ``default_max_transition``, which the timer
+       applies to output pins alone. Editing the views to add pin limits
+       would mean copying kit files.
+     - medium
+     - Both modes' constraints at both levels set ``set_max_transition``
+       227 on the whole design, because the timer takes no limit for a
+       single pin. Repair, sign-off's electrical check and the hand-off
+       SDC then share it. The kit's views are read as they are, and no
+       fault of the sign-off command is involved.
+     - sign-off's electrical check at both levels on ``clean-5``, the
+       buffers at placement against 1.2 and the tile-bank write setup
+       before and after (``runs/clean-5.rst``)
+     - fixed
+   * - S3
+     - Spares would lift the top into the utilization band with no
+       function. They add about 0.4 to 0.5 points, so the pending row of
+       the top's utilization would go only because of unused cells.
+     - medium
+     - The floorplan check judges the band on functional cells and prints
+       the figure with spares beside it. The top's row stays pending unless
+       the top passes on functional cells alone.
+     - the floorplan check on ``clean-5``: top {{TOP_UTIL}}
+     - {{S3_STATUS}}
+   * - S4
+     - The ECO stage cannot make the metal-only fix that spares are for. A
+       fix needing one NAND2 and one flop would, with the 1.2 stage, create
+       both in free rows, which on a finished 1.3 layout hold fill. A frozen
+       table with ``placement`` and a cell ceiling would still pass,
+       although the base layers changed.
+     - medium
+     - The next ECO gives the stage a mode that only rewires named spares
+       and adds no cell, and its configuration keeps ``base_layers`` in
+       ``[frozen]``. Release 1.3 claims no metal-only readiness beyond
+       placing the spares.
+     - the next ECO's frozen check with ``base_layers`` (not run yet)
+     - open
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the

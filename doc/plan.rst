@@ -882,7 +882,9 @@ routed top of release 1.1. The partition keeps ``CTRL[14:0]`` and is not
 touched, so its layout and sign-off stand as built. The RTL and scripts of
 1.1 stay as they are and ``make`` still rebuilds that layout. The change is
 the patch ``eco/write_disable.patch``, which ``make eco`` applies to a copy
-of the sources in ``build/eco/src``.
+of the sources in ``build/eco/src``. The patch and the ECO's sign-off
+configuration stand at the release commit 4c50bbc, and release 1.3 moves the
+function into the source (see *Release 1.3*).
 
 The change
 ~~~~~~~~~~
@@ -970,11 +972,141 @@ limit of 1,100. Only the nets whose pins changed are routed again, and the
 512 tie cells that held the mask pins high stay in place with nothing to
 drive, because the ECO removes no cell.
 
-The ECO has its own sign-off configuration, ``signoff/rop_slice.eco.toml``,
+The ECO had its own sign-off configuration, ``signoff/rop_slice.eco.toml``,
 with the locked limits of the top and a frozen table whose start is the
 rebuilt 1.1 layout. It keeps the ports, pins, pin order, outline, placement
 and clock tree, with the six registers listed as added sinks. Its goals
 are no cell moved, no cell removed and at most 150 cells added.
+
+Release 1.3
+-----------
+
+Release 1.3 prepares the next base-layer tape-out of the slice. The write
+disable of 1.2 moves into the source, every SRAM input pin is held to 227 ps
+at SS, and both levels get spare cells for later metal-only fixes. The
+ports, the edge of every event at them and the rates are those of 1.2.
+
+Write disable in the source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen for 1.1 and 1.2, and 1.2 carried its one functional
+change as a patch because a functional ECO had to leave the 1.1 layout in
+place. A base-layer build has no layout to keep, so the patch becomes the
+source: ``rop_write_mask`` (the six-flop copy of ``CTRL.format`` and
+``CTRL.write_disable`` and the mask decode), the tile-bank wrapper
+``rop_sram_2p_128x64_mask``, the hookup in ``rop_tile_buffer`` and
+``rop_slice``, the reference model with the field, ``gen_cases`` and the
+bench run ``write_disable``, which takes the place of random seed 4. No
+partition file changes. Synthesis now sees the whole function, so the 29
+copied cells and the 512 unloaded tie cells of the ECO are gone, and the
+mask fan-out is built by the flow's own repair. The ECO stage stays in
+``flow/eco.mk`` for the next functional ECO and takes its patch, sign-off
+configuration, changed pins and start database as parameters.
+
+SRAM input transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Every delay and constraint table of the three SRAM views is indexed from 9
+to 227 ps of input transition, on clock and data pins alike. A slower edge
+is timed by extrapolation, which the views do not vouch for. The views also
+give 227 ps as ``default_max_transition``, but the timer applies a library
+default to output pins only, so no tool limited the SRAM inputs, and the
+tile-bank data pins of the 1.1 top reached 299.2 ps at SS on sign-off's
+parasitics (``clean-4``).
+
+The timer takes a transition limit for a design, a clock or a port, not for
+one pin, so both modes of both levels set ``set_max_transition 227`` on the
+whole design. Standard-cell nets are then held to 227 ps in place of their
+own 320 ps, and repair, sign-off's electrical check and the hand-off SDC
+all carry the same limit. The kit's views are read as they are. Repair
+aims 10% under the limit at placement, after the tree and on the global
+routes, and each of those stages, and the finish stage on extracted wires,
+fails if any SRAM pin ends above 227 ps at SS. Placement leaves the 44
+clock pins out, because each gets its pin buffer with the tree (review row
+D10). On the global routes a net that the end of the incremental session
+takes round a macro's pin-edge strip can land over the limit again, so the
+routing stage repairs again on the new routes, up to three rounds.
+
+The cost is in buffers at placement, and in delay on the long spine nets
+that they split. ``runs/clean-5.rst`` compares both with 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs cells already in the base layers near the logic it
+changes. Each level gets clusters of spares on a square grid over its
+standard-cell area, fixed before global placement so that placement flows
+round them (``flow/spares.tcl``). A cluster has twelve cells in two
+adjacent rows:
+
+========= ================== ===== ==========
+row       cells              count width (um)
+========= ================== ===== ==========
+lower     SDFHx1, TIELOx1,   6     2.808
+          2 INVx2, 2 BUFx4f
+upper     2 NAND2x1, 2       6     2.376
+          NOR2x1, AOI22x1,
+          OAI22x1
+========= ================== ===== ==========
+
+That is 1.40 um2 a cluster, a little more than the 1.17 um2 first
+estimated, because the scan flop alone is 1.35 um wide. Every input is
+tied to the cluster's own TIELO, every output is open, and no spare sits on
+a functional net. The spare flop takes ``clk`` and ``scan_en`` like any
+other flop and its ``D`` from the tie. The tree builder hangs it on the
+leaf of the ungated tree that clusters the sinks around it, and the chain
+stitch puts it in the chain of its band, so a fix that uses it changes
+neither the tree nor the chain order.
+
+The pitch follows from the wire a fix may add. At 15 um, every point of a
+row is within about 15 um of Manhattan wire of a cluster, and a fix that
+goes out to a spare and back adds up to about 30 um, some 5 fF or 15 ps at
+SS behind an x1 gate. The partition's worst setup slack is a few tens of
+picoseconds, so a wider grid would push fixes near critical paths out of
+reach. The grid is centred on the core with enough points that no core
+edge is more than half a pitch from one. A point whose nearest free
+two-row spot lies more than half a pitch away (inside a macro, its halo or
+a partition) gets no cluster, and no two clusters stand within 11.25 um of
+each other, so a narrow lane or channel does not collect several.
+
+============================ ============== ==============
+figure                       partition      top
+============================ ============== ==============
+grid points                  8 x 6          19 x 13
+clusters                     43             62
+spare cells                  516            744
+spare area                   60.2 um2       86.8 um2
+worst row point to a cluster 15.7 um        14.9 um
+============================ ============== ==============
+
+The top has more clusters than the first estimate of 35 to 40 because its
+free rows include the 4.4 um west strip beside the partitions and the
+channel between them, which each need a cluster every 15 um of length
+however narrow they are. The floorplan check holds each level to its
+cluster range (30 to 45 in the partition, 45 to 65 at the top), every
+cluster complete and tied, and the worst row point within 25 um of a
+cluster.
+
+Spares serve no function until a fix uses them, so the floorplan check
+judges the 54% band on functional cells and prints the figure with spares
+beside it. The partition's four chains held 1,084 flops each against the
+limit of 1,100 and the top's six chains 663 to 669. The band stitch shares
+the spare flops evenly, so the partition's chains hold 1,093 to 1,095 and
+the top's 674 each. The partition has room for 65 spare flops in all.
+We expected sign-off's structure check to see the spares as constant and
+unread logic, to be listed by name under ``[[allow]]``. It finds no
+constant output, unread input or undriven net among them, and it fails an
+``[[allow]]`` entry that matches no finding, so the configurations name the
+spares (``spare_c*``) in a comment only and relax nothing. The floorplan
+check holds their ties and open outputs instead.
+
+Spares are sized for small logic fixes, a few gates and a register or two
+near one place. A change with large fan-out, such as the 512 mask pins of
+1.2, still needs a functional ECO (review row E1). The ECO stage of 1.2
+adds cells in free rows, which on a finished 1.3 layout hold fill, so it
+cannot make a metal-only fix as it stands. The next ECO gives it a mode
+that only rewires named spares, with ``base_layers`` in its frozen table
+(review row S4).
 
 Verification
 ------------
@@ -1030,3 +1162,7 @@ such a miss is possible. The quad path has one spare edge (13 of 14), and
 this release does not spend it (review row G2). Power, drop, hold and the
 clock figures are measured again in the rebuild from a clean checkout of
 release 1.1, ``clean-3``.
+
+Release 1.3 changes the RTL again, to take in the write disable of release
+1.2 for a new base-layer build (see *Release 1.3*). The testbench and its
+vectors are those of the 1.2 patch, locked as they are.

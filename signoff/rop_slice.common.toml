@@ -68,13 +68,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
-# Spare cells for metal-only fixes, placed at the floorplan: each cluster's
-# gates have every input on its own tie cell and no output connected, and
-# its flop takes the tie on D and stands in a scan chain
-[[allow]]
-what = "constant_output"
-names = ["spare_c*"]
-reason = "spare cells: inputs tied low until a metal fix uses them"
+# Spare cells (spare_c*) for metal-only fixes, placed at the floorplan:
+# each cluster's gates have every input on its own tie cell and no output
+# connected, and its flop takes the tie on D and stands in a scan chain.
+# The structure check finds no constant output, unread input or undriven
+# net among them, and an [[allow]] entry that matches no finding fails, so
+# they have none.
 
 # The chip's bumps are 16 um pads on M9, 50 um apart for each rail, in four
 # rows at y = 18.42, 68.42, 118.42 and 168.42 um. VSS pads stand at x = 13.556
