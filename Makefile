@@ -224,6 +224,22 @@ cell-origins:
 test:
 	bash tests/run_ci.sh
 
+# The top's write-mask copy and decode on their own, against every state
+# word index (CI)
+UNIT_MASK := build/unit/write_mask
+unit-mask:
+	@mkdir -p $(UNIT_MASK)
+	verilator --binary --timing -Wno-fatal --top-module rop_write_mask_tb --Mdir $(UNIT_MASK)/obj \
+		-o rop_write_mask_tb rtl/top/rop_pkg.sv rtl/top/rop_write_mask.sv tests/unit/top/rop_write_mask_tb.sv \
+		> $(UNIT_MASK)/build.log 2>&1 || { tail -20 $(UNIT_MASK)/build.log; exit 1; }
+	$(UNIT_MASK)/obj/rop_write_mask_tb > $(UNIT_MASK)/sim.log 2>&1; grep -h "checks,\|^BENCH" $(UNIT_MASK)/sim.log | head -5
+	@grep -q "^BENCH PASS" $(UNIT_MASK)/sim.log
+
+# Faults planted in copies of the mask logic, each run against the bench's
+# write_disable and the unit bench (about 7 minutes at -j 4)
+fault-campaign:
+	python3 tests/faults/mask_faults.py -j 4
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -242,7 +258,7 @@ signoff:
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
-	early bench checks cell-origins test model signoff report-gates report-scan-enable
+	early bench checks cell-origins test unit-mask fault-campaign model signoff report-gates report-scan-enable
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose

@@ -7,6 +7,7 @@ mkdir -p build/ci
 steps=(
   "model:python3 -m pytest -q model/tests tests/floorplan"
   "bench:make bench"
+  "unit-mask:make unit-mask"
   "early:make early"
   "place:make ci-place"
   "equiv:make ci-equiv"

@@ -11,6 +11,8 @@ rtl/top/rop_kill_table.sv
 rtl/top/rop_color_queue.sv
 rtl/top/rop_dispatch.sv
 rtl/top/rop_retire.sv
+rtl/top/rop_sram_2p_128x64_mask.sv
+rtl/top/rop_write_mask.sv
 rtl/top/rop_tile_buffer.sv
 rtl/top/rop_xbar.sv
 rtl/top/rop_resolve.sv
