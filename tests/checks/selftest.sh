@@ -45,6 +45,9 @@ case_of clocks_heavy_tree fail "FAULT skew" check-clocks "${flat[@]}" FLAT_OUT=$
 case_of clocks_late_bank fail "FAULT tile bank" check-clocks "${flat[@]}" FLAT_OUT=$out/clocks_late_bank \
     FLAT_TOP_SPEF=$tiny/rop_slice_late_bank.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef \
     CLOCK_TABLE=$out/clock_latency_late_bank.rst
+case_of sram_slew_good pass "SRAM SLEW PASS" check-sram-slew "${good[@]}" FLAT_OUT=$out/sram_slew_good
+case_of sram_slew_slow_bank fail "SRAM SLEW FAIL" check-sram-slew "${flat[@]}" FLAT_OUT=$out/sram_slew_slow \
+    FLAT_TOP_SPEF=$tiny/rop_slice_slow_bank.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef
 case_of budgets_good pass "BUDGET CHECK PASS func SS" check-budgets "${good[@]}" FLAT_OUT=$out/budgets_good
 case_of budgets_slow_net fail "disp_\* over its max budget" check-budgets "${flat[@]}" FLAT_OUT=$out/budgets_slow \
     FLAT_TOP_SPEF=$tiny/rop_slice_slow_net.spef FLAT_BLOCK_SPEF=$tiny/rop_blend.spef

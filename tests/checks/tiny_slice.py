@@ -143,7 +143,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # drives each partition input from a toggle flop through a buffer, and
 # captures each output in a flop, and a tile-bank SRAM hangs on two clock
 # buffers. The faults are a slow net into u_blend_sw/disp_valid, a heavy leaf
-# clock net in every partition and a heavy clock net at the tile bank.
+# clock net in every partition, and a heavy clock net at the tile bank, whose
+# heavier copy also takes the bank's clock pin past 227 ps.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -157,6 +158,7 @@ def main():
         "rop_slice.spef": spef("rop_slice", top_nets(1.0)),
         "rop_slice_slow_net.spef": spef("rop_slice", top_nets(3000.0)),
         "rop_slice_late_bank.spef": spef("rop_slice", top_nets(1.0, 60.0)),
+        "rop_slice_slow_bank.spef": spef("rop_slice", top_nets(1.0, 250.0)),
         "tiny.sdc": SDC,
     }
     for name, text in files.items():
