@@ -21,7 +21,9 @@ HANDOFF_COPIES := \
 	models/rop_blend.lef=build/rop_blend/rop_blend.lef \
 	models/rop_blend_ss.lib=build/rop_blend/rop_blend_slow.lib \
 	models/rop_blend_tt.lib=build/rop_blend/rop_blend_typical.lib \
-	models/rop_blend_ff.lib=build/rop_blend/rop_blend_fast.lib
+	models/rop_blend_ff.lib=build/rop_blend/rop_blend_fast.lib \
+	spares/rop_slice.txt=$(HANDOFF_TOP)/spares.rpt \
+	spares/rop_blend.txt=build/rop_blend/spares.rpt
 # Files made from build files or sources
 HANDOFF_MADE := \
 	lef/rop_slice.lef=$(HANDOFF_TOP)/rop_slice.lef \
@@ -33,7 +35,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
 	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
-	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models)
+	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models spares)
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
 
 # Abstract
