@@ -437,7 +437,7 @@ marked so.
      - Moot for 1.2, which adds no spare cells. Release 1.3 adds them and
        the floorplan check judges the band on functional cells, with the
        figure with spares beside it.
-     - the floorplan check on ``clean-5``: partition {{BLEND_UTIL}}
+     - the floorplan check on ``clean-5``: partition 55.4% on functional cells, 56.0% with spares
      - fixed
    * - D14
      - The routing stage takes its M5 strips along the SRAMs' pin edges out
@@ -478,7 +478,7 @@ marked so.
        the limit on the whole design in both modes at both levels (rows S1
        and S2).
      - the ECO stage's mask-pin report on ``clean-4``, and
-       ``make check-sram-slew`` on ``clean-5``: {{SRAM_WORST}}
+       ``make check-sram-slew`` on ``clean-5``: every SRAM pin of the slice at most 134.9 ps at SS, the tile-bank data pins 120.9 ps
      - fixed
    * - D17
      - A copy of the CTRL fields loaded late cannot be seen at the ports
@@ -504,7 +504,7 @@ marked so.
      - The rule and the report cover every SRAM input, the clock pins
        included, by SRAM group and pin kind. Every stage from the tree on
        fails on a clock pin over 227 ps.
-     - ``make check-sram-slew`` on ``clean-5`` ({{CLOCK_WORST}}),
+     - ``make check-sram-slew`` on ``clean-5`` (the 44 clock pins at most 28.1 ps),
        sign-off's electrical check at both levels
      - fixed
    * - S2
@@ -530,8 +530,8 @@ marked so.
      - The floorplan check judges the band on functional cells and prints
        the figure with spares beside it. The top's row stays pending unless
        the top passes on functional cells alone.
-     - the floorplan check on ``clean-5``: top {{TOP_UTIL}}
-     - {{S3_STATUS}}
+     - the floorplan check on ``clean-5``: top 51.8% on functional cells, 52.6% with spares, so the top passes without spares and its pending row is dropped
+     - fixed
    * - S4
      - The ECO stage cannot make the metal-only fix that spares are for. A
        fix needing one NAND2 and one flop would, with the 1.2 stage, create

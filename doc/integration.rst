@@ -12,30 +12,56 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-Release 1.2 of the slice is signed off. In its closing run ``clean-4``, a
-rebuild from a clean checkout of commit 4c50bbc, sign-off passed the
-partition on 28 checks, the 1.1 top on 29 and the 1.2 top, the ECO's
-layout, on 30, and every own check passed on the 1.2 slice. Every figure
-below names the run that made it. Figures named ``clean-3`` or ``handoff-3``
-were measured on the 1.1 layout, which the ECO keeps cell for cell. Where
-``clean-4`` measured them again on the 1.2 slice (clock checks, flat
-timing, budgets, scan, VT and hold shares) they moved by at most 0.2 ps or
-0.1 point, except where this document says otherwise.
+Release 1.3 of the slice is signed off. In its closing run ``clean-5``, a
+rebuild from a clean checkout of commit 174759c, sign-off passed the
+partition on 28 checks and the top on 29, and every own check passed.
+Every figure below names the run that made it. Figures named ``clean-3``,
+``clean-4`` or an earlier hand-off were measured on earlier layouts and are
+kept where this release did not measure them again.
 
 ====================== ========= ========= ==========
-slack (``clean-4``)    partition top       flat slice
+slack (``clean-5``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +35.1 ps  +117.4 ps +40.4 ps
-hold at FF             +8.1 ps   +6.7 ps   +7.3 ps
+setup at SS            +24.3 ps  +105.2 ps +24.1 ps
+hold at FF             +9.3 ps   +6.8 ps   +6.8 ps
 ====================== ========= ========= ==========
 
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new base-layer build of the slice. The pins, their
+positions and layers, the budgets, the protocols and every edge at the
+ports are those of release 1.2, and the write disable ``CTRL[18:15]`` works
+as it did. The function now comes from the RTL, so the layout is new at
+both levels, the partition's included, and every view of the hand-off
+is new.
+
+Every SRAM input of the slice is held to 227 ps of transition at SS, where
+the SRAM views' tables end. The constraints of both modes set
+``set_max_transition 227`` on the whole design, and the hand-off SDC
+carries the line. A chip-level timer therefore applies it to the nets
+that it times into the slice's pins as well. The worst SRAM input of the
+slice is 134.9 ps at SS, a register-file data pin, against 299.2 ps at a
+tile-bank data pin in release 1.2 (``clean-5``, ``runs/clean-5.rst``).
+
+Both levels carry spare cells for metal-only fixes, in clusters of twelve
+on a 15 um grid: two INVx2, two BUFx4f, two NAND2x1, two NOR2x1, an
+AOI22x1, an OAI22x1, an SDFHx1 and the TIELOx1 that ties their inputs low.
+Each cell is named ``spare_cNN_ROLE``. Every partition copy holds 43
+clusters and the top (spine, channel and west strip) 62, 2,808 spare cells in the
+slice. ``build/handoff/spares/`` lists each cluster's lower-left corner by
+level. The spare flops are scan flops on the nearest leaf of the ungated
+tree and in the chain of their band, so the chains are longer by the spare
+flops (see Scan). A fix that uses a spare changes only metal and vias, and
+the chip's own LVS and timing must see the changed views again.
+
 Changes in release 1.2
 ----------------------
 
-Release 1.2 adds a per-channel write disable to the blend state:
+Release 1.2 added a per-channel write disable to the blend state:
 ``CTRL[18:15]`` (R, G, B, A), reset to 0 (*Maroua-ROP interface*, section
 Channel write disable). A software driver that never sets those bits sees
 release 1.1. The change was made as a functional ECO on the routed top of
@@ -118,25 +144,25 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-4``
+delay            number in the hand-off SDC  ``handoff-5``
 ================ =========================== ===========================================
-input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 437.2 = 997.2 ps
-input ``-min``   0 + early arrival, FF       219.5 ps
-output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 382.3 = 427.7 ps
-output ``-min``  0 - late arrival, FF        -250.3 ps
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 467.6 = 1027.6 ps
+input ``-min``   0 + early arrival, FF       229.7 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 408.2 = 401.8 ps
+output ``-min``  0 - late arrival, FF        -262.2 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-4`` they are
-``u_resolve.g_skid[0].entry_data[98]`` at SS (late 437.2 ps, early
-382.3 ps) and ``u_kill_table.g_entry[10].entry_mask[9]`` at FF (late
-250.3 ps, early 219.5 ps). The numbers are exact for setup at SS and for
+hand-off SDC. In ``handoff-5`` they are
+``u_dispatch.g_partition[2].pixel_data[10]`` at SS (late 467.6 ps, early
+408.2 ps) and ``u_dispatch.g_flight_partition[3].g_entry[0].entry_tag[2]``
+at FF (late 262.2 ps, early 229.7 ps). The numbers are exact for setup at SS and for
 hold at FF. At the other corner the arrival differs by about 160 to 190 ps,
 so setup at FF and hold at SS come out that far off with these numbers, and
 those two checks belong to the Liberty model. Outputs also come out tighter
 than against the reference register, because a number cannot carry the
-clock reconvergence credit that the timer gives there: up to 34.4 ps at SS
-and 17.6 ps at FF in ``handoff-4``. The credit depends on how much clock
+clock reconvergence credit that the timer gives there: up to 27.7 ps at SS
+and 18.9 ps at FF in ``handoff-5``. The credit depends on how much clock
 path an output's register shares with the reference register, which is why
 ``scan_out`` lost up to 46.0 ps in 1.1 and 22.6 ps in 1.0
 (``runs/handoff-4.rst``). Inputs come out equal.
@@ -157,30 +183,28 @@ delay, so that the slice's registers line up with the chip's own.
 ====== ============ ================= ================ ===============
 corner mean arrival partition leaves  SRAM clock pins  worst skew
 ====== ============ ================= ================ ===============
-SS     411 ps       394 to 424 ps     405 to 454 ps    44 ps
-FF     238 ps       228 to 247 ps     231 to 264 ps    29 ps
+SS     430 ps       403 to 443 ps     413 to 475 ps    67 ps
+FF     248 ps       235 to 259 ps     231 to 278 ps    41 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-3`` on
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-5`` on
 exactly the handed-off netlists and parasitics. The SRAM column gives the
 late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
 between any partition flop and any top flop or SRAM. The skew column is the
 worst such pair. *Clock latency at hand-off* holds the same table as
-measured in ``clean-3`` on sign-off's export of the layout, and differs by
-a few picoseconds (mean 413 ps at SS and 240 ps at FF).
+measured in ``clean-5`` on sign-off's export of the layout.
 
 Over every flop and SRAM, including the top's flops, the latest arrival was
-458.3 ps at SS and 266.8 ps at FF, and the worst skew between a partition
-flop and a top flop or SRAM 45.0 ps and 30.3 ps (``make check-clocks`` in
-``clean-3``). The twelve spine SRAMs are clocked ahead of the partitions'
-flops, so that the tile writes from the partitions keep the SRAMs' hold
-time. In the same run, on the middle of the early and late arrival, they
-were 23 to 31 ps before the partitions' mean flop arrival at SS and 16 to
-21 ps before it at FF. The tile banks alone were at 384.0 to 390.2 ps
-against a mean of 413.2 ps at SS, and at 220.9 to 224.2 ps against
-240.2 ps at FF.
+497.6 ps at SS and 279.5 ps at FF, and the worst skew between a partition
+flop and a top flop or SRAM 65.2 ps and 43.2 ps (``make check-clocks`` in
+``clean-5``). The worst pair is the top's west port registers, clocked
+latest, against the earliest partition flops. The tile banks are clocked
+ahead of the partitions' flops, so that the tile writes from the partitions
+keep the SRAMs' hold time. In the same run, on the middle of the early and
+late arrival, they were at 385.4 to 395.4 ps against the partitions' mean
+of 427.3 ps at SS, and at 216.4 to 222.7 ps against 248.8 ps at FF.
 
 Reset
 -----
@@ -211,22 +235,22 @@ of what was shifted in.
 ======== ============== ======================================= ===== =============
 chains   flops in       ports                                   flops polarity
 ======== ============== ======================================= ===== =============
-0 to 4   top            ``scan_in[4:0]``, ``scan_out[4:0]``     663   inverting
-5        top            ``scan_in[5]``, ``scan_out[5]``         661   inverting
-6 to 8   ``u_blend_sw`` ``scan_in[8:6]``, ``scan_out[8:6]``     1,084 non-inverting
-9        ``u_blend_sw`` ``scan_in[9]``, ``scan_out[9]``         1,083 inverting
-10 to 12 ``u_blend_nw`` ``scan_in[12:10]``, ``scan_out[12:10]`` 1,084 non-inverting
-13       ``u_blend_nw`` ``scan_in[13]``, ``scan_out[13]``       1,083 inverting
-14 to 16 ``u_blend_ne`` ``scan_in[16:14]``, ``scan_out[16:14]`` 1,084 non-inverting
-17       ``u_blend_ne`` ``scan_in[17]``, ``scan_out[17]``       1,083 inverting
-18 to 20 ``u_blend_se`` ``scan_in[20:18]``, ``scan_out[20:18]`` 1,084 non-inverting
-21       ``u_blend_se`` ``scan_in[21]``, ``scan_out[21]``       1,083 inverting
+0 to 5   top            ``scan_in[5:0]``, ``scan_out[5:0]``     674   non-inverting
+6 to 8   ``u_blend_sw`` ``scan_in[8:6]``, ``scan_out[8:6]``     1,095 inverting
+9        ``u_blend_sw`` ``scan_in[9]``, ``scan_out[9]``         1,093 inverting
+10 to 12 ``u_blend_nw`` ``scan_in[12:10]``, ``scan_out[12:10]`` 1,095 inverting
+13       ``u_blend_nw`` ``scan_in[13]``, ``scan_out[13]``       1,093 inverting
+14 to 16 ``u_blend_ne`` ``scan_in[16:14]``, ``scan_out[16:14]`` 1,095 inverting
+17       ``u_blend_ne`` ``scan_in[17]``, ``scan_out[17]``       1,093 inverting
+18 to 20 ``u_blend_se`` ``scan_in[20:18]``, ``scan_out[20:18]`` 1,095 inverting
+21       ``u_blend_se`` ``scan_in[21]``, ``scan_out[21]``       1,093 inverting
 ======== ============== ======================================= ===== =============
 
-The hand-off lists every chain with its ports, length and polarity in
-``build/handoff/scan_chains.tsv`` (``handoff-3``). A full load takes 1,084
-shift cycles, 10.84 us. Every chain was shifted through on the routed
-netlists (``make check-scan`` in ``clean-3``). Both modes hold ``scan_en``
+The chains hold the spare flops too, 62 at the top and 43 in each
+partition. The hand-off lists every chain with its ports, length and
+polarity in ``build/handoff/scan_chains.tsv`` (``handoff-5``). A full load
+takes 1,095 shift cycles, 10.95 us. Every chain was shifted through on the
+routed netlists (``make check-scan`` in ``clean-5``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
 
 Power
@@ -293,25 +317,23 @@ levels add. Sign-off measures power on the testbench's workload run and the
 drop at that power.
 
 =========================================== ===== ==================================================
-figure                                      limit ``clean-3``
+figure                                      limit ``clean-5``
 =========================================== ===== ==================================================
-slice power on the workload (TT)                  104.6 mW
-each partition, SRAMs included                    12.09 mW
+slice power on the workload (TT)                  105.7 mW
+each partition, SRAMs included                    12.29 mW
 the top's 12 SRAMs, as sign-off counts them       48.3 mW
-the top's cells                                   7.9 mW
-static drop in the top's grid, VDD          2.0%  0.93% (6.53 mV) at ``u_blend_se``
-static drop in the top's grid, VSS          2.0%  0.88% (6.17 mV) at ``u_color_queue.u_queue_0.u_macro``
-static drop in a partition, VDD             0.5%  0.11% (0.77 mV)
-static drop in a partition, VSS             0.5%  0.13% (0.91 mV)
+the top's cells                                   8.2 mW
+static drop in the top's grid, VDD          2.0%  0.95% (6.64 mV) at ``u_blend_se``
+static drop in the top's grid, VSS          2.0%  0.89% (6.21 mV) at ``u_color_queue.u_queue_2.u_macro``
+static drop in a partition, VDD             0.5%  0.16% (1.09 mV)
+static drop in a partition, VSS             0.5%  0.13% (0.93 mV)
 =========================================== ===== ==================================================
 
-The slice's 104.6 mW counts each of the four partitions with the 12.09 mW of
+The slice's 105.7 mW counts each of the four partitions with the 12.29 mW of
 the partition's own sign-off run. Of the spine SRAMs' 48.3 mW, 29.1 mW is
 the power of their Liberty views at the workload's activity and 19.2 mW
-their locked macro power. The 29.1 mW and the top's 7.9 mW were summed from
-the instance table of the top's sign-off report. The partition's own report
-of ``clean-3`` was written over by its release run ``blend-release-3`` on
-the same layouts, so the two partition drop figures come from that run.
+their locked macro power. The figures by group come from ``make
+check-power-groups`` on the sign-off reports of ``clean-5``.
 
 Views
 -----
@@ -320,15 +342,13 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-3`` was built from the layouts of ``clean-3`` in the same clone,
-after that run. Its ``MANIFEST`` finds both levels' sign-off reports
-(SIGNOFF PASS) and states that they cover these files. For the partition it
-finds the report of ``blend-release-3``, which read the same GDS. The
-``MANIFEST`` marks the commit as modified, for four files that the sign-off
-and release runs had changed in the clone (the clock latency document, the
-layout picture, the sign-off record and a power configuration variant). None
-of them is a source of the views (``runs/handoff-3.rst``). Cell names are
-unique across the partition, the top and the SRAM abstracts.
+``handoff-5`` was built from the layouts of ``clean-5`` in the same clone,
+after that run and without remaking any stage. Its ``MANIFEST`` finds both
+levels' sign-off reports of ``clean-5`` (SIGNOFF PASS) and states that they
+cover these files. It marks the commit as modified, for the two files that
+the sign-off run had renewed in the clone (the clock latency document and
+the sign-off record), neither of which is a source of the views. Cell names
+are unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -385,21 +405,25 @@ unique across the partition, the top and the SRAM abstracts.
      - ``scan_chains.tsv``
      - the 22 chains with ports, lengths and polarity
      - ``flow/handoff_scan.py`` from the final netlists and stitch lists
+   * - spare cells
+     - ``spares/rop_slice.txt``, ``rop_blend.txt``
+     - each spare cluster's name and lower-left corner, by level
+     - copied from the floorplan stage of each level
 
 Read-back
 ~~~~~~~~~
 
-In ``handoff-3`` the check timed the SS and FF Liberty models as a
+In ``handoff-5`` the check timed the SS and FF Liberty models as a
 black box against both levels flat (the two netlists and SPEF files), in
-both modes at SS and at FF, with the hand-off SDC, and passed with no
-fault. The largest difference at any port was 2.9 ps (setup of
-``scan_out[13]`` at SS), against a tolerance of 5 ps. The differences have
-the pattern of the first read-back, in which the model clocks the slice
-slightly late because it carries the clock pin's wire as a lumped
-capacitance. The model is up to 1.4 ps optimistic for input setup at SS and
-1.3 ps for output hold at FF, and up to 1.6 ps pessimistic for input hold
-at FF and 2.9 ps for output setup at SS. The GDS has one top cell with the
-LEF's outline, and all 624 pin labels lie on their LEF pin shapes.
+both modes at SS and at FF, with the hand-off SDC. It failed on one port.
+In shift mode at SS the model gives ``scan_in[0]`` 7.4 ps less setup slack
+than flat timing (4,676.8 against 4,684.2 ps), over the tolerance of 5 ps.
+That chain now starts at a spare flop beside the port, behind four hold
+buffers, and the model is pessimistic there, so a chip-level timer sees
+the path tighter than it is. Every other port is within 4.2 ps (setup of
+``scan_out`` at SS, model pessimistic). In 1.1 the largest difference was
+2.9 ps (``handoff-3``). The GDS has one top cell with the LEF's outline,
+and all 624 pin labels lie on their LEF pin shapes.
 
 Keep the SDC's derates on the model's instance. The model's setup and hold
 arcs already hold the slice's 5% on-chip variation, but its clock-to-output
@@ -438,22 +462,23 @@ an SRAM's internal power to its clock pins.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). On the layouts of
-release 1.1 three draws have run at each level, seed 0 in ``clean-3`` and
-seeds 2 and 3 after it (``blend-drc-4``, ``blend-drc-5``, ``slice-drc-4``,
-``slice-drc-5``), and none found a violation. Draws may overlap, so parts of
-each die are still unchecked. In ``clean-3``, 21,449 markers in the
-partition lie in 9 rules that stock blocks break too, and 178,057 at the
+release 1.3 three draws have run at each level, seed 0 in ``clean-5`` and
+seeds 2 and 3 after it (``blend-drc-6``, ``blend-drc-7``, ``slice-drc-6``,
+``slice-drc-7``), and none found a violation. Draws may overlap, so parts of
+each die are still unchecked. In ``clean-5``, 22,197 markers in the
+partition lie in 10 rules that stock blocks break too, and 179,045 at the
 top in 13 such rules. These are not judged.
 
 The final netlists were proved equal to the synthesized ones at both levels
-(``clean-3``). The check of the final netlist against the RTL is a proof at
-the top. In the partition, 20 of its 13,457 compare points, all in the
+(``clean-5``). The check of the final netlist against the RTL is a proof at
+the top. In the partition, 21 of its 13,498 compare points, all in the
 FMA's partial products, rest on random runs of 20,000 cycles and not on a
-proof (``clean-3``).
+proof (``clean-5``). Every spare cell sits in the final netlists, and both
+checks passed with them.
 
 The testbench reaches 100% of lines and branches at both levels. It catches
 all 30 of the partition's drawn mutants and all 20 control mutants, and at
-the top 27 of 30 and 20 of 20 (``clean-3``). The three survivors at the top
+the top 27 of 30 and 20 of 20 (``clean-5``). The three survivors at the top
 are those of release 1.0. They are reached by legal traffic, and none can
 be seen at a port (``runs/signoff-bench-3.rst``). The analyses below were
 made on the RTL of release 1.0 and were not repeated on 1.1.

@@ -150,3 +150,11 @@ handoff-4,rop_slice,handoff,,,,,,,,4c50bbc
 blend-release-4,rop_blend,signoff,0.0351,0,0.0081,,0,,,4c50bbc
 eco-release-1,rop_slice,signoff,0.1174,0,0.0067,,0,,,4c50bbc
 ci-dry-6,both,ci,,,,,,,,86477a9
+signoff-trial-13,both,signoff,0.0243,0,0.0068,0,0,,,cc08556
+verif13-1,both,bench,,,,,,,,798e9ee
+clean-5,both,signoff,0.0243,0,0.0068,0,0,,,174759c
+handoff-5,rop_slice,handoff,,,,,,,,c83a597
+blend-drc-6,rop_blend,signoff,,,,,0,,,c83a597
+blend-drc-7,rop_blend,signoff,,,,,0,,,c83a597
+slice-drc-6,rop_slice,signoff,,,,,0,,,c83a597
+slice-drc-7,rop_slice,signoff,,,,,0,,,c83a597

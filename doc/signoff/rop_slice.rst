@@ -1,226 +1,113 @@
 Sign-off of rop_slice
 =====================
 
-Excerpts of the sign-off reports of the routed top. The closing run of
-release 1.1, ``clean-3``, was made by ``make signoff`` from a clean checkout
-of commit c84445e (``runs/clean-3.rst``) and passed.
+Excerpts of the sign-off report of the routed top in the closing run of
+release 1.3, ``clean-5``: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean checkout of commit 174759c (``runs/clean-5.rst``). The lines
+are copied from the run's log and from ``build/signoff/rop_slice/report.json``.
 
-Whole run clean-3
------------------
+Whole run
+---------
 
 ::
 
-    PASS  lock         3 of 3 items passed, 1 s
-    PASS  equiv        6 of 6 items passed, 189 s
-    PASS  electrical   13 of 13 items passed, 196 s
-    PASS  slack        36 of 36 items passed, 198 s
-    PASS  rtl          6 of 6 items passed, 487 s
-    PASS  gatesim      24 of 24 items passed, 564 s
-    PASS  clocks       10 of 10 items passed, 572 s
-    PASS  power        3 of 3 items passed, 616 s
-            note: each rop_blend counts with the 12.09 mW of its own run
-    PASS  lvs          7 of 7 items passed, 677 s
-    PASS  ir           2 of 2 items passed, 768 s
-            note: static, with ideal supplies: VDD at the 192 points of power.sources; VSS at the 224 points of power.sources
-    PASS  mutants      2 of 2 items passed, 1654 s
-    PASS  drc          3 of 3 items passed, 1721 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 106 s
+    PASS  electrical   13 of 13 items passed, 107 s
+    PASS  crossings    2 of 2 items passed, 107 s
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  corners      11 of 11 items passed, 112 s
+    PASS  coverage     3 of 3 items passed, 215 s
+    PASS  bench        15 of 15 items passed, 217 s
+    PASS  rtl          6 of 6 items passed, 240 s
+    PASS  macros       15 of 15 items passed, 282 s
+    PASS  routing      5 of 5 items passed, 297 s
+    PASS  exceptions   3 of 3 items passed, 307 s
+    PASS  clocks       10 of 10 items passed, 307 s
+    PASS  constrained  19 of 19 items passed, 307 s
+    PASS  sdc          20 of 20 items passed, 309 s
+    PASS  lvs          7 of 7 items passed, 332 s
+    PASS  power        3 of 3 items passed, 363 s
+    PASS  gatesim      24 of 24 items passed, 397 s
+    PASS  ir           2 of 2 items passed, 464 s
+    PASS  mutants      2 of 2 items passed, 1035 s
+    PASS  drc          3 of 3 items passed, 1047 s
             note: the deck ran on 111 of the die's 551 windows; --seed draws others
-            note: 178057 markers lie in 13 rules that stock blocks break too, and are not judged
+            note: 179045 markers lie in 13 rules that stock blocks break too, and are not judged
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
-    figures: bench_quad_rate_pct=100 bench_quad_latency_cycles=13 bench_cycles=3631 bench_rate_n2_pct=99.88 bench_rate_n3_pct=99.53 synth_cells=14074 die_area_um2=52364 core_area_um2=51360 cell_area_um2=3024.5 wire_length_um=3.6898e+05 power_mw=104.64 period_ns=1.25 setup_slack_ns=0.1189 hold_slack_ns=0.006704 timed_endpoints=20020 exceptions=2 excepted_endpoints=0
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_quad_rate_pct=100 bench_quad_latency_cycles=13 bench_cycles=3631 bench_rate_n2_pct=99.88 bench_rate_n3_pct=99.53 synth_cells=14176 die_area_um2=52364 core_area_um2=51360 cell_area_um2=3212.4 wire_length_um=3.7468e+05 power_mw=105.67 period_ns=1.25 setup_slack_ns=0.10515 hold_slack_ns=0.006821 timed_endpoints=21192 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The items behind the power, drop and slack checks, from the run's report
-folder, which was copied aside before the release runs::
-
-    power total 104.6 mW on the run test=workload, mode func, corner TT
-    goals power_mw 104.64 (at most 130)
-    ir drop/VDD 0.93357 % (at most 2), 6.53 mV at u_blend_se (222.522, 44.304)
-    ir drop/VSS 0.88171 % (at most 2), 6.17 mV at u_color_queue.u_queue_0.u_macro (142.83, 159.504)
-    slack setup/func/SS 0.1189 ns (at least 0), kill_tag[1] to u_kill_table.kill_tag_q[1]$_DFF_P_/D
-    slack hold/func/FF 0.006704 ns (at least 0), u_ingress.port_data[186]$_DFF_P_/QN to u_color_queue.u_queue_2.u_macro/wdata_in[58]
-
-Against ``clean-2`` the slice's power fell from 172.5 to 104.6 mW, and the
-worst drop from 1.74% to 0.93% on VDD and from 1.54% to 0.88% on VSS. Hold
-at FF reads +6.7 ps in place of +14.8 ps, because the top now repairs hold
-to 10 ps like the partition (``runs/slice-hold-1.rst``).
-
-From ``make check-clocks`` in the same run, on sign-off's netlists and
-parasitics of both levels::
-
-    insertion delay 458.3 ps (limit 600)
-    skew between partition flops and top flops or SRAMs 45.0 ps (limit 100)
-    tile-bank clock pins 384.0 to 390.2 ps, partitions' mean leaf arrival 413.2 ps
-    CLOCK CHECK PASS SS
-    insertion delay 266.8 ps (limit 600)
-    skew between partition flops and top flops or SRAMs 30.3 ps (limit 100)
-    tile-bank clock pins 220.9 to 224.2 ps, partitions' mean leaf arrival 240.2 ps
-    CLOCK CHECK PASS FF
-
-Two more DRC draws passed on this layout after ``clean-3``, with
-``signoff run signoff/rop_slice.toml --only drc --seed N`` and an output
-folder of their own: ``slice-drc-4`` (seed 2, 2,108 s) and ``slice-drc-5``
-(seed 3, 2,068 s), each ``PASS  drc  3 of 3 items passed`` on 111 of the
-die's 551 windows.
-
-The draws with seeds 2 and 3 below ran on the layout of release 1.0.
-
-Release 1.0
------------
-
-The excerpts below are of release 1.0. Its closing run, ``slice-signoff-5``,
-was made by ``make signoff`` from a clean checkout of commit 7b87c97
-(``clean-2``, ``runs/clean-2.rst``) and passed.
-
-Whole run slice-signoff-5
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Items
+-----
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 258 s
-    PASS  equiv        6 of 6 items passed, 260 s
-    PASS  slack        36 of 36 items passed, 262 s
-    PASS  rtl          6 of 6 items passed, 686 s
-    PASS  clocks       10 of 10 items passed, 735 s
-    PASS  gatesim      24 of 24 items passed, 759 s
-    PASS  lvs          7 of 7 items passed, 914 s
-    PASS  power        3 of 3 items passed, 1002 s
-            note: each rop_blend counts with the 22.99 mW of its own run
-    PASS  ir           2 of 2 items passed, 1232 s
-            note: static, with ideal supplies: VDD at the 192 points of power.sources; VSS at the 224 points of power.sources
-    PASS  mutants      2 of 2 items passed, 2101 s
-    PASS  drc          3 of 3 items passed, 2710 s
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-            note: 178869 markers lie in 13 rules that stock blocks break too, and are not judged
-    PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        3 of 3 items passed, 0 s
-    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3148.5 power_mw=172.54 period_ns=1.25 setup_slack_ns=0.065693 hold_slack_ns=0.014778
-    SIGNOFF PASS rop_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-The items behind the power and drop checks::
-
-    power total 172.5 mW on the run test=workload, mode func, corner TT
-    ir drop/VDD 1.7356 % (at most 2), 12.1 mV at u_blend_se (222.522, 44.304)
-    ir drop/VSS 1.5409 % (at most 2), 10.8 mV at u_blend_sw (63.808, 44.304)
-    slack setup/func/SS 0.065693 ns (at least 0), kill_mask[3] to u_kill_table.kill_mask_q[3]$_DFF_P_/D
-    slack hold/func/FF 0.014778 ns (at least 0), u_ingress.port_data[133]$_DFF_P_/QN to u_color_queue.u_queue_2.u_macro/wdata_in[5]
-
-The first attempt of the closing run, ``clean-2a`` on the grid before M7
-was made denser, failed only the drop on VDD::
-
-    FAIL  ir           1 of 2 items passed, 642 s
-            fail drop/VDD: 2.0181 % (at most 2), 14.1 mV at u_blend_se (222.522, 44.304)
-
-Second DRC draw on the final layout, slice-drc-2b
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``slice-drc-2`` ran on the grid before the last change, so the seed-2 draw
-was repeated on the final layout and passed::
-
-    PASS  drc          3 of 3 items passed, 1872 s
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-
-Third DRC draw slice-drc-3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff run signoff/rop_slice.toml --only drc --seed 3`` on the same layout
-passed::
-
-    PASS  drc          3 of 3 items passed, 2471 s
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-            note: 181329 markers lie in 14 rules that stock blocks break too, and are not judged
-
-Whole run slice-signoff-4
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-::
-
-    PASS  slack        36 of 36 items passed, 259 s
-    PASS  clocks       10 of 10 items passed, 716 s
-    PASS  lvs          7 of 7 items passed, 816 s
-            note: traced to their pins, and not checked inside: rop_blend
-    OPEN  power        0 of 1 items passed, 880 s
-            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
-    OPEN  ir           0 of 1 items passed, 880 s
-    PASS  gatesim      24 of 24 items passed, 893 s
-    PASS  mutants      2 of 2 items passed, 1994 s
-    PASS  drc          3 of 3 items passed, 2361 s
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-            note: 118523 markers lie in 13 rules that stock blocks break too, and are not judged
-    PASS  levels       1 of 1 items passed, 0 s
-    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3811.2 period_ns=1.25 setup_slack_ns=0.10305 hold_slack_ns=0.008177
-    SIGNOFF OPEN rop_slice (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-This run is the first on the top with M8 straps every 12.5 um, and DRC
-passed on it. Power and drop stay open for the reason in
-``signoff/pending``, and ``make check-ir`` stands in for the drop (1.73% on
-VDD, 1.32% on VSS).
-
-Second DRC draw slice-drc-2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff run signoff/rop_slice.toml --only drc --seed 2`` on the same layout
-drew other windows of the die and passed::
-
-    PASS  drc          3 of 3 items passed, 1941 s
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-
-Whole run slice-signoff-3
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-::
-
-    PASS  slack        36 of 36 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  lvs          7 of 7 items passed
-    FAIL  drc          3 of 4 items passed
-            fail pending/*: nothing fails under the pending row rop_slice:drc: remove the row
-            note: the deck ran on 111 of the die's 551 windows; --seed draws others
-            note: 108072 markers lie in 13 rules that stock blocks break too, and are not judged
-    OPEN  power        0 of 1 items passed
-    OPEN  ir           0 of 1 items passed
-    figures: synth_cells=14074 die_area_um2=52364 cell_area_um2=3877.2 period_ns=1.25 setup_slack_ns=0.1226 hold_slack_ns=0.008157
-    SIGNOFF FAIL rop_slice (not signed off): 26 passed; failed: drc, record; open: power, ir
-
-The drc and record failures were stale pending rows and were removed after
-this run.
-
-Whole run, stopped during drc
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-::
-
-    PASS  slack        36 of 36 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  routing      5 of 5 items passed
-    FAIL  lvs          1 of 3 items passed
-            fail gds/cells: 6 cells differ between the GDS and the database: u_blend_ne (rop_blend)
-            is not at its place in the GDS, ...
-    ERROR power        0 of 1 items passed
-            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
-    ERROR ir           0 of 1 items passed
-
-LVS and DRC on the corrected GDS
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-::
-
-    PASS  lvs          7 of 7 items passed
-
-Clocks across both levels in slice-signoff-1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-From ``make check-clocks`` on sign-off's netlists and parasitics of both
-levels::
-
-    insertion delay 514.6 ps (limit 600)
-    skew between partition flops and top flops or SRAMs 73.4 ps (limit 100)
-    CLOCK CHECK PASS SS
-    insertion delay 294.0 ps (limit 600)
-    skew between partition flops and top flops or SRAMs 42.1 ps (limit 100)
-    CLOCK CHECK PASS FF
+    slack
+      PASS  setup/func/SS: 0.10515 ns (at least 0), kill_tag[5] to u_kill_table.kill_tag_q[5]$_DFF_P_/D
+      PASS  output_setup/func/SS: 0.12803 ns (at least 0), u_retire.retire_credit$_SDFF_PP0_/QN to retire_credit
+      PASS  hold/func/SS: 0.022298 ns (at least 0), frag_data[26] to u_ingress.port_data[26]$_DFF_P_/D
+      PASS  output_hold/func/SS: 0.14808 ns (at least 0), u_kill_table.g_entry[11].entry_mask[6]$_SDFF_PP1_/QN to scan_out[1]
+      PASS  pulse_width/func/SS: 0.50372 ns (at least 0), u_blend_ne/clk
+      PASS  min_period/func/SS: 0.016357 ns (at least 0), u_blend_ne/clk
+      PASS  output_setup/func/FF: 0.25472 ns (at least 0), u_retire.retire_credit$_SDFF_PP0_/QN to retire_credit
+      PASS  setup/func/FF: 0.26076 ns (at least 0), kill_tag[5] to u_kill_table.kill_tag_q[5]$_DFF_P_/D
+      PASS  hold/func/FF: 0.006821 ns (at least 0), spare_c41_flop/QN to u_kill_table.g_entry[18].entry_mask[1]$_SDFF_PP1_/SI
+      PASS  output_hold/func/FF: 0.06695 ns (at least 0), u_kill_table.g_entry[11].entry_mask[6]$_SDFF_PP1_/QN to scan_out[1]
+      PASS  pulse_width/func/FF: 0.56474 ns (at least 0), u_blend_ne/clk
+      PASS  min_period/func/FF: 0.45 ns (at least 0), u_blend_ne/clk
+    electrical
+      PASS  slew/func/SS: 0 pins over; worst rebuffer5822/A 0.1578 ns (at most 0.227)
+      PASS  capacitance/func/SS: 0 pins over; worst _18602_/Y 9.6 fF (at most 23.04)
+      PASS  port_buffers: 0 ports meet logic with no buffer or pad between
+    ir
+      PASS  drop/VDD: 0.948 % (at most 2), 6.64 mV at u_blend_se (222.522, 44.304)
+      PASS  drop/VSS: 0.88657 % (at most 2), 6.21 mV at u_color_queue.u_queue_2.u_macro (142.83, 55.776)
+    power
+      PASS  annotated: 100 % (at least 95), of 87661 pins
+      PASS  total: 105.7 mW on the run test=workload, mode func, corner TT
+      PASS  period/clk: the workload test=workload runs clk at 1.25 ns, and the mode func signs it off at 1.25 ns
+    equiv
+      PASS  ports: the same port bits as the synthesised netlist
+      PASS  outputs: 262 of 262 outputs proved equal to the synthesised netlist
+      PASS  registers: 4045 of 4045 registers' next states proved equal to the synthesised netlist
+      PASS  clocks: 3982 of 3982 registers' clocks and edges proved equal to the synthesised netlist
+      PASS  resets: 3982 of 3982 registers' resets and sets proved equal to the synthesised netlist
+      PASS  macros: 2388 of 2388 macro inputs proved equal to the synthesised netlist
+    rtl
+      PASS  ports: the same port bits as the RTL
+      PASS  outputs: 262 of 262 outputs proved equal to the RTL
+      PASS  registers: 4045 of 4045 registers' next states proved equal to the RTL
+      PASS  clocks: 3982 of 3982 registers' clocks and edges proved equal to the RTL
+      PASS  resets: 3982 of 3982 registers' resets and sets proved equal to the RTL
+      PASS  macros: 2388 of 2388 macro inputs proved equal to the RTL
+    mutants
+      PASS  all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent); see build/signoff/rop_slice/mutants/mutants.csv
+      PASS  control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    coverage
+      PASS  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+      PASS  lines: 100 % (at least 90), 877 of 877 covered
+      PASS  branches: 100 % (at least 90), 358 of 358 covered
+    drc
+      PASS  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+      PASS  gds/cells: 0 cells differ between the GDS and the database
+      PASS  deck: ran 258 rules; markers in build/signoff/rop_slice/drc/violations.txt
+    structure
+      PASS  latch: 0 unlisted latches
+      PASS  loop: 0 unlisted combinational loops
+      PASS  constant_output: 0 unlisted constant outputs
+      PASS  unread_input: 0 unlisted unread inputs
+      PASS  undriven: 0 unlisted undriven nets and pins
+      PASS  drivers: 0 unlisted nets with drivers that can fight

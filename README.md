@@ -4,9 +4,10 @@ Maroua-ROP is the programmable blend engine of one render-output slice of a
 mobile GPU, built in ASAP7 at 800 MHz and delivered to the chip as a hard
 macro. Shaded quads arrive from the west and are blended into a 32x32 tile by
 four copies of a small VLIW blend partition around a spine of tile banks, and
-finished tiles stream out to the east. Release 1.2 adds a per-channel write
-disable to the blend state, made as an ECO on the routed top of release
-1.1. The design is specified in
+finished tiles stream out to the east. Release 1.3 is a base-layer re-spin:
+the per-channel write disable of release 1.2 is in the source, every SRAM
+input is held to 227 ps, and both levels carry spare cells for metal-only
+fixes. The design is specified in
 `doc/plan.rst`, with `doc/interface.rst` for the ports, packets and
 instruction set, and `doc/integration.rst` for the chip team.
 
@@ -15,64 +16,60 @@ instruction set, and `doc/integration.rst` for the chip team.
 ## Targets
 
 Figures from the runs named in the last column (`runs/runs.csv`, records in
-`runs/`). Sign-off figures come from the rebuild of release 1.2 from a clean
-checkout at commit 4c50bbc (`clean-4`, `runs/clean-4.rst`): release 1.1
-rebuilt and signed off, the ECO applied to its routed top, and the ECO's
-configuration signed off. Top figures are those of the ECO's layout, and
-the partition is the one of 1.1. Figures that rest on the SRAMs'
+`runs/`). Sign-off figures come from the rebuild of release 1.3 from a clean
+checkout at commit 174759c (`clean-5`, `runs/clean-5.rst`, which compares
+every figure with release 1.2). Figures that rest on the SRAMs'
 typical-only views (timing derated 10%, power from Liberty plus the locked
 macro power) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared | clean-4 |
-| top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared | clean-4 |
-| top sign-off, release 1.2 ECO (`rop_slice-eco`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the lock compared | clean-4 |
-| ECO: cells moved, removed, added | 0, 0, at most 150 | 0, 0, 129 | clean-4 |
-| ECO: worst tile-bank mask pin at SS | 227 ps slew | 146.4 ps slew, 82.3 fF, setup +212.5 ps, hold +40.6 ps | ECO stage, clean-4 |
-| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +35.1 ps, top +117.4 ps (estimate) | clean-4 |
-| hold at FF | at least 0 | partition +8.1 ps, top +6.7 ps | clean-4 |
-| flat setup and hold across both levels | at least 0 | +40.4 ps at SS, +7.3 ps at FF | make check-flat, clean-4 |
-| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-4 |
-| power on the workload at TT | at most 15 mW partition, 130 mW slice | 12.09 mW partition; 104.7 mW slice (4 x 12.09 mW partitions, 56.3 mW top) | clean-4 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared | clean-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared | clean-5 |
+| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +24.3 ps, top +105.2 ps (estimate) | clean-5 |
+| hold at FF | at least 0 | partition +9.3 ps, top +6.8 ps | clean-5 |
+| flat setup and hold across both levels | at least 0 | +24.1 ps at SS, +6.8 ps at FF | make check-flat, clean-5 |
+| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-5 |
+| SRAM input transition at SS, all 24 SRAMs | at most 227 ps | 134.9 ps worst (register-file data); clock pins 28.1 ps | make check-sram-slew, clean-5 |
+| power on the workload at TT | at most 15 mW partition, 130 mW slice | 12.29 mW partition; 105.7 mW slice | clean-5 |
 | quad rate, one-instruction program | at least 98 per 100 cycles | 100.00 | bench, workload |
 | quad latency, accept to retire credit | at most 14 cycles | 13 | bench, workload |
 | pixel rate at N = 2 and N = 3 | at least 95% of 4/N | 99.88% and 99.53% | bench, rate_n2 and rate_n3 |
 | program timing without contention | the interface's write and credit edges | exact for 44 quads of 22 programs | bench, latency |
-| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 458.5 ps at SS, 266.8 ps at FF | make check-clocks, clean-4 |
-| skew, partition flop to top flop or SRAM | at most 100 ps | 45.0 ps at SS, 30.3 ps at FF | make check-clocks, clean-4 |
-| tile SRAM clock against the partitions' mean | no later | 23 to 31 ps before at SS, 16 to 21 ps before at FF | make check-clocks, clean-4 |
-| SLVT cells | at most 32% | 11.7% partition, 3.5% top, 10.5% slice | make check-vt, clean-4 |
-| hold buffers | under 10% of cell area | 2.34% partition, 2.00% top, 2.29% slice | make check-hold, clean-4 |
-| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.13%; top 0.93% on the worst rail | clean-4 |
-| utilization | 54% partition, 54% top | 54.8% and 50.8% placed (top of 1.1, outside 54 +/- 3, see Status); 56.3% and 51.3% routed. The ECO adds 16.1 um2 of cells to the top (0.5%) | floorplan check, clean-4 |
-| scan chains | at most 1,100 flops | 4 x 1,084 a partition; top 663 to 669 (chain 4) | make check-scan, clean-4 |
-| coverage | 90% lines and branches | 100% lines and branches at both levels and on the ECO's RTL | clean-4 |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20, ECO's top 27 and 20 | clean-4 |
-| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,619 + 14,107 = 112,583 (1.2 RTL) | clean-4 |
-| cells, placed and routed | none | 4 x 28,017 + 19,643 = 131,711 | clean-4 |
+| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 497.6 ps at SS, 279.5 ps at FF | make check-clocks, clean-5 |
+| skew, partition flop to top flop or SRAM | at most 100 ps | 65.2 ps at SS, 43.2 ps at FF | make check-clocks, clean-5 |
+| tile SRAM clock against the partitions' mean | no later | tile banks 32 to 42 ps before at SS, 26 to 32 ps before at FF | make check-clocks, clean-5 |
+| SLVT cells | at most 32% | 8.0% partition, 1.0% top, 6.9% slice | make check-vt, clean-5 |
+| hold buffers | under 10% of cell area | 2.40% partition, 1.97% top, 2.33% slice | make check-hold, clean-5 |
+| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.16%; top 0.95% on the worst rail | clean-5 |
+| utilization | 54% +/- 3 on functional cells | partition 55.4% (56.0% with spares), top 51.8% (52.6% with spares), placed | floorplan check, clean-5 |
+| spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um | floorplan check, clean-5 |
+| scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 674 each | make check-scan, clean-5 |
+| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-5 |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-5 |
+| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,603 + 14,176 = 112,588 | clean-5 |
+| cells, placed and routed | none | 4 x 28,665 + 20,269 = 134,929, and 2,808 spare cells | clean-5 |
 | SRAMs | 24 | 24 (3 in each partition, 12 in the spine), 44 clock pins each behind its own gate | design |
-| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-4 |
+| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-5 |
 
 ## Build and test
 
 ```
-make test                      # what CI runs (.ci/run): bench, coverage, mutants, the ECO's bench,
-                               # early sign-off, partition through global placement, equivalence,
-                               # floorplan check
+make test                      # what CI runs (.ci/run): model, bench, coverage, mutants, the write-mask
+                               # unit bench, early sign-off, partition through global placement,
+                               # equivalence, floorplan check
 make model                     # Murphi models of the tag protocol and the dispatcher, outside CI
-make LEVEL=rop_blend place     # synthesis, floorplan, grid, scan, placement of one level
+make LEVEL=rop_blend place     # synthesis, floorplan, spares, grid, scan, placement of one level
 make LEVEL=rop_blend finish    # clock tree, routing, final database, DEF and GDS
 make own-checks                # the project's own checks on the final netlists
-make signoff                   # release 1.1 to GDS and signed off, then the 1.2 ECO, its
-                               # sign-off, and the own checks on the final slice
-make eco                       # the 1.2 patch on a copy, its synthesis and the ECO on the routed top
-make eco-bench                 # the ECO configuration's design and bench checks (CI)
-make eco-image                 # the floorplan picture above, from the ECO's layout
+make signoff                   # both levels to GDS and signed off, then the own checks
+make fault-campaign            # faults planted in copies of the mask logic, against the bench
 make handoff                   # the views for chip integration in build/handoff
 make handoff-check             # reads the hand-off back as the chip team would
+make check-sram-slew           # slew of every SRAM input pin of the slice at SS
 make report-gates              # SRAM clock pins and gates: arrival, gate delay, enable slack
 make check-power-groups        # sign-off power split by SRAM group
+make eco ECO_PATCH=... ECO_CONFIG=... ECO_PINS=...   # a functional ECO on the routed top
 ```
 
 Build output goes under `build/`, which is never committed. A stage is redone
@@ -85,24 +82,22 @@ against the limits in `signoff/`. Synthesis, place and route, simulation and
 equivalence run on the tools listed, with versions and the step each one
 runs, in `tools/README.rst`. The protocol models need the Murphi model
 checker `rumur` (Debian package), the reference model needs Python 3.11 with
-pytest, Verilator builds the testbench, OpenROAD draws the layout pictures
-and KLayout merges the GDS. GNU patch applies the release 1.2 patch to its
-copy of the sources.
+pytest, Verilator builds the testbench and the unit benches, OpenROAD draws
+the layout pictures and KLayout merges the GDS. GNU patch applies an ECO's
+patch to its copy of the sources.
 
 ## Status
 
-Release 1.2 is signed off. One run of `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 4c50bbc, with the
-locked files beside it (`clean-4`, `runs/clean-4.rst`), rebuilt release 1.1
-and gave SIGNOFF PASS for the partition `rop_blend` (28 checks) and the 1.1
-top `rop_slice` (29 checks), then applied the ECO and gave SIGNOFF PASS for
-the ECO's configuration `rop_slice-eco` (30 checks, the frozen layout and
-its goals among them). Every own check passed on the ECO's slice. The
-figures above come from that run. `signoff/pending` holds one row of the
-project's own, the top's placed utilization below. The RTL was frozen at
-commit 98946f8 and changed once since, for the SRAM clock gates of release
-1.1. The write disable of release 1.2 is a patch on a copy of the sources
-(`eco/write_disable.patch`), so the frozen RTL still builds release 1.1.
+Release 1.3 is signed off. One run of `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 174759c, with the
+locked files beside it (`clean-5`, `runs/clean-5.rst`), built both levels
+and gave SIGNOFF PASS for the partition `rop_blend` (28 checks) and the top
+`rop_slice` (29 checks). Every own check passed. The figures
+above come from that run. `signoff/pending` is empty: the top's placed
+utilization, a listed miss since release 1.0, is now inside the band on
+functional cells alone. The RTL was frozen at commit 98946f8 and changed
+twice since, for the SRAM clock gates of release 1.1 and to take in the
+write disable of release 1.2.
 
 What the sign-off rests on or leaves out, and what is still weak:
 
@@ -111,86 +106,72 @@ What the sign-off rests on or leaves out, and what is still weak:
   locked macro power state, so the power figures are estimates too.
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
   108 windows and 111 of the top's 551. Three draws (`--seed` 0, 2 and 3)
-  passed on each final layout of release 1.1 (`clean-3`, `blend-drc-4`,
-  `blend-drc-5`, `slice-drc-4`, `slice-drc-5`). The ECO's layout had the
-  default draw only (`clean-4`). Draws may overlap, so parts of each die
-  are still unchecked.
-- The SRAM views give their inputs a 227 ps transition limit only as the
-  library's default, which neither the timer nor sign-off applies to macro
-  pins. The ECO holds its mask pins to it (146.4 ps), but the tile banks'
-  data pins of 1.1 reach 308.8 ps at SS and stay as they are in the frozen
-  layout (review row D16, `runs/eco-1.rst`).
-- The ECO copies 29 cells of logic that the 1.1 top already has, so that no
-  existing cell changes, and the 512 tie cells that held the mask pins high
-  stay in place with nothing to drive.
-- The partition's RTL check proves all but 20 of 13,457 compare points.
-  The other 20, the FMA's partial products, rest on 20,000 random cycles.
+  passed on each final layout of release 1.3 (`clean-5`, `blend-drc-6`,
+  `blend-drc-7`, `slice-drc-6`, `slice-drc-7`). Draws may overlap, so parts
+  of each die are still unchecked.
+- The 227 ps SRAM input limit is set on the whole design, because the timer
+  takes no limit for one pin, so every standard-cell net is held to it as
+  well. At placement that took 1,608 repair buffers in place of 1,042 in the partition and 3,322 in place of 1,949 at the top, against release 1.2 (`runs/clean-5.rst`).
+- Sign-off does not list the spares. Its structure check finds no constant
+  output, unread input or undriven net among them, and it fails an
+  `[[allow]]` entry that matches no finding, so the configurations name
+  `spare_c*` in a comment and relax nothing. The floorplan check holds
+  their ties and open outputs. The ECO stage cannot yet make a metal-only
+  fix from them (review row S4).
+- `make handoff-check` fails on one port of `handoff-5`: in shift mode at
+  SS the Liberty model gives `scan_in[0]` 7.4 ps less setup slack than flat
+  timing (4,676.8 against 4,684.2 ps), over the check's own tolerance of
+  5 ps. The chain now starts at a spare flop beside the port, behind four
+  hold buffers. The model is pessimistic there, and every other port is
+  within 4.2 ps. The miss is left as it is.
+- One fault of the mask logic, a copy that compares only two index bits,
+  passes every vector folder of the locked bench, since none sends a state
+  word to index 4 to 14. The unit bench `make unit-mask` catches it, and
+  two more faults are unseen at the ports with written reasons
+  (`runs/verif13-1.rst`).
+- The partition's RTL check proves all but 21 of 13,498 compare points.
+  The other 21, the FMA's partial products, rest on 20,000 random cycles.
 - Three top-level mutants survive (`runs/signoff-bench-3.rst`): an FMA
   sticky bit that is never alone (a formal check finds no input that shows
   it), reserved microcode bit 51 (its SRAM output drives nothing), and extra
   queue reads whose data is never used. The last rests on simulation only.
-  A fourth, an inverted bit of the retired tag, is proved harmless within
-  sign-off's time in `clean-3`, but on a busy machine the proof was not
-  settled and it counted as a survivor, which leaves the top at the bar
-  of 26 of 30 (`runs/clean-3.rst`).
-- The top's placed utilization is 50.8%, outside the floorplan check's
-  54% +/- 3. The die is fixed by the partition outline, the 1.5:1 ratio and
-  the spine's macro columns, so the top's own area cannot shrink, and its
-  utilization fell as repair buffers that no limit asks for were taken out.
-  It is 51.3% routed. The outline is frozen, so the check is a listed miss
-  for the top (CI runs it on the partition, which passes at 54.8%).
+  A second draw at the top (`--seed 2`, `runs/verif13-1.rst`) left three
+  other survivors in the partition copies, which were not examined.
 - No crosstalk (coupling) delay analysis was run, in the flow or in
   sign-off. The router's crosstalk repair is off (row D9 of the design
   review), and the 40 ps setup uncertainty is the only allowance for
   coupling.
-- Hold at FF is +6.7 ps at the top and +7.3 ps in flat timing. The top
-  repairs hold to 10 ps, as the partition does, and to 20 ps on its input
-  ports, whose reference register moves between the flow's estimate and
+- Hold at FF is +6.8 ps at the top and in flat timing. The top repairs
+  hold to 10 ps, as the partition does, and to 20 ps on its input ports,
+  whose reference register moves between the flow's estimate and
   extraction (`runs/slice-hold-1.rst`).
 - `scan_en` is built as a designed tree with its slew held to 80 ps on the
   flow's estimate (`runs/slice-scan-1.rst`), but both modes hold it
   constant, so no check times the switch between shift and capture.
-- The slice holds 131,711 placed cells against the requirements' "about
-  110,000", which count the synthesized logic alone (112,583).
+- The slice holds 134,929 placed cells against the requirements'
+  "about 110,000", which count the synthesized logic alone (112,588).
 
-## Release 1.2
+## Release 1.3
 
-Version 1.2 is built from commit 4c50bbc, the commit of the closing run
-`clean-4`. Later commits change documents, run records, the picture target,
-the tools' README and one make rule (00e0b91, which stops `make handoff`
-from remaking the ECO's copy) only. It adds the channel write disable `CTRL[18:15]`
-(interface, section Channel write disable) as a functional ECO on the routed
-top of 1.1: the patch in `eco/` is applied to a copy of the sources, the
-patched RTL is synthesized as the reference, and `flow/eco.tcl` places the
-new logic in free rows around the locked 1.1 layout (`make eco`). The
-partition is untouched. The ECO's frozen figures in `clean-4`: 129 cells
-added against a ceiling of 150, none moved, removed or resized, 920 nets
-rerouted (sign-off's count), the spine placed at 37.7% of its free area in
-place of 37.4%. The patched bench adds the run `write_disable` in place of
-the fourth random seed, and every fault planted in the mask logic fails it.
+Version 1.3 is built from commit 174759c, the commit of the closing run
+`clean-5`. Later commits change documents, run records and pictures only. It moves the write disable into the source (the
+top's `rop_write_mask` and the tile banks' mask wrapper, with the reference
+model and the bench run `write_disable`), sets a 227 ps transition limit on
+both modes of both levels, and places spare-cell clusters on a 15 um grid
+at both levels (specification, section Release 1.3). The hand-off views
+come from `make handoff` on its layouts (`handoff-5`; `make handoff-check` fails on one port, see above).
 
-The hand-off views come from `make handoff` on the ECO's layout
-(`handoff-4`, `runs/handoff-4.rst`), and `make handoff-check` passes on
-them. `signoff run ... --release` gave SIGNOFF PASS for `rop_blend` (29
-checks) and for `rop_slice-eco` (31 checks, the record of `clean-4` among
-them) on the `clean-4` layouts, in the clean clone, one run at a time after
-the closing run (`blend-release-4`, `eco-release-1`). A CI dry run on a
-clean clone of 86477a9 passed in 6 min 39 s (`ci-dry-6`). What stays open is the
-top's placed utilization and the weaknesses listed above.
+## Earlier releases
 
-## Release 1.1
-
-Version 1.1 is commit c84445e (`clean-3`, `runs/clean-3.rst`, hand-off
-`handoff-3`). `git checkout c84445e` and `make signoff THREADS=8` rebuild
-it, and `make LEVEL=rop_slice finish` at any later commit rebuilds the same
-top, which is the start of the 1.2 ECO (`clean-4`). It put a clock gate in
-front of every SRAM clock pin, built the `scan_en` tree by design, and
-repaired the top's hold to the partition's 10 ps.
-
-## Release 1.0
-
-Version 1.0 is commit 7b87c97 (`clean-2`, `runs/clean-2.rst`, hand-off
-`handoff-2`). `git checkout 7b87c97` and `make signoff THREADS=8` rebuild it.
-Its limits files are those of 1.0, without the power goals of 1.1, so with
-the locked files of 1.1 beside the checkout, sign-off's lock check reports
-the difference.
+- Release 1.2 is commit 4c50bbc (`clean-4`, `runs/clean-4.rst`, hand-off
+  `handoff-4`): the channel write disable as a functional ECO on the routed
+  top of 1.1, from the patch `eco/write_disable.patch` of that commit.
+  `git checkout 4c50bbc` and `make signoff THREADS=8` rebuild 1.1, apply the
+  ECO and sign off both.
+- Release 1.1 is commit c84445e (`clean-3`, `runs/clean-3.rst`, hand-off
+  `handoff-3`), with a clock gate in front of every SRAM clock pin.
+  `git checkout c84445e` and `make signoff THREADS=8` rebuild it.
+- Release 1.0 is commit 7b87c97 (`clean-2`, `runs/clean-2.rst`, hand-off
+  `handoff-2`). `git checkout 7b87c97` and `make signoff THREADS=8` rebuild
+  it. Its limits files lack the power goals of 1.1, so with later locked
+  files beside the checkout, sign-off's lock check reports the difference.
