@@ -1077,7 +1077,15 @@ clusters                     43             62
 spare cells                  516            744
 spare area                   60.2 um2       86.8 um2
 worst row point to a cluster 15.7 um        14.9 um
+placed, functional cells     55.4%          51.8%
+placed, with spares          56.0%          52.6%
+chains, flops each           1,093 to 1,095 674
 ============================ ============== ==============
+
+The figures are those of ``clean-5`` on the placed layouts, against 54.8%
+and 50.8% in release 1.2. The top rose by one point without its spares,
+because the 227 ps limit adds repair buffers (see *SRAM input transition*),
+and it is inside the 54% +/- 3 band on functional cells for the first time.
 
 The top has more clusters than the first estimate of 35 to 40 because its
 free rows include the 4.4 um west strip beside the partitions and the
