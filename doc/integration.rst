@@ -419,8 +419,11 @@ both modes at SS and at FF, with the hand-off SDC. It failed on one port.
 In shift mode at SS the model gives ``scan_in[0]`` 7.4 ps less setup slack
 than flat timing (4,676.8 against 4,684.2 ps), over the tolerance of 5 ps.
 That chain now starts at a spare flop beside the port, behind four hold
-buffers, and the model is pessimistic there, so a chip-level timer sees
-the path tighter than it is. Every other port is within 4.2 ps (setup of
+buffers, so the flop's own scan-input setup sets the port's slack. That
+setup depends on ``scan_en``, and the model is written from the functional
+constraints, so in shift mode it is off by 9.3 ps. It is pessimistic, so a
+chip-level timer sees the path tighter than it is, and in functional mode
+the same port is within 1.9 ps. Every other port is within 4.2 ps (setup of
 ``scan_out`` at SS, model pessimistic). In 1.1 the largest difference was
 2.9 ps (``handoff-3``). The GDS has one top cell with the LEF's outline,
 and all 624 pin labels lie on their LEF pin shapes.
