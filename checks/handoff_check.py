@@ -19,6 +19,9 @@ FILES = ["gds/rop_slice.gds", "lef/rop_slice.lef", "netlist/rop_slice.v", "netli
          "spef/rop_slice.spef", "spef/rop_blend.spef", "sdc/rop_slice.func.sdc", "sdc/rop_slice.shift.sdc",
          "models/rop_blend.lef", "clock_latency.tsv", "scan_chains.tsv", "MANIFEST"]
 FILES += [f"lib/rop_slice_{corner}.lib" for corner in CORNERS] + [f"models/rop_blend_{corner}.lib" for corner in CORNERS]
+FILES += [f"lib/rop_slice_shift_{corner}.lib" for corner in CORNERS]
+# The top's model of each mode; the partition's models are functional only
+MODEL_PREFIX = {"func": "lib/rop_slice", "shift": "lib/rop_slice_shift"}
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 
 
@@ -314,7 +317,8 @@ def main():
 
     # Timing models: the corner each claims, and the pins against the abstract
     libraries = {}
-    for prefix, cell_pins in (("lib/rop_slice", set(signals)), ("models/rop_blend", None)):
+    for prefix, cell_pins in (("lib/rop_slice", set(signals)), ("lib/rop_slice_shift", set(signals)),
+                              ("models/rop_blend", None)):
         for corner, name in CORNERS.items():
             view = liberty_header(os.path.join(args.dir, f"{prefix}_{corner}.lib"))
             kit = liberty_header(args.kit_libs.replace("CORNER", name))
@@ -349,7 +353,8 @@ def main():
                     os.remove(out)
                 environment = {"HANDOFF_CHECK_VIEW": view, "HANDOFF_CHECK_CORNER": corner,
                                "HANDOFF_CHECK_DIR": args.dir, "HANDOFF_CHECK_SDC": os.path.join(args.dir, f"sdc/rop_slice.{mode}.sdc"),
-                               "HANDOFF_CHECK_WRAPPER": wrapper, "HANDOFF_CHECK_OUT": out}
+                               "HANDOFF_CHECK_WRAPPER": wrapper, "HANDOFF_CHECK_OUT": out,
+                               "HANDOFF_CHECK_LIB": os.path.join(args.dir, f"{MODEL_PREFIX[mode]}_{corner.lower()}.lib")}
                 log = os.path.join(args.work, f"{view}_{mode}_{corner}.log")
                 code, errors = run_timer(args.timer, script, environment, log)
                 if code != 0 or errors or not os.path.isfile(out):

@@ -15,7 +15,7 @@ if {$view eq "model"} {
     foreach file [concat [kit_libs $corner] $sram_libs] {
         read_liberty $file
     }
-    read_liberty $dir/lib/rop_slice_[string tolower $corner].lib
+    read_liberty $::env(HANDOFF_CHECK_LIB)
     read_verilog $::env(HANDOFF_CHECK_WRAPPER)
     link_design rop_slice_wrapper
     read_sdc $sdc_file

@@ -14,6 +14,9 @@ HANDOFF_COPIES := \
 	lib/rop_slice_ss.lib=$(HANDOFF_TOP)/rop_slice_slow.lib \
 	lib/rop_slice_tt.lib=$(HANDOFF_TOP)/rop_slice_typical.lib \
 	lib/rop_slice_ff.lib=$(HANDOFF_TOP)/rop_slice_fast.lib \
+	lib/rop_slice_shift_ss.lib=$(HANDOFF_TOP)/shift/rop_slice_shift_slow.lib \
+	lib/rop_slice_shift_tt.lib=$(HANDOFF_TOP)/shift/rop_slice_shift_typical.lib \
+	lib/rop_slice_shift_ff.lib=$(HANDOFF_TOP)/shift/rop_slice_shift_fast.lib \
 	netlist/rop_slice.v=$(HANDOFF_TOP)/final.v \
 	netlist/rop_blend.v=build/rop_blend/final.v \
 	spef/rop_slice.spef=$(HANDOFF_TOP)/final.spef \
@@ -30,10 +33,26 @@ HANDOFF_MADE := \
 	sdc/rop_slice.func.sdc=constraints/rop_slice.func.sdc \
 	sdc/rop_slice.shift.sdc=constraints/rop_slice.shift.sdc
 
+# Models of the top in shift mode, each corner in a session of its own. A
+# scan flop's setup at its scan input depends on scan_en, so a model written
+# from the functional constraints is off where a chain's first flop sets a
+# scan_in port's slack. The shift constraints drive every input, and the
+# model must not hold the driver, so that line goes from its copy.
+$(HANDOFF_TOP)/shift/views.sdc: constraints/rop_slice.shift.sdc
+	@mkdir -p $(@D)
+	{ echo 'set ::skip_port_drivers 1'; grep -v '^set_driving_cell' $<; } > $@
+
+$(HANDOFF_TOP)/shift/rop_slice_shift_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/shift/views.sdc flow/handoff_model.tcl
+	LEVEL=rop_slice BUILD_DIR=$(HANDOFF_TOP) CORNER=$(VIEW_CORNER_$*) VIEW_NAME=rop_slice_shift_$* VIEW_FILE=$@ \
+		SDC_FILE=$(HANDOFF_TOP)/shift/views.sdc $(RUN_PNR) flow/handoff_model.tcl \
+		2>&1 | tee $(@D)/model_$*.log > /dev/null || { tail -30 $(@D)/model_$*.log; exit 1; }
+
+HANDOFF_SHIFT_MODELS := $(foreach role,slow typical fast,$(HANDOFF_TOP)/shift/rop_slice_shift_$(role).lib)
+
 # The folder is written beside the old one and replaces it only when whole
 handoff:
 	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
-	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
+	$(MAKE) --no-print-directory LEVEL=rop_slice finish views $(HANDOFF_SHIFT_MODELS)
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models spares)
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
