@@ -144,7 +144,7 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-5``
+delay            number in the hand-off SDC  ``handoff-6``
 ================ =========================== ===========================================
 input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 467.6 = 1027.6 ps
 input ``-min``   0 + early arrival, FF       229.7 ps
@@ -153,7 +153,7 @@ output ``-min``  0 - late arrival, FF        -262.2 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-5`` they are
+hand-off SDC. In ``handoff-6`` they are
 ``u_dispatch.g_partition[2].pixel_data[10]`` at SS (late 467.6 ps, early
 408.2 ps) and ``u_dispatch.g_flight_partition[3].g_entry[0].entry_tag[2]``
 at FF (late 262.2 ps, early 229.7 ps). The numbers are exact for setup at SS and for
@@ -162,7 +162,7 @@ so setup at FF and hold at SS come out that far off with these numbers, and
 those two checks belong to the Liberty model. Outputs also come out tighter
 than against the reference register, because a number cannot carry the
 clock reconvergence credit that the timer gives there: up to 27.7 ps at SS
-and 18.9 ps at FF in ``handoff-5``. The credit depends on how much clock
+and 18.9 ps at FF in ``handoff-6``. The credit depends on how much clock
 path an output's register shares with the reference register, which is why
 ``scan_out`` lost up to 46.0 ps in 1.1 and 22.6 ps in 1.0
 (``runs/handoff-4.rst``). Inputs come out equal.
@@ -188,7 +188,7 @@ FF     248 ps       235 to 259 ps     231 to 278 ps    41 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-5`` on
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-6`` on
 exactly the handed-off netlists and parasitics. The SRAM column gives the
 late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
@@ -248,7 +248,7 @@ chains   flops in       ports                                   flops polarity
 
 The chains hold the spare flops too, 62 at the top and 43 in each
 partition. The hand-off lists every chain with its ports, length and
-polarity in ``build/handoff/scan_chains.tsv`` (``handoff-5``). A full load
+polarity in ``build/handoff/scan_chains.tsv`` (``handoff-6``). A full load
 takes 1,095 shift cycles, 10.95 us. Every chain was shifted through on the
 routed netlists (``make check-scan`` in ``clean-5``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
@@ -342,12 +342,10 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-5`` was built from the layouts of ``clean-5`` in the same clone,
-after that run and without remaking any stage. Its ``MANIFEST`` finds both
-levels' sign-off reports of ``clean-5`` (SIGNOFF PASS) and states that they
-cover these files. It marks the commit as modified, for the two files that
-the sign-off run had renewed in the clone (the clock latency document and
-the sign-off record), neither of which is a source of the views. Cell names
+``handoff-6`` was built from the layouts of ``clean-5`` in the same clone,
+after that run and without remaking any stage, at commit f3508f0. Its
+``MANIFEST`` finds both levels' sign-off reports of ``clean-5`` (SIGNOFF
+PASS) and states that they cover these files. Cell names
 are unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::
@@ -370,8 +368,10 @@ are unique across the partition, the top and the SRAM abstracts.
      - the flow's abstract, with its obstructions rewritten by
        ``flow/handoff_lef.py``
    * - Liberty
-     - ``lib/rop_slice_ss.lib``, ``_tt``, ``_ff``
-     - timing model at 0.63 V 100 C, 0.70 V 25 C and 0.77 V 0 C
+     - ``lib/rop_slice_ss.lib``, ``_tt``, ``_ff``, and
+       ``lib/rop_slice_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing model at 0.63 V 100 C, 0.70 V 25 C and 0.77 V 0 C, in
+       functional mode and in scan shift
      - each written by the timer in a session with that corner alone and
        without the port drivers, so that no arc holds a driving cell's
        delay
@@ -413,20 +413,20 @@ are unique across the partition, the top and the SRAM abstracts.
 Read-back
 ~~~~~~~~~
 
-In ``handoff-5`` the check timed the SS and FF Liberty models as a
-black box against both levels flat (the two netlists and SPEF files), in
-both modes at SS and at FF, with the hand-off SDC. It failed on one port.
-In shift mode at SS the model gives ``scan_in[0]`` 7.4 ps less setup slack
-than flat timing (4,676.8 against 4,684.2 ps), over the tolerance of 5 ps.
-That chain now starts at a spare flop beside the port, behind four hold
-buffers, so the flop's own scan-input setup sets the port's slack. That
-setup depends on ``scan_en``, and the model is written from the functional
-constraints, so in shift mode it is off by 9.3 ps. It is pessimistic, so a
-chip-level timer sees the path tighter than it is, and in functional mode
-the same port is within 1.9 ps. Every other port is within 4.2 ps (setup of
-``scan_out`` at SS, model pessimistic). In 1.1 the largest difference was
-2.9 ps (``handoff-3``). The GDS has one top cell with the LEF's outline,
-and all 624 pin labels lie on their LEF pin shapes.
+In ``handoff-6`` the check timed the SS and FF Liberty models as a black
+box against both levels flat (the two netlists and SPEF files), in both
+modes at SS and at FF, with the hand-off SDC and the model of that mode,
+and passed with no fault. The largest difference at any port was 4.2 ps
+(setup of ``scan_out`` at SS, model pessimistic), against a tolerance of
+5 ps. The GDS has one top cell with the LEF's outline, and all 624 pin
+labels lie on their LEF pin shapes.
+
+The first hand-off of release 1.3, ``handoff-5``, held functional models
+only, and its read-back failed at ``scan_in[0]`` in shift mode by 7.4 ps.
+Top chain 0 now starts at a spare flop beside its port, so that flop's
+setup at its scan input sets the port's slack, and that setup depends on
+``scan_en``. Use the shift models (``lib/rop_slice_shift_*.lib``) for
+timing in scan shift.
 
 Keep the SDC's derates on the model's instance. The model's setup and hold
 arcs already hold the slice's 5% on-chip variation, but its clock-to-output

@@ -149,4 +149,6 @@ What was not run or did not pass
 The DRC draws with seeds 2 and 3, the hand-off and the release runs came
 after this run, in the same clone, and are recorded in ``runs/runs.csv``
 and the README. ``make handoff-check`` failed on one port in ``handoff-5``
-(see the README). No crosstalk analysis was run.
+(``scan_in[0]`` in shift mode, the functional model 7.4 ps pessimistic) and
+passed in ``handoff-6``, once the hand-off held a model for each mode. No
+crosstalk analysis was run.

@@ -118,16 +118,6 @@ What the sign-off rests on or leaves out, and what is still weak:
   `spare_c*` in a comment and relax nothing. The floorplan check holds
   their ties and open outputs. The ECO stage cannot yet make a metal-only
   fix from them (review row S4).
-- `make handoff-check` fails on one port of `handoff-5`: in shift mode at
-  SS the Liberty model gives `scan_in[0]` 7.4 ps less setup slack than flat
-  timing (4,676.8 against 4,684.2 ps), over the check's own tolerance of
-  5 ps. The chain now starts at a spare flop beside the port, behind four
-  hold buffers, so the flop's own scan-input setup sets that port's slack.
-  That setup depends on `scan_en`, and the model is written from the
-  functional constraints (`scan_en` low), so in shift mode it is 9.3 ps
-  off, pessimistic. In functional mode the same port is within 1.9 ps, and
-  every other port within 4.2 ps in both modes. A model per mode would
-  mend it; the miss is left as it is.
 - One fault of the mask logic, a copy that compares only two index bits,
   passes every vector folder of the locked bench, since none sends a state
   word to index 4 to 14. The unit bench `make unit-mask` catches it, and
@@ -159,14 +149,18 @@ What the sign-off rests on or leaves out, and what is still weak:
 
 Version 1.3 is built from commit 174759c, the commit of the closing run
 `clean-5`. Later commits change documents, run records, pictures, the
-own-check selftest and one make rule (fdd4614, which adds the spare tables
-to the hand-off) only. It moves the write disable into the source (the
+own-check selftest and the hand-off's make rules and read-back (the spare
+tables and the shift-mode models, fdd4614 and f3508f0) only. It moves the write disable into the source (the
 top's `rop_write_mask` and the tile banks' mask wrapper, with the reference
 model and the bench run `write_disable`), sets a 227 ps transition limit on
 both modes of both levels, and places spare-cell clusters on a 15 um grid
 at both levels (specification, section Release 1.3). The hand-off views
-come from `make handoff` on its layouts (`handoff-5`), and `make
-handoff-check` fails on one port, as listed above. `signoff run ...
+come from `make handoff` on its layouts (`handoff-6`), and `make
+handoff-check` passes on them, every port within 4.2 ps of flat timing.
+The first hand-off, `handoff-5`, failed that check by 7.4 ps at
+`scan_in[0]` in shift mode, because a scan flop's setup at its scan input
+depends on `scan_en` and the top's models were written from the functional
+constraints alone. The hand-off now holds a top model for each mode. `signoff run ...
 --release` gave SIGNOFF PASS for `rop_blend` (29 checks) and `rop_slice`
 (30 checks, the record of `clean-5` among them) on the `clean-5` layouts,
 in the clean clone, one run at a time after the closing run
