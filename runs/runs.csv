@@ -162,3 +162,4 @@ ci-dry-7,both,ci,,,,,,,,f350540
 blend-release-5,rop_blend,signoff,0.0243,0,0.0093,,0,,,c83a597
 slice-release-5,rop_slice,signoff,0.1052,0,0.0068,,0,,,c83a597
 handoff-6,rop_slice,handoff,,,,,,,,f3508f0
+ci-dry-8,both,ci,,,,,,,,9b652b8

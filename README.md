@@ -165,7 +165,7 @@ constraints alone. The hand-off now holds a top model for each mode. `signoff ru
 (30 checks, the record of `clean-5` among them) on the `clean-5` layouts,
 in the clean clone, one run at a time after the closing run
 (`blend-release-5`, `slice-release-5`). A CI dry run on a clean clone of
-f350540 passed 7 steps in 7 min 30 s (`ci-dry-7`), beside the release runs.
+9b652b8 passed 7 steps in 6 min 23 s (`ci-dry-8`).
 
 ## Earlier releases
 
