@@ -235,6 +235,12 @@ unit-mask:
 	$(UNIT_MASK)/obj/rop_write_mask_tb > $(UNIT_MASK)/sim.log 2>&1; grep -h "checks,\|^BENCH" $(UNIT_MASK)/sim.log | head -5
 	@grep -q "^BENCH PASS" $(UNIT_MASK)/sim.log
 
+# No state word of the given vector folders goes to the index that CLEAR_MODE
+# takes in release 1.4
+STATE_INDEX_FOLDERS ?= $(filter-out tests/cases/vectors/state_index,$(wildcard tests/cases/vectors/*))
+check-state-indexes:
+	python3 tests/state_indexes.py --free 4 $(STATE_INDEX_FOLDERS)
+
 # Faults planted in copies of the mask logic, each run against the bench's
 # write_disable and the unit bench (about 7 minutes at -j 4)
 fault-campaign:
@@ -392,7 +398,7 @@ own-checks:
 own-checks-selftest:
 	tests/checks/selftest.sh
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups
+.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups check-state-indexes
 
 include flow/handoff.mk
 include flow/eco.mk

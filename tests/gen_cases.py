@@ -572,6 +572,116 @@ class MaskVectors(Vectors):
                                  for fmt, group, case in missing))
 
 
+# Indexes that no register decodes, and the registers a too-narrow decoder could take them for.
+# The top's copy of CTRL.format and CTRL.write_disable has a decoder of its own.
+FREE_INDEXES = range(4, 15)
+DECODERS = {"CTRL": STATE_CTRL, "CONST0": STATE_CONST0, "CONST1": STATE_CONST1, "mask copy": STATE_CTRL}
+
+
+def narrow_decoders():
+    """(register, compared bits) for every decoder that takes some free index for its register.
+    A decoder that compares bits 3 and 2 never does, since no register has either bit set."""
+    found = []
+    for register in DECODERS:
+        for bits in range(16):
+            if bits & 0b1100 != 0b1100:
+                found.append((register, bits))
+    return found
+
+
+class NarrowDecoderModel(slice_model.SliceModel):
+    """The reference model with one register's index decoder comparing only some bits, so
+    that a state word to a free index also loads that register."""
+
+    def __init__(self, register, bits):
+        self.register = register
+        self.bits = bits
+        self.stopped = None
+        super().__init__()
+
+    def reset(self):
+        super().reset()
+        self.mask_ctrl = 0
+
+    def _apply(self, kind, packet):
+        super()._apply(kind, packet)
+        if kind != slice_model.STATE:
+            return
+        index = (packet >> 64) & 0xF
+        value = packet & slice_model.MASK64
+        if index == STATE_CTRL:
+            self.mask_ctrl = value
+        if index not in FREE_INDEXES or (index ^ DECODERS[self.register]) & self.bits:
+            return
+        if self.register == "CTRL":
+            self.ctrl = value & 0x7FFFF
+        elif self.register == "CONST0":
+            self.const0 = value
+        elif self.register == "CONST1":
+            self.const1 = value
+        else:
+            self.mask_ctrl = value
+
+    # The partition's CTRL and the top's copy can differ here, so pixel writes take their mask from the copy
+    def _store(self, position, word, mask):
+        fields = isa.ctrl_fields(self.mask_ctrl)
+        super()._store(position, word, pack.write_mask(fields["format"], fields["write_disable"]))
+
+
+class ShadowedModel(slice_model.SliceModel):
+    """The reference model, feeding every packet and kill to a set of narrow-decoder models too."""
+
+    def __init__(self, shadows):
+        self.shadows = shadows
+        super().__init__()
+
+    def fragment(self, packet):
+        super().fragment(packet)
+        self.feed("fragment", packet)
+
+    def kill(self, tag, mask):
+        super().kill(tag, mask)
+        self.feed("kill", tag, mask)
+
+    def feed(self, method, *arguments):
+        for shadow in self.shadows:
+            if shadow.stopped is None:
+                try:
+                    getattr(shadow, method)(*arguments)
+                except (isa.ProgramError, slice_model.ProtocolError) as error:
+                    shadow.stopped = str(error)
+
+
+class StateIndexVectors(Vectors):
+    """A run that must show, at some resolve, every decoder that takes a free index for a register."""
+
+    def __init__(self, name, seed, programs):
+        self.shown = set()
+        self.stopped = {}
+        super().__init__(name, seed, programs)
+
+    def new_model(self):
+        return ShadowedModel([NarrowDecoderModel(register, bits) for register, bits in narrow_decoders()])
+
+    def close_segment(self):
+        for shadow in self.model.shadows:
+            key = (shadow.register, shadow.bits)
+            if shadow.stopped is not None:
+                self.stopped[key] = shadow.stopped
+            elif shadow.resolve_beats != self.model.resolve_beats:
+                self.shown.add(key)
+        super().close_segment()
+
+    def finish(self):
+        super().finish()
+        missing = [key for key in narrow_decoders() if key not in self.shown]
+        assert not missing, "%s: decoders that no resolve shows (register, bits compared): %s" % (
+            self.name, ", ".join("(%s, %s)%s" % (register, format(bits, "04b"),
+                                                 " stopped: " + self.stopped.get((register, bits), "")
+                                                 if (register, bits) in self.stopped else "")
+                                 for register, bits in missing))
+
+
 # runs
 
 
@@ -984,9 +1094,16 @@ def run_random(programs, seed):
     return vectors
 
 
-def random_traffic(vectors, seed, channel_fields=False):
+# The chunk that ends in a reset, by seed of the random runs
+RESET_CHUNKS = {3: 6, 4: 9}
+
+
+def random_traffic(vectors, seed, channel_fields=False, before_chunk=None, after_chunk=None):
     """Chunks of random quads, each followed by a tile command, a state word or a reset.
-    channel_fields: every CTRL word also draws the write disable and the logic op."""
+    channel_fields: every CTRL word also draws the write disable and the logic op.
+    before_chunk and after_chunk take the chunk number and may send in-band packets from an
+    rng of their own. after_chunk runs ahead of the chunk's closing packet, and not at all
+    when a reset closes the chunk, since that reset must meet the chunk's quads in flight."""
     rng = vectors.rng
     programs = vectors.programs
     stems = sorted(programs)
@@ -1009,8 +1126,10 @@ def random_traffic(vectors, seed, channel_fields=False):
 
     vectors.ready(READY_RANDOM, percent=rng.choice((30, 60, 90)))
     load_all()
-    reset_chunk = {3: 6, 4: 9}.get(seed)
+    reset_chunk = RESET_CHUNKS.get(seed)
     for chunk in range(14):
+        if before_chunk:
+            before_chunk(chunk)
         for index in range(rng.randrange(20, 90)):
             spread = rng.choice((256, 256, 16, 4))
             qx, qy = vectors.position(rng.randrange(spread))
@@ -1021,6 +1140,8 @@ def random_traffic(vectors, seed, channel_fields=False):
             if rng.random() < 0.15:
                 vectors.flush_kills(shuffle=True, gap=rng.randrange(3))
         action = rng.random()
+        if after_chunk and chunk != reset_chunk:
+            after_chunk(chunk)
         if chunk == reset_chunk:
             vectors.reset(low_cycles=rng.randrange(1, 8), trigger=rng.choice((TRIGGER_NOW, TRIGGER_DELAY)),
                           count=rng.randrange(20), hold=rng.random() < 0.5)
@@ -1033,6 +1154,53 @@ def random_traffic(vectors, seed, channel_fields=False):
             vectors.state(rng.choice((STATE_CONST0, STATE_CONST1)), vectors.wild_color())
         if chunk % 5 == 4:
             vectors.ready(READY_RANDOM, percent=rng.choice((20, 50, 80, 100)))
+
+
+def run_state_index(programs):
+    """The traffic of random seed 3, with state words to the free indexes at the start of each
+    chunk and a resolve at its end, so a word taken for a register changes a resolve."""
+    seed = 3
+    vectors = StateIndexVectors("state_index", 100 + seed, programs)
+    extra = random.Random(400 + seed)
+    deck = []
+
+    # The low byte is a loaded program's start, so a word taken for CTRL runs a program the model knows
+    def words(chunk):
+        if chunk == RESET_CHUNKS[seed]:
+            return
+        for _ in range(2):
+            if not deck:
+                deck.extend(FREE_INDEXES)
+                extra.shuffle(deck)
+            start = extra.choice(sorted(program.base for program in vectors.loaded.values()))
+            vectors.state(deck.pop(), extra.getrandbits(56) << 8 | start)
+
+    def resolve(chunk):
+        vectors.tile(0, rgba([half(extra.random()) for _ in range(4)]))
+
+    random_traffic(vectors, seed, before_chunk=words, after_chunk=resolve)
+
+    # No locked program reads c1, so a tail runs the constants probe with a word to each free index
+    used = {address for program in vectors.loaded.values() for address, _ in program.words}
+    base = next(address for address in range(256) if not used & {address, address + 1})
+    probe = Program("constants", asm.assemble(PROBES["constants"]), base)
+    for address, word in probe.words:
+        vectors.ucode(address, word)
+    vectors.loaded["constants"] = probe
+    vectors.state(STATE_CTRL, probe.ctrl())
+    vectors.state(STATE_CONST0, vectors.color())
+    vectors.state(STATE_CONST1, vectors.color())
+    indexes = list(FREE_INDEXES)
+    extra.shuffle(indexes)
+    for number, index in enumerate(indexes):
+        start = extra.choice(sorted(program.base for program in vectors.loaded.values()))
+        vectors.state(index, extra.getrandbits(56) << 8 | start)
+        for spot in range(8 * number, 8 * number + 8):
+            qx, qy = vectors.position(spot)
+            vectors.quad(vectors.pixels(), vectors.random_coverage(), qx, qy, vectors.random_mask(0.1))
+    vectors.tile(0)
+    vectors.finish()
+    return vectors
 
 
 def run_write_disable(programs):
@@ -1188,6 +1356,7 @@ RUNS = {
 for _seed in range(1, 5):
     RUNS["random_%d" % _seed] = (lambda seed: lambda programs: run_random(programs, seed))(_seed)
 RUNS["write_disable"] = run_write_disable
+RUNS["state_index"] = run_state_index
 
 
 def main(names):

@@ -18,7 +18,7 @@ runs=(
   "+test=programs"
   "+test=random +seed=1"
   "+test=random +seed=2"
-  "+test=random +seed=3"
+  "+test=state_index +seed=3"
   "+test=write_disable"
 )
 

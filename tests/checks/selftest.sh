@@ -82,5 +82,8 @@ case_of power_groups_good pass "POWER GROUPS PASS" check-power-groups POWER_BLOC
 case_of power_groups_unplaced fail "cannot place instance" check-power-groups POWER_BLOCK=$power/rop_blend \
     POWER_TOP=$power/rop_slice_unplaced
 
+# State-word indexes: a hand-written folder with a word to index 4 and a cut line
+case_of state_index_bad fail "STATE INDEX FAIL" check-state-indexes STATE_INDEX_FOLDERS=tests/cases/checks/state_index_bad
+
 echo "OWN CHECKS SELFTEST $([ $failures -eq 0 ] && echo PASS || echo "FAIL ($failures)")"
 [ $failures -eq 0 ]
