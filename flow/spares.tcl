@@ -1,14 +1,20 @@
-# Spare cells for metal-only fixes: one cluster near each point of a square
-# grid over the standard-cell area, fixed before global placement so that
-# placement flows around them. Every input is tied low by the cluster's own
-# tie cell and every output is left open. The flop takes the clock net and
-# scan_en as any flop does, so the tree builder hangs it on a nearby leaf and
-# scan_stitch.tcl puts it in the chain of its band.
-#
-# A cluster fills two rows, each cell at its own site: the flop, the tie,
-# inverters and buffers in one, the NANDs, NORs and complex gates in the
-# other. Settings (the level's Floorplan section): spare_pitch, spare_cells
-# as {role master} pairs, spare_tie as {role master pin}, spare_flop_role.
+# Spare cells for metal-only fixes, placed at the floorplan so that global
+# placement flows around them. The masters of a cluster are split over two
+# rows, the NAND, NOR, AOI and OAI gates in the upper one and the flop, the
+# tie cell, inverters and buffers in the lower one. The free space of every
+# row is worked out from the placed cells, the blockages and the macros with
+# their halo. A grid of spare_pitch is then centred on the core, and each grid
+# point gets a cluster at the nearest free two-row spot within half a pitch,
+# unless another cluster already stands within three quarters of a pitch. The
+# cells are placed FIRM and marked dont_touch, except the flop, whose clock
+# pin joins the net of spare_clock_port and whose scan enable joins scan_en,
+# so that the tree builder hangs it on a nearby leaf and scan_stitch.tcl
+# chains it through its open SI pin. Every other input is tied low by the
+# cluster's own tie cell, and every output is left open. The clusters are
+# listed in spares.rpt, and the script stops if a master is missing or no
+# cluster finds room. Its settings come from the level's Floorplan section:
+# spare_pitch, spare_cells as {role master} pairs, spare_tie as {role master
+# pin}, spare_flop_role, spare_clock_port and macro_halo.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
