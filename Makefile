@@ -319,6 +319,19 @@ report-scan-enable:
 	CORNERS="SS FF" SCAN_ENABLE_DB=$(BUILD)/final.odb SCAN_ENABLE_SPEF=$(BUILD)/final.spef \
 		$(RUN_PNR) checks/scan_enable_report.tcl 2>&1 | tee $(BUILD)/scan_enable.log | grep "^scan_en tree\|^FAIL\|^Error"
 
+# Flat timing with every coupling capacitance counted twice for setup at SS
+# and not at all for hold at FF, beside the nominal figures. A report for the
+# hand-off, not a check: it fails only when it cannot run.
+COUPLING_OUT ?= $(CHECKS_DIR)/coupling
+report-coupling: THREADS = 4
+report-coupling:
+	@mkdir -p $(COUPLING_OUT)
+	@status=0; for run in func_SS func_FF shift_SS shift_FF; do \
+		FLAT_OUT=$(COUPLING_OUT) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} $(RUN_PNR) checks/coupling.tcl \
+			> $(COUPLING_OUT)/coupling_$$run.log 2>&1 || status=1; \
+		grep -h "^FAIL\|^COUPLING" $(COUPLING_OUT)/coupling_$$run.log || status=1; \
+	done; exit $$status
+
 # Slew of every SRAM input pin of the slice at SS, by group and pin kind
 check-sram-slew:
 	@mkdir -p $(FLAT_OUT)
@@ -398,7 +411,7 @@ own-checks:
 own-checks-selftest:
 	tests/checks/selftest.sh
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups check-state-indexes
+.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups check-state-indexes report-coupling
 
 include flow/handoff.mk
 include flow/eco.mk

@@ -82,6 +82,9 @@ case_of power_groups_good pass "POWER GROUPS PASS" check-power-groups POWER_BLOC
 case_of power_groups_unplaced fail "cannot place instance" check-power-groups POWER_BLOCK=$power/rop_blend \
     POWER_TOP=$power/rop_slice_unplaced
 
+# Coupling bound: the stand-in's parasitics hold no coupling capacitance
+case_of coupling_none fail "holds no coupling capacitance" report-coupling "${good[@]}" COUPLING_OUT=$out/coupling_none
+
 # State-word indexes: a hand-written folder with a word to index 4 and a cut line
 case_of state_index_bad fail "STATE INDEX FAIL" check-state-indexes STATE_INDEX_FOLDERS=tests/cases/checks/state_index_bad
 
