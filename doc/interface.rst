@@ -317,19 +317,22 @@ before it (through r7), so D = 1 and the credit rises at edge 26.
 Blend state
 -----------
 
-Written by state words, read by every pixel issued after the write.
+Written by state words. ``CTRL`` and the constants are read by every pixel
+issued after the write, and ``CLEAR_MODE`` by every clear write made after it.
 
-===== ======= ====================================================================
-index name    fields
-===== ======= ====================================================================
-0     CTRL    ``[7:0]`` program start, ``[9:8]`` format, ``[10]`` logic op enable, ``[14:11]`` logic op,
-              ``[18:15]`` write disable (R, G, B, A), from release 1.2
-1     CONST0  four FP16 channels, R in ``[15:0]``
-2     CONST1  four FP16 channels
-===== ======= ====================================================================
+===== ========== ====================================================================
+index name       fields
+===== ========== ====================================================================
+0     CTRL       ``[7:0]`` program start, ``[9:8]`` format, ``[10]`` logic op enable, ``[14:11]`` logic op,
+                 ``[18:15]`` write disable (R, G, B, A), from release 1.2
+1     CONST0     four FP16 channels, R in ``[15:0]``
+2     CONST1     four FP16 channels
+4     CLEAR_MODE ``[0]`` keep_disabled, from release 1.4, see `Masked clear`_
+===== ========== ====================================================================
 
-Other indexes are ignored. Formats: 0 FP16, 1 UNORM8, 2 UNORM10, 3 is
-treated as FP16.
+Other indexes are ignored. ``CLEAR_MODE`` is held at the top alone, and the
+partitions ignore index 4 like any other free index. Formats: 0 FP16,
+1 UNORM8, 2 UNORM10, 3 is treated as FP16.
 
 Stored word formats:
 
@@ -388,9 +391,33 @@ to which bits are kept. For example, UNORM10 with G and A disabled
 bits 19:10 and 31:30.
 
 A clear write (the clear after each resolve beat, and a clear without
-output) ignores the field and writes the whole word with the clear color. A
-pixel whose write is suppressed writes nothing, as before. The retire edges,
-the tile slots and the rate do not change.
+output) ignores the field and writes the whole word with the clear color,
+unless ``CLEAR_MODE`` asks it to keep the disabled channels (see `Masked
+clear`_). A pixel whose write is suppressed writes nothing, as before. The
+retire edges, the tile slots and the rate do not change.
+
+Masked clear
+~~~~~~~~~~~~
+
+From release 1.4, bit 0 of ``CLEAR_MODE`` (``keep_disabled``, state index 4)
+applies the channel write mask to clears as well. Its reset value is 0, and
+while it is 0 every clear write stores the whole clear color, as in release
+1.3. While it is 1, every clear write (the clear after each resolve beat, and
+a clear without output) stores the clear color only in the bits of enabled
+channels, under the format in force, exactly as a partition write does. The
+bits of disabled channels keep their stored value. For the UNORM formats,
+bits 63:32 belong to no channel and take bits 63:32 of the clear color. Bits
+63:1 of the state word are ignored.
+
+For example, take UNORM8 with B disabled (``CTRL[18:15]`` = 4'b0100) and
+``CLEAR_MODE`` at 1. A clear to 0x1122334455667788 over a stored word
+0x00000000AABBCCDD writes bits 15:0 and 63:24 and keeps bits 23:16, so the
+word becomes 0x1122334455BB7788.
+
+The word is applied as every state word is, after the quads ahead of it have
+retired and any running resolve or clear has made its last write, so it never
+changes during a clear. The reset clear runs with ``CLEAR_MODE`` and ``CTRL``
+at their reset values, so it writes every bit.
 
 Instruction word
 ~~~~~~~~~~~~~~~~
@@ -538,7 +565,20 @@ state word that changes ``CTRL[18:15]`` between  the older quad is written under
 two quads at one position                        the younger under the new one, since the state word
                                                  waits until the older quad has retired
 resolve while ``CTRL[18:15]`` is set             the beats carry the stored words, and each clear
-                                                 write stores the whole clear color
+                                                 write stores the whole clear color. From release
+                                                 1.4, with ``CLEAR_MODE`` at 1, it stores only the
+                                                 bits of enabled channels (and bits 63:32 in the
+                                                 UNORM formats)
 reset while ``CTRL[18:15]`` is set               the field returns to 0, so the first quad after the
                                                  restart writes every channel
+``CLEAR_MODE`` word between resolve and clear    release 1.4: the word waits for the resolve's last
+                                                 clear write, so every clear of that resolve uses
+                                                 the old value and the clear after the word the new
+                                                 one
+reset while ``CLEAR_MODE`` is 1                  release 1.4: the register returns to 0 together
+                                                 with ``CTRL[18:15]``, and the reset clear writes
+                                                 every bit
+first clear after a reset                        release 1.4: ``CLEAR_MODE`` stays 0 until a state
+                                                 word sets it, so this clear writes the whole word
+                                                 even after a ``CTRL`` word has disabled a channel
 ================================================ =====================================================
