@@ -34,6 +34,8 @@ proc load_design {from} {
     if {[file extension $from] eq ".v"} {
         read_verilog $from
         link_design $level
+    } elseif {[file extension $from] eq ".def"} {
+        read_def $from
     } else {
         read_db $from
     }
