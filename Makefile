@@ -250,7 +250,8 @@ model:
 	$(MAKE) -C model/murphi
 
 # Both levels to GDS and through sign-off, the partition first, then the
-# own checks on the final slice. Each step runs even when an earlier sign-off
+# metal-only ECO of release 1.4 on the routed top, its sign-off and the own
+# checks on the final slice. Each step runs even when an earlier sign-off
 # fails, and the target fails if any does. SIGNOFF_ARGS=--record also renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -259,7 +260,9 @@ signoff:
 	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) LEVEL=rop_slice finish || exit 1; \
 	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) metal || exit 1; \
+	signoff run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
 	exit $$status
 
 FORCE:
@@ -415,3 +418,4 @@ own-checks-selftest:
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/metal.mk

@@ -659,7 +659,7 @@ def check_spare_clusters(report, design, masters, level, clusters):
                 + (f": {len(problems)} faults, " + "; ".join(problems[:4]) if problems else ", every cluster complete"))
 
 
-def check_spare_nets(report, design, masters, clusters):
+def check_spare_nets(report, design, masters, clusters, used=()):
     nets = pin_nets(design)
     drivers = {}
     for net, connections in design.nets.items():
@@ -698,11 +698,13 @@ def check_spare_nets(report, design, masters, clusters):
     problems = []
     tied = 0
     chained = 0
+    spares = {name for roles in clusters.values() for name in roles.values()}
+    problems += [f"{name} is no spare" for name in sorted(set(used) - spares)]
     for number, roles in sorted(clusters.items()):
         tie_net = tie_net_of(design, masters, nets, number, roles)
         for role, name in sorted(roles.items()):
             master = masters[design.components[name]["master"]]
-            if role == SPARE_TIE_ROLE:
+            if role == SPARE_TIE_ROLE or name in used:
                 continue
             for pin in signal_pins(master, "INPUT"):
                 on = nets.get((name, pin), [])
@@ -723,6 +725,7 @@ def check_spare_nets(report, design, masters, clusters):
                 problems.append(f"{name}/{pin} drives {' '.join(on)}")
     report.item("spare_nets", not problems,
                 f"{tied} inputs tied, {chained} flop outputs on a scan path"
+                + (f", {len(used)} used by an ECO left out" if used else "")
                 + (f"; {len(problems)} pins wrong: {'; '.join(problems[:4])}" if problems else ", other outputs open"))
 
 
@@ -829,6 +832,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="default build/LEVEL/place.def")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a partition's abstract")
     parser.add_argument("--settings", help="JSON of settings to use in place of the flow's Tcl")
+    parser.add_argument("--used-spares", nargs="*", default=[], help="spares that an ECO has put to use")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -868,7 +872,7 @@ def main():
     clusters = spare_clusters(design)
     check_spare_clusters(report, design, masters, args.level, clusters)
     check_spare_reach(report, design, masters, clusters, settings)
-    check_spare_nets(report, design, masters, clusters)
+    check_spare_nets(report, design, masters, clusters, args.used_spares)
     print(f"{'FLOORPLAN CHECK PASS' if not report.failed else 'FLOORPLAN CHECK FAIL'} {args.level}")
     return 1 if report.failed else 0
 
