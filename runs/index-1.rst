@@ -68,6 +68,11 @@ run                          resolves  beats     cycles
 ``state_index +seed=3``      14        3,584     9,385
 ============================ ========= ========= ===========
 
+Since run ``mutants-3``, the state_index folder also ends with the tests for
+two survivors of the top's second mutant draw (``mutants-2``). The run now
+has 1,353 ops instead of 1,084, and 16 resolves in 11,766 cycles, and its
+first 14 resolves are unchanged.
+
 Results
 -------
 

@@ -97,11 +97,84 @@ On a scratch copy of ``random_3`` with both appended, as they would close the
 ``state_index`` run (``build/h3/vectors``, ``+test=random +seed=3``), the
 original RTL passes, mutants 2 and 31 fail as above, and mutant 27 passes.
 
+The tests in the bench
+----------------------
+
+``run_state_index`` in ``tests/gen_cases.py`` now calls both functions after
+its tail and the tail's resolve, just before ``finish()``. Both keep their
+default tile positions (0 to 31 and 64 to 127), and the tail's resolve leaves
+nothing outstanding, as ``second_partition_orders`` needs. The first 14 resolves
+and every op before the tail's resolve stay as they were. Only the segment
+word (now 16 resolves) and the end op change, and the narrow-decoder self-check
+of the generator still sees all 48 decoders at a resolve. Regenerating every
+run into a scratch copy gives the other 13 folders byte for byte, and
+``python3 tests/state_indexes.py --free 4`` on the 13 locked folders still
+prints ``STATE INDEX PASS: index 4 free in 13 files``.
+
+============================ ======== ========= ======= ===========
+run                          ops      resolves  beats   cycles
+============================ ======== ========= ======= ===========
+``state_index`` before       1,084    14        3,584   9,385
+``state_index`` with tests   1,353    16        4,096   11,766
+============================ ======== ========= ======= ===========
+
+Both draws were then repeated on the working tree (run ``mutants-3``, in
+``build/h6``), together with the function checks of both levels. The
+netlists are those of the 1.3 build and were not rebuilt::
+
+    signoff run signoff/rop_slice.toml --only lock,design,bench,coverage -j 4 --out build/h6/slice
+    signoff run signoff/rop_slice.toml --only mutants --seed 2 -j 4 --out build/h6/mutants2
+    signoff run signoff/rop_slice.toml --only mutants -j 4 --out build/h6/mutants1
+    signoff run signoff/rop_blend.toml --only lock,design,bench,gatesim -j 4 --out build/h6/blend
+    signoff run signoff/rop_slice.toml --only gatesim -j 4 --out build/h6/gates
+
+The second draw now catches mutants 2 and 31, both in
+``test=state_index,seed=3``, and only mutant 27 survives::
+
+    PASS  mutants      2 of 2 items passed, 233 s
+    all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    note: survivor 27 (all): rtl/blend/blend_thread.sv:417: u_blend_nw.u_thread.flight_write[0] stuck at 1 ...
+
+The default draw is unchanged, with the same survivors 5, 6 and 20 as in
+``verif13-1``::
+
+    PASS  mutants      2 of 2 items passed, 296 s
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+=================== ============== ============== ==========================
+draw                before         ``mutants-3``  survivors in ``mutants-3``
+=================== ============== ============== ==========================
+second (seed 2)     27 of 30       29 of 30       27
+                    20 of 20       20 of 20
+default             27 of 30       27 of 30       5, 6, 20
+                    20 of 20       20 of 20
+=================== ============== ============== ==========================
+
+The figures before are those of ``mutants-2`` for the second draw and of
+``verif13-1`` for the default one. The function checks all pass:
+
+========= ====== ====== ========== ==================== ====================
+level     lock   design bench      coverage             gatesim
+========= ====== ====== ========== ==================== ====================
+rop_slice pass   pass   15 of 15   877 of 877 lines,    24 of 24, 116 s
+                                   358 of 358 branches
+rop_blend pass   pass   15 of 15   not run              24 of 24, 167 s
+========= ====== ====== ========== ==================== ====================
+
+The twelve runs take 2.6 s of simulation together (``rtl_simulation_s``
+2.591), well inside the 40 s budget, and the bench check took 44 s with
+the build. Its figures are unchanged (``bench_cycles=3631``, quad rate 100,
+latency 13). On the routed top the state_index run now takes 3.4 to 3.7 s
+a start in gate simulation.
+
 What was not done
 -----------------
 
-The stimulus is not yet in ``tests/gen_cases.py`` or in any committed vector
-folder, so the sign-off draw has not been repeated with it. The scratch mutants
-were written by hand from the draw's descriptions and its mutated netlist,
-not taken from the draw itself. No formal proof was written, because none of
-the three survivors is equivalent.
+Mutant 27 still survives, for the reason given above. The partition's own
+mutant check (``signoff/rop_blend.toml``) was not run with either draw, and
+neither were equivalence, the four-state simulation or any layout and timing
+check. The scratch mutants of ``build/h3`` were not run again, since the draw
+itself now catches mutants 2 and 31. No formal proof was written, because
+none of the three survivors is equivalent.

@@ -20,6 +20,8 @@ from rop_model import pack  # noqa: E402
 from rop_model import slice as slice_model  # noqa: E402
 from rop_model import timing  # noqa: E402
 
+import mutant_cases  # noqa: E402
+
 CASES = ROOT / "tests" / "cases"
 VECTORS = CASES / "vectors"
 PROGRAMS = CASES / "programs"
@@ -1199,6 +1201,10 @@ def run_state_index(programs):
             qx, qy = vectors.position(spot)
             vectors.quad(vectors.pixels(), vectors.random_coverage(), qx, qy, vectors.random_mask(0.1))
     vectors.tile(0)
+
+    # Mutant tests
+    mutant_cases.fma_cancellation(vectors)
+    mutant_cases.second_partition_orders(vectors)
     vectors.finish()
     return vectors
 
