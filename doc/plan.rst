@@ -1116,6 +1116,121 @@ cannot make a metal-only fix as it stands. The next ECO gives it a mode
 that only rewires named spares, with ``base_layers`` in its frozen table
 (review row S4).
 
+Release 1.4
+-----------
+
+Release 1.4 is the first fix made in metal alone on the 1.3 build. A state
+register ``CLEAR_MODE`` makes a clear honour the channel write disable, as
+the graphics APIs' channel write mask does for a clear. The base layers,
+every cell and its place, the partitions, the pins and the clock tree stay
+those of 1.3, and only M1 to M4 with V1 to V3 change, so the fix needs seven
+new masks. The interface describes the register and the clear rule.
+
+CLEAR_MODE index
+~~~~~~~~~~~~~~~~
+
+The register stores one bit, ``keep_disabled``, at state index 4. Neither
+the partitions nor the locked vectors can change in 1.4, so two things were
+shown on the 1.3 design before the index was fixed (``runs/index-1.rst``).
+No locked vector sends a state word to index 4 (``make
+check-state-indexes``), and every state decoder of both 1.3 netlists
+compares all four index bits, so a word to index 4 changes no register. The
+bench run ``state_index`` sends random words to indexes 4 to 14 between
+random quads and passes on the RTL and on both levels' netlists. It now
+runs in place of random seed 3, whose traffic it repeats, and it also holds
+the tests for two mutants of a second draw (``runs/mutants-2.rst``).
+
+The fix on spares
+~~~~~~~~~~~~~~~~~
+
+The fix is a hand-written delta on the 1.3 netlist (``eco/clear_mode.toml``),
+not a comparison of the 1.3 netlist with a fresh synthesis, which would
+return the whole nine-group mask decode. The spare flop has no reset or
+enable and only a ``QN`` output, so its ``D`` carries both and it stores
+the inverse of ``keep_disabled``. The clear term is built from
+``clear_valid`` itself, which an OR2x6 drives past the mask cones, and not
+from its inverse, which reaches the spine over 16 um of M5 and M6 and cost
+76 ps more in a first try.
+
+============= ====== ====================================================
+gate          spare  function
+============= ====== ====================================================
+index_low     NAND2  index bits 1:0 both zero
+index_high    NAND2  index bit 3 zero and ``state_apply``
+index_match   NOR2   both of the above
+load          NOR2   with index bit 2 set: the word is for index 4
+load_n        INV    its inverse (two INV, with ``index_match_n``)
+next          OAI22  ``load ? value[0] : keep_disabled`` from the inverted
+                     value and state
+next_reset    NAND2  with reset: the flop's ``D``
+keep          SDFHx1 ``QN`` is ``keep_disabled``; clock leaf and chain
+                     place unchanged
+keep_n        INV    ``!keep_disabled``
+clear_n       NAND2  ``!(clear_valid & !keep_disabled)``, to the one cone
+                     that took ``clear_valid`` inverted
+clear         INV    the clear term
+clear_buffer  BUFx4f the clear term onto the ten pins of the other eight
+                     cones
+============= ====== ====================================================
+
+Each gate takes the free spare of its master nearest to the nets it joins,
+found by query: the decode and mux go to cluster c31 at (138.7, 93.2) um
+beside the state word's registers, and the flop and the clear gates to
+c19 at (138.7, 78.0) um beside the mask cones. The mux is an OAI22 rather
+than the AOI22 of the first plan because the router found no clean way
+into all four inputs of c31's AOI22 once the taps were in.
+
+Twelve nets are new. Nine nets of 1.3 are tapped (four state index bits,
+value bit 0, ``state_apply``, the reset, ``clear_valid`` and the spare
+flop's ``QN``), and four lose loads: ``clear_valid`` its ten cone pins, its
+inverse the two pins of the ninth cone, and the two clusters' tie nets
+the spare inputs now in use. That is 24 nets against the plan's about 20,
+and the configuration's ceiling of 40 is twice the plan's figure.
+
+Layers
+~~~~~~
+
+The router rebuilds and moves neighbouring wires when it runs on a whole
+database, so the stage never does. It reads the rebuilt 1.3 top and first
+compares it with the committed digest of the 1.3 build
+(``eco/rop_slice_1.3.digest.json``, written by ``flow/base_digest.py``: a
+hash per GDS layer, the placements and pins, the spares and the tapped
+nets), and stops on any difference. The digest was recorded from a fresh
+rebuild of commit 174759c whose sign-off figures equal ``clean-5``'s, and
+``clean-5``'s own build and a third build compare equal to it.
+
+A removed load is cut at its pin, and the wire that then serves nothing is
+taken back up to its junction, on M4 at most. Wire above M4 stays, so the
+inverse of ``clear_valid`` keeps a dead stub of M5 and M6 where it used to
+reach the ninth cone. A new load on an old net gets a stub from a piece of
+that net's M2 or M3 wire (its anchor), and pins that move to a new net keep
+their old pin access. Each tap, and then the new nets, is routed in a
+scratch window around the fix that holds every other wire as a blockage,
+on M2 to M4, and a tap whose stage leaves a router violation is routed
+again from its next anchor. The routed wire is spliced into the 1.3 DEF.
+The stage lists each touched net's layers at its taps and cuts and stops if
+one needs V4 or above.
+
+Timing
+~~~~~~
+
+No cell can be added or resized, so timing is closed by the choice of
+spares and wiring. The clear term adds a NAND2, an INV and a BUFx4f to the
+tile banks' mask paths, which take the clear at most 1.25 ns after the
+resolve's last beat register.
+
+=================================== ========== ==========
+figure                              1.3        1.4
+=================================== ========== ==========
+mask paths, worst setup at SS       +160.6 ps  +74.7 ps
+top, worst setup at SS              +97.0 ps   +74.7 ps
+new paths, worst hold at FF                    +20.8 ps
+worst SRAM input slew at SS         129.7 ps   129.8 ps
+=================================== ========== ==========
+
+These are the stage's own figures on the flow's extraction; sign-off's are
+in ``runs/clean-6.rst``. The top's hold margin is 10 ps.
+
 Verification
 ------------
 

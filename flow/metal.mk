@@ -110,8 +110,10 @@ $(METAL_BUILD)/synth.v: $(METAL_BUILD)/synth.stamp
 		$(RUN_SYNTH) $(call METAL_LOG,synth)
 	@$(SYNTH_SUMMARY) $(METAL_BUILD)/synth.results.rpt
 
-# The ECO's layout alone, on starts already built (the faults' builds)
+# The ECO's layout alone, on starts already built, and its routed DEF alone
+# (the faults' builds)
 metal-layout: $(METAL_BUILD)/final.gds
+metal-def: $(METAL_BUILD)/final.def
 
 # The start's layouts come first, through the levels' own rules
 metal:
@@ -136,4 +138,4 @@ metal-own-checks:
 	python3 checks/floorplan_check.py rop_slice --def $(METAL_BUILD)/final.def \
 		--used-spares $$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_BUILD)/eco.json'))['spares']))")
 
-.PHONY: metal metal-views metal-layout metal-start-check metal-bench metal-signoff metal-own-checks
+.PHONY: metal metal-views metal-layout metal-def metal-start-check metal-bench metal-signoff metal-own-checks

@@ -38,19 +38,22 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
-# Faults in the ECO's own mapping: each is a wrong line of the delta, and the
-# bench on the ECO netlist must catch it
+# Faults in the ECO's own mapping: each is a wrong line of the delta, routed
+# as the stage routes it, and the bench on the ECO netlist must catch it
 [[fault]]
 patch = "tests/faults/metal/wrong_tap.patch"
-build = "make metal-layout"
+build = "make metal-def"
+needs = ["build/rop_slice/final.def", "build/rop_slice/final.gds", "build/rop_slice_metal/synth.v"]
 fails = "gatesim"
 
 [[fault]]
 patch = "tests/faults/metal/reset_left_out.patch"
-build = "make metal-layout"
+build = "make metal-def"
+needs = ["build/rop_slice/final.def", "build/rop_slice/final.gds", "build/rop_slice_metal/synth.v"]
 fails = "gatesim"
 
 [[fault]]
 patch = "tests/faults/metal/keep_inverted.patch"
-build = "make metal-layout"
+build = "make metal-def"
+needs = ["build/rop_slice/final.def", "build/rop_slice/final.gds", "build/rop_slice_metal/synth.v"]
 fails = "gatesim"
