@@ -31,7 +31,7 @@ HANDOFF_COPIES := \
 	spares/rop_blend.txt=build/rop_blend/spares.rpt
 # Files made from build files or sources
 HANDOFF_MADE := \
-	lef/rop_slice.lef=$(HANDOFF_TOP)/rop_slice.lef \
+	lef/rop_slice.lef=$(HANDOFF_BASE)/rop_slice.lef \
 	sdc/rop_slice.func.sdc=constraints/rop_slice.func.sdc \
 	sdc/rop_slice.shift.sdc=constraints/rop_slice.shift.sdc
 
@@ -62,10 +62,15 @@ handoff:
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
 
 # Abstract
-	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_TOP)/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
-	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_BASE)/rop_slice.lef --out $(HANDOFF_WORK)/rop_slice_base.lef
-	cmp $(HANDOFF_NEW)/lef/rop_slice.lef $(HANDOFF_WORK)/rop_slice_base.lef
-	@echo "abstract equal to the base-layer build's"
+# A metal-only fix leaves the abstract as it was: the base build's goes out,
+# once the ECO's own has been seen to hold the same statements. Their order
+# differs, as the supply pins come first from a database read from DEF.
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_BASE)/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_TOP)/rop_slice.lef --out $(HANDOFF_WORK)/rop_slice_eco.lef
+	sort $(HANDOFF_NEW)/lef/rop_slice.lef > $(HANDOFF_WORK)/rop_slice_base.sorted
+	sort $(HANDOFF_WORK)/rop_slice_eco.lef > $(HANDOFF_WORK)/rop_slice_eco.sorted
+	cmp $(HANDOFF_WORK)/rop_slice_base.sorted $(HANDOFF_WORK)/rop_slice_eco.sorted
+	@echo "abstract of the ECO's layout holds the base build's statements"
 
 # Masks that the metal-only fix changes, against the digest of the base build
 	$(PYTHON_EXE) flow/base_digest.py masks --gds $(HANDOFF_TOP)/final.gds --digest $(METAL_DIGEST) \
