@@ -101,6 +101,14 @@ $(METAL_BUILD)/spares.rpt: $(METAL_BUILD)/final.def $(METAL_START)/spares.rpt
 metal-views: $(foreach role,slow typical fast,$(METAL_BUILD)/rop_slice_$(role).lib) $(METAL_BUILD)/rop_slice.lef \
 	$(METAL_BUILD)/spares.rpt
 
+# Picture of the fix: M1 to M4 around it, metal added in red and removed in
+# blue against the start
+METAL_PICTURE_BOX ?= 129 76 145 97
+doc/images/rop_slice_metal_fix.png: $(METAL_BUILD)/final.gds flow/metal_picture.py
+	$(PYTHON_EXE) flow/metal_picture.py --base $(METAL_START)/final.gds --eco $< --box $(METAL_PICTURE_BOX) --out $@
+
+metal-picture: doc/images/rop_slice_metal_fix.png
+
 # The patched RTL, synthesized as the top is: the reference of equivalence
 $(METAL_BUILD)/synth.v: $(METAL_BUILD)/synth.stamp
 	$(MAKE) --no-print-directory eco-src ECO_PATCH=$(METAL_PATCH) ECO_CONFIG=$(METAL_CONFIG) ECO_PINS=none
@@ -138,4 +146,4 @@ metal-own-checks:
 	python3 checks/floorplan_check.py rop_slice --def $(METAL_BUILD)/final.def \
 		--used-spares $$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_BUILD)/eco.json'))['spares']))")
 
-.PHONY: metal metal-views metal-layout metal-def metal-start-check metal-bench metal-signoff metal-own-checks
+.PHONY: metal metal-picture metal-views metal-layout metal-def metal-start-check metal-bench metal-signoff metal-own-checks
