@@ -163,3 +163,11 @@ blend-release-5,rop_blend,signoff,0.0243,0,0.0093,,0,,,c83a597
 slice-release-5,rop_slice,signoff,0.1052,0,0.0068,,0,,,c83a597
 handoff-6,rop_slice,handoff,,,,,,,,f3508f0
 ci-dry-8,both,ci,,,,,,,,9b652b8
+index-1,both,bench,,,,,,,,ef97a05
+setup13-1,rop_blend,analysis,0.0243,,,,,,,174759c
+mutants-2,rop_slice,mutants,,,,,,,,ef97a05
+mutants-3,rop_slice,mutants,,,,,,,,446f1f0
+coupling-1,both,flat,-0.0129,,-0.0163,,,,,ef97a05
+metal-1,rop_slice,eco,0.0747,,0.0066,,,,,ee78dad
+metal-signoff-1,rop_slice,signoff,0.0902,0,0.0068,,0,,,d7a0ad5
+ci-dry-9,both,ci,,,,,,,,ea9c41d
