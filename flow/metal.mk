@@ -103,7 +103,7 @@ metal-views: $(foreach role,slow typical fast,$(METAL_BUILD)/rop_slice_$(role).l
 
 # Picture of the fix: M1 to M4 around it, metal added in red and removed in
 # blue against the start
-METAL_PICTURE_BOX ?= 129 76 145 97
+METAL_PICTURE_BOX ?= 128 76 150 97
 doc/images/rop_slice_metal_fix.png: $(METAL_BUILD)/final.gds flow/metal_picture.py
 	$(PYTHON_EXE) flow/metal_picture.py --base $(METAL_START)/final.gds --eco $< --box $(METAL_PICTURE_BOX) --out $@
 

@@ -50,3 +50,20 @@ rop_slice-eco,setup_slack_ns,0.117432
 rop_slice-eco,synth_cells,14107
 rop_slice-eco,timed_endpoints,21068
 rop_slice-eco,wire_length_um,372097
+rop_slice-metal,bench_cycles,3631
+rop_slice-metal,bench_quad_latency_cycles,13
+rop_slice-metal,bench_quad_rate_pct,100
+rop_slice-metal,bench_rate_n2_pct,99.88
+rop_slice-metal,bench_rate_n3_pct,99.53
+rop_slice-metal,cell_area_um2,3212.43
+rop_slice-metal,core_area_um2,51359.5
+rop_slice-metal,die_area_um2,52363.8
+rop_slice-metal,excepted_endpoints,0
+rop_slice-metal,exceptions,2
+rop_slice-metal,hold_slack_ns,0.006821
+rop_slice-metal,period_ns,1.25
+rop_slice-metal,power_mw,105.67
+rop_slice-metal,setup_slack_ns,0.090155
+rop_slice-metal,synth_cells,14485
+rop_slice-metal,timed_endpoints,21194
+rop_slice-metal,wire_length_um,374798
