@@ -12,7 +12,8 @@ plan's change for release 1.1, the SRAM clock gating, and rows D10 to D13
 from the runs of that release up to its closing run (``clean-3``). Rows E1
 and E2 came from the review of the release 1.2 ECO, and rows D14 to D17
 from its runs. Rows S1 to S4 came from the review of the plan for release
-1.3, the base-layer re-spin. Bench
+1.3, the base-layer re-spin, and rows M1 to M5 from the review of the plan
+for release 1.4, the masked clear made in metal alone. Bench
 runs are named by their plusargs. A test or run that does not exist yet is
 marked so.
 
@@ -543,8 +544,60 @@ marked so.
        and adds no cell, and its configuration keeps ``base_layers`` in
        ``[frozen]``. Release 1.3 claims no metal-only readiness beyond
        placing the spares.
-     - the next ECO's frozen check with ``base_layers`` (not run yet)
-     - open
+     - ``rop_slice-metal``'s frozen check with ``base_layers`` and V4 and up, and goals of no cell added, removed, moved or resized (``clean-6``)
+     - fixed
+   * - M1
+     - The base layers were checked against a rebuild, not against the 1.3
+       build. If a rebuild differed from ``clean-5`` by one repair buffer or
+       filler, the taps (repair buffers' output nets, found by name) could be
+       other nets in other places, every check would pass against the
+       rebuild, and the M1 to M4 masks would open or short against the 1.3
+       wafers.
+     - high
+     - A committed digest of the 1.3 base with its generator: a hash per
+       GDS layer, the placements and pins, and the spares' and taps' names
+       and places, from a fresh rebuild of 174759c with ``clean-5``'s
+       figures, compared equal with ``clean-5``'s build and a third. The ECO
+       stage stops on any difference, and the mask list is taken against it.
+     - ``make metal-start-check``, seen to stop on a start with one cell moved (``metal-1``); the comparison passed in ``clean-6``, whose masks list is M1 to M4 with V1 to V3
+     - fixed
+   * - M2
+     - A patch found against a fresh synthesis is the whole mask decode,
+       which grows on spare masters and needs nine buffers.
+     - medium
+     - A hand-written delta on the 1.3 netlist (``eco/clear_mode.toml``):
+       the flop's input logic, the clear term through a spare BUFx4f, and
+       the ten pins where ``clear_valid`` entered the cones moved onto it,
+       plus the two where its inverse entered the ninth. Equivalence with
+       the patched RTL's synthesis proves it.
+     - sign-off ``equiv`` and ``frozen`` on ``rop_slice-metal`` (``clean-6``: 13 spares, 12 new nets, 24 nets rerouted, no cell added, removed, moved or resized), the spares table in ``runs/clean-6.rst``
+     - fixed
+   * - M3
+     - Routing the touched nets whole rips up wiring on the frozen layers.
+     - medium
+     - Old wiring is held. Taps get stubs from M2 or M3 pieces of their
+       net, cuts go no higher than M4, and the stage lists each touched
+       net's layers and stops if one needs V4 or above. Each stage is routed
+       in a scratch window with every other wire blocked.
+     - sign-off ``frozen`` with layers V4 and up (``clean-6``: 0 changes); ``layers.rpt`` of the stage
+     - fixed
+   * - M4
+     - A missing reset on the new flop is hidden by the write disable's own
+       reset.
+     - medium
+     - ``masked_clear`` sets ``CLEAR_MODE``, resets in mid-traffic, disables
+       one channel and resolves, and its clears must write that channel.
+     - ``+test=masked_clear`` on the patched RTL and the ECO netlist; the planted fault ``reset_left_out`` fails gate-level simulation (sign-off ``faults``, ``clean-6``)
+     - fixed
+   * - M5
+     - Index 4 was checked against the vectors, not against the 1.3
+       decoders.
+     - low
+     - ``make check-state-indexes`` on the locked vectors, the decoders read
+       in both 1.3 netlists, and ``+test=state_index`` on the 1.3 RTL and
+       both levels' netlists. Index 4 passes both and is kept.
+     - ``runs/index-1.rst``
+     - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses
 its 810 ps output budget because the flops are clocked about 350 ps after the

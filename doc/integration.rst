@@ -12,22 +12,54 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-Release 1.3 of the slice is signed off. In its closing run ``clean-5``, a
-rebuild from a clean checkout of commit 174759c, sign-off passed the
-partition on 28 checks and the top on 29, and every own check passed.
-Every figure below names the run that made it. Figures named ``clean-3``,
-``clean-4`` or an earlier hand-off were measured on earlier layouts and are
-kept where this release did not measure them again.
+Release 1.4 of the slice is signed off. In its closing run ``clean-6``, a
+rebuild from a clean checkout of commit ea9c41d, sign-off passed the
+partition on 28 checks, the 1.3 top on 29 and the top with the metal-only
+fix (``rop_slice-metal``) on 31, and every own check passed on the fixed
+slice. Every figure below names the run that made it. Figures named
+``clean-3`` to ``clean-5`` or an earlier hand-off were measured on earlier
+layouts and are kept where this release did not measure them again.
 
 ====================== ========= ========= ==========
-slack (``clean-5``)    partition top       flat slice
+slack (``clean-6``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +24.3 ps  +105.2 ps +24.1 ps
+setup at SS            +24.3 ps  +90.2 ps  +24.1 ps
 hold at FF             +9.3 ps   +6.8 ps   +6.8 ps
 ====================== ========= ========= ==========
 
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a metal-only fix on the 1.3 build. A state register
+``CLEAR_MODE`` at index 4 lets a clear honour the channel write disable
+(*Maroua-ROP interface*, Masked clear). A driver that never writes index 4
+sees release 1.3. The fix is made from spare cells of the top: every cell,
+its place and its master, the partitions, the pins, the clock tree and
+every layer below M1 and from V4 up are those of release 1.3, and only M1
+to M4 with V1 to V3 change. For the chip team that means:
+
+* The GDS and the top's netlist are new. The abstract (LEF) and the pins
+  are those of release 1.3. The hand-off ships the 1.3 build's abstract
+  after checking that the ECO layout's own abstract holds the same
+  statements.
+* Seven masks change: M1, V1, M2, V2, M3, V3 and M4, from a per-layer
+  comparison of the new GDS with the digest of the 1.3 build
+  (``build/handoff/changed_masks.txt``). The base layers and V4 to M9 are
+  equal to 1.3's.
+* The timing models, SPEF and SDC are new views of the ECO layout, with the
+  same ports, budgets and edges. The chip's LVS and timing must read the
+  new GDS, netlist and models.
+* Thirteen spare cells of the top are now in use, listed under
+  ``build/handoff/spares/rop_slice.txt``. The other spares are as before.
+
+The fix adds a NAND2, an INV and a BUFx4f to the tile banks' mask paths,
+which now set the top's setup slack (+90.2 ps at SS, against +105.2 ps in
+1.3). Every other figure of these notes is unchanged, since no cell and no
+wire from V4 up moved (``clean-6``, ``runs/clean-6.rst``). The hand-off
+``handoff-7`` reads back within 4.2 ps of flat timing at every port.
 
 Changes in release 1.3
 ----------------------
@@ -342,10 +374,14 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-6`` was built from the layouts of ``clean-5`` in the same clone,
-after that run and without remaking any stage, at commit f3508f0. Its
-``MANIFEST`` finds both levels' sign-off reports of ``clean-5`` (SIGNOFF
-PASS) and states that they cover these files. Cell names
+``handoff-7`` was built from the layouts of ``clean-6`` in the same clone,
+after that run and without remaking any stage, at commit ea9c41d. The GDS,
+the top's netlist, SPEF and timing models come from the fixed top, the
+abstract from the 1.3 build (see Changes in release 1.4), and
+``changed_masks.txt`` lists the masks that the fix changes. Its
+``MANIFEST`` finds the sign-off reports of ``clean-6`` for ``rop_blend``,
+``rop_slice`` and ``rop_slice-metal`` (SIGNOFF PASS) and states that they
+cover these files. Cell names
 are unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::

@@ -114,8 +114,8 @@ or with it (hold), at the same moment. No timing windows or logical
 correlation narrow this, so the bound is pessimistic. No noise or glitch
 analysis was run, and neither hold at SS nor setup at FF.
 
-The layouts are those of 1.3. The 1.4 layouts differ by a few top nets and
-will be run again.
+The layouts are those of 1.3. The 1.4 layouts differ by a few top nets,
+and the run on them is below.
 
 Bad input
 ---------
@@ -127,3 +127,17 @@ have none. Each of the four runs ended on a ``FAIL`` line naming the
 stand-in's top SPEF as holding no coupling capacitance, and the rule exited
 with an error. It also failed on the real partition SPEF with its 959,588 coupling entries
 removed (func, SS).
+
+Release 1.4
+-----------
+
+``make report-coupling`` ran again on the fixed slice of ``clean-6``, with
+``rop_slice-metal``'s netlist and parasitics (``coupling-2``)::
+
+    COUPLING BOUND func SS setup: nominal 24.1 ps, factor 2 -12.9 ps, late 2 and early 0 -72.8 ps
+    COUPLING BOUND func FF hold: nominal 6.8 ps, factor 0 -16.3 ps, late 2 and early 0 -63.0 ps
+
+The functional figures equal those of 1.3, because the worst paths at both
+corners lie inside the partitions (``u_state.ctrl[9]`` to ``stage0_a[49]``
+in every copy) or at the fragment port, and the fix touches neither. The
+mask paths through the fix are not among the ten worst at factor 2.

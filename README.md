@@ -4,10 +4,10 @@ Maroua-ROP is the programmable blend engine of one render-output slice of a
 mobile GPU, built in ASAP7 at 800 MHz and delivered to the chip as a hard
 macro. Shaded quads arrive from the west and are blended into a 32x32 tile by
 four copies of a small VLIW blend partition around a spine of tile banks, and
-finished tiles stream out to the east. Release 1.3 is a base-layer re-spin:
-the per-channel write disable of release 1.2 is in the source, every SRAM
-input is held to 227 ps, and both levels carry spare cells for metal-only
-fixes. The design is specified in
+finished tiles stream out to the east. Release 1.4 is a metal-only fix on
+the base layers of release 1.3: a state register `CLEAR_MODE` lets a clear
+honour the channel write disable, made from the top's spare cells with only
+M1 to M4 and V1 to V3 changed. The design is specified in
 `doc/plan.rst`, with `doc/interface.rst` for the ports, packets and
 instruction set, and `doc/integration.rst` for the chip team.
 
@@ -16,37 +16,43 @@ instruction set, and `doc/integration.rst` for the chip team.
 ## Targets
 
 Figures from the runs named in the last column (`runs/runs.csv`, records in
-`runs/`). Sign-off figures come from the rebuild of release 1.3 from a clean
-checkout at commit 174759c (`clean-5`, `runs/clean-5.rst`, which compares
-every figure with release 1.2). Figures that rest on the SRAMs'
-typical-only views (timing derated 10%, power from Liberty plus the locked
-macro power) are estimates.
+`runs/`). Sign-off figures come from the rebuild of release 1.4 from a clean
+checkout at commit ea9c41d (`clean-6`, `runs/clean-6.rst`, which compares
+every figure with release 1.3). That run rebuilt the 1.3 layouts of both
+levels equal to the digest of the 1.3 build, signed them off, applied the
+metal-only fix and signed off the result (`rop_slice-metal`). Own checks ran
+on the fixed slice. Figures that rest on the SRAMs' typical-only views
+(timing derated 10%, power from Liberty plus the locked macro power) are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared | clean-5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared | clean-5 |
-| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +24.3 ps, top +105.2 ps (estimate) | clean-5 |
-| hold at FF | at least 0 | partition +9.3 ps, top +6.8 ps | clean-5 |
-| flat setup and hold across both levels | at least 0 | +24.1 ps at SS, +6.8 ps at FF | make check-flat, clean-5 |
-| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-5 |
-| SRAM input transition at SS, all 24 SRAMs | at most 227 ps | 134.9 ps worst (register-file data); clock pins 28.1 ps | make check-sram-slew, clean-5 |
-| power on the workload at TT | at most 15 mW partition, 130 mW slice | 12.29 mW partition; 105.7 mW slice | clean-5 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared | clean-6 |
+| top sign-off, 1.3 base layers | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared | clean-6 |
+| top sign-off, metal-only fix | SIGNOFF PASS | SIGNOFF PASS (`rop_slice-metal`), 31 checks, frozen, equivalence and three planted faults among them | clean-6 |
+| metal-only fix, frozen | no cell added, removed, moved or resized; base layers and V4 up unchanged; at most 40 nets rerouted | 0, 0, 0, 0; unchanged; 24 nets | clean-6 |
+| masks changed from 1.3 | M1 to M4, V1 to V3 | M1, V1, M2, V2, M3, V3, M4 | clean-6, against the 1.3 digest |
+| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +24.3 ps, top +90.2 ps with the fix (+105.2 ps without) (estimate) | clean-6 |
+| hold at FF | at least 0 | partition +9.3 ps, top +6.8 ps; the fix's new paths +20.8 ps on the flow's extraction | clean-6 |
+| flat setup and hold across both levels | at least 0 | +24.1 ps at SS, +6.8 ps at FF | make check-flat, clean-6 |
+| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-6 |
+| SRAM input transition at SS, all 24 SRAMs | at most 227 ps | 134.9 ps worst (register-file data); tile-bank mask pins 95.5 ps; clock pins 28.1 ps | make check-sram-slew, clean-6 |
+| power on the workload at TT | at most 15 mW partition, 130 mW slice | 12.29 mW partition; 105.67 mW slice | clean-6 |
 | quad rate, one-instruction program | at least 98 per 100 cycles | 100.00 | bench, workload |
 | quad latency, accept to retire credit | at most 14 cycles | 13 | bench, workload |
 | pixel rate at N = 2 and N = 3 | at least 95% of 4/N | 99.88% and 99.53% | bench, rate_n2 and rate_n3 |
 | program timing without contention | the interface's write and credit edges | exact for 44 quads of 22 programs | bench, latency |
-| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 497.6 ps at SS, 279.5 ps at FF | make check-clocks, clean-5 |
-| skew, partition flop to top flop or SRAM | at most 100 ps | 65.2 ps at SS, 43.2 ps at FF | make check-clocks, clean-5 |
-| tile SRAM clock against the partitions' mean | no later | tile banks 32 to 42 ps before at SS, 26 to 32 ps before at FF | make check-clocks, clean-5 |
-| SLVT cells | at most 32% | 8.0% partition, 1.0% top, 6.9% slice | make check-vt, clean-5 |
-| hold buffers | under 10% of cell area | 2.40% partition, 1.97% top, 2.33% slice | make check-hold, clean-5 |
-| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.16%; top 0.95% on the worst rail | clean-5 |
+| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 497.6 ps at SS, 279.5 ps at FF | make check-clocks, clean-6 |
+| skew, partition flop to top flop or SRAM | at most 100 ps | 65.2 ps at SS, 43.2 ps at FF | make check-clocks, clean-6 |
+| tile SRAM clock against the partitions' mean | no later | tile banks 32 to 42 ps before at SS, 26 to 32 ps before at FF | make check-clocks, clean-6 |
+| SLVT cells | at most 32% | 8.0% partition, 1.0% top, 6.9% slice | make check-vt, clean-5; slice 6.9% in clean-6 |
+| hold buffers | under 10% of cell area | 2.40% partition, 1.97% top, 2.33% slice | make check-hold, clean-5; slice 2.33% in clean-6 |
+| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.16%; top 0.95% on the worst rail | clean-6 |
 | utilization | 54% +/- 3 on functional cells | partition 55.4% (56.0% with spares), top 51.8% (52.6% with spares), placed | floorplan check, clean-5 |
-| spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um | floorplan check, clean-5 |
-| scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 674 each | make check-scan, clean-5 |
-| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-5 |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-5 |
+| spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um; 13 of the top's in use by the fix | floorplan check, clean-6 |
+| scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 674 each | make check-scan, clean-6 |
+| coverage | 90% lines and branches | 100% lines and branches at both levels and on the patched copy | clean-6 |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20, patched top 27 and 20 | clean-6 |
 | cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,603 + 14,176 = 112,588 | clean-5 |
 | cells, placed and routed | none | 4 x 28,665 + 20,269 = 134,929, and 2,808 spare cells | clean-5 |
 | SRAMs | 24 | 24 (3 in each partition, 12 in the spine), 44 clock pins each behind its own gate | design |
@@ -62,7 +68,14 @@ make model                     # Murphi models of the tag protocol and the dispa
 make LEVEL=rop_blend place     # synthesis, floorplan, spares, grid, scan, placement of one level
 make LEVEL=rop_blend finish    # clock tree, routing, final database, DEF and GDS
 make own-checks                # the project's own checks on the final netlists
-make signoff                   # both levels to GDS and signed off, then the own checks
+make signoff                   # both levels to GDS and signed off, the metal-only fix on the top and its
+                               # sign-off, then the own checks on the fixed slice
+make metal                     # the 1.3 top checked against its digest, the fix from spares, its GDS
+make metal-bench               # the fix's configuration: design and bench on the patched copy (CI)
+make metal-own-checks          # the own checks on the fixed slice, after its sign-off
+make metal-picture             # M1 to M4 of the fix's window, added and removed metal marked
+make check-state-indexes       # no locked vector sends a state word to CLEAR_MODE's index
+make report-coupling           # flat timing with coupling doubled for setup and dropped for hold
 make fault-campaign            # faults planted in copies of the mask logic, against the bench
 make handoff                   # the views for chip integration in build/handoff
 make handoff-check             # reads the hand-off back as the chip team would
@@ -83,21 +96,24 @@ equivalence run on the tools listed, with versions and the step each one
 runs, in `tools/README.rst`. The protocol models need the Murphi model
 checker `rumur` (Debian package), the reference model needs Python 3.11 with
 pytest, Verilator builds the testbench and the unit benches, OpenROAD draws
-the layout pictures and KLayout merges the GDS. GNU patch applies an ECO's
+the layout pictures, and KLayout merges the GDS and reads it for the base
+digest and the picture of the fix. GNU patch applies an ECO's
 patch to its copy of the sources.
 
 ## Status
 
-Release 1.3 is signed off. One run of `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 174759c, with the
-locked files beside it (`clean-5`, `runs/clean-5.rst`), built both levels
-and gave SIGNOFF PASS for the partition `rop_blend` (28 checks) and the top
-`rop_slice` (29 checks). Every own check passed. The figures
-above come from that run. `signoff/pending` is empty: the top's placed
-utilization, a listed miss since release 1.0, is now inside the band on
-functional cells alone. The RTL was frozen at commit 98946f8 and changed
-twice since, for the SRAM clock gates of release 1.1 and to take in the
-write disable of release 1.2.
+Release 1.4 is signed off. One run of `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit ea9c41d, with the
+locked files beside it (`clean-6`, `runs/clean-6.rst`), took 54 minutes. It
+rebuilt both levels of release 1.3, whose top compared equal to the
+committed digest of the 1.3 build, and gave SIGNOFF PASS for the partition
+`rop_blend` (28 checks) and the 1.3 top `rop_slice` (29 checks). It then
+made the metal-only fix and gave SIGNOFF PASS for `rop_slice-metal` (31
+checks), and every own check passed on the fixed slice. The figures above
+come from that run. `signoff/pending` is empty. The RTL of main is that of
+release 1.3. The change of 1.4 is the patch `eco/masked_clear.patch`, which
+the ECO applies to a copy, and its mapping onto spares is
+`eco/clear_mode.toml`.
 
 What the sign-off rests on or leaves out, and what is still weak:
 
@@ -107,8 +123,18 @@ What the sign-off rests on or leaves out, and what is still weak:
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
   108 windows and 111 of the top's 551. Three draws (`--seed` 0, 2 and 3)
   passed on each final layout of release 1.3 (`clean-5`, `blend-drc-6`,
-  `blend-drc-7`, `slice-drc-6`, `slice-drc-7`). Draws may overlap, so parts
-  of each die are still unchecked.
+  `blend-drc-7`, `slice-drc-6`, `slice-drc-7`) and on the fixed top
+  (`clean-6`, `metal-drc-2`, `metal-drc-3`). Draws may overlap, so parts of
+  each die are still unchecked, the fix's window among them unless a draw
+  took it.
+- The metal-only fix leaves a dead stub of M4 to M6 on the inverse of
+  `clear_valid`, where it reached the ninth mask cone: wire from V4 up may
+  not change. The router's own check (`detailed_route -check_only`) counts
+  16 dead-end markers on it and 9 points where a tap's stub overlaps its
+  net's old wire. Sign-off's routing, LVS and DRC checks pass the layout.
+- The fix costs the tile banks' mask paths 85.9 ps at SS on the flow's
+  extraction (+160.6 to +74.7 ps). They are now the top's worst paths
+  there, and sign-off's top setup fell from +105.2 to +90.2 ps.
 - The 227 ps SRAM input limit is set on the whole design, because the timer
   takes no limit for one pin, so every standard-cell net is held to it as
   well. At placement that took 1,608 repair buffers in place of 1,042 in the partition and 3,322 in place of 1,949 at the top, against release 1.2 (`runs/clean-5.rst`).
@@ -116,25 +142,33 @@ What the sign-off rests on or leaves out, and what is still weak:
   output, unread input or undriven net among them, and it fails an
   `[[allow]]` entry that matches no finding, so the configurations name
   `spare_c*` in a comment and relax nothing. The floorplan check holds
-  their ties and open outputs. The ECO stage cannot yet make a metal-only
-  fix from them (review row S4).
+  their ties and open outputs, and leaves out the thirteen that the fix of
+  release 1.4 uses.
 - One fault of the mask logic, a copy that compares only two index bits,
   passes every vector folder of the locked bench, since none sends a state
   word to index 4 to 14. The unit bench `make unit-mask` catches it, and
   two more faults are unseen at the ports with written reasons
-  (`runs/verif13-1.rst`).
+  (`runs/verif13-1.rst`). The bench run `state_index`, new in 1.4, sends
+  such words and catches a two-bit decoder at either level
+  (`runs/index-1.rst`).
 - The partition's RTL check proves all but 21 of 13,498 compare points.
   The other 21, the FMA's partial products, rest on 20,000 random cycles.
 - Three top-level mutants survive (`runs/signoff-bench-3.rst`): an FMA
   sticky bit that is never alone (a formal check finds no input that shows
   it), reserved microcode bit 51 (its SRAM output drives nothing), and extra
   queue reads whose data is never used. The last rests on simulation only.
-  A second draw at the top (`--seed 2`, `runs/verif13-1.rst`) left three
-  other survivors in the partition copies, which were not examined.
-- No crosstalk (coupling) delay analysis was run, in the flow or in
-  sign-off. The router's crosstalk repair is off (row D9 of the design
-  review), and the 40 ps setup uncertainty is the only allowance for
-  coupling.
+  A second draw at the top (`--seed 2`) now catches 29 of 30 (`mutants-3`,
+  `runs/mutants-2.rst`). Its survivor 27 only reorders issue in the second
+  partition, which no locked check of credit edges sees, and it is not
+  equivalent.
+- Coupling delay is not timed by the flow or sign-off. A bound, every
+  coupling capacitance counted twice for setup at SS and not at all for
+  hold at FF, gives -12.9 ps setup and -16.3 ps hold on the flat slice of
+  release 1.4 (`coupling-2`, `runs/coupling-1.rst`): the coupling on the
+  worst setup paths exceeds the 40 ps uncertainty. The bound leaves out
+  coupling between a partition's wires and the top's wires over it, which
+  neither level's extraction holds, and it has no timing windows. The
+  router's crosstalk repair is off (row D9 of the design review).
 - Hold at FF is +6.8 ps at the top and in flat timing. The top repairs
   hold to 10 ps, as the partition does, and to 20 ps on its input ports,
   whose reference register moves between the flow's estimate and
@@ -144,6 +178,21 @@ What the sign-off rests on or leaves out, and what is still weak:
   constant, so no check times the switch between shift and capture.
 - The slice holds 134,929 placed cells against the requirements'
   "about 110,000", which count the synthesized logic alone (112,588).
+
+## Release 1.4
+
+Version 1.4 is built from commit ea9c41d, the commit of the closing run
+`clean-6`. Later commits change documents, run records, the run index and
+the picture script only. It adds the state register `CLEAR_MODE` at index
+4 as a metal-only fix on the routed 1.3 top (specification, section
+Release 1.4): the change is `eco/masked_clear.patch` on a copy of the
+sources, and the stage maps it onto thirteen spare cells of the top,
+routes only M1 to M4 and checks its start against the digest of the 1.3
+build. `clean-6` gave SIGNOFF PASS for `rop_blend` (28 checks), `rop_slice`
+(29) and `rop_slice-metal` (31), with every own check passing.
+RELEASE_RUNS_14
+
+![M1 to M4 of the fix's window: metal added by the fix in red, removed in blue](doc/images/rop_slice_metal_fix.png)
 
 ## Release 1.3
 
@@ -169,6 +218,10 @@ in the clean clone, one run at a time after the closing run
 
 ## Earlier releases
 
+- Release 1.3 is commit 174759c (`clean-5`, `runs/clean-5.rst`, hand-off
+  `handoff-6`): the write disable in the source, the 227 ps SRAM input
+  limit and spare cells at both levels. `git checkout 174759c` and `make
+  signoff THREADS=8` rebuild it.
 - Release 1.2 is commit 4c50bbc (`clean-4`, `runs/clean-4.rst`, hand-off
   `handoff-4`): the channel write disable as a functional ECO on the routed
   top of 1.1, from the patch `eco/write_disable.patch` of that commit.
