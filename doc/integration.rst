@@ -503,7 +503,9 @@ DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). On the layouts of
 release 1.3 three draws have run at each level, seed 0 in ``clean-5`` and
 seeds 2 and 3 after it (``blend-drc-6``, ``blend-drc-7``, ``slice-drc-6``,
-``slice-drc-7``), and none found a violation. Draws may overlap, so parts of
+``slice-drc-7``), and none found a violation. On the fixed top of release
+1.4 the same three draws passed (seed 0 in ``clean-6``, ``metal-drc-2``,
+``metal-drc-3``). Draws may overlap, so parts of
 each die are still unchecked. In ``clean-5``, 22,197 markers in the
 partition lie in 10 rules that stock blocks break too, and 179,045 at the
 top in 13 such rules. These are not judged.

@@ -1288,4 +1288,8 @@ release 1.1, ``clean-3``.
 
 Release 1.3 changes the RTL again, to take in the write disable of release
 1.2 for a new base-layer build (see *Release 1.3*). The testbench and its
-vectors are those of the 1.2 patch, locked as they are.
+vectors are those of the 1.2 patch, locked as they are. Release 1.4 leaves the
+RTL of main as it is, so that ``make`` rebuilds the 1.3 layouts that its
+fix starts from. The change is the patch ``eco/masked_clear.patch``,
+applied to a copy, and the bench of main gains the run ``state_index`` in
+place of random seed 3 (see *Release 1.4*).

@@ -171,3 +171,9 @@ coupling-1,both,flat,-0.0129,,-0.0163,,,,,ef97a05
 metal-1,rop_slice,eco,0.0747,,0.0066,,,,,ee78dad
 metal-signoff-1,rop_slice,signoff,0.0902,0,0.0068,,0,,,d7a0ad5
 ci-dry-9,both,ci,,,,,,,,ea9c41d
+clean-6,both,signoff,0.0243,0,0.0068,0,0,,,ea9c41d
+metal-drc-2,rop_slice,signoff,,,,,0,,,ea9c41d
+metal-drc-3,rop_slice,signoff,,,,,0,,,ea9c41d
+handoff-7,rop_slice,handoff,,,,,,,,ea9c41d
+coupling-2,both,flat,-0.0129,,-0.0163,,,,,ea9c41d
+blend-release-6,rop_blend,signoff,0.0243,0,0.0093,,0,,,ea9c41d
