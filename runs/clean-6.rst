@@ -114,8 +114,8 @@ Later runs on these layouts
 
 In the same clone, after the closing run, one at a time:
 
-* DRC draws with seeds 2 and 3 on the fixed top (``metal-drc-2``,
-  ``metal-drc-3``).
+* DRC draws with seeds 2 and 3 on the fixed top passed (``metal-drc-2``,
+  ``metal-drc-3``, 111 windows each).
 * ``make handoff HANDOFF_RUN=handoff-7`` from the fixed top, and ``make
   handoff-check``, which passed with every port within 4.2 ps of flat
   timing and all 624 GDS labels on their LEF pins. The ECO layout's
@@ -123,7 +123,9 @@ In the same clone, after the closing run, one at a time:
 * The coupling bound on the fixed slice (``coupling-2``): -12.9 ps setup at
   SS and -16.3 ps hold at FF, equal to 1.3's, because the worst paths lie in
   the partitions.
-* ``signoff run ... --release`` on ``rop_blend`` and ``rop_slice-metal``.
+* ``signoff run ... --release``: ``SIGNOFF PASS rop_blend: 29 passed``
+  (``blend-release-6``) and ``SIGNOFF PASS rop_slice-metal: 32 passed``, the
+  record of this run among them (``metal-release-1``).
 
 What was not checked
 --------------------

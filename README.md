@@ -190,7 +190,16 @@ sources, and the stage maps it onto thirteen spare cells of the top,
 routes only M1 to M4 and checks its start against the digest of the 1.3
 build. `clean-6` gave SIGNOFF PASS for `rop_blend` (28 checks), `rop_slice`
 (29) and `rop_slice-metal` (31), with every own check passing.
-RELEASE_RUNS_14
+DRC draws with seeds 2 and 3 passed on the fixed top (`metal-drc-2`,
+`metal-drc-3`). The hand-off views come from `make handoff` on its layouts
+(`handoff-7`): the GDS, netlist, SPEF and models of the fixed top, the 1.3
+build's abstract and the list of changed masks (M1 to M4, V1 to V3), and
+`make handoff-check` passes, every port within 4.2 ps of flat timing.
+`signoff run ... --release` gave SIGNOFF PASS for `rop_blend` (29 checks)
+and `rop_slice-metal` (32 checks, the record of `clean-6` among them) on
+the `clean-6` layouts, in the clean clone, one run at a time after the
+closing run (`blend-release-6`, `metal-release-1`). A CI dry run on a clean
+clone of ea9c41d passed 8 steps in 7 min 32 s (`ci-dry-9`).
 
 ![M1 to M4 of the fix's window: metal added by the fix in red, removed in blue](doc/images/rop_slice_metal_fix.png)
 
