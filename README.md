@@ -182,10 +182,10 @@ What the sign-off rests on or leaves out, and what is still weak:
 ## Release 1.4
 
 Version 1.4 is built from commit ea9c41d, the commit of the closing run
-`clean-6`. Later commits change documents, run records, the run index and
-the picture script only. It adds the state register `CLEAR_MODE` at index
-4 as a metal-only fix on the routed 1.3 top (specification, section
-Release 1.4): the change is `eco/masked_clear.patch` on a copy of the
+`clean-6`. Later commits change documents, run records, the run index, the
+picture script and its make target only. It adds the state register
+`CLEAR_MODE` at index 4 as a metal-only fix on the routed 1.3 top
+(specification, section Release 1.4): the change is `eco/masked_clear.patch` on a copy of the
 sources, and the stage maps it onto thirteen spare cells of the top,
 routes only M1 to M4 and checks its start against the digest of the 1.3
 build. `clean-6` gave SIGNOFF PASS for `rop_blend` (28 checks), `rop_slice`
