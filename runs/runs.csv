@@ -178,3 +178,4 @@ handoff-7,rop_slice,handoff,,,,,,,,ea9c41d
 coupling-2,both,flat,-0.0129,,-0.0163,,,,,ea9c41d
 blend-release-6,rop_blend,signoff,0.0243,0,0.0093,,0,,,ea9c41d
 metal-release-1,rop_slice,signoff,0.0902,0,0.0068,,0,,,ea9c41d
+ci-dry-10,both,ci,,,,,,,,31ade5c

@@ -199,7 +199,8 @@ build's abstract and the list of changed masks (M1 to M4, V1 to V3), and
 and `rop_slice-metal` (32 checks, the record of `clean-6` among them) on
 the `clean-6` layouts, in the clean clone, one run at a time after the
 closing run (`blend-release-6`, `metal-release-1`). A CI dry run on a clean
-clone of ea9c41d passed 8 steps in 7 min 32 s (`ci-dry-9`).
+clone of ea9c41d passed 8 steps in 7 min 32 s (`ci-dry-9`), and one of
+31ade5c in 7 min 43 s (`ci-dry-10`).
 
 ![M1 to M4 of the fix's window: metal added by the fix in red, removed in blue](doc/images/rop_slice_metal_fix.png)
 
