@@ -1349,6 +1349,218 @@ def run_write_disable(programs):
     return vectors
 
 
+class ClearTrackingModel(slice_model.SliceModel):
+    """The reference model, noting for every mask group of every pixel the masked clears that a
+    resolve would still show: a clear whose color differs from the stored bits of the group, kept
+    or written, with no write over the group since. A case counts once a resolve reads it."""
+
+    def __init__(self, seen):
+        self.seen = seen
+        self.operation = None
+        super().__init__()
+
+    def reset(self):
+        super().reset()
+        self.visible = [{} for _ in self.tile]
+
+    def _store(self, position, word, mask):
+        for group, (low, high) in enumerate(MASK_GROUPS):
+            if (mask >> low) & 1:
+                self.visible[position].pop(group, None)
+        super()._store(position, word, mask)
+
+    def _clear(self, color):
+        fields = isa.ctrl_fields(self.ctrl)
+        mask = pack.write_mask(fields["format"], fields["write_disable"]) if self.clear_mode else slice_model.MASK64
+        for position, word in enumerate(self.tile):
+            visible = self.visible[position]
+            changed = color ^ word
+            for group, (low, high) in enumerate(MASK_GROUPS):
+                written = (mask >> low) & 1
+                if written:
+                    visible.pop(group, None)
+                if self.clear_mode and (changed >> low) & ((1 << (high - low + 1)) - 1):
+                    case = (self.operation, fields["format"], group, "written" if written else "kept")
+                    visible.setdefault(group, set()).add(case)
+        super()._clear(color)
+
+    def _apply(self, kind, packet):
+        self.operation = (packet >> 64) & 3
+        if kind == slice_model.TILE_COMMAND and self.operation == slice_model.RESOLVE:
+            for visible in self.visible:
+                for cases in visible.values():
+                    self.seen.update(cases)
+        super()._apply(kind, packet)
+
+
+class ClearVectors(Vectors):
+    """A run that must show every mask group kept and written by a masked clear in every format,
+    both for the clear after resolve beats and for a clear without output."""
+
+    def __init__(self, name, seed, programs):
+        self.seen = set()
+        super().__init__(name, seed, programs)
+
+    def new_model(self):
+        return ClearTrackingModel(self.seen)
+
+    def finish(self):
+        super().finish()
+        needed = {(operation, *case) for operation in (slice_model.RESOLVE, slice_model.CLEAR)
+                  for case in mask_cases_needed()}
+        missing = sorted(needed - self.seen)
+        assert not missing, "%s: masked clears never seen at a resolve (operation, format, bits, case): %s" % (
+            self.name, ", ".join("(%d, %d, %d-%d, %s)" % (operation, fmt, *MASK_GROUPS[group], case)
+                                 for operation, fmt, group, case in missing))
+
+
+def run_masked_clear(programs):
+    vectors = ClearVectors("masked_clear", 10, programs)
+    rng = vectors.rng
+    replace = pick(programs, "replace", "copy", length=1)
+    additive = pick(programs, "additive", "add", length=1)
+    vectors.load(replace, 0)
+    vectors.load(additive, 1, select=False)
+    formats = (FMT_FP16, FMT_UNORM8, FMT_UNORM10, 3)
+
+    def control(program, fmt, write_disable, **fields):
+        value = isa.ctrl_value({"program_start": vectors.loaded[program].base, "format": fmt,
+                                "write_disable": write_disable, **fields})
+        vectors.state(STATE_CTRL, value | rng.getrandbits(45) << 19)
+
+    # Only bit 0 of CLEAR_MODE is stored, so the other bits are drawn
+    def clear_mode(keep_disabled, gap=0):
+        vectors.state(slice_model.CLEAR_MODE, rng.getrandbits(63) << 1 | keep_disabled, gap=gap)
+
+    # A word to an ignored index with bit 0 the opposite of CLEAR_MODE and another field
+    def ignored_word():
+        index = rng.choice((3, *range(5, 16)))
+        keep = vectors.model.clear_mode
+        other = (~isa.ctrl_fields(vectors.model.ctrl)["write_disable"] & 0xF) << 15
+        vectors.state(index, rng.getrandbits(64) & ~(0xF << 15 | 1) | other | (1 - keep))
+
+    # A clear color that differs from the tile's most common word in every mask group
+    def color():
+        background = max(set(vectors.model.tile), key=vectors.model.tile.count)
+        value = rng.getrandbits(64)
+        for low, high in MASK_GROUPS:
+            bits = (1 << (high + 1)) - (1 << low)
+            if not (value ^ background) & bits:
+                value ^= 1 << low
+        return value
+
+    def quads(count, first=0, coverage=None):
+        for index in range(count):
+            qx, qy = vectors.position(first + index)
+            cover = vectors.random_coverage() if coverage is None else coverage
+            vectors.quad(vectors.pixels(wild=rng.random() < 0.3), cover, qx, qy, vectors.random_mask(0.1),
+                         when=rng.choice(("with", "with", "before", "after")))
+
+    # Clears without output in every format and field, two chains a format, each read by a
+    # resolve. The last clear of a chain shows every group, the earlier ones what it keeps.
+    vectors.tile(1, color())
+    clear_mode(1)
+    spot = 0
+    for fmt in formats:
+        fields = [field for field in range(16) if field not in (0b0101, 0b1010)]
+        rng.shuffle(fields)
+        for chain in (fields[:7] + [0b1010], fields[7:] + [0b0101]):
+            for field in chain:
+                control(rng.choice((replace, additive)), fmt, field, logic_op_enable=int(rng.random() < 0.3),
+                        logic_op=rng.randrange(16))
+                if rng.random() < 0.3:
+                    ignored_word()
+                quads(3, first=spot)
+                spot = (spot + 3) % QUADS_PER_TILE
+                vectors.tile(1, color())
+            if rng.random() < 0.5:
+                clear_mode(1)
+            vectors.tile(0, color())
+
+    # Clears after resolve beats, each read by the next resolve
+    for fmt in formats:
+        for field in (0b0101, 0b1010):
+            control(replace, fmt, field)
+            ignored_word()
+            quads(4, first=spot)
+            spot = (spot + 4) % QUADS_PER_TILE
+            vectors.tile(0, color())
+
+    # A CLEAR_MODE word right behind a resolve waits for its last clear write, and the clear
+    # after it takes the new value. Both ways, in a format with kept and written groups.
+    control(replace, FMT_UNORM10, 0b0011)
+    clear_mode(0)
+    quads(16)
+    vectors.tile(0, color())
+    clear_mode(1)
+    vectors.tile(1, color())
+    quads(16, first=16)
+    vectors.tile(0, color())
+    clear_mode(0)
+    quads(16, first=32)
+    vectors.tile(0, color())
+    control(additive, FMT_FP16, 0b1100)
+    clear_mode(1)
+    vectors.tile(1, color())
+    clear_mode(0)
+    vectors.tile(1, color())
+    quads(16, first=48)
+    vectors.tile(0, color())
+
+    # Reset in mid-traffic with CLEAR_MODE at 1. The reset clear writes every bit, and the first
+    # clear after it writes the channel that a new CTRL word disables, since the register is back
+    # at 0. A register that kept its 1 through the reset shows only here, because the same reset
+    # returns the write disable to 0.
+    for fmt, field, disabled in ((FMT_FP16, 0b1111, 0b0010), (FMT_UNORM10, 0b0110, 0b1000)):
+        control(replace, fmt, field)
+        clear_mode(1)
+        vectors.tile(1, color())
+        quads(60, coverage=FULL)
+        vectors.reset(low_cycles=4)
+        vectors.load(replace, 0, select=False)
+        vectors.load(additive, 1, select=False)
+        control(replace, fmt, disabled)
+        quads(40, first=100)
+        vectors.tile(0, color())
+        quads(20, first=140)
+        vectors.tile(0, color())
+
+    # A one-cycle pulse with old traffic held, then a clear without output first
+    control(additive, FMT_UNORM8, 0b1001)
+    clear_mode(1)
+    quads(50)
+    vectors.reset(low_cycles=1, hold=True)
+    vectors.load(replace, 0, select=False)
+    control(replace, FMT_UNORM8, 0b0001)
+    vectors.tile(1, color())
+    quads(30, first=60)
+    vectors.tile(0, color())
+
+    # A reset that cuts a masked resolve and its clear
+    control(replace, FMT_FP16, 0b1000)
+    clear_mode(1)
+    quads(30)
+    vectors.ready(READY_RANDOM, percent=60)
+    vectors.tile(0, color())
+    vectors.reset(low_cycles=3, trigger=TRIGGER_BEATS, count=100)
+    vectors.ready(READY_HIGH)
+    vectors.load(replace, 0, select=False)
+    control(replace, FMT_FP16, 0b1000)
+    quads(20, first=200)
+    vectors.tile(0, color())
+    vectors.idle()
+
+    # The traffic of random seed 2 with CLEAR_MODE at 1, which no CTRL word of it can show,
+    # since none sets the write disable
+    vectors.reset(low_cycles=2)
+    clear_mode(1)
+    vectors.rng.seed(100 + 2)
+    random_traffic(vectors, 2)
+    vectors.tile(0)
+    vectors.finish()
+    return vectors
+
+
 RUNS = {
     "workload": run_workload,
     "rate_n2": lambda programs: run_rate(programs, 2, "rate_n2"),
@@ -1358,6 +1570,7 @@ RUNS = {
     "drain": run_drain,
     "hazards": run_hazards,
     "programs": run_programs,
+    "masked_clear": run_masked_clear,
 }
 for _seed in range(1, 5):
     RUNS["random_%d" % _seed] = (lambda seed: lambda programs: run_random(programs, seed))(_seed)

@@ -17,6 +17,7 @@ MASK64 = (1 << 64) - 1
 QUAD, MICROCODE, STATE, TILE_COMMAND = range(4)
 RESOLVE, CLEAR = 0, 1
 CTRL, CONST0, CONST1 = range(3)
+CLEAR_MODE = 4
 
 TILE_SIZE = 32
 ROWS = 256
@@ -96,6 +97,7 @@ class SliceModel:
         self.ctrl = 0
         self.const0 = 0
         self.const1 = 0
+        self.clear_mode = 0
         self.clear_color = 0
 
         self.resolve_beats = []
@@ -187,8 +189,17 @@ class SliceModel:
                 self._store(position, word, mask)
 
     def _store(self, position, word, mask):
-        """Pixel write through the channel write mask. Clear writes bypass it."""
+        """Pixel write through the channel write mask."""
         self.tile[position] = (word & mask) | (self.tile[position] & ~mask)
+
+    def _clear(self, color):
+        """Clear write of every pixel. From release 1.4, CLEAR_MODE bit 0 sends it through the
+        channel write mask of the CTRL in force, as a pixel write."""
+        mask = MASK64
+        if self.clear_mode:
+            fields = isa.ctrl_fields(self.ctrl)
+            mask = pack.write_mask(fields["format"], fields["write_disable"])
+        self.tile = [(color & mask) | (word & ~mask) for word in self.tile]
 
     def _apply(self, kind, packet):
         value = packet & MASK64
@@ -202,13 +213,15 @@ class SliceModel:
                 self.const0 = value
             elif index == CONST1:
                 self.const1 = value
+            elif index == CLEAR_MODE:
+                self.clear_mode = value & 1
         else:
             op = (packet >> 64) & 3
             if op == RESOLVE:
                 self.resolve_beats.append([beat_of_tile(self.tile, k) for k in range(ROWS)])
             if op in (RESOLVE, CLEAR):
                 self.clear_color = value
-                self.tile = [value] * (TILE_SIZE * TILE_SIZE)
+                self._clear(value)
 
     # status
 

@@ -392,3 +392,92 @@ def test_reset_returns_write_disable_to_zero():
         model.fragment(packet)
     send(model, 0, [SOURCE] * 4)
     assert at(model, 0, 0) == SOURCE
+
+
+# masked clear, release 1.4
+
+NEW_COLOR = 0x1234_5678_9ABC_DEF0
+
+
+def clear_mode(keep_disabled):
+    return rop.make_state(rop.CLEAR_MODE, keep_disabled)
+
+
+@pytest.mark.parametrize("operation", [rop.RESOLVE, rop.CLEAR])
+@pytest.mark.parametrize("fmt", range(4))
+@pytest.mark.parametrize("write_disable", range(16))
+def test_masked_clear_keeps_disabled_channels(operation, fmt, write_disable):
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(fmt=fmt, write_disable=write_disable))
+    model.fragment(clear_mode(1))
+    model.fragment(rop.make_tile_command(operation, NEW_COLOR))
+    mask = pack.write_mask(fmt, write_disable)
+    assert model.tile == [(NEW_COLOR & mask) | (OLD_WORD & ~mask)] * 1024
+
+
+def test_masked_clear_writes_unorm_upper_half():
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(fmt=pack.FMT_UNORM10, write_disable=0b1111))
+    model.fragment(clear_mode(1))
+    model.fragment(rop.make_tile_command(rop.CLEAR, NEW_COLOR))
+    assert model.tile == [(NEW_COLOR & ~0xFFFF_FFFF) | (OLD_WORD & 0xFFFF_FFFF)] * 1024
+
+
+def test_resolve_beats_come_before_masked_clear():
+    model = loaded()
+    model.fragment(rop.make_tile_command(rop.CLEAR, OLD_WORD))
+    model.fragment(ctrl(write_disable=0b0001))
+    model.fragment(clear_mode(1))
+    send(model, 0, [SOURCE] * 4)
+    model.fragment(rop.make_tile_command(rop.RESOLVE, NEW_COLOR))
+    written = SOURCE & ~0xFFFF | OLD_WORD & 0xFFFF
+    assert model.resolve_beats[0][0] == written * (1 | 1 << 64 | 1 << 128 | 1 << 192)
+    assert model.tile == [NEW_COLOR & ~0xFFFF | OLD_WORD & 0xFFFF] * 1024
+
+
+def test_clear_mode_zero_writes_whole_word():
+    model = loaded()
+    model.fragment(ctrl(fmt=pack.FMT_UNORM8, write_disable=0b0110))
+    model.fragment(clear_mode(1))
+    model.fragment(clear_mode(0))
+    model.fragment(rop.make_tile_command(rop.CLEAR, NEW_COLOR))
+    assert model.tile == [NEW_COLOR] * 1024
+
+
+def test_clear_mode_only_from_index_4_bit_0():
+    model = loaded()
+    for index in (3, *range(5, 16)):
+        model.fragment(rop.make_state(index, 1))
+    assert model.clear_mode == 0
+    model.fragment(clear_mode((1 << 64) - 2))
+    assert model.clear_mode == 0
+    ctrl_before = model.ctrl
+    model.fragment(clear_mode((1 << 64) - 1))
+    assert model.clear_mode == 1
+    assert (model.ctrl, model.const0, model.const1) == (ctrl_before, 0, 0)
+
+
+def test_clear_mode_waits_for_older_quads():
+    model = loaded()
+    model.fragment(ctrl(write_disable=0b1000))
+    send(model, 0, [SOURCE] * 4, kill=None)
+    model.fragment(clear_mode(1))
+    assert model.clear_mode == 0
+    model.kill(0, 0)
+    assert model.clear_mode == 1
+
+
+def test_reset_returns_clear_mode_to_zero():
+    model = loaded()
+    model.fragment(clear_mode(1))
+    model.reset()
+    assert model.clear_mode == 0
+    assert model.tile == [0] * 1024
+    for packet in rop.program_packets(asm.assemble_file(PROGRAMS / "replace.asm")):
+        model.fragment(packet)
+    model.fragment(ctrl(write_disable=0b0100))
+    send(model, 0, [SOURCE] * 4)
+    model.fragment(rop.make_tile_command(rop.RESOLVE, NEW_COLOR))
+    assert model.tile == [NEW_COLOR] * 1024

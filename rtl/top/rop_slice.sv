@@ -268,6 +268,7 @@ module rop_slice (
     .state_index         (config_index[3:0]),
     .state_format        (config_word[9:8]),
     .state_write_disable (config_word[18:15]),
+    .state_keep_disabled (config_word[0]),
     .clear_valid         (clear_valid),
     .write_mask          (write_mask)
   );

@@ -1,7 +1,8 @@
 // Channel write disable. The top keeps its own copy of CTRL.format and
 // CTRL.write_disable, loaded by the same state word at the same edge as the
 // partitions' CTRL, and turns it into the tile banks' bit write mask for
-// partition writes. A clear write always writes the whole word.
+// partition writes. A clear write writes the whole word unless CLEAR_MODE
+// asks it to keep the disabled channels too.
 module rop_write_mask
   import rop_pkg::*;
 (
@@ -11,6 +12,7 @@ module rop_write_mask
   input  logic [3:0]  state_index,
   input  logic [1:0]  state_format,
   input  logic [3:0]  state_write_disable,
+  input  logic        state_keep_disabled,
   input  logic        clear_valid,
   output logic [63:0] write_mask
 );
@@ -18,6 +20,7 @@ module rop_write_mask
   logic [1:0]  format;
   logic [3:0]  write_disable;
   logic [63:0] channel_mask;
+  logic        keep_disabled;
 
   // CTRL copy
   always_ff @(posedge clk) begin
@@ -28,6 +31,14 @@ module rop_write_mask
       format        <= state_format;
       write_disable <= state_write_disable;
     end
+  end
+
+  // CLEAR_MODE
+  always_ff @(posedge clk) begin
+    if (reset)
+      keep_disabled <= 1'b0;
+    else if (state_apply && (state_index == STATE_INDEX_CLEAR_MODE))
+      keep_disabled <= state_keep_disabled;
   end
 
   // Bits of each channel in the stored word; UNORM formats leave [63:32] to no channel
@@ -50,6 +61,6 @@ module rop_write_mask
     endcase
   end
 
-  assign write_mask = clear_valid ? {64{1'b1}} : channel_mask;
+  assign write_mask = (clear_valid && !keep_disabled) ? {64{1'b1}} : channel_mask;
 
 endmodule
