@@ -63,7 +63,7 @@ PNR_LOG = 2>&1 | tee $(BUILD)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1).l
 # Synthesis
 $(BUILD)/clock.sdc:
 	@mkdir -p $(@D)
-	printf '%s\n' 'create_clock -name clk -period 1250 [get_ports clk]' \
+	printf '%s\n' 'create_clock -name clk -period 1111 [get_ports clk]' \
 		'set_clock_uncertainty -setup 40 [get_clocks clk]' \
 		'set_clock_uncertainty -hold 8 [get_clocks clk]' > $@
 

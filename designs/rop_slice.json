@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     }
   ],
   "reset": {
@@ -64,7 +64,7 @@
       "+test=hazards",
       "+test=programs",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=masked_clear",
       "+test=state_index +seed=3",
       "+test=write_disable"
     ]

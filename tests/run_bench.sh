@@ -47,7 +47,7 @@ for run in "${runs[@]}"; do
   log="$build/logs/${name//[=,]/_}.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/rop_slice_tb" $run +period_ns=1.25 > "$log" 2>&1
+  timeout 120 "$build/obj/rop_slice_tb" $run +period_ns=1.111 > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   total=$(echo "$total + $seconds" | bc)

@@ -207,7 +207,7 @@ def run_fault(fault, out, runs, cores, unit):
             try:
                 code = subprocess.run(
                     ["timeout", "120", os.path.join(folder, "obj", "rop_slice_tb")] + run.split()
-                    + ["+period_ns=1.25"], cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
+                    + ["+period_ns=1.111"], cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
             except OSError as error:
                 handle.write(f"{error}\n")
                 code = 127
