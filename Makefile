@@ -235,12 +235,6 @@ unit-mask:
 	$(UNIT_MASK)/obj/rop_write_mask_tb > $(UNIT_MASK)/sim.log 2>&1; grep -h "checks,\|^BENCH" $(UNIT_MASK)/sim.log | head -5
 	@grep -q "^BENCH PASS" $(UNIT_MASK)/sim.log
 
-# No state word of the given vector folders goes to the index that CLEAR_MODE
-# takes in release 1.4
-STATE_INDEX_FOLDERS ?= $(filter-out tests/cases/vectors/state_index,$(wildcard tests/cases/vectors/*))
-check-state-indexes:
-	python3 tests/state_indexes.py --free 4 $(STATE_INDEX_FOLDERS)
-
 # Faults planted in copies of the mask logic, each run against the bench's
 # write_disable and the unit bench (about 7 minutes at -j 4)
 fault-campaign:
@@ -250,8 +244,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # Both levels to GDS and through sign-off, the partition first, then the
-# metal-only ECO of release 1.4 on the routed top, its sign-off and the own
-# checks on the final slice. Each step runs even when an earlier sign-off
+# own checks on the final slice. Each step runs even when an earlier sign-off
 # fails, and the target fails if any does. SIGNOFF_ARGS=--record also renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -260,9 +253,7 @@ signoff:
 	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) LEVEL=rop_slice finish || exit 1; \
 	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) metal || exit 1; \
-	signoff run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 FORCE:
@@ -414,7 +405,7 @@ own-checks:
 own-checks-selftest:
 	tests/checks/selftest.sh
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups check-state-indexes report-coupling
+.PHONY: $(OWN_CHECKS) own-checks own-checks-selftest check-power-groups report-coupling
 
 include flow/handoff.mk
 include flow/eco.mk

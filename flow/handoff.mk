@@ -1,8 +1,6 @@
-# Hand-off views of the slice for chip integration, from the routed top of
-# release 1.4's metal-only ECO
+# Hand-off views of the slice for chip integration, from the routed top
 
-HANDOFF_TOP := build/rop_slice_metal
-HANDOFF_BASE := build/rop_slice
+HANDOFF_TOP := build/rop_slice
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -31,7 +29,7 @@ HANDOFF_COPIES := \
 	spares/rop_blend.txt=build/rop_blend/spares.rpt
 # Files made from build files or sources
 HANDOFF_MADE := \
-	lef/rop_slice.lef=$(HANDOFF_BASE)/rop_slice.lef \
+	lef/rop_slice.lef=$(HANDOFF_TOP)/rop_slice.lef \
 	sdc/rop_slice.func.sdc=constraints/rop_slice.func.sdc \
 	sdc/rop_slice.shift.sdc=constraints/rop_slice.shift.sdc
 
@@ -55,27 +53,13 @@ HANDOFF_SHIFT_MODELS := $(foreach role,slow typical fast,$(HANDOFF_TOP)/shift/ro
 handoff:
 	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
 	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
-	$(MAKE) --no-print-directory metal metal-views
 	$(MAKE) --no-print-directory $(HANDOFF_SHIFT_MODELS)
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models spares)
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done
 
 # Abstract
-# A metal-only fix leaves the abstract as it was: the base build's goes out,
-# once the ECO's own has been seen to hold the same statements. Their order
-# differs, as the supply pins come first from a database read from DEF.
-	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_BASE)/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
-	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_TOP)/rop_slice.lef --out $(HANDOFF_WORK)/rop_slice_eco.lef
-	sort $(HANDOFF_NEW)/lef/rop_slice.lef > $(HANDOFF_WORK)/rop_slice_base.sorted
-	sort $(HANDOFF_WORK)/rop_slice_eco.lef > $(HANDOFF_WORK)/rop_slice_eco.sorted
-	cmp $(HANDOFF_WORK)/rop_slice_base.sorted $(HANDOFF_WORK)/rop_slice_eco.sorted
-	@echo "abstract of the ECO's layout holds the base build's statements"
-
-# Masks that the metal-only fix changes, against the digest of the base build
-	$(PYTHON_EXE) flow/base_digest.py masks --gds $(HANDOFF_TOP)/final.gds --digest $(METAL_DIGEST) \
-		> $(HANDOFF_NEW)/changed_masks.txt
-	@tail -1 $(HANDOFF_NEW)/changed_masks.txt
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_TOP)/rop_slice.lef --out $(HANDOFF_NEW)/lef/rop_slice.lef
 
 # Constraints: each mode read on the routed top at SS and FF and written out
 # with numbers, then timed again with the numbers
@@ -107,7 +91,7 @@ handoff:
 
 # Scan chains
 	$(PYTHON_EXE) flow/handoff_scan.py --top $(HANDOFF_TOP)/final.v --block build/rop_blend/final.v \
-		--top-chains $(HANDOFF_BASE)/scan_chains.txt --block-chains build/rop_blend/scan_chains.txt \
+		--top-chains $(HANDOFF_TOP)/scan_chains.txt --block-chains build/rop_blend/scan_chains.txt \
 		--out $(HANDOFF_NEW)/scan_chains.tsv
 
 # Checksums, origin and sign-off coverage

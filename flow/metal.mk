@@ -1,16 +1,27 @@
-# Metal-only ECO on the routed top from its spare cells: release 1.4's masked
-# clear. The base layers stay those of the 1.3 build, which the committed
-# digest records.
+# Metal-only ECO on the routed top from its spare cells. The base layers
+# stay those of the build that the digest records. Every run names its fix:
+#   make metal METAL_PATCH=FILE METAL_CONFIG=FILE METAL_DELTA=FILE METAL_DIGEST=FILE METAL_NETS=FILE
 #   make metal            start checked against the digest, delta, routing, GDS
 #   make metal-bench      the configuration's design and bench checks on the patched copy
 #   make metal-signoff    the configuration's sign-off
 #   make metal-own-checks the own checks on the ECO's slice
+# Release 1.4's masked clear was made so, on the 1.3 build; its inputs are
+# in that release's commit.
 
-METAL_PATCH ?= eco/masked_clear.patch
-METAL_CONFIG ?= signoff/rop_slice.metal.toml
-METAL_DELTA ?= eco/clear_mode.toml
-METAL_DIGEST ?= eco/rop_slice_1.3.digest.json
-METAL_NETS ?= eco/clear_mode.nets
+METAL_PATCH ?=
+METAL_CONFIG ?=
+METAL_DELTA ?=
+METAL_DIGEST ?=
+METAL_NETS ?=
+
+# Every metal target needs the fix named
+METAL_TARGETS := metal metal-picture metal-views metal-layout metal-def metal-start-check metal-bench metal-signoff \
+	metal-own-checks
+ifneq ($(filter $(METAL_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(and $(METAL_PATCH),$(METAL_CONFIG),$(METAL_DELTA),$(METAL_DIGEST),$(METAL_NETS)),)
+$(error a metal fix needs METAL_PATCH, METAL_CONFIG, METAL_DELTA, METAL_DIGEST and METAL_NETS)
+endif
+endif
 METAL_START ?= build/rop_slice
 METAL_BUILD ?= build/rop_slice_metal
 METAL_LEFS = $(KIT_LEFS) $(BLOCK_LEFS_rop_slice)
@@ -95,7 +106,7 @@ $(METAL_BUILD)/rop_slice_%.lib: $(METAL_BUILD)/final.odb $(METAL_BUILD)/views.sd
 $(METAL_BUILD)/rop_slice.lef: $(METAL_BUILD)/rop_slice_slow.lib
 
 $(METAL_BUILD)/spares.rpt: $(METAL_BUILD)/final.def $(METAL_START)/spares.rpt
-	{ cat $(METAL_START)/spares.rpt; echo "# used by the release 1.4 ECO (spare, function):"; \
+	{ cat $(METAL_START)/spares.rpt; echo "# used by the metal-only ECO (spare, function):"; \
 		tail -n +2 $(METAL_BUILD)/spares_used.csv | grep -v '^move:' | awk -F, '{print "used", $$3, $$1}'; } > $@
 
 metal-views: $(foreach role,slow typical fast,$(METAL_BUILD)/rop_slice_$(role).lib) $(METAL_BUILD)/rop_slice.lef \

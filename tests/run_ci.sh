@@ -8,7 +8,6 @@ steps=(
   "model:python3 -m pytest -q model/tests tests/floorplan"
   "bench:make bench"
   "unit-mask:make unit-mask"
-  "metal-bench:make metal-bench"
   "early:make early"
   "place:make ci-place"
   "equiv:make ci-equiv"

@@ -85,8 +85,5 @@ case_of power_groups_unplaced fail "cannot place instance" check-power-groups PO
 # Coupling bound: the stand-in's parasitics hold no coupling capacitance
 case_of coupling_none fail "holds no coupling capacitance" report-coupling "${good[@]}" COUPLING_OUT=$out/coupling_none
 
-# State-word indexes: a hand-written folder with a word to index 4 and a cut line
-case_of state_index_bad fail "STATE INDEX FAIL" check-state-indexes STATE_INDEX_FOLDERS=tests/cases/checks/state_index_bad
-
 echo "OWN CHECKS SELFTEST $([ $failures -eq 0 ] && echo PASS || echo "FAIL ($failures)")"
 [ $failures -eq 0 ]
