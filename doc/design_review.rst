@@ -13,7 +13,8 @@ from the runs of that release up to its closing run (``clean-3``). Rows E1
 and E2 came from the review of the release 1.2 ECO, and rows D14 to D17
 from its runs. Rows S1 to S4 came from the review of the plan for release
 1.3, the base-layer re-spin, and rows M1 to M5 from the review of the plan
-for release 1.4, the masked clear made in metal alone. Bench
+for release 1.4, the masked clear made in metal alone. Rows F1 to F6 came
+from the review of the plan for release 2.0, the 900 MHz grade. Bench
 runs are named by their plusargs. A test or run that does not exist yet is
 marked so.
 
@@ -597,6 +598,74 @@ marked so.
        in both 1.3 netlists, and ``+test=state_index`` on the 1.3 RTL and
        both levels' netlists. Index 4 passes both and is kept.
      - ``runs/index-1.rst``
+     - fixed
+   * - F1
+     - The kill and retire port paths do not fit in the 261 ps that the
+       810 ps budgets leave at 1.111 ns. Their registers stand in the spine,
+       past the 113.6 um partition: at 1.25 ns ``kill_mask`` had +114.9 ps
+       (``slice-hold-1``), ``kill_valid`` +99.6 ps flat (``handoff-1``) and
+       ``retire_restart`` about +130 ps, which read -24.1, -39.4 and -9.0 ps
+       at 1.111 ns.
+     - high
+     - The kill port registers and the registers driving
+       ``retire_credit`` and ``retire_restart`` are placed in the west strip
+       beside their pins, on a branch of the west trunk within the skew
+       target. The RTL does not change. The same for the fragment and
+       resolve port registers if they come out short.
+     - top sign-off setup at SS on every ``kill_*`` and ``retire_*`` port;
+       the floorplan check for the registers' places (not written yet)
+     - open
+   * - F2
+     - The functional-mode scan budgets cannot be kept at 1.111 ns. The
+       partition's ``scan_in`` path used 183.5 ps in 1.4 (+26.5 ps against
+       1,000 ps), and flat it reads -29.5 ps with the top's 625 ps and up to
+       292 ps of wire.
+     - medium
+     - The half-cycle budgets (``rst_n``, ``scan_in``, ``scan_out``)
+       follow the period to 555 ps, the partition's are derived again, and
+       both sides of each scan path are shortened until flat timing passes,
+       with no exception.
+     - partition and top sign-off in functional mode; flat timing and the
+       budget check at 1.111 ns (not run yet)
+     - open
+   * - F3
+     - Moving logic between pipeline stages gains nothing, because every
+       stage is short at 1.111 ns and the stage 2 adder already forms both
+       differences in parallel.
+     - medium
+     - The gain comes from the routing stage's repair, a Vt plan,
+       placement and sizing. An RTL change is made only in place, within
+       about 24 new flops a partition (chains at most 1,100). A synthesis
+       and placement trial at 1.111 ns comes first.
+     - the trial at placement (not run yet); partition sign-off at SS;
+       the scan chain lengths
+     - open
+   * - F4
+     - Spacing cannot close hold under the coupling bound, which counts
+       coupling at zero for hold at FF. The bound read -16.3 ps on 1.4
+       (``coupling-2``), worst on the fragment inputs.
+     - medium
+     - Hold delay at each failing endpoint, at least its miss, with the
+       setup cost on the fragment paths budgeted in the specification.
+       Shielding only where a trial shows that the bound moves.
+     - ``make report-coupling`` on the 2.0 layouts in both modes, hold at
+       every endpoint at least 0 (not run yet)
+     - open
+   * - F5
+     - Release 1.4 cannot be judged against the 2.0 lock, since its commit
+       holds 1.25 ns and the 800 MHz macro power in its limits.
+     - low
+     - 1.4 is rebuilt from its own commit without the current lock beside
+       it, so that sign-off judges it against that commit's limits.
+     - the README's rebuild lines
+     - fixed
+   * - F6
+     - The 1.4 index check fails once ``masked_clear`` is in main, since
+       that locked run sends 16 state words to index 4.
+     - low
+     - The check is retired. It cannot be kept for the free indexes 5 to
+       14, because ``masked_clear`` sends 24 words there as well.
+     - CI on the first 2.0 landing (not run yet)
      - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses

@@ -1132,8 +1132,8 @@ CLEAR_MODE index
 The register stores one bit, ``keep_disabled``, at state index 4. Neither
 the partitions nor the locked vectors can change in 1.4, so two things were
 shown on the 1.3 design before the index was fixed (``runs/index-1.rst``).
-No locked vector sends a state word to index 4 (``make
-check-state-indexes``), and every state decoder of both 1.3 netlists
+No locked vector sent a state word to index 4 (a vector scan, retired in
+2.0), and every state decoder of both 1.3 netlists
 compares all four index bits, so a word to index 4 changes no register. The
 bench run ``state_index`` sends random words to indexes 4 to 14 between
 random quads and passes on the RTL and on both levels' netlists. It now
@@ -1231,6 +1231,38 @@ worst SRAM input slew at SS         129.7 ps   129.8 ps
 These are the stage's own figures on the flow's extraction; sign-off's are
 in ``runs/clean-6.rst``. The top's hold margin is 10 ps.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base-layer build and the slice's first faster
+grade: the same function, ports, pins, pin order, outline, floorplan and
+macro placement as 1.4, closed at 900 MHz (1.111 ns) in functional mode at
+both levels, so that the chip team can drop it into the place of the 800
+MHz part. Shift stays at 10 ns, and the uncertainty stays 40 ps for setup
+and 8 ps for hold. The locked limits change only in the functional period
+and in the macro power, which is dynamic power per access cycle and is
+scaled to 900 MHz (2.025 mW per 128x64 register file, 1.35 mW per 64x64
+and 1.6875 mW per 256x64 SRAM).
+
+CLEAR_MODE in the source
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As after every metal fix, the next base-layer build takes the change into
+the source. ``rop_write_mask`` holds ``CLEAR_MODE`` at index 4 exactly as
+the 1.4 patch did, and the reference model, the vector generator, the
+``masked_clear`` vectors and the write-mask unit bench come with it. The
+top's bench runs ``masked_clear`` in place of random seed 2 and
+``state_index`` in place of random seed 3, as the patched copy of 1.4 did,
+and both folders are now part of the locked testbench. The 1.4 patch, its
+mapping onto spares and its sign-off configuration leave main and stay in
+the 1.4 commit. The metal-only stage and the digest generator stay, named
+by a later fix's make variables.
+
+The index check of 1.4 (no locked vector writes index 4) is retired. It
+cannot be kept for the indexes that are still free, because the locked
+``masked_clear`` run sends 24 words to indexes 5 to 14 between its clears,
+as ``state_index`` does, to show that the decoders ignore them.
+
 Verification
 ------------
 
@@ -1293,3 +1325,8 @@ RTL of main as it is, so that ``make`` rebuilds the 1.3 layouts that its
 fix starts from. The change is the patch ``eco/masked_clear.patch``,
 applied to a copy, and the bench of main gains the run ``state_index`` in
 place of random seed 3 (see *Release 1.4*).
+
+Release 2.0 takes that patch into the source unchanged (see *Release 2.0*).
+Its testbench, with ``masked_clear`` and ``state_index``, is locked before
+closure starts, so no RTL change made for timing may move an edge that the
+ports can see.

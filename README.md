@@ -4,10 +4,12 @@ Maroua-ROP is the programmable blend engine of one render-output slice of a
 mobile GPU, built in ASAP7 at 800 MHz and delivered to the chip as a hard
 macro. Shaded quads arrive from the west and are blended into a 32x32 tile by
 four copies of a small VLIW blend partition around a spine of tile banks, and
-finished tiles stream out to the east. Release 1.4 is a metal-only fix on
-the base layers of release 1.3: a state register `CLEAR_MODE` lets a clear
-honour the channel write disable, made from the top's spare cells with only
-M1 to M4 and V1 to V3 changed. The design is specified in
+finished tiles stream out to the east. Release 1.4, the signed-off 800 MHz
+grade, is a metal-only fix on the base layers of release 1.3: a state
+register `CLEAR_MODE` lets a clear honour the channel write disable. Main is
+working towards release 2.0, a 900 MHz grade (1.111 ns) of the same slice
+built on new base layers, with `CLEAR_MODE` in the source. The design is
+specified in
 `doc/plan.rst`, with `doc/interface.rst` for the ports, packets and
 instruction set, and `doc/integration.rst` for the chip team.
 
@@ -15,7 +17,10 @@ instruction set, and `doc/integration.rst` for the chip team.
 
 ## Targets
 
-Figures from the runs named in the last column (`runs/runs.csv`, records in
+The limits in `signoff/` are now those of release 2.0: a functional period
+of 1.111 ns at both levels and the macro power scaled to 900 MHz. No build
+at 1.111 ns has been signed off yet, so the table still gives release 1.4
+at 1.25 ns. Figures from the runs named in the last column (`runs/runs.csv`, records in
 `runs/`). Sign-off figures come from the rebuild of release 1.4 from a clean
 checkout at commit ea9c41d (`clean-6`, `runs/clean-6.rst`, which compares
 every figure with release 1.3). That run rebuilt the 1.3 layouts of both
@@ -68,13 +73,9 @@ make model                     # Murphi models of the tag protocol and the dispa
 make LEVEL=rop_blend place     # synthesis, floorplan, spares, grid, scan, placement of one level
 make LEVEL=rop_blend finish    # clock tree, routing, final database, DEF and GDS
 make own-checks                # the project's own checks on the final netlists
-make signoff                   # both levels to GDS and signed off, the metal-only fix on the top and its
-                               # sign-off, then the own checks on the fixed slice
-make metal                     # the 1.3 top checked against its digest, the fix from spares, its GDS
-make metal-bench               # the fix's configuration: design and bench on the patched copy (CI)
-make metal-own-checks          # the own checks on the fixed slice, after its sign-off
-make metal-picture             # M1 to M4 of the fix's window, added and removed metal marked
-make check-state-indexes       # no locked vector sends a state word to CLEAR_MODE's index
+make signoff                   # both levels to GDS and signed off, then the own checks on the slice
+make metal METAL_PATCH=...     # a metal-only fix from the top's spares, its start checked against a
+                               # digest (flow/metal.mk names the other variables)
 make report-coupling           # flat timing with coupling doubled for setup and dropped for hold
 make fault-campaign            # faults planted in copies of the mask logic, against the bench
 make handoff                   # the views for chip integration in build/handoff
@@ -97,23 +98,29 @@ runs, in `tools/README.rst`. The protocol models need the Murphi model
 checker `rumur` (Debian package), the reference model needs Python 3.11 with
 pytest, Verilator builds the testbench and the unit benches, OpenROAD draws
 the layout pictures, and KLayout merges the GDS and reads it for the base
-digest and the picture of the fix. GNU patch applies an ECO's
+digest and the picture of a metal fix. GNU patch applies an ECO's
 patch to its copy of the sources.
 
 ## Status
 
-Release 1.4 is signed off. One run of `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit ea9c41d, with the
-locked files beside it (`clean-6`, `runs/clean-6.rst`), took 54 minutes. It
-rebuilt both levels of release 1.3, whose top compared equal to the
-committed digest of the 1.3 build, and gave SIGNOFF PASS for the partition
-`rop_blend` (28 checks) and the 1.3 top `rop_slice` (29 checks). It then
-made the metal-only fix and gave SIGNOFF PASS for `rop_slice-metal` (31
-checks), and every own check passed on the fixed slice. The figures above
-come from that run. `signoff/pending` is empty. The RTL of main is that of
-release 1.3. The change of 1.4 is the patch `eco/masked_clear.patch`, which
-the ECO applies to a copy, and its mapping onto spares is
-`eco/clear_mode.toml`.
+Release 2.0 is in progress and not signed off. Main holds the RTL of
+release 1.4, with `CLEAR_MODE` taken from the 1.4 patch into the source,
+and the limits of the 900 MHz grade. The bench, coverage and the design
+check pass on it at both levels, and CI passes (see the runs in
+`runs/runs.csv`). Nothing has been built to GDS at 1.111 ns yet, so
+`signoff/pending` lists nothing: the timing closure of the grade (the
+specification, section Release 2.0, and rows F1 to F4 of the design
+review) comes next.
+
+Release 1.4 stays the signed-off 800 MHz grade. One run of `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit ea9c41d,
+with the locked files of that release beside it (`clean-6`,
+`runs/clean-6.rst`), took 54 minutes. It rebuilt both levels of release
+1.3, whose top compared equal to the committed digest of the 1.3 build,
+and gave SIGNOFF PASS for the partition `rop_blend` (28 checks) and the 1.3
+top `rop_slice` (29 checks). It then made the metal-only fix and gave
+SIGNOFF PASS for `rop_slice-metal` (31 checks), and every own check passed
+on the fixed slice. The figures in the table come from that run.
 
 What the sign-off rests on or leaves out, and what is still weak:
 
@@ -127,7 +134,7 @@ What the sign-off rests on or leaves out, and what is still weak:
   (`clean-6`, `metal-drc-2`, `metal-drc-3`). Draws may overlap, so parts of
   each die are still unchecked, the fix's window among them unless a draw
   took it.
-- The metal-only fix leaves a dead stub of M4 to M6 on the inverse of
+- The metal-only fix of 1.4 leaves a dead stub of M4 to M6 on the inverse of
   `clear_valid`, where it reached the ninth mask cone: wire from V4 up may
   not change. The router's own check (`detailed_route -check_only`) counts
   16 dead-end markers on it and 9 points where a tap's stub overlaps its
@@ -228,6 +235,12 @@ in the clean clone, one run at a time after the closing run
 
 ## Earlier releases
 
+- Release 1.4 is commit ea9c41d (`clean-6`, `runs/clean-6.rst`, hand-off
+  `handoff-7`): `CLEAR_MODE` as a metal-only fix on the 1.3 top. `git
+  checkout ea9c41d` and `make signoff THREADS=8`, without the current locked
+  files beside the checkout, rebuild 1.3, apply the fix and sign off all
+  three configurations against that commit's own limits. With the 2.0 lock
+  beside it, sign-off's lock check reports the new period and macro power.
 - Release 1.3 is commit 174759c (`clean-5`, `runs/clean-5.rst`, hand-off
   `handoff-6`): the write disable in the source, the 227 ps SRAM input
   limit and spare cells at both levels. `git checkout 174759c` and `make
