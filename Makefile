@@ -350,8 +350,11 @@ check-hold:
 # Power by SRAM group, from the power reports of a partition run and a top run
 POWER_BLOCK ?= build/signoff/rop_blend
 POWER_TOP ?= build/signoff/rop_slice
+POWER_BLOCK_LIMITS ?= signoff/rop_blend.limits.toml
+POWER_TOP_LIMITS ?= signoff/rop_slice.limits.toml
 check-power-groups:
-	python3 checks/power_groups.py --block $(POWER_BLOCK) --top $(POWER_TOP)
+	python3 checks/power_groups.py --block $(POWER_BLOCK) --top $(POWER_TOP) \
+		--block-limits $(POWER_BLOCK_LIMITS) --top-limits $(POWER_TOP_LIMITS)
 
 # The top's global routing over the partitions, routed as the congestion step does
 check-congestion:

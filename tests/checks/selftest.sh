@@ -78,9 +78,12 @@ case_of four_state_no_reset fail "FOUR STATE FAIL" check-four-state CHECKS_DIR=$
 
 # Power groups: a tile-bank macro outside every group
 power=tests/cases/power_groups
-case_of power_groups_good pass "POWER GROUPS PASS" check-power-groups POWER_BLOCK=$power/rop_blend POWER_TOP=$power/rop_slice
+limits=(POWER_BLOCK_LIMITS=$power/macro_power_800.toml POWER_TOP_LIMITS=$power/macro_power_800.toml)
+case_of power_groups_good pass "POWER GROUPS PASS" check-power-groups POWER_BLOCK=$power/rop_blend POWER_TOP=$power/rop_slice \
+    "${limits[@]}"
 case_of power_groups_unplaced fail "cannot place instance" check-power-groups POWER_BLOCK=$power/rop_blend \
-    POWER_TOP=$power/rop_slice_unplaced
+    POWER_TOP=$power/rop_slice_unplaced "${limits[@]}"
+case_of power_groups_900 fail "sign-off reads" check-power-groups POWER_BLOCK=$power/rop_blend POWER_TOP=$power/rop_slice
 
 # Coupling bound: the stand-in's parasitics hold no coupling capacitance
 case_of coupling_none fail "holds no coupling capacitance" report-coupling "${good[@]}" COUPLING_OUT=$out/coupling_none
