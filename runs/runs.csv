@@ -179,3 +179,10 @@ coupling-2,both,flat,-0.0129,,-0.0163,,,,,ea9c41d
 blend-release-6,rop_blend,signoff,0.0243,0,0.0093,,0,,,ea9c41d
 metal-release-1,rop_slice,signoff,0.0902,0,0.0068,,0,,,ea9c41d
 ci-dry-10,both,ci,,,,,,,,31ade5c
+ci-dry-11,both,ci,,,,,,,,57929b0
+slice-seed2-1,rop_slice,mutants,,,,,,,,d4c9336
+blend-seed2-1,rop_blend,mutants,,,,,,,,d4c9336
+slice-default-1,rop_slice,mutants,,,,,,,,d4c9336
+blend-default-1,rop_blend,mutants,,,,,,,,d4c9336
+slice-function-1,rop_slice,bench,,,,,,,,d4c9336
+blend-function-1,rop_blend,bench,,,,,,,,d4c9336

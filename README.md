@@ -57,7 +57,7 @@ estimates.
 | spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um; 13 of the top's in use by the fix | floorplan check, clean-6 |
 | scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 674 each | make check-scan, clean-6 |
 | coverage | 90% lines and branches | 100% lines and branches at both levels and on the patched copy | clean-6 |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20, patched top 27 and 20 | clean-6 |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20, patched top 27 and 20; on the 2.0 RTL partition 30 and 20, top 27 and 20 | clean-6; blend-default-1, slice-default-1 |
 | cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 24,603 + 14,176 = 112,588 | clean-5 |
 | cells, placed and routed | none | 4 x 28,665 + 20,269 = 134,929, and 2,808 spare cells | clean-5 |
 | SRAMs | 24 | 24 (3 in each partition, 12 in the spine), 44 clock pins each behind its own gate | design |
@@ -164,10 +164,16 @@ What the sign-off rests on or leaves out, and what is still weak:
   sticky bit that is never alone (a formal check finds no input that shows
   it), reserved microcode bit 51 (its SRAM output drives nothing), and extra
   queue reads whose data is never used. The last rests on simulation only.
-  A second draw at the top (`--seed 2`) now catches 29 of 30 (`mutants-3`,
-  `runs/mutants-2.rst`). Its survivor 27 only reorders issue in the second
-  partition, which no locked check of credit edges sees, and it is not
-  equivalent.
+  A second draw at the top (`--seed 2`) catches 29 of 30 on the 2.0 RTL
+  (`slice-seed2-1`, `runs/mutants-4.rst`). Its survivor 27 only changes
+  which eligible thread of the second partition issues first. The
+  interface leaves the issue order free when a partition holds more than
+  one quad, and exact credit edges in every partition (quads sent in pairs
+  and fours) do not separate it from the RTL, so no test was added and it
+  stays a survivor. The partition's own second draw catches 28 of 30 and
+  19 of 20 (`blend-seed2-1`). Its survivors 14 and 92 change only when a
+  replayed thread may fetch again, and 23 only a free thread's source word,
+  which nothing reads. None was proved equivalent, and none has a test.
 - Coupling delay is not timed by the flow or sign-off. A bound, every
   coupling capacitance counted twice for setup at SS and not at all for
   hold at FF, gives -12.9 ps setup and -16.3 ps hold on the flat slice of
