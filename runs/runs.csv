@@ -186,3 +186,4 @@ slice-default-1,rop_slice,mutants,,,,,,,,d4c9336
 blend-default-1,rop_blend,mutants,,,,,,,,d4c9336
 slice-function-1,rop_slice,bench,,,,,,,,d4c9336
 blend-function-1,rop_blend,bench,,,,,,,,d4c9336
+ci-dry-12,both,ci,,,,,,,,12be387
