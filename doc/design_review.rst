@@ -657,7 +657,8 @@ marked so.
      - low
      - 1.4 is rebuilt from its own commit without the current lock beside
        it, so that sign-off judges it against that commit's limits.
-     - the README's rebuild lines
+     - the README's rebuild lines; ``r14-rebuild-2`` (SIGNOFF PASS for
+       all three configurations of 1.4 from 6d19b0d with no lock beside it)
      - fixed
    * - F6
      - The 1.4 index check fails once ``masked_clear`` is in main, since

@@ -187,3 +187,5 @@ blend-default-1,rop_blend,mutants,,,,,,,,d4c9336
 slice-function-1,rop_slice,bench,,,,,,,,d4c9336
 blend-function-1,rop_blend,bench,,,,,,,,d4c9336
 ci-dry-12,both,ci,,,,,,,,12be387
+r14-rebuild-1,both,signoff,,,,,,,,ea9c41d
+r14-rebuild-2,both,signoff,,,,,,,,6d19b0d

@@ -243,10 +243,14 @@ in the clean clone, one run at a time after the closing run
 
 - Release 1.4 is commit ea9c41d (`clean-6`, `runs/clean-6.rst`, hand-off
   `handoff-7`): `CLEAR_MODE` as a metal-only fix on the 1.3 top. `git
-  checkout ea9c41d` and `make signoff THREADS=8`, without the current locked
-  files beside the checkout, rebuild 1.3, apply the fix and sign off all
-  three configurations against that commit's own limits. With the 2.0 lock
-  beside it, sign-off's lock check reports the new period and macro power.
+  checkout 6d19b0d`, its last commit, and `make signoff THREADS=8`, without
+  the current locked files beside the checkout, rebuild 1.3, apply the fix
+  and sign off all three configurations against that commit's own limits
+  (`r14-rebuild-2`, `runs/rebuild14-1.rst`). From ea9c41d itself the fix's
+  configuration fails only sign-off's record check, since the record of
+  `clean-6` was committed after it (`r14-rebuild-1`). With the 2.0 lock
+  beside the checkout, sign-off's lock check reports the new period and
+  macro power.
 - Release 1.3 is commit 174759c (`clean-5`, `runs/clean-5.rst`, hand-off
   `handoff-6`): the write disable in the source, the 227 ps SRAM input
   limit and spare cells at both levels. `git checkout 174759c` and `make
