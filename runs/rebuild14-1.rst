@@ -5,8 +5,8 @@ From release 2.0 on, the locked limits hold the 900 MHz period and macro
 power, so release 1.4 is rebuilt without the locked files beside its
 checkout. Sign-off then compares no lock and judges each configuration
 against the limits that the commit itself holds (1.25 ns, the 800 MHz macro
-power). Both runs used a fresh clone in ``/var/cache/r14/main`` with no
-``../shared`` folder, an empty home folder and ``make signoff THREADS=8``.
+power). Both runs used one fresh clone with no locked files beside it, an
+empty home folder and ``make signoff THREADS=8``.
 
 ``r14-rebuild-1`` checked out ea9c41d, the commit of ``clean-6``, and took
 49 min 10 s. It rebuilt both levels of 1.3. The top compared equal to the
