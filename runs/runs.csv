@@ -189,3 +189,4 @@ blend-function-1,rop_blend,bench,,,,,,,,d4c9336
 ci-dry-12,both,ci,,,,,,,,12be387
 r14-rebuild-1,both,signoff,,,,,,,,ea9c41d
 r14-rebuild-2,both,signoff,,,,,,,,6d19b0d
+ci-dry-13,both,ci,,,,,,,,7cb2e1e
