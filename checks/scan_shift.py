@@ -49,8 +49,8 @@ def chain_steps(graph, net, depth=0):
             found.append((name, master, pin, 1))
         elif master == "rop_blend" and pin.startswith("scan_in["):
             found.append((name, master, pin, 0))
-        elif master.startswith(("BUF", "HB", "INV")) and pin == "A" and depth < 16:
-            inverts = master.startswith("INV")
+        elif master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A" and depth < 16:
+            inverts = master.startswith(("INV", "CKINV"))
             for step in chain_steps(graph, graph.outputs[name]["Y"], depth + 1):
                 found.append((*step[:3], step[3] + inverts))
     return found

@@ -84,12 +84,12 @@ set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
 set_output_delay {*}$outside -min -60 [get_ports tile_wr_*]
 
 # Scan ports. The chains run straight to the top's own scan ports, which
-# get half a cycle (625 ps) at the top, and then up to about 300 ps of
-# buffered wire across the die to the far partitions: up to 917 ps in the
-# flat runs of the routed levels. 1000 ps each way leaves our side 210 ps for
-# the pin's buffer and the wire to the first or last flop of the chain. In
-# this mode scan_en is held low, so these paths carry no data.
-set_input_delay {*}$outside -max 1000 [get_ports scan_in]
+# get half a cycle (555.5 ps) at the top, and then up to about 300 ps of
+# buffered wire across the die to the far partitions (292 ps in the flat runs
+# of release 1.4). 850 ps each way leaves our side 221 ps for the pin's
+# buffer and the wire to the first or last flop of the chain. In this mode
+# scan_en is held low, so these paths carry no data.
+set_input_delay {*}$outside -max 850 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out]
+set_output_delay {*}$outside -max 850 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -66,7 +66,7 @@ set_input_delay {*}$outside -min 0 [get_ports rsv_ready]
 
 # Reset and scan ports, half a cycle each way. rst_n goes straight into the
 # first reset register.
-set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_in}]
+set_input_delay {*}$outside -max 555.5 [get_ports {rst_n scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in}]
-set_output_delay {*}$outside -max 625 [get_ports scan_out]
+set_output_delay {*}$outside -max 555.5 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -44,11 +44,11 @@ output_ns = [-0.06, 0.81]
 # Scan ports: the top's half cycle and the wire from its scan ports
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.85]
 
 # The kit's SRAM models do not match their LEF pins, so ours stand in. Their
 # Liberty is typical-only and serves every corner, with the SDC's 10% derate.
