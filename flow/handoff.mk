@@ -107,14 +107,49 @@ handoff:
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_WORK ?= build/handoff_check
 HANDOFF_TOLERANCE_PS ?= 5
+
+# Release 2.0 is a drop-in for release 1.4, so the abstract must equal 1.4's
+# in every statement: the library lines, outline, class, foreign, origin,
+# symmetry and site, each pin in file order with its direction, use and
+# shapes, and the obstructions. Its pins are also held to the 1.3 digest.
+HANDOFF_LEF ?= $(HANDOFF_CHECK_DIR)/lef/rop_slice.lef
+HANDOFF_LEF_RECORD ?= handoff/rop_slice_1.4.lef.json
+HANDOFF_PIN_DIGEST ?= eco/rop_slice_1.3.digest.json
+HANDOFF_LEF_CHECK = $(PYTHON_EXE) flow/lef_record.py compare $(HANDOFF_LEF) --record $(HANDOFF_LEF_RECORD) \
+	$(if $(HANDOFF_PIN_DIGEST),--digest $(HANDOFF_PIN_DIGEST))
+
+# Both parts always run, and either one fails the check
 handoff-check: THREADS = 4
 handoff-check:
+	$(HANDOFF_LEF_CHECK); lef=$$?; \
 	$(PYTHON_EXE) checks/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --work $(HANDOFF_CHECK_WORK) \
 		--timer "$(RUN_PNR)" --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--kit-libs $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_CORNER_nldm_220122.lib.gz --tolerance-ps $(HANDOFF_TOLERANCE_PS)
+		--kit-libs $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_CORNER_nldm_220122.lib.gz --tolerance-ps $(HANDOFF_TOLERANCE_PS); \
+	views=$$?; [ $$lef -eq 0 ] && [ $$views -eq 0 ]
+
+handoff-lef-check:
+	$(HANDOFF_LEF_CHECK)
+
+# The abstract check must fail on a copy of the abstract with frag_valid one
+# M4 track higher, and the record must not be made from that copy
+HANDOFF_MOVED := $(HANDOFF_WORK)/lef_moved
+handoff-lef-selftest:
+	rm -rf $(HANDOFF_MOVED) && mkdir -p $(HANDOFF_MOVED)
+	$(PYTHON_EXE) tests/cases/lef_record/move_pin.py $(HANDOFF_DIR)/lef/rop_slice.lef --pin frag_valid --dy 0.048 \
+		--out $(HANDOFF_MOVED)/rop_slice.lef
+	if $(MAKE) --no-print-directory handoff-lef-check HANDOFF_LEF=$(HANDOFF_MOVED)/rop_slice.lef \
+		> $(HANDOFF_MOVED)/check.log 2>&1; then \
+		echo "FAIL  the abstract check passed a moved pin"; exit 1; fi
+	@grep -h "^FAULT\|^LEF CHECK" $(HANDOFF_MOVED)/check.log
+	@grep -q "^FAULT pin frag_valid shapes" $(HANDOFF_MOVED)/check.log
+	@grep -q "^FAULT digest: pin frag_valid" $(HANDOFF_MOVED)/check.log
+	if $(PYTHON_EXE) flow/lef_record.py record $(HANDOFF_MOVED)/rop_slice.lef --digest $(HANDOFF_PIN_DIGEST) \
+		--run selftest --out $(HANDOFF_MOVED)/record.json > $(HANDOFF_MOVED)/record.log 2>&1; then \
+		echo "FAIL  a record was made from a moved pin"; exit 1; fi
+	@grep -h "^LEF RECORD FAIL" $(HANDOFF_MOVED)/record.log
 
 # The check must fail on a folder whose fast model is the slow one
-handoff-check-selftest:
+handoff-check-selftest: handoff-lef-selftest
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
 	cp -r $(HANDOFF_DIR)/. $(HANDOFF_WORK)/bad/
 	cp $(HANDOFF_DIR)/lib/rop_slice_ss.lib $(HANDOFF_WORK)/bad/lib/rop_slice_ff.lib
@@ -125,4 +160,4 @@ handoff-check-selftest:
 	@grep -h "^FAULT.*rop_slice_ff.lib\|^HANDOFF CHECK" $(HANDOFF_WORK)/bad_check.log | head -5
 	@grep -q "^FAULT.*rop_slice_ff.lib" $(HANDOFF_WORK)/bad_check.log
 
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-check handoff-check-selftest handoff-lef-check handoff-lef-selftest
