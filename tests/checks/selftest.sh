@@ -85,6 +85,17 @@ case_of power_groups_unplaced fail "cannot place instance" check-power-groups PO
     POWER_TOP=$power/rop_slice_unplaced "${limits[@]}"
 case_of power_groups_900 fail "sign-off reads" check-power-groups POWER_BLOCK=$power/rop_blend POWER_TOP=$power/rop_slice
 
+# Abstract against its record: a hand-made LEF, the same with one pin a track
+# higher, and with a statement that the record cannot hold
+lef=tests/cases/lef_record
+python3 flow/lef_record.py record $lef/tiny.lef --run "hand-made test input" --out "$out/tiny.lef.json" > /dev/null
+python3 $lef/move_pin.py $lef/tiny.lef --pin "data_in[1]" --dy 0.048 --out "$out/tiny_moved.lef" > /dev/null
+sed '/SITE/a\  PROPERTY sector 2 ;' $lef/tiny.lef > "$out/tiny_property.lef"
+record=(HANDOFF_LEF_RECORD=$out/tiny.lef.json HANDOFF_PIN_DIGEST=)
+case_of lef_good pass "LEF CHECK PASS" handoff-lef-check HANDOFF_LEF=$lef/tiny.lef "${record[@]}"
+case_of lef_moved_pin fail "FAULT pin data_in\[1\] shapes" handoff-lef-check HANDOFF_LEF=$out/tiny_moved.lef "${record[@]}"
+case_of lef_unknown_statement fail "cannot parse" handoff-lef-check HANDOFF_LEF=$out/tiny_property.lef "${record[@]}"
+
 # Coupling bound: the stand-in's parasitics hold no coupling capacitance
 case_of coupling_none fail "holds no coupling capacitance" report-coupling "${good[@]}" COUPLING_OUT=$out/coupling_none
 
