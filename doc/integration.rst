@@ -457,6 +457,13 @@ and passed with no fault. The largest difference at any port was 4.2 ps
 5 ps. The GDS has one top cell with the LEF's outline, and all 624 pin
 labels lie on their LEF pin shapes.
 
+Release 2.0 is a drop-in for release 1.4, so the check also compares
+``lef/rop_slice.lef`` statement by statement with the record of 1.4's
+abstract (``handoff/rop_slice_1.4.lef.json``), pin order, layers and shapes
+included, and fails on any difference or on a statement it cannot read.
+The obstructions are compared as the hand-off rewrites them, M1 to M8 over
+the whole outline, so the raw abstract's own obstructions are not compared.
+
 The first hand-off of release 1.3, ``handoff-5``, held functional models
 only, and its read-back failed at ``scan_in[0]`` in shift mode by 7.4 ps.
 Top chain 0 now starts at a spare flop beside its port, so that flop's

@@ -80,6 +80,7 @@ make report-coupling           # flat timing with coupling doubled for setup and
 make fault-campaign            # faults planted in copies of the mask logic, against the bench
 make handoff                   # the views for chip integration in build/handoff
 make handoff-check             # reads the hand-off back as the chip team would
+make handoff-lef-check         # the hand-off's abstract against the record of release 1.4's
 make check-sram-slew           # slew of every SRAM input pin of the slice at SS
 make report-gates              # SRAM clock pins and gates: arrival, gate delay, enable slack
 make check-power-groups        # sign-off power split by SRAM group
