@@ -352,8 +352,9 @@ if {[llength $block_libs]} {
 # read 114 ps of slew where sign-off read 372 ps against a limit of 320.
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $closure_margin -repair_tns $repair_tns_percent
 source $::env(REPAIR_SETTINGS_SCRIPT)
+source flow/coupling_hold.tcl
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

@@ -101,6 +101,10 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
+# From the tree on, setup repair aims at 20 ps. Aimed at 0, it also moved
+# the cells of met paths to a slower Vt until they were near 0, and left the
+# partition's operand select at +3.5 ps after global routing.
+set closure_margin 20
 set hold_margin 10
 set hold_buffer_percent 10
 set sram_clock_buffer BUFx12_ASAP7_75t_L

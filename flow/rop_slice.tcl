@@ -163,6 +163,10 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set clock_tree_options {}
 set repair_max_fanout 24
+# From the tree on, setup repair aims at 20 ps. Aimed at 0, it also moved
+# the cells of met paths to a slower Vt until they were near 0, and left the
+# partition's operand select at +3.5 ps after global routing.
+set closure_margin 20
 # Hold repair pads only the ends under the margin, which is the partition's.
 # The input ports count from the register nearest the mean, and that register
 # moves against the inputs' own registers between the estimate and extraction

@@ -42,7 +42,8 @@ if {[llength $block_libs]} {
 global_route -start_incremental
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $closure_margin -repair_tns $repair_tns_percent
+source flow/coupling_hold.tcl
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 
 # Setup repair's own buffers can leave an SRAM pin over its slew limit
