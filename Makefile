@@ -84,7 +84,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp $(BLOCK_VIEWS)
 
 # Global placement and scan stitching, where CI stops
 $(BUILD)/global_place.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl,Views|Scan|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl,Views|Scan|Placement,$(PNR_VERSION))
 
 $(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/global_place.stamp
 	$(RUN_PNR) flow/global_place.tcl $(call PNR_LOG,global_place)
@@ -105,7 +105,7 @@ place: $(BUILD)/place.odb
 # Clock tree, then setup repair at SS and hold repair at FF, one session with
 # both corners from here on
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl flow/scan_enable.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/cts.tcl flow/scan_enable.tcl flow/coupling_hold.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement,$(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 	CORNERS="SS FF" REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/cts.tcl $(call PNR_LOG,cts)
@@ -113,7 +113,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 
 # Global routing, repair on its estimates, detailed routing
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement|Routing,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/route.tcl flow/coupling_hold.tcl $(BUDGET_SCRIPTS) $(REPAIR_SETTINGS_SCRIPT),Views|Clock tree|Placement|Routing,$(PNR_VERSION))
 
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
 	CORNERS="SS FF" REPAIR_SETTINGS_SCRIPT=$(REPAIR_SETTINGS_SCRIPT) $(RUN_PNR) flow/route.tcl $(call PNR_LOG,route)

@@ -108,6 +108,18 @@ set scan_out_buffer_master BUFx2_ASAP7_75t_R
 # Placement
 set place_density 0.62
 set global_place_options {-routability_driven}
+# The kill and retire port registers would stand in the spine, 120 um and
+# more from their pins, and the wire alone would eat the 261 ps that the
+# 810 ps budgets leave at 1.111 ns. So they are placed in the west strip
+# beside their pins after global placement, and the long wire becomes a
+# full-cycle path between top registers.
+set strip_registers {
+    kill_valid u_kill_table.kill_valid_q
+    kill_tag u_kill_table.kill_tag_q
+    kill_mask u_kill_table.kill_mask_q
+    retire_credit u_retire.retire_credit
+    retire_restart u_reset.retire_restart
+}
 set port_buffer_master BUFx4_ASAP7_75t_R
 set repair_slew_margin 10
 set repair_cap_margin 10
