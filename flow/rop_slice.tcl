@@ -96,8 +96,8 @@ set pdn_block_connects {
 set supply_voltage 0.63
 set bump_pitch 50.0
 set bump_size 16.0
-set sram_power_mw [dict create fakeregfile_128x64 1.8 fakeregfile_64x64 1.2 fakeram_256x64 1.5]
-dict set sram_power_mw rop_blend [expr {1.5 + 2 * 1.8}]
+set sram_power_mw [dict create fakeregfile_128x64 2.025 fakeregfile_64x64 1.35 fakeram_256x64 1.6875]
+dict set sram_power_mw rop_blend [expr {1.6875 + 2 * 2.025}]
 
 # Scan: the top's own six chains; ports 6 to 21 are the partitions' chains
 set scan_chains 6
@@ -192,6 +192,12 @@ set hold_repair_missed_only 1
 set block_budget_sdc constraints/rop_blend.func.sdc
 set block_budget_margin 10
 set hold_buffer_percent 10
+# The color queues' write data runs from the ingress in the west lane to the
+# spine's centre column as a 256-bit bus. With the neighbours' coupling left
+# out for hold (the coupling bound), its hold fell by 12 to 20 ps at FF, so
+# repair holds these pins 20 ps longer.
+set coupling_hold_pins {u_color_queue.u_queue_*.u_macro/wdata_in*}
+set coupling_hold_margin 20
 
 # Routing: signals on M2 to M7, over the partitions on M6 and M7
 set min_clock_layer M2
