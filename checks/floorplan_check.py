@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE_PCT = 3.0
 MAX_CHAIN_FLOPS = 1100
 CLOCK_PIN_TOLERANCE = 0.10
 EDGE_TOLERANCE_UM = 0.5
+STRIP_REACH_UM = 3.0
 
 # Spare clusters
 SPARE_ROLES = ("flop", "tie", "inv_0", "inv_1", "buf_0", "buf_1", "nand_0", "nand_1",
@@ -251,7 +252,7 @@ def read_settings(level, names):
         "source flow/platform.tcl\n"
         f"source flow/{level}.tcl\n"
         "foreach name $argv {\n"
-        "  if {[info exists $name]} { puts \"$name\\t[set $name]\" }\n"
+        "  if {[info exists $name]} { puts \"$name\\t[regsub -all {\\s+} [string trim [set $name]] { }]\" }\n"
         "}\n"
     )
     result = subprocess.run(["tclsh", "/dev/stdin", *names], input=script, text=True,
@@ -569,6 +570,39 @@ def check_scan(report, design, masters, level, settings):
 
 # Spare cells
 
+def check_port_registers(report, design, masters, core, settings):
+    pairs = settings.get("strip_registers", "").split()
+    if not pairs:
+        return
+    if len(pairs) % 2 or "west_strip" not in settings:
+        report.item("port_regs", False, "strip_registers needs port and register pairs, and west_strip")
+        return
+    strip_right = core[0] + float(settings["west_strip"])
+    found = 0
+    problems = []
+    for port, prefix in zip(pairs[0::2], pairs[1::2]):
+        bits = [name for name in design.pins if re.fullmatch(rf"{re.escape(port)}(\[\d+\])?", name)]
+        if not bits:
+            problems.append(f"no port {port}")
+        for bit in bits:
+            index = bit[len(port):]
+            names = [name for name in design.components if name.startswith(prefix + index + "$")]
+            if len(names) != 1:
+                problems.append(f"{bit} has {len(names)} registers")
+                continue
+            found += 1
+            component = design.components[names[0]]
+            box = outline(component, masters[component["master"]])
+            pin_y = design.pins[bit]["y"]
+            away = abs((box[1] + box[3]) / 2 - pin_y)
+            if component["status"] != "FIXED" or box[2] > strip_right + 1e-6 or away > STRIP_REACH_UM:
+                problems.append(f"{names[0]} at {box[0]:.2f} {box[1]:.2f} {component['status']}, {away:.1f} um from {bit}")
+    held = found - sum(1 for problem in problems if " at " in problem)
+    report.item("port_regs", not problems,
+                f"{held} of {found} port registers held in the west strip within {STRIP_REACH_UM:g} um of their pins"
+                + (f" ({'; '.join(problems[:3])})" if problems else ""))
+
+
 def spare_clusters(design):
     """Spare instances by cluster number and role."""
     clusters = defaultdict(dict)
@@ -848,7 +882,7 @@ def main():
         read_lef(path, masters)
 
     names = ["core_utilization", "macro_halo", "min_routing_layer", "max_routing_layer", "row_height",
-             "scan_chains", "scan_max_flops"]
+             "scan_chains", "scan_max_flops", "strip_registers", "west_strip"]
     if args.settings:
         with open(args.settings) as handle:
             settings = {k: str(v) for k, v in json.load(handle).items()}
@@ -869,6 +903,7 @@ def main():
     check_orientation(report, design, masters, core)
     check_scan(report, design, masters, args.level, settings)
     check_layers(report, design, args.level, settings)
+    check_port_registers(report, design, masters, core, settings)
     clusters = spare_clusters(design)
     check_spare_clusters(report, design, masters, args.level, clusters)
     check_spare_reach(report, design, masters, clusters, settings)

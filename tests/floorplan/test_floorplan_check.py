@@ -332,3 +332,38 @@ def test_utilization_left_without_spares(tmp_path):
     assert line.startswith("FAIL"), output
     with_spares = float(line.split("% with spares")[0].split()[-1])
     assert with_spares >= 51.0, output
+
+
+# Port registers held in the west strip
+
+def strip_layout(register_x, status):
+    rows = 20
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN rop_blend ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {40 * DBU} {8 * DBU} ) ;"]
+    for r in range(rows):
+        lines.append(f"ROW ROW_{r} asap7sc7p5t 1080 {1080 + r * 270} {'FS' if r % 2 else 'N'} DO 700 BY 1 STEP 54 0 ;")
+    register_y = 1.08 + 4 * 0.27
+    lines += ["COMPONENTS 1 ;",
+              f"- u_kill.kill_valid_q$_DFF_P_ SDFHx1_ASAP7_75t_R + {status} ( {round(register_x * DBU)} "
+              f"{round(register_y * DBU)} ) N ;",
+              "END COMPONENTS", "PINS 1 ;",
+              f"- kill_valid + NET kill_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) "
+              f"+ PLACED ( 0 {round((register_y + 0.135) * DBU)} ) N ;",
+              "END PINS", "NETS 0 ;", "END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+@pytest.mark.parametrize("register_x, status, result", [
+    (1.2, "FIXED", "PASS"),
+    (20.0, "FIXED", "FAIL"),
+    (1.2, "PLACED", "FAIL"),
+])
+def test_port_register_in_strip(tmp_path, register_x, status, result):
+    def_file = tmp_path / "strip.def"
+    def_file.write_text(strip_layout(register_x, status))
+    settings = tmp_path / "settings.json"
+    settings.write_text(json.dumps({**SETTINGS, "strip_registers": "kill_valid u_kill.kill_valid_q", "west_strip": 5.4}))
+    output = subprocess.run([sys.executable, CHECK, "rop_blend", "--def", str(def_file), "--settings", str(settings)],
+                            capture_output=True, text=True, cwd=ROOT).stdout
+    lines = [line for line in output.splitlines() if line.split()[1:2] == ["port_regs"]]
+    assert len(lines) == 1 and lines[0].startswith(result), output
