@@ -273,7 +273,7 @@ SCAN_LEVELS ?= rop_blend rop_slice
 FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
 FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
 SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
-OWN_CHECKS := check-flat check-clocks check-sram-slew check-budgets check-vt check-hold check-congestion check-scan check-four-state
+OWN_CHECKS := check-floorplan check-flat check-clocks check-sram-slew check-budgets check-vt check-hold check-congestion check-scan check-four-state
 export FLAT_OUT
 
 check-flat check-clocks check-sram-slew check-budgets check-congestion report-gates: THREADS = 4
@@ -339,6 +339,13 @@ check-budgets:
 	@status=0; for corner in SS FF; do \
 		FLAT_CORNER=$$corner $(RUN_PNR) checks/budgets.tcl > $(FLAT_OUT)/budgets_$$corner.log 2>&1 || status=1; \
 		grep -h "^FAIL\|^FAULT\|^BUDGET CHECK" $(FLAT_OUT)/budgets_$$corner.log || status=1; \
+	done; exit $$status
+
+# The floorplan check on both placed levels: outline, pins, macros, scan,
+# spares and the top's port registers
+check-floorplan:
+	@status=0; for level in rop_blend rop_slice; do \
+		python3 checks/floorplan_check.py $$level --def build/$$level/place.def | grep -v "^PASS" || status=1; \
 	done; exit $$status
 
 check-vt:
