@@ -189,6 +189,17 @@ IMAGE_RESOLUTION_rop_slice := 0.26
 IMAGE_PNG_rop_slice := doc/images/rop_slice.png
 image: $(IMAGE_PNG)
 
+# SLVT share of one level at every stage, and the cells that change only
+# their Vt between stages
+report-vt-stages:
+	python3 checks/vt_stages.py $(LEVEL) --build $(BUILD)
+
+# Worst setup path of each pipeline and port group at one stage, at SS
+STAGE ?= place
+report-stage-paths:
+	STAGE=$(STAGE) $(RUN_PNR) checks/stage_paths.tcl $(call PNR_LOG,stage_paths_$(STAGE))
+	@cat $(BUILD)/$(STAGE).stage_paths.rpt
+
 # Equivalence of the globally placed partition netlist with its RTL
 equiv: $(BUILD)/global_place.odb
 	$(RUN_EQUIV) $(BUILD) global_place $(call PNR_LOG,equiv)
@@ -258,7 +269,7 @@ signoff:
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
-	early bench checks cell-origins test unit-mask fault-campaign model signoff report-gates report-scan-enable
+	early bench checks cell-origins report-vt-stages report-stage-paths test unit-mask fault-campaign model signoff report-gates report-scan-enable
 
 # Own checks: what sign-off does not measure, on the final layouts of both
 # levels. Each input can be given on the command line, and a check whose
@@ -273,7 +284,7 @@ SCAN_LEVELS ?= rop_blend rop_slice
 FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
 FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
 SIM_MACROS := $(sort $(wildcard rtl/macros/*.v))
-OWN_CHECKS := check-floorplan check-flat check-clocks check-sram-slew check-budgets check-vt check-hold check-congestion check-scan check-four-state
+OWN_CHECKS := check-floorplan check-flat check-clocks check-sram-slew check-budgets check-coupling check-vt check-hold check-congestion check-scan check-four-state
 export FLAT_OUT
 
 check-flat check-clocks check-sram-slew check-budgets check-congestion report-gates: THREADS = 4
@@ -325,6 +336,11 @@ report-coupling:
 			> $(COUPLING_OUT)/coupling_$$run.log 2>&1 || status=1; \
 		grep -h "^FAIL\|^COUPLING" $(COUPLING_OUT)/coupling_$$run.log || status=1; \
 	done; exit $$status
+
+# Hold at FF under the coupling bound, at least 0 in both modes
+check-coupling:
+	@$(MAKE) --no-print-directory report-coupling; status=$$?; \
+	python3 checks/coupling_hold.py --dir $(COUPLING_OUT) || status=1; exit $$status
 
 # Slew of every SRAM input pin of the slice at SS, by group and pin kind
 check-sram-slew:
