@@ -8,6 +8,17 @@
 # Release 1.4's masked clear was made so, on the 1.3 build; its inputs are
 # in that release's commit.
 
+# Digest of the routed top's base layers, placements and pins, and a rebuild
+# compared with it. A later metal fix starts from the build it records.
+DIGEST ?= eco/rop_slice_2.0.digest.json
+digest: build/rop_slice/final.gds
+	$(PYTHON_EXE) flow/base_digest.py record --gds build/rop_slice/final.gds --def build/rop_slice/final.def --out $(DIGEST)
+
+digest-check: build/rop_slice/final.gds
+	$(PYTHON_EXE) flow/base_digest.py compare --gds build/rop_slice/final.gds --def build/rop_slice/final.def --digest $(DIGEST)
+
+.PHONY: digest digest-check
+
 METAL_PATCH ?=
 METAL_CONFIG ?=
 METAL_DELTA ?=

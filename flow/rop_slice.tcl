@@ -192,11 +192,14 @@ set hold_repair_missed_only 1
 set block_budget_sdc constraints/rop_blend.func.sdc
 set block_budget_margin 10
 set hold_buffer_percent 10
-# The color queues' write data runs from the ingress in the west lane to the
-# spine's centre column as a 256-bit bus. With the neighbours' coupling left
-# out for hold (the coupling bound), its hold fell by 12 to 20 ps at FF, so
-# repair holds these pins 20 ps longer.
-set coupling_hold_pins {u_color_queue.u_queue_*.u_macro/wdata_in*}
+# The fragment inputs run side by side from their pins to the ingress
+# registers, and the ingress registers drive a 288-bit bus into the spine.
+# With the neighbours' coupling left out for hold (the coupling bound), paths
+# on these nets lost up to 42 ps of hold at FF, so repair holds them 20 ps
+# longer: paths into the ingress registers and the color queues' write data,
+# and every path from the ingress registers, scan hops included.
+set coupling_hold_pins {u_color_queue.u_queue_*.u_macro/wdata_in* u_ingress.port_data*/D}
+set coupling_hold_sources {u_ingress.port_data*}
 set coupling_hold_margin 20
 
 # Routing: signals on M2 to M7, over the partitions on M6 and M7
