@@ -1263,6 +1263,88 @@ cannot be kept for the indexes that are still free, because the locked
 ``masked_clear`` run sends 24 words to indexes 5 to 14 between its clears,
 as ``state_index`` does, to show that the decoders ignore them.
 
+Budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register stage gets 1,071 ps after the 40 ps setup
+uncertainty. A scan flop's clock to output and setup take about 70 ps of
+that at SS, so each pipeline stage has about 1,000 ps for logic and wire.
+The top's port budgets stay the requirements' figures, so the top keeps
+511 ps behind the fragment port, 261 ps behind the kill and retire ports
+and 571 ps behind the resolve port. The project's own half-cycle budgets
+follow the period.
+
+==================================== ========== ========== ==================
+ports                                1.25 ns    1.111 ns   left inside
+==================================== ========== ========== ==================
+``frag_*`` (top)                     560 ps     560 ps     511 ps
+``kill_*``, ``retire_*`` (top)       810 ps     810 ps     261 ps
+``rsv_*`` (top)                      500 ps     500 ps     571 ps
+``rst_n``, ``scan_*`` (top, func)    625 ps     555.5 ps   515.5 ps
+``disp_*``, ``slot``, ``done_*``     300 ps     300 ps     771 ps
+``rst_n`` (partition)                360 ps     360 ps     711 ps
+``tile_rd_data``                     840 ps     840 ps     231 ps
+``tile_wr_*``                        810 ps     810 ps     261 ps
+``scan_*`` (partition, func)         1,000 ps   850 ps     221 ps
+==================================== ========== ========== ==================
+
+The half-cycle budgets are 555.5 ps because sign-off counts half of
+1,111 ps, and the SDC's maximum must be at least that. They are 69.5 ps
+under 1.4's 625 ps, well inside the 139 ps that a 900 MHz part gains when it
+runs at 1.25 ns, so the slice still meets the 800 MHz chip's budgets.
+
+The partition's budgets are derived as in *Partition port budgets*: the
+top's side of each path is estimated from its wire and cells, which do not
+change with the period, and the partition keeps the rest. Every budget but
+the scan ports' therefore stays. A partition scan port now carries the
+top's 555.5 ps half cycle plus up to 292 ps of buffered wire across the die
+(release 1.4's flat runs), so its budget is 850 ps each way and the
+partition keeps 221 ps for the pin's buffer and the wire to the chain's end
+flop. These budgets are internal to the slice and are not seen by the chip.
+
+Closure
+~~~~~~~
+
+The kill and retire registers stood in the spine in 1.4, past the
+partition, and their wire alone would take the 261 ps that the top keeps
+behind those ports. The 23 kill port registers and the registers that drive
+``retire_credit`` and ``retire_restart`` are therefore placed in the west
+strip beside their pins after global placement, and are held there to the
+end. The RTL does not change, and the long wire becomes a full-cycle path
+from these registers into the kill table and the retire logic. The
+floorplan check fails if one of them leaves the strip or moves more than
+3 um from its pin's height. The tree clocks them from a branch near the
+clock pin, about 75 ps ahead of the registers' mean at SS, and hold repair
+pads their inputs for the top's 20 ps input margin (10 ps of hold margin and
+10 ps more for the inputs).
+
+From the clock tree on, setup repair at both levels aims at a closure
+margin of 20 ps. At 0 ps it also moved cells of paths that had met to a
+slower Vt until their slack was near 0, which cost the FMA paths about
+43 ps in 1.3. The Vt plan keeps SLVT at most 25% of a level's cells at
+every stage, against the limit of 32%, so that repair keeps room.
+Synthesis picks each cell's flavor from its timing and leakage, and
+``make report-vt-stages`` counts the share and the cells that change only
+their Vt at each stage.
+
+The coupling bound (every coupling capacitance dropped for hold at FF) is
+met by hold delay, not by spacing. The color queues' write data is a
+256-bit bus from the ingress in the west lane to the spine's centre column,
+and without the neighbours' coupling its hold fell by 12 to 20 ps. The
+top's repair therefore holds those pins 20 ps longer than the rest. These
+pins end register-to-SRAM paths with hundreds of picoseconds of setup slack,
+so the delay costs no budget.
+
+A partition's four chains hold 1,093 to 1,095 flops against 1,100, so an RTL
+change in place can add about 24 flops a partition. No stage needs one
+(see the trial in ``runs/trial20-1.rst``). The partition has about 150 um2
+(3.8% of its cell area) between its 55.4% and the band's 57% for upsizing,
+and its outline does not grow for the grade.
+
+Dynamic power scales with the clock, to about 13.8 mW a partition and
+118.9 mW for the slice against 15 and 130 mW, and the worst static drop to
+about 0.18% in a partition and 1.07% at the top, against 0.5% and 2.0%.
+
 Verification
 ------------
 

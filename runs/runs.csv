@@ -190,3 +190,12 @@ ci-dry-12,both,ci,,,,,,,,12be387
 r14-rebuild-1,both,signoff,,,,,,,,ea9c41d
 r14-rebuild-2,both,signoff,,,,,,,,6d19b0d
 ci-dry-13,both,ci,,,,,,,,7cb2e1e
+v2-signoff-0,both,signoff,0.0006,,0.0063,,,,,3d060cf
+lever1-base,rop_blend,route,0.0015,,,,,,,5023fa4
+lever1-margin,rop_blend,route,0.0016,,,,,,,5023fa4
+lever1-sizedown,rop_blend,route,0.0022,,,,,,,5023fa4
+lever1-novt,rop_blend,route,0.0005,,,,,,,5023fa4
+blend-trial-1,rop_blend,signoff,0.0066,,0.0075,,0,4191.8,25141,ae7db9f
+slice-trial-1,rop_slice,signoff,0.0155,,0.0057,,0,3276.3,14197,ae7db9f
+coupling-3,both,flat,-0.0101,,-0.0021,,,,,ae7db9f
+coupling-v2-0,both,flat,-0.0550,,-0.0056,,,,,3d060cf
