@@ -96,13 +96,13 @@ Clocks, corners and modes
 ================= ============================================================
 item              value
 ================= ============================================================
-clock             ``clk``, one port, 1.25 ns (800 MHz), both clocks of every two-port SRAM
+clock             ``clk``, one port, 1.111 ns (900 MHz, release 2.0; 1.25 ns up to 1.4), both clocks of every two-port SRAM
 setup             SS, 0.63 V, 100 C
 hold              SS and FF
 variation         5% early and late on cells and nets, 10% on the SRAM macros
 uncertainty       40 ps setup, 8 ps hold
 reset             ``rst_n``, active low, synchronous to ``clk``
-mode ``func``     ``scan_en`` = 0, 1.25 ns
+mode ``func``     ``scan_en`` = 0, 1.111 ns
 mode ``shift``    ``scan_en`` = 1, scan shift at 100 MHz (10 ns)
 ================= ============================================================
 
@@ -1328,12 +1328,16 @@ Synthesis picks each cell's flavor from its timing and leakage, and
 their Vt at each stage.
 
 The coupling bound (every coupling capacitance dropped for hold at FF) is
-met by hold delay, not by spacing. The color queues' write data is a
-256-bit bus from the ingress in the west lane to the spine's centre column,
-and without the neighbours' coupling its hold fell by 12 to 20 ps. The
-top's repair therefore holds those pins 20 ps longer than the rest. These
-pins end register-to-SRAM paths with hundreds of picoseconds of setup slack,
-so the delay costs no budget.
+met by hold delay, not by spacing. The 288 fragment inputs run side by side
+from their pins to the ingress registers, and those registers drive a
+288-bit bus into the spine, to the color queues' write data and on to the
+kill table, the dispatcher and the scan hops of the chains there. Without
+the neighbours' coupling these paths lost up to 42 ps of hold. The top's
+repair therefore holds every path into the ingress registers, every path
+out of them and the color queues' write-data pins 20 ps longer than the
+rest. The fragment inputs had about +53 ps of setup budgeted at 1.111 ns,
+so the delay fits, and the paths out of the ingress registers end in the
+spine with 100 ps or more to spare.
 
 A partition's four chains hold 1,093 to 1,095 flops against 1,100, so an RTL
 change in place can add about 24 flops a partition. No stage needs one

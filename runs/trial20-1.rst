@@ -23,14 +23,15 @@ Forbidding Vt changes stopped the moves but left operand select at +2.1
 ps. Aiming at 20 ps kept every pipeline group at +22.7 ps or more, and the
 flow takes that margin.
 
-============================ ============= ============== ============= ============
-partition, clock tree stage  to slower Vt  to faster Vt   operand select after route  weakest group, final
-============================ ============= ============== ============= ============
-aimed at 0 (1.4 flow)        2,082         1,084          +3.5 ps       +9.6 ps
-no size-down                 2,732         387            +4.2 ps       not run
-no Vt change                 6             1              +2.1 ps       not run
-aimed at 20 ps               1,401         1,569          +22.7 ps      +23.8 ps
-============================ ============= ============== ============= ============
+===================== ============ ============ ================= ==============
+repair from the tree  to slower    to faster    operand select,   weakest group,
+                      Vt at tree   Vt at tree   after routing     final
+===================== ============ ============ ================= ==============
+aimed at 0 (1.4)      2,082        1,084        +3.5 ps           +9.6 ps
+no size-down          2,732        387          +4.2 ps           not run
+no Vt change          6            1            +2.1 ps           not run
+aimed at 20 ps        1,401        1,569        +22.7 ps          +23.8 ps
+===================== ============ ============ ================= ==============
 
 At routing, the cells that changed only their Vt went from 384 slower and
 1,440 faster (aimed at 0) to 990 slower and 1,158 faster (aimed at 20 ps).
@@ -60,17 +61,17 @@ placement, ``tile_wr_data`` from the clock tree on. At sign-off the worst
 is ``tile_rd_data[42]`` at +6.6 ps, behind three hold buffers that the
 input's 0 ps minimum asks for.
 
-================== ======= ========= ======== ======== ========
-stage              cells   SLVT      to slower to faster area (um2, with macros), utilization
-================== ======= ========= ======== ======== ========
-synth              25,141  20.3%     -        -        4,674 (cells only)
-floorplan          25,657  19.9%     0        0        5,116, 54%
-global placement   27,437  21.4%     2,046    2,920    5,276, 56%
-placement          27,874  20.4%     1,440    1,200    5,331, 57%
-clock tree         29,152  18.4%     1,401    1,569    5,448, 58%
-routing            29,702  18.5%     990      1,158    5,496, 59%
-final              29,702  18.5%     0        0        5,496, 59%
-================== ======= ========= ======== ======== ========
+================== ======= ========= ========== ========== ==================================
+stage              cells   SLVT      to slower  to faster  area (um2, with macros), utilization
+================== ======= ========= ========== ========== ==================================
+synth              25,141  20.3%     -          -          4,674 (cells only)
+floorplan          25,657  19.9%     0          0          5,116, 54%
+global placement   27,437  21.4%     2,046      2,920      5,276, 56%
+placement          27,874  20.4%     1,440      1,200      5,331, 57%
+clock tree         29,152  18.4%     1,401      1,569      5,448, 58%
+routing            29,702  18.5%     990        1,158      5,496, 59%
+final              29,702  18.5%     0          0          5,496, 59%
+================== ======= ========= ========== ========== ==================================
 
 Top
 ---
@@ -101,17 +102,17 @@ through five hold buffers and its register is clocked 74 ps before the
 reference register, for +15.5 ps (1.4: the same ports about -24 to -39 ps
 at 1.111 ns with the registers in the spine).
 
-================== ======= ========= ======== ======== ========
-stage              cells   SLVT      to slower to faster area (um2, with macros), utilization
-================== ======= ========= ======== ======== ========
-synth              14,197  1.4%      -        -        5,375 (cells only)
-floorplan          14,941  1.4%      0        0        45,193, 88%
-global placement   14,941  1.4%      0        0        45,193, 88%
-placement          19,938  6.6%      70       1,204    45,631, 89%
-clock tree         21,176  2.0%      1,188    167      45,767, 89%
-routing            21,998  7.5%      76       933      45,837, 89%
-final              21,998  7.5%      0        0        45,837, 89%
-================== ======= ========= ======== ======== ========
+================== ======= ========= ========== ========== ==================================
+stage              cells   SLVT      to slower  to faster  area (um2, with macros), utilization
+================== ======= ========= ========== ========== ==================================
+synth              14,197  1.4%      -          -          5,375 (cells only)
+floorplan          14,941  1.4%      0          0          45,193, 88%
+global placement   14,941  1.4%      0          0          45,193, 88%
+placement          19,938  6.6%      70         1,204      45,631, 89%
+clock tree         21,176  2.0%      1,188      167        45,767, 89%
+routing            21,998  7.5%      76         933        45,837, 89%
+final              21,998  7.5%      0          0          45,837, 89%
+================== ======= ========= ========== ========== ==================================
 
 The top's area includes the four partitions, which is why its utilization
 reads 88 to 89%. At the clock tree stage the top's moves to a slower Vt
