@@ -4,35 +4,35 @@ rop_blend,bench_quad_latency_cycles,13
 rop_blend,bench_quad_rate_pct,100
 rop_blend,bench_rate_n2_pct,99.88
 rop_blend,bench_rate_n3_pct,99.53
-rop_blend,cell_area_um2,4129.19
+rop_blend,cell_area_um2,4191.82
 rop_blend,core_area_um2,9389.05
 rop_blend,die_area_um2,9816.42
 rop_blend,excepted_endpoints,0
 rop_blend,exceptions,2
-rop_blend,hold_slack_ns,0.009299
-rop_blend,period_ns,1.25
-rop_blend,power_mw,12.2938
-rop_blend,setup_slack_ns,0.024306
-rop_blend,synth_cells,24603
+rop_blend,hold_slack_ns,0.00745
+rop_blend,period_ns,1.111
+rop_blend,power_mw,13.997
+rop_blend,setup_slack_ns,0.006602
+rop_blend,synth_cells,25141
 rop_blend,timed_endpoints,18222
-rop_blend,wire_length_um,184906
+rop_blend,wire_length_um,184900
 rop_slice,bench_cycles,3631
 rop_slice,bench_quad_latency_cycles,13
 rop_slice,bench_quad_rate_pct,100
 rop_slice,bench_rate_n2_pct,99.88
 rop_slice,bench_rate_n3_pct,99.53
-rop_slice,cell_area_um2,3212.43
+rop_slice,cell_area_um2,3342.7
 rop_slice,core_area_um2,51359.5
 rop_slice,die_area_um2,52363.8
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.006821
-rop_slice,period_ns,1.25
-rop_slice,power_mw,105.669
-rop_slice,setup_slack_ns,0.105149
-rop_slice,synth_cells,14176
-rop_slice,timed_endpoints,21192
-rop_slice,wire_length_um,374685
+rop_slice,hold_slack_ns,0.008331
+rop_slice,period_ns,1.111
+rop_slice,power_mw,119.678
+rop_slice,setup_slack_ns,0.002934
+rop_slice,synth_cells,14197
+rop_slice,timed_endpoints,21196
+rop_slice,wire_length_um,373582
 rop_slice-eco,bench_cycles,3631
 rop_slice-eco,bench_quad_latency_cycles,13
 rop_slice-eco,bench_quad_rate_pct,100
