@@ -612,9 +612,9 @@ marked so.
        beside their pins, on a branch of the west trunk within the skew
        target. The RTL does not change. The same for the fragment and
        resolve port registers if they come out short.
-     - top sign-off setup at SS on every ``kill_*`` and ``retire_*`` port;
-       the floorplan check for the registers' places (not written yet)
-     - open
+     - top sign-off setup at SS on every ``kill_*`` and ``retire_*`` port
+       (+2.9 ps, ``clean-7``); the floorplan check holds the 25 registers
+     - fixed
    * - F2
      - The functional-mode scan budgets cannot be kept at 1.111 ns. The
        partition's ``scan_in`` path used 183.5 ps in 1.4 (+26.5 ps against
@@ -625,9 +625,9 @@ marked so.
        follow the period to 555 ps, the partition's are derived again, and
        both sides of each scan path are shortened until flat timing passes,
        with no exception.
-     - partition and top sign-off in functional mode; flat timing and the
-       budget check at 1.111 ns (not run yet)
-     - open
+     - partition and top sign-off in functional mode, flat timing and the
+       budget check at 1.111 ns (``clean-7``)
+     - fixed
    * - F3
      - Moving logic between pipeline stages gains nothing, because every
        stage is short at 1.111 ns and the stage 2 adder already forms both
@@ -637,9 +637,9 @@ marked so.
        placement and sizing. An RTL change is made only in place, within
        about 24 new flops a partition (chains at most 1,100). A synthesis
        and placement trial at 1.111 ns comes first.
-     - the trial at placement (not run yet); partition sign-off at SS;
-       the scan chain lengths
-     - open
+     - the trial ``trial20-1`` (``runs/trial20-1.rst``); partition sign-off
+       at SS (+6.6 ps, ``clean-7``); chains of 1,093 to 1,095, no RTL change
+     - fixed
    * - F4
      - Spacing cannot close hold under the coupling bound, which counts
        coupling at zero for hold at FF. The bound read -16.3 ps on 1.4
@@ -648,9 +648,9 @@ marked so.
      - Hold delay at each failing endpoint, at least its miss, with the
        setup cost on the fragment paths budgeted in the specification.
        Shielding only where a trial shows that the bound moves.
-     - ``make report-coupling`` on the 2.0 layouts in both modes, hold at
-       every endpoint at least 0 (not run yet)
-     - open
+     - ``make check-coupling`` on the 2.0 layouts in both modes, +3.8 ps
+       (``clean-7``)
+     - fixed
    * - F5
      - Release 1.4 cannot be judged against the 2.0 lock, since its commit
        holds 1.25 ns and the 800 MHz macro power in its limits.
@@ -666,7 +666,7 @@ marked so.
      - low
      - The check is retired. It cannot be kept for the free indexes 5 to
        14, because ``masked_clear`` sends 24 words there as well.
-     - CI on the first 2.0 landing (not run yet)
+     - CI on the first 2.0 landing (``ci-dry-13``)
      - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses

@@ -199,3 +199,20 @@ blend-trial-1,rop_blend,signoff,0.0066,,0.0075,,0,4191.8,25141,ae7db9f
 slice-trial-1,rop_slice,signoff,0.0155,,0.0057,,0,3276.3,14197,ae7db9f
 coupling-3,both,flat,-0.0101,,-0.0021,,,,,ae7db9f
 coupling-v2-0,both,flat,-0.0550,,-0.0056,,,,,3d060cf
+clean-7,both,signoff,0.0029,,0.0074,,0,,,764f65e
+blend-clean-7,rop_blend,signoff,0.0066,0,0.0075,,0,4191.8,25141,764f65e
+slice-clean-7,rop_slice,signoff,0.0029,0,0.0083,,0,3342.7,14197,764f65e
+coupling-4,both,flat,-0.0226,,0.0038,,,,,764f65e
+ci-dry-14,both,ci,,,,,,,,764f65e
+rebuild20-1,rop_slice,finish,,,,,,,,e6df934
+blend-drc-8,rop_blend,signoff,,,,,0,,,764f65e
+blend-drc-9,rop_blend,signoff,,,,,0,,,764f65e
+blend-drc-10,rop_blend,signoff,,,,,0,,,764f65e
+blend-drc-11,rop_blend,signoff,,,,,0,,,764f65e
+blend-drc-12,rop_blend,signoff,,,,,0,,,764f65e
+slice-drc-8,rop_slice,signoff,,,,,0,,,764f65e
+slice-drc-9,rop_slice,signoff,,,,,0,,,764f65e
+slice-drc-10,rop_slice,signoff,,,,,0,,,764f65e
+slice-drc-11,rop_slice,signoff,,,,,0,,,764f65e
+slice-drc-12,rop_slice,signoff,,,,,0,,,764f65e
+handoff-8,rop_slice,handoff,,,,,,,,764f65e

@@ -77,6 +77,10 @@ make signoff                   # both levels to GDS and signed off, then the own
 make metal METAL_PATCH=...     # a metal-only fix from the top's spares, its start checked against a
                                # digest (flow/metal.mk names the other variables)
 make report-coupling           # flat timing with coupling doubled for setup and dropped for hold
+make check-coupling            # the same, failing when hold at FF without coupling is under 0
+make digest-check              # the routed top against eco/rop_slice_2.0.digest.json
+make LEVEL=rop_blend report-vt-stages    # SLVT share and Vt-only changes at every stage
+make LEVEL=rop_blend report-stage-paths STAGE=place   # worst path of each pipeline group
 make fault-campaign            # faults planted in copies of the mask logic, against the bench
 make handoff                   # the views for chip integration in build/handoff
 make handoff-check             # reads the hand-off back as the chip team would
@@ -104,14 +108,22 @@ patch to its copy of the sources.
 
 ## Status
 
-Release 2.0 is in progress and not signed off. Main holds the RTL of
-release 1.4, with `CLEAR_MODE` taken from the 1.4 patch into the source,
-and the limits of the 900 MHz grade. The bench, coverage and the design
-check pass on it at both levels, and CI passes (see the runs in
-`runs/runs.csv`). Nothing has been built to GDS at 1.111 ns yet, so
-`signoff/pending` lists nothing: the timing closure of the grade (the
-specification, section Release 2.0, and rows F1 to F4 of the design
-review) comes next.
+Release 2.0, the 900 MHz grade (1.111 ns), is built and signed off from a
+clean checkout, but not yet released. One run of `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a fresh clone of commit 764f65e, with the locked
+files beside it (`clean-7`, `runs/clean-7.rst`), took 28 minutes and gave
+SIGNOFF PASS for `rop_blend` (28 checks) and `rop_slice` (29 checks), and
+every own check passed, the coupling hold bound (`make check-coupling`,
++3.8 ps) and the floorplan check of the west-strip port registers among
+them. Setup at SS is +6.6 ps in the partition, +2.9 ps at the top and
++19.2 ps flat; hold at FF +7.5, +8.3 and +7.4 ps. Power is 14.00 mW a
+partition and 119.68 mW for the slice. DRC draws with seeds 1 to 5 passed
+on both layouts, a second clean build compared equal to the committed
+digest `eco/rop_slice_2.0.digest.json`, and the hand-off (`handoff-8`)
+passed `make handoff-check` with an abstract equal to release 1.4's. The
+`--release` runs of both levels were not run, so 2.0 is not released, and
+the table below still gives release 1.4 at 1.25 ns; `runs/clean-7.rst`
+compares every figure with it. The integration notes still describe 1.4.
 
 Release 1.4 stays the signed-off 800 MHz grade. One run of `make signoff
 THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit ea9c41d,
