@@ -2,7 +2,7 @@ Maroua-ROP integration notes
 ============================
 
 The render-output slice is delivered as one hard macro, ``rop_slice``, in
-ASAP7 at 800 MHz. The outline is 280.26 x 186.84 um, long side east-west.
+ASAP7 at 900 MHz (release 2.0). The outline is 280.26 x 186.84 um, long side east-west.
 Inside it the blend partition ``rop_blend`` (113.616 x 86.4 um) is one GDS
 cell placed four times, as ``u_blend_sw`` (R0), ``u_blend_nw`` (MX),
 ``u_blend_ne`` (R180) and ``u_blend_se`` (MY). They sit two on each side of
@@ -12,23 +12,67 @@ more SRAMs. Shaded quads enter on the west edge, and finished tiles leave on
 the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
-Release 1.4 of the slice is signed off. In its closing run ``clean-6``, a
-rebuild from a clean checkout of commit ea9c41d, sign-off passed the
-partition on 28 checks, the 1.3 top on 29 and the top with the metal-only
-fix (``rop_slice-metal``) on 31, and every own check passed on the fixed
-slice. Every figure below names the run that made it. Figures named
-``clean-3`` to ``clean-5`` or an earlier hand-off were measured on earlier
-layouts and are kept where this release did not measure them again.
+Release 2.0 of the slice is signed off at 1.111 ns. In its closing run
+``clean-7``, a build from a clean checkout of commit 764f65e, sign-off
+passed the partition on 28 checks and the top on 29, and every own check
+passed. The release runs passed on the same layouts (``blend-release-7``,
+``slice-release-7``). Every figure below names the run that made it.
+Figures named ``clean-3`` to ``clean-6`` or an earlier hand-off were
+measured on earlier layouts and are kept where this release did not
+measure them again. Release 1.4 stays the signed-off 800 MHz part.
 
 ====================== ========= ========= ==========
-slack (``clean-6``)    partition top       flat slice
+slack (``clean-7``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +24.3 ps  +90.2 ps  +24.1 ps
-hold at FF             +9.3 ps   +6.8 ps   +6.8 ps
+setup at SS            +6.6 ps   +2.9 ps   +19.2 ps
+hold at FF             +7.5 ps   +8.3 ps   +7.4 ps
 ====================== ========= ========= ==========
 
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the 900 MHz grade of the slice and a drop-in for the 800 MHz
+part of release 1.4. The function is that of 1.4: ``CLEAR_MODE`` at index 4
+(*Maroua-ROP interface*, Masked clear) is now in the source, so a driver
+sees no difference. For the chip team:
+
+* The grade. ``clk`` has a period of 1.111 ns (900 MHz) in functional mode.
+  Scan shift stays at 10 ns, and the uncertainty at 40 ps for setup and
+  8 ps for hold.
+* The budgets. The fragment (560 ps), kill and retire (810 ps) and resolve
+  (500 ps) budgets are unchanged in ps. ``rst_n``, ``scan_in`` and
+  ``scan_out`` keep half a cycle, which is now 555.5 ps in place of 625 ps.
+  Shift-mode budgets stay at 5,000 ps.
+* The abstract. The outline, every pin, the pin order, the pin layers and
+  shapes, the power pins and the obstructions are those of release 1.4.
+  ``make handoff-check`` compares the hand-off's LEF statement by statement
+  with the record of 1.4's abstract and passed (``handoff-8``). The
+  partition's outline, the 2x2 arrangement, the spine and the macro
+  placement are those of 1.4.
+* Every other view is new. 2.0 is a new base-layer build, so every mask,
+  the GDS, both netlists, the SPEF, the timing models, the hand-off SDC and
+  the latency table change, and the chip's LVS and timing must read them
+  again. The timing models are written from the 2.0 layouts, and the
+  hand-off SDC's numbers count from new reference registers (see Pins).
+* The latency table. The slice's mean clock arrival is 438 ps at SS and
+  255 ps at FF (``handoff-8``), against 430 and 248 ps in ``handoff-6``.
+  The chip's tree should take the new figures as the pin's insertion delay
+  (see Clock).
+* The spare cells of the top are all free again: the thirteen that the 1.4
+  fix used hold no function in 2.0.
+* Power. The slice draws 119.68 mW on the workload at TT and a partition
+  14.00 mW, against 105.67 and 12.29 mW in 1.4, within the 130 and 15 mW
+  limits (``clean-7``). The worst static drop in the top's grid is 1.08% on
+  VDD.
+* Scan. The top's chains hold 670 to 675 flops, in place of 674. A full load
+  still takes 1,095 shift cycles.
+
+The setup margins are thin (+2.9 ps at the top, on ``kill_tag[3]``), and
+the kill inputs read up to 1.3 ps short of their budget with the hand-off
+views (see Pins and What the figures rest on).
 
 Changes in release 1.4
 ----------------------
@@ -137,17 +181,17 @@ Pins
 
 All signal pins are on the west and east edges: 362 on M4 along the west
 edge and 260 on M6 along the east edge (``build/handoff/lef/rop_slice.lef``
-of ``handoff-3``, with the positions of ``handoff-2``). The y column gives
-the span of the pin centres.
+of ``handoff-3``, with the positions of ``handoff-2``, unchanged to
+``handoff-8``). The y column gives the span of the pin centres.
 
 ============================================ ==== ========== ================== ===== ===========
 pins                                         dir  edge       y (um)             layer budget
 ============================================ ==== ========== ================== ===== ===========
 ``clk``                                      in   west       93.42              M4
-``rst_n``                                    in   west       79.21              M4    625 ps
+``rst_n``                                    in   west       79.21              M4    555.5 ps
 ``scan_en``                                  in   west       79.50              M4
-``scan_out[21:0]``                           out  west       79.79 to 85.98     M4    625 ps
-``scan_in[21:0]``                            in   west       86.27 to 92.41     M4    625 ps
+``scan_out[21:0]``                           out  west       79.79 to 85.98     M4    555.5 ps
+``scan_in[21:0]``                            in   west       86.27 to 92.41     M4    555.5 ps
 ``frag_valid``, ``frag_data[287:0]``         in   west       43.40 to 143.44    M4    560 ps
 ``frag_ready``                               out  west       78.64              M4    560 ps
 ``kill_valid``, ``kill_tag[5:0]``            in   west       2.99 to 7.98       M4    810 ps
@@ -161,7 +205,7 @@ pins                                         dir  edge       y (um)             
 The budget is the largest input or output delay outside the slice in
 functional mode, and the smallest is 0 on every port. A ready signal shares
 its interface's budget. ``rst_n``, ``scan_in`` and ``scan_out`` get half a
-cycle. In shift mode every port gets half of the 10 ns period each way
+cycle, 555.5 ps at 1.111 ns. In shift mode every port gets half of the 10 ns period each way
 (5,000 ps). Every output is driven straight from a register. Every input is
 captured in a port register before any logic uses it, except ``rsv_ready``,
 which also steers the output skid buffer.
@@ -176,25 +220,34 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-6``
+delay            number in the hand-off SDC  ``handoff-8``
 ================ =========================== ===========================================
-input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 467.6 = 1027.6 ps
-input ``-min``   0 + early arrival, FF       229.7 ps
-output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 408.2 = 401.8 ps
-output ``-min``  0 - late arrival, FF        -262.2 ps
+input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 482.2 = 1042.2 ps
+input ``-min``   0 + early arrival, FF       238.3 ps
+output ``-max``  budget - early arrival, SS  ``retire_credit``: 810 - 421.3 = 388.7 ps
+output ``-min``  0 - late arrival, FF        -270.7 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-6`` they are
-``u_dispatch.g_partition[2].pixel_data[10]`` at SS (late 467.6 ps, early
-408.2 ps) and ``u_dispatch.g_flight_partition[3].g_entry[0].entry_tag[2]``
-at FF (late 262.2 ps, early 229.7 ps). The numbers are exact for setup at SS and for
+hand-off SDC. In ``handoff-8`` they are
+``u_kill_table.g_entry[5].entry_mask[9]`` at SS (late 482.2 ps, early
+421.3 ps) and ``u_kill_table.g_entry[27].entry_mask[3]`` at FF (late
+270.7 ps, early 238.3 ps), chosen on the flow's extraction of the routed
+top as the registers whose clock arrives nearest the mean. Sign-off chose
+``u_dispatch.g_partition[0].pixel_data[22]`` at SS on its own extraction.
+The two differ by a few ps, and on the kill inputs that is the whole
+margin: with the hand-off's numbers ``kill_tag`` reads -1.3 ps and
+``kill_mask`` -0.3 ps at SS in flat timing, and -0.9 and +0.1 ps on the
+model, where sign-off reads +2.9 ps (``clean-7``). A chip that delivers the
+kill inputs 1.3 ps inside their 810 ps budget meets the slice's models. The
+numbers are exact for setup at SS and for
 hold at FF. At the other corner the arrival differs by about 160 to 190 ps,
 so setup at FF and hold at SS come out that far off with these numbers, and
 those two checks belong to the Liberty model. Outputs also come out tighter
 than against the reference register, because a number cannot carry the
-clock reconvergence credit that the timer gives there: up to 27.7 ps at SS
-and 18.9 ps at FF in ``handoff-6``. The credit depends on how much clock
+clock reconvergence credit that the timer gives there: up to 32.9 ps at SS
+and 25.9 ps at FF in ``handoff-8``, both on ``scan_out[5]`` (27.7 and
+18.9 ps in ``handoff-6``). The credit depends on how much clock
 path an output's register shares with the reference register, which is why
 ``scan_out`` lost up to 46.0 ps in 1.1 and 22.6 ps in 1.0
 (``runs/handoff-4.rst``). Inputs come out equal.
@@ -202,41 +255,43 @@ path an output's register shares with the reference register, which is why
 Clock
 -----
 
-``clk`` has a period of 1.25 ns (800 MHz) in functional mode and 10 ns
+``clk`` has a period of 1.111 ns (900 MHz) in functional mode and 10 ns
 (100 MHz) in scan shift, with 40 ps of setup and 8 ps of hold uncertainty,
 5% on-chip variation and 10% on the SRAMs. The slice builds its own tree
 from the ``clk`` pin, a buffered trunk to the spine's centre and an H-tree
-from there to the partitions and the spine's leaf clusters. Every SRAM clock
-pin is driven by its own clock gate through a buffer placed beside the pin.
-The chip's tree
-should treat the pin as a sink with the mean arrival below as its insertion
-delay, so that the slice's registers line up with the chip's own.
+from there to the partitions and the spine's leaf clusters. The kill and
+retire port registers stand in the west strip beside their pins and are
+clocked from a branch near the clock pin, ahead of the mean at SS.
+Every SRAM clock pin is driven by its own clock gate through a buffer
+placed beside the pin. The chip's tree should treat the pin as a sink with
+the mean arrival below as its insertion delay, so that the slice's
+registers line up with the chip's own.
 
 ====== ============ ================= ================ ===============
 corner mean arrival partition leaves  SRAM clock pins  worst skew
 ====== ============ ================= ================ ===============
-SS     430 ps       403 to 443 ps     413 to 475 ps    67 ps
-FF     248 ps       235 to 259 ps     231 to 278 ps    41 ps
+SS     438 ps       408 to 452 ps     410 to 475 ps    66 ps
+FF     255 ps       241 to 267 ps     230 to 280 ps    50 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-6`` on
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-8`` on
 exactly the handed-off netlists and parasitics. The SRAM column gives the
 late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
 between any partition flop and any top flop or SRAM. The skew column is the
 worst such pair. *Clock latency at hand-off* holds the same table as
-measured in ``clean-5`` on sign-off's export of the layout.
+measured in ``clean-7`` on sign-off's export of the layout.
 
 Over every flop and SRAM, including the top's flops, the latest arrival was
-497.6 ps at SS and 279.5 ps at FF, and the worst skew between a partition
-flop and a top flop or SRAM 65.2 ps and 43.2 ps (``make check-clocks`` in
-``clean-5``). The worst pair is the top's west port registers, clocked
-latest, against the earliest partition flops. The tile banks are clocked
-ahead of the partitions' flops, so that the tile writes from the partitions
-keep the SRAMs' hold time. In the same run, on the middle of the early and
-late arrival, they were at 385.4 to 395.4 ps against the partitions' mean
-of 427.3 ps at SS, and at 216.4 to 222.7 ps against 248.8 ps at FF.
+492.5 ps at SS and 283.2 ps at FF, and the worst skew between a partition
+flop and a top flop or SRAM 64.8 ps and 49.3 ps (``make check-clocks`` in
+``clean-7``). The worst pair is one of the top's latest flops against the
+earliest partition flops. The tile banks are clocked ahead of the
+partitions' flops, so that the tile writes from the partitions keep the
+SRAMs' hold time. In the same run, on the middle of the early and late
+arrival, they were at 386.1 to 414.5 ps against the partitions' mean of
+431.8 ps at SS, and at 217.6 to 235.4 ps against 254.3 ps at FF.
 
 Reset
 -----
@@ -267,7 +322,8 @@ of what was shifted in.
 ======== ============== ======================================= ===== =============
 chains   flops in       ports                                   flops polarity
 ======== ============== ======================================= ===== =============
-0 to 5   top            ``scan_in[5:0]``, ``scan_out[5:0]``     674   non-inverting
+0 to 4   top            ``scan_in[4:0]``, ``scan_out[4:0]``     675   inverting
+5        top            ``scan_in[5]``, ``scan_out[5]``         670   non-inverting
 6 to 8   ``u_blend_sw`` ``scan_in[8:6]``, ``scan_out[8:6]``     1,095 inverting
 9        ``u_blend_sw`` ``scan_in[9]``, ``scan_out[9]``         1,093 inverting
 10 to 12 ``u_blend_nw`` ``scan_in[12:10]``, ``scan_out[12:10]`` 1,095 inverting
@@ -280,9 +336,9 @@ chains   flops in       ports                                   flops polarity
 
 The chains hold the spare flops too, 62 at the top and 43 in each
 partition. The hand-off lists every chain with its ports, length and
-polarity in ``build/handoff/scan_chains.tsv`` (``handoff-6``). A full load
+polarity in ``build/handoff/scan_chains.tsv`` (``handoff-8``). A full load
 takes 1,095 shift cycles, 10.95 us. Every chain was shifted through on the
-routed netlists (``make check-scan`` in ``clean-5``). Both modes hold ``scan_en``
+routed netlists (``make check-scan`` in ``clean-7``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
 
 Power
@@ -348,24 +404,26 @@ inside a partition and 2.0% in the top's grid, because the drops of the two
 levels add. Sign-off measures power on the testbench's workload run and the
 drop at that power.
 
-=========================================== ===== ==================================================
-figure                                      limit ``clean-5``
-=========================================== ===== ==================================================
-slice power on the workload (TT)                  105.7 mW
-each partition, SRAMs included                    12.29 mW
-the top's 12 SRAMs, as sign-off counts them       48.3 mW
-the top's cells                                   8.2 mW
-static drop in the top's grid, VDD          2.0%  0.95% (6.64 mV) at ``u_blend_se``
-static drop in the top's grid, VSS          2.0%  0.89% (6.21 mV) at ``u_color_queue.u_queue_2.u_macro``
-static drop in a partition, VDD             0.5%  0.16% (1.09 mV)
-static drop in a partition, VSS             0.5%  0.13% (0.93 mV)
-=========================================== ===== ==================================================
+=========================================== ====== ==================================================
+figure                                      limit  ``clean-7``
+=========================================== ====== ==================================================
+slice power on the workload (TT)            130 mW 119.68 mW
+each partition, SRAMs included              15 mW  14.00 mW
+the top's 12 SRAMs, as sign-off counts them        54.5 mW
+the top's cells                                    9.2 mW
+static drop in the top's grid, VDD          2.0%   1.08% (7.54 mV) at ``u_blend_se``
+static drop in the top's grid, VSS          2.0%   1.00% (6.99 mV) at ``u_color_queue.u_queue_1.u_macro``
+static drop in a partition, VDD             0.5%   0.14% (1.00 mV)
+static drop in a partition, VSS             0.5%   0.10% (0.73 mV)
+=========================================== ====== ==================================================
 
-The slice's 105.7 mW counts each of the four partitions with the 12.29 mW of
-the partition's own sign-off run. Of the spine SRAMs' 48.3 mW, 29.1 mW is
-the power of their Liberty views at the workload's activity and 19.2 mW
-their locked macro power. The figures by group come from ``make
-check-power-groups`` on the sign-off reports of ``clean-5``.
+The slice's 119.68 mW counts each of the four partitions with the 14.00 mW
+of the partition's own sign-off run. Of the spine SRAMs' 54.5 mW, 32.6 mW
+is the power of their Liberty views at the workload's activity, 21.6 mW
+their locked macro power at 900 MHz and 0.3 mW their clock gates and pin
+buffers. The figures by group come from ``make check-power-groups`` on the
+sign-off reports of ``clean-7``. The grid, the straps and the bump map are
+those of release 1.4.
 
 Views
 -----
@@ -374,14 +432,14 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-7`` was built from the layouts of ``clean-6`` in the same clone,
-after that run and without remaking any stage, at commit ea9c41d. The GDS,
-the top's netlist, SPEF and timing models come from the fixed top, the
-abstract from the 1.3 build (see Changes in release 1.4), and
-``changed_masks.txt`` lists the masks that the fix changes. Its
-``MANIFEST`` finds the sign-off reports of ``clean-6`` for ``rop_blend``,
-``rop_slice`` and ``rop_slice-metal`` (SIGNOFF PASS) and states that they
-cover these files. Cell names
+``handoff-8`` was built from the layouts of ``clean-7`` in the same clone,
+after that run and without remaking any stage, at commit 764f65e with that
+run's record and latency table written into the checkout. Every view comes
+from the 2.0 build. Its ``MANIFEST`` finds the sign-off reports of
+``clean-7`` for ``rop_blend`` and ``rop_slice`` (SIGNOFF PASS) and states
+that they cover these files. Release 1.4's folder (``handoff-7``) held the
+1.3 build's abstract and a list of the masks that its fix changed; 2.0 has
+no such list, since every mask is new. Cell names
 are unique across the partition, the top and the SRAM abstracts.
 
 .. list-table::
@@ -449,13 +507,16 @@ are unique across the partition, the top and the SRAM abstracts.
 Read-back
 ~~~~~~~~~
 
-In ``handoff-6`` the check timed the SS and FF Liberty models as a black
+In ``handoff-8`` the check timed the SS and FF Liberty models as a black
 box against both levels flat (the two netlists and SPEF files), in both
 modes at SS and at FF, with the hand-off SDC and the model of that mode,
-and passed with no fault. The largest difference at any port was 4.2 ps
-(setup of ``scan_out`` at SS, model pessimistic), against a tolerance of
-5 ps. The GDS has one top cell with the LEF's outline, and all 624 pin
-labels lie on their LEF pin shapes.
+and passed with no fault. The largest difference at any port was 2.1 ps
+(setup of ``scan_out`` at SS), against a tolerance of 5 ps (4.2 ps in
+``handoff-6``). The GDS has one top cell with the LEF's outline, and all
+624 pin labels lie on their LEF pin shapes. The check compares the model
+with flat timing and does not judge the slack's sign: ``kill_tag`` reads
+-0.9 ps on the model and -1.3 ps flat at SS in functional mode, and
+``kill_mask`` +0.1 and -0.3 ps (see Pins).
 
 Release 2.0 is a drop-in for release 1.4, so the check also compares
 ``lef/rop_slice.lef`` statement by statement with the record of 1.4's
@@ -494,39 +555,47 @@ with a 10% derate. Every timing figure on a path through an SRAM is
 therefore an estimate, and the tile paths between the spine's banks and the
 partitions are the most exposed.
 
-No crosstalk (coupling) delay analysis was run, in the flow or in sign-off,
-and the router's crosstalk repair is off (*Maroua-ROP design review*, row
-D9). The 40 ps setup uncertainty is the only allowance for coupling in
-every setup figure here.
+Neither the flow nor sign-off times coupling delay, and the router's
+crosstalk repair is off (*Maroua-ROP design review*, row D9). ``make
+check-coupling`` bounds it on the flat slice with every coupling
+capacitance left out for hold at FF, and fails under 0: in ``clean-7`` it
+read +3.8 ps in both modes, against +7.4 ps nominal. The top's hold repair
+keeps 20 ps of margin on the paths into and out of the ingress registers
+and on the color queues' write data for this. The same bound with every
+coupling capacitance counted twice for setup at SS reads -22.6 ps, on the
+kill inputs and the partitions' tile reads; that is an analysis, not a
+limit. The bound leaves out coupling between a partition's wires and the
+top's wires over it, and has no timing windows. The 40 ps setup
+uncertainty is the only allowance for coupling in every setup figure
+here.
 
 Sign-off counts each SRAM's power as what its Liberty view gives at the
 workload's activity plus the locked macro power from the requirements
-(1.8 mW for a 128x64, 1.2 mW for a 64x64 and 1.5 mW for the 256x64). Both
+scaled to 900 MHz (2.025 mW for a 128x64, 1.35 mW for a 64x64 and
+1.6875 mW for the 256x64). Both
 parts are in the power and drop figures, which are therefore estimates too.
 The gain of release 1.1 rests on the Liberty views charging almost all of
 an SRAM's internal power to its clock pins.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). On the layouts of
-release 1.3 three draws have run at each level, seed 0 in ``clean-5`` and
-seeds 2 and 3 after it (``blend-drc-6``, ``blend-drc-7``, ``slice-drc-6``,
-``slice-drc-7``), and none found a violation. On the fixed top of release
-1.4 the same three draws passed (seed 0 in ``clean-6``, ``metal-drc-2``,
-``metal-drc-3``). Draws may overlap, so parts of
-each die are still unchecked. In ``clean-5``, 22,197 markers in the
-partition lie in 10 rules that stock blocks break too, and 179,045 at the
-top in 13 such rules. These are not judged.
+release 2.0 six draws have run at each level, seed 0 in ``clean-7`` and
+seeds 1 to 5 after it (``blend-drc-8`` to ``-12``, ``slice-drc-8`` to
+``-12``), and none found a violation. Draws may overlap, so parts of each
+die are still unchecked. In ``clean-7``, 21,596 markers in the partition
+lie in 10 rules that stock blocks break too, and 179,729 at the top in 13
+such rules. These are not judged.
 
 The final netlists were proved equal to the synthesized ones at both levels
-(``clean-5``). The check of the final netlist against the RTL is a proof at
-the top. In the partition, 21 of its 13,498 compare points, all in the
-FMA's partial products, rest on random runs of 20,000 cycles and not on a
-proof (``clean-5``). Every spare cell sits in the final netlists, and both
+(``clean-7``), with ``scan_en`` at 0. The check of the final netlist against
+the RTL is a proof at the top. In the partition, 22 of its 13,499 compare
+points, all in the FMA's partial products, rest on random runs of 20,000
+cycles and not on a proof (``clean-7``). Every spare cell sits in the final netlists, and both
 checks passed with them.
 
 The testbench reaches 100% of lines and branches at both levels. It catches
 all 30 of the partition's drawn mutants and all 20 control mutants, and at
-the top 27 of 30 and 20 of 20 (``clean-5``). The three survivors at the top
+the top 27 of 30 and 20 of 20 (``clean-7``). The three survivors at the top
 are those of release 1.0. They are reached by legal traffic, and none can
 be seen at a port (``runs/signoff-bench-3.rst``). The analyses below were
 made on the RTL of release 1.0 and were not repeated on 1.1.

@@ -66,9 +66,16 @@ on both layouts (``blend-drc-8`` to ``-12``, ``slice-drc-8`` to ``-12``, about
 and ``make handoff-check`` passed: the abstract equals release 1.4's record
 in every statement, and every port reads back within 5 ps of flat timing.
 ``make handoff-check-selftest`` still fails the folder with the slow model as
-the fast one and the abstract with ``frag_valid`` moved one track. The
-``--release`` runs of both levels were not run, so the release bars are
-unchecked for 2.0. The hold bound covers coupling inside each level only,
+the fast one and the abstract with ``frag_valid`` moved one track. Then, in
+the same clone brought to commit bb6dc24 (records, documents and pictures
+only since 764f65e), ``signoff run signoff/NAME.toml --release -j 8`` ran
+once for each level, each with its own ``--out`` and an empty home folder::
+
+    SIGNOFF PASS rop_blend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(``blend-release-7``, 8 minutes, and ``slice-release-7``, 18 minutes). Both
+compared their figures with this run's record. The hold bound covers coupling inside each level only,
 as in 1.4. The setup bound is an analysis. Its worst paths are the kill
 inputs and the partition's tile reads, which have under 10 ps of nominal
 slack, and it is not a gate of this release.

@@ -216,3 +216,5 @@ slice-drc-10,rop_slice,signoff,,,,,0,,,764f65e
 slice-drc-11,rop_slice,signoff,,,,,0,,,764f65e
 slice-drc-12,rop_slice,signoff,,,,,0,,,764f65e
 handoff-8,rop_slice,handoff,,,,,,,,764f65e
+blend-release-7,rop_blend,signoff,0.0066,0,0.0075,,0,,,bb6dc24
+slice-release-7,rop_slice,signoff,0.0029,0,0.0083,,0,,,bb6dc24
