@@ -121,7 +121,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
 
 # Extraction, routed repair where needed, fill, final database and reports
 $(BUILD)/finish.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/finish.tcl $(ROUTED_REPAIR_SCRIPT),Views|Clock tree|Placement|Routing|Finish,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/finish.tcl flow/hold_trim.tcl $(ROUTED_REPAIR_SCRIPT),Views|Clock tree|Placement|Routing|Finish,$(PNR_VERSION))
 
 $(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.stamp
 	CORNERS="SS FF" ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) $(RUN_PNR) flow/finish.tcl $(call PNR_LOG,finish)

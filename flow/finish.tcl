@@ -22,6 +22,14 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     source $::env(ROUTED_REPAIR_SCRIPT)
 }
 
+# Hold buffers that extraction shows the level's inputs don't need, after
+# the routed repair, so that its sizing stands
+if {[info exists trim_hold_ports]} {
+    source flow/hold_trim.tcl
+    puts "after the hold trim: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+        hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
 filler_placement $filler_masters
 global_connect
 check_placement -verbose

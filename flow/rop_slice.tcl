@@ -209,4 +209,9 @@ set droute_iterations 64
 
 # Finish
 set routed_hold_floor 2
+# The kill inputs give back hold buffers that extraction shows they don't
+# need, keeping 25 ps of hold at FF: the 20 ps input margin and 5 ps for the
+# register that sign-off counts from (flow/hold_trim.tcl)
+set trim_hold_ports {kill_valid kill_tag* kill_mask*}
+set trim_hold_keep 25
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
