@@ -1318,6 +1318,23 @@ clock pin, about 75 ps ahead of the registers' mean at SS, and hold repair
 pads their inputs for the top's 20 ps input margin (10 ps of hold margin and
 10 ps more for the inputs).
 
+That padding is made on the estimated tree, and on extraction the kill
+inputs kept about 18 ps of hold slack at FF more than the margin, while
+their setup at SS stayed under the closure margin: in ``clean-7`` sign-off
+read +2.9 ps on ``kill_tag[3]``, behind eight hold buffers, and against the
+hand-off's reference register the kill inputs read up to 1.3 ps short. The
+finish stage therefore takes hold buffers back from these paths on the
+extracted routed database, after the routed repair (``flow/hold_trim.tcl``).
+Each kill input gives back its hold buffers one at a time, the one with the
+most delay at SS first, while the hold slack less that buffer's delay at FF
+keeps 25 ps (the 20 ps input margin and 5 ps for the register that sign-off
+counts from) and setup is under the closure margin. The input buffer at the
+pin stays, and the nets that lose a buffer are routed again. On the routed
+top of ``clean-7`` (run ``trim-1``) it took out 15 buffers, one on each of
+15 kill inputs; the other eight had no room under the 25 ps or had met the
+margin. The flow's worst setup went from +8.2 to +19.7 ps, with no router
+violation.
+
 From the clock tree on, setup repair at both levels aims at a closure
 margin of 20 ps. At 0 ps it also moved cells of paths that had met to a
 slower Vt until their slack was near 0, which cost the FMA paths about

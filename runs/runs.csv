@@ -218,3 +218,8 @@ slice-drc-12,rop_slice,signoff,,,,,0,,,764f65e
 handoff-8,rop_slice,handoff,,,,,,,,764f65e
 blend-release-7,rop_blend,signoff,0.0066,0,0.0075,,0,,,bb6dc24
 slice-release-7,rop_slice,signoff,0.0029,0,0.0083,,0,,,bb6dc24
+trim-1,rop_slice,finish,0.0197,0,0.0084,,0,,,095de30
+clean-8,both,signoff,0.0066,,0.0074,,0,,,095de30
+blend-clean-8,rop_blend,signoff,0.0066,0,0.0075,,0,4191.8,25141,095de30
+slice-clean-8,rop_slice,signoff,0.0144,0,0.0083,,0,3341.4,14197,095de30
+coupling-5,both,flat,-0.0226,,0.0038,,,,,095de30

@@ -21,18 +21,18 @@ rop_slice,bench_quad_latency_cycles,13
 rop_slice,bench_quad_rate_pct,100
 rop_slice,bench_rate_n2_pct,99.88
 rop_slice,bench_rate_n3_pct,99.53
-rop_slice,cell_area_um2,3342.7
+rop_slice,cell_area_um2,3341.39
 rop_slice,core_area_um2,51359.5
 rop_slice,die_area_um2,52363.8
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
 rop_slice,hold_slack_ns,0.008331
 rop_slice,period_ns,1.111
-rop_slice,power_mw,119.678
-rop_slice,setup_slack_ns,0.002934
+rop_slice,power_mw,119.676
+rop_slice,setup_slack_ns,0.014447
 rop_slice,synth_cells,14197
 rop_slice,timed_endpoints,21196
-rop_slice,wire_length_um,373582
+rop_slice,wire_length_um,373578
 rop_slice-eco,bench_cycles,3631
 rop_slice-eco,bench_quad_latency_cycles,13
 rop_slice-eco,bench_quad_rate_pct,100
