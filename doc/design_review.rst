@@ -613,7 +613,8 @@ marked so.
        target. The RTL does not change. The same for the fragment and
        resolve port registers if they come out short.
      - top sign-off setup at SS on every ``kill_*`` and ``retire_*`` port
-       (+2.9 ps, ``clean-7``); the floorplan check holds the 25 registers
+       (+14.4 ps, ``clean-8``, with the finish stage's hold trim; +2.9 ps
+       in ``clean-7`` without it); the floorplan check holds the 25 registers
      - fixed
    * - F2
      - The functional-mode scan budgets cannot be kept at 1.111 ns. The
@@ -626,7 +627,7 @@ marked so.
        both sides of each scan path are shortened until flat timing passes,
        with no exception.
      - partition and top sign-off in functional mode, flat timing and the
-       budget check at 1.111 ns (``clean-7``)
+       budget check at 1.111 ns (``clean-7``, ``clean-8``)
      - fixed
    * - F3
      - Moving logic between pipeline stages gains nothing, because every
@@ -638,7 +639,8 @@ marked so.
        about 24 new flops a partition (chains at most 1,100). A synthesis
        and placement trial at 1.111 ns comes first.
      - the trial ``trial20-1`` (``runs/trial20-1.rst``); partition sign-off
-       at SS (+6.6 ps, ``clean-7``); chains of 1,093 to 1,095, no RTL change
+       at SS (+6.6 ps, ``clean-7`` and ``clean-8``); chains of 1,093 to
+       1,095, no RTL change
      - fixed
    * - F4
      - Spacing cannot close hold under the coupling bound, which counts
@@ -649,7 +651,7 @@ marked so.
        setup cost on the fragment paths budgeted in the specification.
        Shielding only where a trial shows that the bound moves.
      - ``make check-coupling`` on the 2.0 layouts in both modes, +3.8 ps
-       (``clean-7``)
+       (``clean-7``, ``clean-8``)
      - fixed
    * - F5
      - Release 1.4 cannot be judged against the 2.0 lock, since its commit

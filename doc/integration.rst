@@ -13,18 +13,18 @@ the east edge. The protocols behind the pins are given in *Maroua-ROP
 interface* and the design in *Maroua-ROP specification*.
 
 Release 2.0 of the slice is signed off at 1.111 ns. In its closing run
-``clean-7``, a build from a clean checkout of commit 764f65e, sign-off
+``clean-8``, a build from a clean checkout of commit 095de30, sign-off
 passed the partition on 28 checks and the top on 29, and every own check
-passed. The release runs passed on the same layouts (``blend-release-7``,
-``slice-release-7``). Every figure below names the run that made it.
+passed. The release runs passed on the same layouts (``blend-release-8``,
+``slice-release-8``). Every figure below names the run that made it.
 Figures named ``clean-3`` to ``clean-6`` or an earlier hand-off were
 measured on earlier layouts and are kept where this release did not
 measure them again. Release 1.4 stays the signed-off 800 MHz part.
 
 ====================== ========= ========= ==========
-slack (``clean-7``)    partition top       flat slice
+slack (``clean-8``)    partition top       flat slice
 ====================== ========= ========= ==========
-setup at SS            +6.6 ps   +2.9 ps   +19.2 ps
+setup at SS            +6.6 ps   +14.4 ps  +28.9 ps
 hold at FF             +7.5 ps   +8.3 ps   +7.4 ps
 ====================== ========= ========= ==========
 
@@ -49,7 +49,7 @@ sees no difference. For the chip team:
 * The abstract. The outline, every pin, the pin order, the pin layers and
   shapes, the power pins and the obstructions are those of release 1.4.
   ``make handoff-check`` compares the hand-off's LEF statement by statement
-  with the record of 1.4's abstract and passed (``handoff-8``). The
+  with the record of 1.4's abstract and passed (``handoff-9``). The
   partition's outline, the 2x2 arrangement, the spine and the macro
   placement are those of 1.4.
 * Every other view is new. 2.0 is a new base-layer build, so every mask,
@@ -58,21 +58,25 @@ sees no difference. For the chip team:
   again. The timing models are written from the 2.0 layouts, and the
   hand-off SDC's numbers count from new reference registers (see Pins).
 * The latency table. The slice's mean clock arrival is 438 ps at SS and
-  255 ps at FF (``handoff-8``), against 430 and 248 ps in ``handoff-6``.
+  255 ps at FF (``handoff-9``), against 430 and 248 ps in ``handoff-6``.
   The chip's tree should take the new figures as the pin's insertion delay
   (see Clock).
 * The spare cells of the top are all free again: the thirteen that the 1.4
   fix used hold no function in 2.0.
 * Power. The slice draws 119.68 mW on the workload at TT and a partition
   14.00 mW, against 105.67 and 12.29 mW in 1.4, within the 130 and 15 mW
-  limits (``clean-7``). The worst static drop in the top's grid is 1.08% on
+  limits (``clean-8``). The worst static drop in the top's grid is 1.08% on
   VDD.
 * Scan. The top's chains hold 670 to 675 flops, in place of 674. A full load
   still takes 1,095 shift cycles.
 
-The setup margins are thin (+2.9 ps at the top, on ``kill_tag[3]``), and
-the kill inputs read up to 1.3 ps short of their budget with the hand-off
-views (see Pins and What the figures rest on).
+* Hold trim. The finish stage takes one hold buffer back from 15 of the 23
+  kill inputs on the extracted layout, keeping 25 ps of hold at FF. With
+  the hand-off's views the kill inputs meet their 810 ps budget with
+  10.2 ps to spare at SS (see Pins).
+
+The setup margins are thin: +6.6 ps in the partition and +14.4 ps at the
+top, both on port paths (see What the figures rest on).
 
 Changes in release 1.4
 ----------------------
@@ -182,7 +186,7 @@ Pins
 All signal pins are on the west and east edges: 362 on M4 along the west
 edge and 260 on M6 along the east edge (``build/handoff/lef/rop_slice.lef``
 of ``handoff-3``, with the positions of ``handoff-2``, unchanged to
-``handoff-8``). The y column gives the span of the pin centres.
+``handoff-9``). The y column gives the span of the pin centres.
 
 ============================================ ==== ========== ================== ===== ===========
 pins                                         dir  edge       y (um)             layer budget
@@ -220,7 +224,7 @@ timer needs the budgets as delays from the ``clk`` pin, so the hand-off SDC
 writes each one as a number, with that register's arrival added:
 
 ================ =========================== ===========================================
-delay            number in the hand-off SDC  ``handoff-8``
+delay            number in the hand-off SDC  ``handoff-9``
 ================ =========================== ===========================================
 input ``-max``   budget + late arrival, SS   ``frag_data``: 560 + 482.2 = 1042.2 ps
 input ``-min``   0 + early arrival, FF       238.3 ps
@@ -229,24 +233,23 @@ output ``-min``  0 - late arrival, FF        -270.7 ps
 ================ =========================== ===========================================
 
 The reference registers and their arrivals are in the header of each
-hand-off SDC. In ``handoff-8`` they are
+hand-off SDC. In ``handoff-9`` they are
 ``u_kill_table.g_entry[5].entry_mask[9]`` at SS (late 482.2 ps, early
 421.3 ps) and ``u_kill_table.g_entry[27].entry_mask[3]`` at FF (late
 270.7 ps, early 238.3 ps), chosen on the flow's extraction of the routed
 top as the registers whose clock arrives nearest the mean. Sign-off chose
 ``u_dispatch.g_partition[0].pixel_data[22]`` at SS on its own extraction.
-The two differ by a few ps, and on the kill inputs that is the whole
-margin: with the hand-off's numbers ``kill_tag`` reads -1.3 ps and
-``kill_mask`` -0.3 ps at SS in flat timing, and -0.9 and +0.1 ps on the
-model, where sign-off reads +2.9 ps (``clean-7``). A chip that delivers the
-kill inputs 1.3 ps inside their 810 ps budget meets the slice's models. The
+The two differ by a few ps: with the hand-off's numbers ``kill_tag`` reads
++10.2 ps at SS in flat timing and +10.6 ps on the model, where sign-off
+reads +14.4 ps (``clean-8``). In ``handoff-8``, from the layouts before the
+hold trim, the same reading was -1.3 ps. The
 numbers are exact for setup at SS and for
 hold at FF. At the other corner the arrival differs by about 160 to 190 ps,
 so setup at FF and hold at SS come out that far off with these numbers, and
 those two checks belong to the Liberty model. Outputs also come out tighter
 than against the reference register, because a number cannot carry the
 clock reconvergence credit that the timer gives there: up to 32.9 ps at SS
-and 25.9 ps at FF in ``handoff-8``, both on ``scan_out[5]`` (27.7 and
+and 25.9 ps at FF in ``handoff-9``, both on ``scan_out[5]`` (27.7 and
 18.9 ps in ``handoff-6``). The credit depends on how much clock
 path an output's register shares with the reference register, which is why
 ``scan_out`` lost up to 46.0 ps in 1.1 and 22.6 ps in 1.0
@@ -275,18 +278,18 @@ FF     255 ps       241 to 267 ps     230 to 280 ps    50 ps
 ====== ============ ================= ================ ===============
 
 These are the arrivals after the ``clk`` pin in the latency table of the
-hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-8`` on
+hand-off, ``build/handoff/clock_latency.tsv``, measured in ``handoff-9`` on
 exactly the handed-off netlists and parasitics. The SRAM column gives the
 late arrival at each of the 44 SRAM clock pins. Every row meets the
 specification's budget of 600 ps of insertion delay and 100 ps of skew
 between any partition flop and any top flop or SRAM. The skew column is the
 worst such pair. *Clock latency at hand-off* holds the same table as
-measured in ``clean-7`` on sign-off's export of the layout.
+measured in ``clean-8`` on sign-off's export of the layout.
 
 Over every flop and SRAM, including the top's flops, the latest arrival was
 492.5 ps at SS and 283.2 ps at FF, and the worst skew between a partition
 flop and a top flop or SRAM 64.8 ps and 49.3 ps (``make check-clocks`` in
-``clean-7``). The worst pair is one of the top's latest flops against the
+``clean-8``). The worst pair is one of the top's latest flops against the
 earliest partition flops. The tile banks are clocked ahead of the
 partitions' flops, so that the tile writes from the partitions keep the
 SRAMs' hold time. In the same run, on the middle of the early and late
@@ -336,9 +339,9 @@ chains   flops in       ports                                   flops polarity
 
 The chains hold the spare flops too, 62 at the top and 43 in each
 partition. The hand-off lists every chain with its ports, length and
-polarity in ``build/handoff/scan_chains.tsv`` (``handoff-8``). A full load
+polarity in ``build/handoff/scan_chains.tsv`` (``handoff-9``). A full load
 takes 1,095 shift cycles, 10.95 us. Every chain was shifted through on the
-routed netlists (``make check-scan`` in ``clean-7``). Both modes hold ``scan_en``
+routed netlists (``make check-scan`` in ``clean-8``). Both modes hold ``scan_en``
 constant, so no view times ``scan_en`` itself.
 
 Power
@@ -405,7 +408,7 @@ levels add. Sign-off measures power on the testbench's workload run and the
 drop at that power.
 
 =========================================== ====== ==================================================
-figure                                      limit  ``clean-7``
+figure                                      limit  ``clean-8``
 =========================================== ====== ==================================================
 slice power on the workload (TT)            130 mW 119.68 mW
 each partition, SRAMs included              15 mW  14.00 mW
@@ -422,7 +425,7 @@ of the partition's own sign-off run. Of the spine SRAMs' 54.5 mW, 32.6 mW
 is the power of their Liberty views at the workload's activity, 21.6 mW
 their locked macro power at 900 MHz and 0.3 mW their clock gates and pin
 buffers. The figures by group come from ``make check-power-groups`` on the
-sign-off reports of ``clean-7``. The grid, the straps and the bump map are
+sign-off reports of ``clean-8``. The grid, the straps and the bump map are
 those of release 1.4.
 
 Views
@@ -432,11 +435,11 @@ Views
 and ``make handoff-check`` reads it back as a chip team would. The
 ``MANIFEST`` gives the checksum and source of every file, the commit, and
 whether a sign-off run covers exactly these files. The folder of
-``handoff-8`` was built from the layouts of ``clean-7`` in the same clone,
-after that run and without remaking any stage, at commit 764f65e with that
-run's record and latency table written into the checkout. Every view comes
+``handoff-9`` was built from the layouts of ``clean-8`` in the same clone,
+after that run and without remaking any stage, at commit 095de30 with that
+run's record and the digest written into the checkout. Every view comes
 from the 2.0 build. Its ``MANIFEST`` finds the sign-off reports of
-``clean-7`` for ``rop_blend`` and ``rop_slice`` (SIGNOFF PASS) and states
+``clean-8`` for ``rop_blend`` and ``rop_slice`` (SIGNOFF PASS) and states
 that they cover these files. Release 1.4's folder (``handoff-7``) held the
 1.3 build's abstract and a list of the masks that its fix changed; 2.0 has
 no such list, since every mask is new. Cell names
@@ -507,16 +510,16 @@ are unique across the partition, the top and the SRAM abstracts.
 Read-back
 ~~~~~~~~~
 
-In ``handoff-8`` the check timed the SS and FF Liberty models as a black
+In ``handoff-9`` the check timed the SS and FF Liberty models as a black
 box against both levels flat (the two netlists and SPEF files), in both
 modes at SS and at FF, with the hand-off SDC and the model of that mode,
 and passed with no fault. The largest difference at any port was 2.1 ps
 (setup of ``scan_out`` at SS), against a tolerance of 5 ps (4.2 ps in
 ``handoff-6``). The GDS has one top cell with the LEF's outline, and all
 624 pin labels lie on their LEF pin shapes. The check compares the model
-with flat timing and does not judge the slack's sign: ``kill_tag`` reads
--0.9 ps on the model and -1.3 ps flat at SS in functional mode, and
-``kill_mask`` +0.1 and -0.3 ps (see Pins).
+with flat timing and does not judge the slack's sign. The closest port is
+``kill_tag``, +10.6 ps on the model and +10.2 ps flat at SS in functional
+mode (see Pins).
 
 Release 2.0 is a drop-in for release 1.4, so the check also compares
 ``lef/rop_slice.lef`` statement by statement with the record of 1.4's
@@ -558,13 +561,14 @@ partitions are the most exposed.
 Neither the flow nor sign-off times coupling delay, and the router's
 crosstalk repair is off (*Maroua-ROP design review*, row D9). ``make
 check-coupling`` bounds it on the flat slice with every coupling
-capacitance left out for hold at FF, and fails under 0: in ``clean-7`` it
+capacitance left out for hold at FF, and fails under 0: in ``clean-8`` it
 read +3.8 ps in both modes, against +7.4 ps nominal. The top's hold repair
 keeps 20 ps of margin on the paths into and out of the ingress registers
 and on the color queues' write data for this. The same bound with every
-coupling capacitance counted twice for setup at SS reads -22.6 ps, on the
-kill inputs and the partitions' tile reads; that is an analysis, not a
-limit. The bound leaves out coupling between a partition's wires and the
+coupling capacitance counted twice for setup at SS reads -22.6 ps, on a
+partition's tile write into a tile bank (+179.7 ps nominal), then -15.7 and
+-12.5 ps on the resolve outputs ``rsv_data[243]`` and ``rsv_data[46]``;
+that is an analysis, not a limit. The bound leaves out coupling between a partition's wires and the
 top's wires over it, and has no timing windows. The 40 ps setup
 uncertainty is the only allowance for coupling in every setup figure
 here.
@@ -579,23 +583,23 @@ an SRAM's internal power to its clock pins.
 
 DRC runs on a random sample of windows of the die (36 of the partition's
 108 windows and 111 of the top's 551 in each draw). On the layouts of
-release 2.0 six draws have run at each level, seed 0 in ``clean-7`` and
-seeds 1 to 5 after it (``blend-drc-8`` to ``-12``, ``slice-drc-8`` to
-``-12``), and none found a violation. Draws may overlap, so parts of each
-die are still unchecked. In ``clean-7``, 21,596 markers in the partition
+release 2.0 six draws have run at each level, seed 0 in ``clean-8`` and
+seeds 1 to 5 after it (``blend-drc-13`` to ``-17``, ``slice-drc-13`` to
+``-17``), and none found a violation. Draws may overlap, so parts of each
+die are still unchecked. In ``clean-8``, 21,596 markers in the partition
 lie in 10 rules that stock blocks break too, and 179,729 at the top in 13
 such rules. These are not judged.
 
 The final netlists were proved equal to the synthesized ones at both levels
-(``clean-7``), with ``scan_en`` at 0. The check of the final netlist against
+(``clean-8``), with ``scan_en`` at 0. The check of the final netlist against
 the RTL is a proof at the top. In the partition, 22 of its 13,499 compare
 points, all in the FMA's partial products, rest on random runs of 20,000
-cycles and not on a proof (``clean-7``). Every spare cell sits in the final netlists, and both
+cycles and not on a proof (``clean-8``). Every spare cell sits in the final netlists, and both
 checks passed with them.
 
 The testbench reaches 100% of lines and branches at both levels. It catches
 all 30 of the partition's drawn mutants and all 20 control mutants, and at
-the top 27 of 30 and 20 of 20 (``clean-7``). The three survivors at the top
+the top 27 of 30 and 20 of 20 (``clean-8``). The three survivors at the top
 are those of release 1.0. They are reached by legal traffic, and none can
 be seen at a port (``runs/signoff-bench-3.rst``). The analyses below were
 made on the RTL of release 1.0 and were not repeated on 1.1.

@@ -1333,7 +1333,10 @@ pin stays, and the nets that lose a buffer are routed again. On the routed
 top of ``clean-7`` (run ``trim-1``) it took out 15 buffers, one on each of
 15 kill inputs; the other eight had no room under the 25 ps or had met the
 margin. The flow's worst setup went from +8.2 to +19.7 ps, with no router
-violation.
+violation. In the closing run ``clean-8`` sign-off read +14.4 ps at the top
+(``kill_tag[4]``, one of the inputs left alone) in place of +2.9 ps, and the
+kill inputs met their budget by 10.2 ps against the hand-off's reference
+register (``handoff-9``).
 
 From the clock tree on, setup repair at both levels aims at a closure
 margin of 20 ps. At 0 ps it also moved cells of paths that had met to a

@@ -223,3 +223,18 @@ clean-8,both,signoff,0.0066,,0.0074,,0,,,095de30
 blend-clean-8,rop_blend,signoff,0.0066,0,0.0075,,0,4191.8,25141,095de30
 slice-clean-8,rop_slice,signoff,0.0144,0,0.0083,,0,3341.4,14197,095de30
 coupling-5,both,flat,-0.0226,,0.0038,,,,,095de30
+rebuild20-2,rop_slice,digest,,,,,,,,143639a
+handoff-9,rop_slice,handoff,,,,,,,,095de30
+ci-dry-15,both,ci,,,,,,,,143639a
+blend-drc-13,rop_blend,signoff,,,,,0,,,095de30
+blend-drc-14,rop_blend,signoff,,,,,0,,,095de30
+blend-drc-15,rop_blend,signoff,,,,,0,,,095de30
+blend-drc-16,rop_blend,signoff,,,,,0,,,095de30
+blend-drc-17,rop_blend,signoff,,,,,0,,,095de30
+slice-drc-13,rop_slice,signoff,,,,,0,,,095de30
+slice-drc-14,rop_slice,signoff,,,,,0,,,095de30
+slice-drc-15,rop_slice,signoff,,,,,0,,,095de30
+slice-drc-16,rop_slice,signoff,,,,,0,,,095de30
+slice-drc-17,rop_slice,signoff,,,,,0,,,095de30
+blend-release-8,rop_blend,signoff,0.0066,0,0.0075,,0,,,143639a
+slice-release-8,rop_slice,signoff,0.0144,0,0.0083,,0,,,143639a

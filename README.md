@@ -19,44 +19,45 @@ The limits in `signoff/` are those of release 2.0: a functional period of
 1.111 ns at both levels and the macro power scaled to 900 MHz. Figures come
 from the runs named in the last column (`runs/runs.csv`, records in
 `runs/`). Sign-off figures come from the closing run of release 2.0, a
-build of both levels from a clean checkout of commit 764f65e (`clean-7`,
-`runs/clean-7.rst`, which compares every figure with release 1.4). The own
-checks ran on that build too. Figures that rest on the SRAMs' typical-only
+build of both levels from a clean checkout of commit 095de30 (`clean-8`,
+`runs/clean-8.rst`, which compares every figure with the first closing run
+at 1.111 ns, `clean-7`, and with release 1.4). The own checks ran on that
+build too. Figures that rest on the SRAMs' typical-only
 views (timing derated 10%, power from Liberty plus the locked macro power)
 are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared; with the release bars, 29 | clean-7; blend-release-7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared; with the release bars, 30 | clean-7; slice-release-7 |
-| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +6.6 ps (`tile_rd_data[42]`), top +2.9 ps (`kill_tag[3]`) (estimate) | clean-7 |
-| hold at FF | at least 0 | partition +7.5 ps, top +8.3 ps | clean-7 |
-| flat setup and hold across both levels | at least 0 | +19.2 ps at SS, +7.4 ps at FF, in both modes | make check-flat, clean-7 |
-| hold at FF with the coupling left out, flat | at least 0 at every endpoint, both modes | +3.8 ps in both modes | make check-coupling, clean-7 |
-| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-7 |
-| top port budgets | 560 ps fragment, 810 ps kill and retire, 500 ps resolve, 555.5 ps reset and scan | met in sign-off's timing; the kill inputs with 2.9 ps to spare | clean-7 |
-| SRAM input transition at SS, all 24 SRAMs | at most 227 ps | 124.9 ps worst (microcode write data); clock pins 28.7 ps | make check-sram-slew, clean-7 |
-| power on the workload at TT | at most 15 mW partition, 130 mW slice | 14.00 mW partition; 119.68 mW slice | clean-7 |
-| quad rate, one-instruction program | at least 98 per 100 cycles | 100.00 | bench, workload, clean-7 |
-| quad latency, accept to retire credit | at most 14 cycles | 13 | bench, workload, clean-7 |
-| pixel rate at N = 2 and N = 3 | at least 95% of 4/N | 99.88% and 99.53% | bench, rate_n2 and rate_n3, clean-7 |
-| program timing without contention | the interface's write and credit edges | exact for 44 quads of 22 programs | bench, latency, clean-7 |
-| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 492.5 ps at SS, 283.2 ps at FF | make check-clocks, clean-7 |
-| skew, partition flop to top flop or SRAM | at most 100 ps | 64.8 ps at SS, 49.3 ps at FF | make check-clocks, clean-7 |
-| tile SRAM clock against the partitions' mean | no later | tile banks 17 to 46 ps before at SS, 19 to 37 ps before at FF | make check-clocks, clean-7 |
-| SLVT cells | at most 32% | 18.5% partition, 7.7% top, 16.7% slice | make check-vt, clean-7 |
-| hold buffers | under 10% of cell area | 2.53% partition, 4.51% top, 2.86% slice | make check-hold, clean-7 |
-| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.14%; top 1.08% on VDD | clean-7 |
-| utilization | 54% +/- 3 on functional cells | partition 56.1% (56.8% with spares), top 51.9% (52.6% with spares), placed | floorplan check, clean-7 |
-| spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um | floorplan check, clean-7 |
-| scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 670 to 675 | make check-scan, clean-7 |
-| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-7 |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-7 |
-| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 25,141 + 14,197 = 114,761 | clean-7 |
-| cells, placed and routed | none | 4 x 29,702 + 22,855 = 141,663, the 2,808 spare cells among them | clean-7 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the lock compared; with the release bars, 29 | clean-8; blend-release-8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the lock compared; with the release bars, 30 | clean-8; slice-release-8 |
+| setup at SS, 5% OCV, 40 ps uncertainty | at least 0 | partition +6.6 ps (`tile_rd_data[42]`), top +14.4 ps (`kill_tag[4]`) (estimate) | clean-8 |
+| hold at FF | at least 0 | partition +7.5 ps, top +8.3 ps | clean-8 |
+| flat setup and hold across both levels | at least 0 | +28.9 ps at SS, +7.4 ps at FF, in both modes | make check-flat, clean-8 |
+| hold at FF with the coupling left out, flat | at least 0 at every endpoint, both modes | +3.8 ps in both modes | make check-coupling, clean-8 |
+| partition port budgets at the top | within budget | met at SS and FF | make check-budgets, clean-8 |
+| top port budgets | 560 ps fragment, 810 ps kill and retire, 500 ps resolve, 555.5 ps reset and scan | met in sign-off's timing, the kill inputs with 14.4 ps to spare; with the hand-off's views, 10.2 ps | clean-8; handoff-9 |
+| SRAM input transition at SS, all 24 SRAMs | at most 227 ps | 124.9 ps worst (microcode write data); clock pins 28.7 ps | make check-sram-slew, clean-8 |
+| power on the workload at TT | at most 15 mW partition, 130 mW slice | 14.00 mW partition; 119.68 mW slice | clean-8 |
+| quad rate, one-instruction program | at least 98 per 100 cycles | 100.00 | bench, workload, clean-8 |
+| quad latency, accept to retire credit | at most 14 cycles | 13 | bench, workload, clean-8 |
+| pixel rate at N = 2 and N = 3 | at least 95% of 4/N | 99.88% and 99.53% | bench, rate_n2 and rate_n3, clean-8 |
+| program timing without contention | the interface's write and credit edges | exact for 44 quads of 22 programs | bench, latency, clean-8 |
+| insertion delay, `clk` to any flop or SRAM | at most 600 ps | 492.5 ps at SS, 283.2 ps at FF | make check-clocks, clean-8 |
+| skew, partition flop to top flop or SRAM | at most 100 ps | 64.8 ps at SS, 49.3 ps at FF | make check-clocks, clean-8 |
+| tile SRAM clock against the partitions' mean | no later | tile banks 17 to 46 ps before at SS, 19 to 37 ps before at FF | make check-clocks, clean-8 |
+| SLVT cells | at most 32% | 18.5% partition, 7.6% top, 16.7% slice | make check-vt, clean-8 |
+| hold buffers | under 10% of cell area | 2.53% partition, 4.47% top, 2.86% slice | make check-hold, clean-8 |
+| static IR drop per rail | 0.5% partition, 2.0% top | partition 0.14%; top 1.08% on VDD | clean-8 |
+| utilization | 54% +/- 3 on functional cells | partition 56.1% (56.8% with spares), top 51.9% (52.6% with spares), placed | floorplan check, clean-8 |
+| spare cells | a cluster within about 15 um of every row point | partition 43 clusters, 516 cells, worst 15.7 um; top 62 clusters, 744 cells, worst 14.9 um | floorplan check, clean-8 |
+| scan chains | at most 1,100 flops | partition 1,093 to 1,095; top 670 to 675 | make check-scan, clean-8 |
+| coverage | 90% lines and branches | 100% lines and branches at both levels | clean-8 |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 20, top 27 and 20 | clean-8 |
+| cells, synthesized | about 110,000 (24,000 a partition, 14,000 top) | 4 x 25,141 + 14,197 = 114,761 | clean-8 |
+| cells, placed and routed | none | 4 x 29,702 + 22,840 = 141,648, the 2,808 spare cells among them | clean-8 |
 | SRAMs | 24 | 24 (3 in each partition, 12 in the spine), 44 clock pins each behind its own gate | design |
-| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-7 |
-| drop-in for release 1.4 | the abstract, pins, pin order and outline of 1.4 | every LEF statement equal to the record of 1.4's | make handoff-check, handoff-8 |
+| die area | at most 52,364 um2 (280.26 x 186.84 um) | 52,364 um2, partition 9,816.4 um2 against 9,817 | clean-8 |
+| drop-in for release 1.4 | the abstract, pins, pin order and outline of 1.4 | every LEF statement equal to the record of 1.4's | make handoff-check, handoff-9 |
 
 ## Build and test
 
@@ -105,8 +106,8 @@ patch to its copy of the sources.
 
 Release 2.0, the 900 MHz grade (1.111 ns), is signed off and released. One
 run of `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of
-commit 764f65e, with an empty build folder and home folder and the locked
-files beside it (`clean-7`, `runs/clean-7.rst`), took 28 minutes and gave
+commit 095de30, with an empty build folder and home folder and the locked
+files beside it (`clean-8`, `runs/clean-8.rst`), took 34 minutes and gave
 SIGNOFF PASS for `rop_blend` (28 checks) and `rop_slice` (29 checks), and
 every own check passed, the coupling hold bound and the floorplan check of
 the west-strip port registers among them. The release runs passed on the
@@ -115,41 +116,44 @@ grade.
 
 What the sign-off rests on or leaves out, and what is still weak:
 
-- Setup margins at SS are thin: +2.9 ps at the top on `kill_tag[3]` and
-  +6.6 ps in the partition on `tile_rd_data[42]` (`clean-7`). Both are port
-  paths behind hold buffers. The kill inputs are captured by registers in
-  the west strip beside their pins, whose clock arrives 74 ps before the
-  reference register's at SS and 24 ps after it at FF, and their paths
-  carry eight hold buffers, about 18 ps more hold delay than the 20 ps
-  input margin asks for (hold slack 38.6 ps at FF).
+- Setup at SS is +6.6 ps in the partition on `tile_rd_data[42]`, a port
+  path behind three hold buffers, and +14.4 ps at the top on `kill_tag[4]`
+  (`clean-8`). The kill inputs are captured by registers in the west strip
+  beside their pins, whose clock arrives 74 ps before the reference
+  register's at SS and 24 ps after it at FF. Hold repair, on the estimated
+  tree, padded them about 18 ps past the 20 ps input margin; the finish
+  stage takes one buffer back from 15 of the 23 on extracted wires
+  (`flow/hold_trim.tcl`), keeping 25 ps of hold at FF. In the first closing
+  run at 1.111 ns, without the trim (`clean-7`), the top read +2.9 ps.
 - The kill inputs' setup depends on which register the budget counts
   from. Budgets count from the register whose clock arrives nearest the
   mean, and sign-off chose `u_dispatch.g_partition[0].pixel_data[22]` on
-  its own extraction (+2.9 ps). On the flow's extraction, which the hand-off
-  SPEF and models come from, the register nearest the mean is
+  its own extraction. On the flow's extraction, which the hand-off SPEF and
+  models come from, the register nearest the mean is
   `u_kill_table.g_entry[5].entry_mask[9]`, 9.6 ps later at SS than the one
   that the flow's own final report took. With it, `kill_tag` reads
-  -1.3 ps and `kill_mask` -0.3 ps in flat timing, and -0.9 and +0.1 ps on
-  the hand-off model (`handoff-8`, `make handoff-check`, which compares the
-  two and passes). The flow's final report reads +8.2 ps on `kill_tag[3]`.
-  A chip team that times the slice with the hand-off views sees the kill
-  inputs up to 1.3 ps short of the 810 ps budget at SS.
+  +10.2 ps in flat timing and +10.6 ps on the hand-off model (`handoff-9`),
+  against +14.4 ps in sign-off. In `clean-7` the same reading was -1.3 ps
+  (`handoff-8`); `make handoff-check` compares the model with flat timing
+  and does not judge the sign.
 - The SRAMs have a typical-only timing view, derated 10%, so every path
   through them is an estimate. Their power is what their Liberty and the
   locked macro power state, so the power figures are estimates too.
 - Sign-off's DRC samples windows: each draw checks 36 of the partition's
-  108 windows and 111 of the top's 551. Six draws (`--seed` 0 in `clean-7`
-  and 1 to 5 after it) passed on each final layout of 2.0 (`blend-drc-8` to
-  `-12`, `slice-drc-8` to `-12`). Draws may overlap, so parts of each die
-  are still unchecked.
+  108 windows and 111 of the top's 551. Six draws (`--seed` 0 in `clean-8`
+  and 1 to 5 after it) passed on each final layout of 2.0 (`blend-drc-13`
+  to `-17`, `slice-drc-13` to `-17`), as on the `clean-7` layouts before
+  the trim. Draws may overlap, so parts of each die are still unchecked.
 - Coupling delay is not timed by the flow or sign-off. `make
   check-coupling` bounds it on the flat slice, every coupling capacitance
   left out for hold at FF, and fails under 0: +3.8 ps in both modes in
-  `clean-7`. The top's hold repair keeps a 20 ps margin on the paths into
+  `clean-8`. The top's hold repair keeps a 20 ps margin on the paths into
   and out of the ingress registers and on the color queues' write data for
   this (`flow/coupling_hold.tcl`). The setup bound, every coupling
-  capacitance counted twice at SS, is -22.6 ps, on the kill inputs and the
-  partition's tile reads. It is an analysis, not a gate. The bound leaves
+  capacitance counted twice at SS, is -22.6 ps, on a partition's tile write
+  into a tile bank (+179.7 ps nominal), then -15.7 and -12.5 ps on two
+  resolve outputs and -10.1 ps on the partitions' operand staging
+  (`clean-8`). It is an analysis, not a gate. The bound leaves
   out coupling between a partition's wires and the top's wires over it,
   which neither level's extraction holds, and it has no timing windows.
   The router's crosstalk repair is off (row D9 of the design review).
@@ -168,7 +172,7 @@ What the sign-off rests on or leaves out, and what is still weak:
   catches it too, and two more faults are unseen at the ports with written
   reasons (`runs/verif13-1.rst`).
 - The partition's RTL check proves all but 22 of 13,499 compare points
-  (`clean-7`). The other 22, the FMA's partial products, rest on 20,000
+  (`clean-8`). The other 22, the FMA's partial products, rest on 20,000
   random cycles.
 - Three top-level mutants survive (`runs/signoff-bench-3.rst`): an FMA
   sticky bit that is never alone (a formal check finds no input that shows
@@ -187,37 +191,43 @@ What the sign-off rests on or leaves out, and what is still weak:
 - `scan_en` is built as a designed tree with its slew held to 80 ps on the
   flow's estimate (`runs/slice-scan-1.rst`), but both modes hold it
   constant, so no check times the switch between shift and capture.
-- The slice holds 141,663 placed cells against the requirements'
+- The slice holds 141,648 placed cells against the requirements'
   "about 110,000", which count the synthesized logic alone (114,761).
 
 ## Release 2.0
 
-Version 2.0 is built from commit 764f65e, the commit of the closing run
-`clean-7`. Later commits change the run records and index, `runs/signoff.csv`
-(that run's record), the clock latency table it wrote, the digest of its top
-(`eco/rop_slice_2.0.digest.json`), documents and pictures only. It closes
-the slice at 1.111 ns (specification, section Release 2.0): `CLEAR_MODE` in
-the source, the kill and retire port registers in the west strip, a 20 ps
-closure margin for setup repair from the clock tree on, a 20 ps hold margin
-against coupling on the ingress paths, and the reset and scan budgets at
-555.5 ps. `clean-7` gave SIGNOFF PASS for `rop_blend` (28 checks) and
-`rop_slice` (29 checks), with every own check passing. In the same clone,
-after that run and one at a time:
+Version 2.0 is built from commit 095de30, the commit of the closing run
+`clean-8`. Later commits change the run records and index,
+`runs/signoff.csv` (that run's record), the digest of its top
+(`eco/rop_slice_2.0.digest.json`), the tools list, documents and pictures
+only. It closes the slice at 1.111 ns (specification, section Release 2.0):
+`CLEAR_MODE` in the source, the kill and retire port registers in the west
+strip, a 20 ps closure margin for setup repair from the clock tree on, a
+20 ps hold margin against coupling on the ingress paths, the reset and scan
+budgets at 555.5 ps, and hold buffers taken back from the kill inputs on the
+extracted routed top. `clean-8` gave SIGNOFF PASS for `rop_blend` (28
+checks) and `rop_slice` (29 checks), with every own check passing. In the
+same clone, after that run:
 
-- DRC draws with seeds 1 to 5 passed on both layouts (`blend-drc-8` to
-  `-12`, `slice-drc-8` to `-12`).
-- A second fresh clone of e6df934 rebuilt the top and compared equal to the
-  digest of `clean-7`'s (`rebuild20-1`, `make digest-check`, 0 differences).
-- `make handoff` and `make handoff-check` passed (`handoff-8`): the abstract
+- DRC draws with seeds 1 to 5 passed on both layouts (`blend-drc-13` to
+  `-17`, `slice-drc-13` to `-17`).
+- A second fresh clone of 143639a rebuilt the top and compared equal to the
+  digest of `clean-8`'s (`rebuild20-2`, `make digest-check`, 0 differences).
+- `make handoff` and `make handoff-check` passed (`handoff-9`): the abstract
   equals the record of release 1.4's in every statement, and every port
-  reads back within 5 ps of flat timing.
-- `signoff run ... --release` gave SIGNOFF PASS for `rop_blend` (29 checks,
-  the record of `clean-7` among them, `blend-release-7`) and `rop_slice`
-  (30 checks, the record of `clean-7` among them, `slice-release-7`), at commit bb6dc24, whose
-  build inputs are those of 764f65e.
+  reads back within 2.1 ps of flat timing.
+- `signoff run ... --release` gave SIGNOFF PASS for `rop_blend` (29
+  checks, the record of `clean-8` among them, `blend-release-8`) and
+  `rop_slice` (30 checks, the record among them, `slice-release-8`),
+  at commit 143639a, whose build inputs are those of 095de30.
 
-A CI dry run on a clean clone of 764f65e passed 7 steps in 414 s
-(`ci-dry-14`).
+The first closing run at 1.111 ns, `clean-7` at commit 764f65e
+(`runs/clean-7.rst`), had no hold trim and read +2.9 ps at the top. Its
+layouts passed the same follow-up runs (`blend-drc-8` to `-12`,
+`slice-drc-8` to `-12`, `rebuild20-1`, `handoff-8`, `blend-release-7`,
+`slice-release-7`). A CI dry run on a clean clone of 764f65e passed 7 steps
+in 414 s (`ci-dry-14`), and one of 143639a, whose code is that of
+095de30, passed 7 steps in 409 s (`ci-dry-15`).
 
 ## Earlier releases
 
