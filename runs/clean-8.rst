@@ -36,28 +36,28 @@ from this run::
 Figures
 -------
 
-============================================ ======================= ======================= =======================
-figure                                       ``clean-6`` (1.25 ns)   ``clean-7`` (1.111 ns)  ``clean-8`` (1.111 ns)
-============================================ ======================= ======================= =======================
-setup at SS, partition                       +24.3 ps                +6.6 ps                 +6.6 ps
-setup at SS, top                             +105.2 ps (+90.2 fixed) +2.9 ps                 +14.4 ps
-setup at SS, flat                            +24.1 ps                +19.2 ps                +28.9 ps
-hold at FF, partition                        +9.3 ps                 +7.5 ps                 +7.5 ps
-hold at FF, top and flat                     +6.8 ps                 +8.3 ps, +7.4 ps        +8.3 ps, +7.4 ps
-hold at FF, coupling left out (flat)         -16.3 ps                +3.8 ps                 +3.8 ps
-setup at SS, coupling doubled (flat)         -12.9 ps                -22.6 ps (not a gate)   -22.6 ps (not a gate)
-power, partition and slice                   12.29 mW, 105.67 mW     14.00 mW, 119.68 mW     14.00 mW, 119.68 mW
-static drop, partition and top               0.16%, 0.95%            0.14%, 1.08%            0.14%, 1.08%
-insertion delay, SS and FF                   497.6 ps, 279.5 ps      492.5 ps, 283.2 ps      492.5 ps, 283.2 ps
-skew, SS and FF                              65.2 ps, 43.2 ps        64.8 ps, 49.3 ps        64.8 ps, 49.3 ps
-SRAM input slew, worst                       134.9 ps                124.9 ps                124.9 ps
-SLVT, partition, top, slice                  8.0%, 1.0%, 6.9%        18.5%, 7.7%, 16.7%      18.5%, 7.6%, 16.7%
-hold buffers, partition, top, slice          2.40%, 1.97%, 2.33%     2.53%, 4.51%, 2.86%     2.53%, 4.47%, 2.86%
-utilization, partition and top (placed)      55.4%, 51.8%            56.1%, 51.9%            56.1%, 51.9%
-cells synthesized, partition and top         24,603, 14,176          25,141, 14,197          25,141, 14,197
-cells placed and routed, partition and top   28,665, 20,269          29,702, 22,855          29,702, 22,840
-scan chains, partition and top               1,093 to 1,095, 674     1,093 to 1,095, 670 to 675 1,093 to 1,095, 670 to 675
-============================================ ======================= ======================= =======================
+========================================== ======================= ========================== ==========================
+figure                                     ``clean-6`` (1.25 ns)   ``clean-7`` (1.111 ns)     ``clean-8`` (1.111 ns)
+========================================== ======================= ========================== ==========================
+setup at SS, partition                     +24.3 ps                +6.6 ps                    +6.6 ps
+setup at SS, top                           +105.2 ps (+90.2 fixed) +2.9 ps                    +14.4 ps
+setup at SS, flat                          +24.1 ps                +19.2 ps                   +28.9 ps
+hold at FF, partition                      +9.3 ps                 +7.5 ps                    +7.5 ps
+hold at FF, top and flat                   +6.8 ps                 +8.3 ps, +7.4 ps           +8.3 ps, +7.4 ps
+hold at FF, coupling left out (flat)       -16.3 ps                +3.8 ps                    +3.8 ps
+setup at SS, coupling doubled (flat)       -12.9 ps                -22.6 ps (not a gate)      -22.6 ps (not a gate)
+power, partition and slice                 12.29 mW, 105.67 mW     14.00 mW, 119.68 mW        14.00 mW, 119.68 mW
+static drop, partition and top             0.16%, 0.95%            0.14%, 1.08%               0.14%, 1.08%
+insertion delay, SS and FF                 497.6 ps, 279.5 ps      492.5 ps, 283.2 ps         492.5 ps, 283.2 ps
+skew, SS and FF                            65.2 ps, 43.2 ps        64.8 ps, 49.3 ps           64.8 ps, 49.3 ps
+SRAM input slew, worst                     134.9 ps                124.9 ps                   124.9 ps
+SLVT, partition, top, slice                8.0%, 1.0%, 6.9%        18.5%, 7.7%, 16.7%         18.5%, 7.6%, 16.7%
+hold buffers, partition, top, slice        2.40%, 1.97%, 2.33%     2.53%, 4.51%, 2.86%        2.53%, 4.47%, 2.86%
+utilization, partition and top (placed)    55.4%, 51.8%            56.1%, 51.9%               56.1%, 51.9%
+cells synthesized, partition and top       24,603, 14,176          25,141, 14,197             25,141, 14,197
+cells placed and routed, partition and top 28,665, 20,269          29,702, 22,855             29,702, 22,840
+scan chains, partition and top             1,093 to 1,095, 674     1,093 to 1,095, 670 to 675 1,093 to 1,095, 670 to 675
+========================================== ======================= ========================== ==========================
 
 Cell counts include the spares (516 a partition, 744 at the top). The top's
 worst setup path is now ``kill_tag[4]``, one of the kill inputs that the
