@@ -1,12 +1,25 @@
 # Maroua-ROP implementation flow. One level at a time:
 #   make LEVEL=rop_blend finish views
 #   make LEVEL=rop_slice finish
+# OUTLINE=compact builds the same level in the compact outline, with its own
+# settings (flow/LEVEL_compact.tcl) and build folder.
 
 LEVEL ?= rop_blend
+OUTLINE ?= base
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-BUILD := build/$(LEVEL)
+
+ifeq ($(OUTLINE),base)
+SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+SUFFIX := _compact
+else
+$(error OUTLINE is base or compact, not $(OUTLINE))
+endif
+LEVEL_NAME := $(LEVEL)$(SUFFIX)
+BUILD := build/$(LEVEL_NAME)
+SETTINGS := flow/$(LEVEL).tcl $(if $(SUFFIX),flow/$(LEVEL_NAME).tcl)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,7 +27,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-export LEVEL THREADS FLOW_HOME
+export LEVEL LEVEL_NAME OUTLINE THREADS FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
 # RTL, packages first. The top reads the partition only for its ports, as a
@@ -33,7 +46,7 @@ export SDC_FILE
 # outlives the checkout. A stamp is rewritten only when the hash of its files,
 # its settings sections and its tool version changes.
 SECTIONS := Views|Synthesis|Floorplan|Power|Scan|Placement|Clock tree|Routing|Finish
-section = awk '/^\# ($(SECTIONS))/ { keep = ($$0 ~ /^\# ($(1))/) } keep' flow/$(LEVEL).tcl
+section = awk 'FNR == 1 { keep = 0 } /^\# ($(SECTIONS))/ { keep = ($$0 ~ /^\# ($(1))/) } keep' $(SETTINGS)
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(call section,$(2)); echo '$(3)'; } | sha256sum > $@.new
@@ -47,14 +60,15 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122
 export EQUIV_LIBS := $(SS_LIBS) $(SRAM_LIBS)
 
 # The top reads the partition's views, which the partition's own run writes
+BLOCK_BUILD := build/rop_blend$(SUFFIX)
 ifeq ($(LEVEL),rop_slice)
-BLOCK_VIEWS := build/rop_blend/rop_blend.lef $(foreach role,slow typical fast,build/rop_blend/rop_blend_$(role).lib) \
-	build/rop_blend/final.gds
+BLOCK_VIEWS := $(BLOCK_BUILD)/rop_blend.lef $(foreach role,slow typical fast,$(BLOCK_BUILD)/rop_blend_$(role).lib) \
+	$(BLOCK_BUILD)/final.gds
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=rop_blend views finish
+	$(MAKE) LEVEL=rop_blend OUTLINE=$(OUTLINE) views finish
 endif
 
-STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl flow/sram_slew.tcl $(SDC_FILE)
+STAGE_SCRIPTS := flow/platform.tcl flow/settings.tcl flow/load.tcl flow/sram_slew.tcl $(SDC_FILE)
 # Port budgets in the repair after the tree: the partition's, and the
 # top's own counted from the estimated tree
 BUDGET_SCRIPTS := flow/block_budgets.tcl constraints/rop_blend.func.sdc flow/hold_reference.tcl
@@ -67,6 +81,7 @@ $(BUILD)/clock.sdc:
 		'set_clock_uncertainty -setup 40 [get_clocks clk]' \
 		'set_clock_uncertainty -hold 8 [get_clocks clk]' > $@
 
+ifeq ($(OUTLINE),base)
 $(BUILD)/synth.stamp: FORCE | $(SDC_FILE)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/platform.tcl,Views|Synthesis,$(SYNTH_VERSION))
 
@@ -74,10 +89,21 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth_stages
 	$(RUN_SYNTH) $(call PNR_LOG,synth)
 	@$(SYNTH_SUMMARY) $(BUILD)/synth.results.rpt
+else
+# The compact outline takes the base outline's netlist as it is
+build/$(LEVEL)/synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) OUTLINE=base synth
+
+$(BUILD)/synth.v: build/$(LEVEL)/synth.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endif
 
 # Floorplan: outline, macros, pins, taps, power grid, scan flops
+FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan_$(LEVEL).tcl flow/floorplan_$(LEVEL_NAME).tcl) \
+	$(if $(filter rop_blend,$(LEVEL)),flow/partition_pins.tcl)
 $(BUILD)/floorplan.stamp: FORCE
-	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
+	$(call stamp,$(STAGE_SCRIPTS) flow/floorplan.tcl $(FLOORPLAN_SCRIPTS) flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl,Views|Floorplan|Power,$(PNR_VERSION))
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp $(BLOCK_VIEWS)
 	$(RUN_PNR) flow/floorplan.tcl $(call PNR_LOG,floorplan)
@@ -134,8 +160,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-BLOCK_GDS_rop_slice := build/rop_blend/final.gds
-BLOCK_LEFS_rop_slice := build/rop_blend/rop_blend.lef
+BLOCK_GDS_rop_slice := $(BLOCK_BUILD)/final.gds
+BLOCK_LEFS_rop_slice := $(BLOCK_BUILD)/rop_blend.lef
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py $(BLOCK_GDS_$(LEVEL))
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --top $(LEVEL) \
@@ -179,14 +205,13 @@ check-%: $(BUILD)/%.odb
 	@grep -h "^FAULT\|^check_place" $(BUILD)/check_$*.log
 
 # Picture of the placed level for the documents
-IMAGE_PNG := doc/images/$(LEVEL).png
+IMAGE_PNG := doc/images/$(LEVEL_NAME).png
 $(IMAGE_PNG): $(BUILD)/final.odb flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(LEVEL)) \
 		$(RUN_PICTURE) flow/image.tcl $(call PNR_LOG,image)
 IMAGE_RESOLUTION_rop_blend := 0.25
 IMAGE_RESOLUTION_rop_slice := 0.26
-IMAGE_PNG_rop_slice := doc/images/rop_slice.png
 image: $(IMAGE_PNG)
 
 # SLVT share of one level at every stage, and the cells that change only
@@ -212,19 +237,29 @@ ci-equiv:
 	$(MAKE) LEVEL=rop_blend THREADS=8 equiv
 
 # The partition is judged on its placed DEF, the top, which CI doesn't place,
-# on its netlist
+# on its netlist, in both outlines
 early:
 	$(MAKE) LEVEL=rop_blend THREADS=8 global_place
 	$(MAKE) LEVEL=rop_slice THREADS=8 synth
 	signoff run signoff/rop_blend.toml --early build/rop_blend/global_place.def
 	signoff run signoff/rop_slice.toml --early build/rop_slice/synth.v
+	$(MAKE) LEVEL=rop_blend OUTLINE=compact THREADS=8 global_place
+	$(MAKE) LEVEL=rop_slice OUTLINE=compact THREADS=8 synth
+	signoff run signoff/rop_blend_compact.toml --early build/rop_blend_compact/global_place.def
+	signoff run signoff/rop_slice_compact.toml --early build/rop_slice_compact/synth.v
+
+# The floorplan check on the compact partition, legalized after its global
+# placement, since the global placer leaves cells in the macro halos
+ci-compact:
+	$(MAKE) LEVEL=rop_blend OUTLINE=compact THREADS=8 checks
 
 bench:
 	signoff run signoff/rop_blend.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/rop_blend
 	signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/rop_slice
 
-checks: $(BUILD)/place.odb
-	python3 checks/floorplan_check.py $(LEVEL) --def $(BUILD)/place.def
+CHECK_STAGE ?= place
+checks: $(BUILD)/$(CHECK_STAGE).odb
+	python3 checks/floorplan_check.py $(LEVEL_NAME) --def $(BUILD)/$(CHECK_STAGE).def
 
 # Cells and cell area of the level at each stage, by origin
 ORIGINS_BUILD ?= $(BUILD)
@@ -254,32 +289,42 @@ fault-campaign:
 model:
 	$(MAKE) -C model/murphi
 
-# Both levels to GDS and through sign-off, the partition first, then the
-# own checks on the final slice. Each step runs even when an earlier sign-off
-# fails, and the target fails if any does. SIGNOFF_ARGS=--record also renews
-# runs/signoff.csv.
+# Both levels of each outline to GDS and through sign-off, the partition
+# first, then the own checks on that outline's slice. Each step runs even when
+# an earlier sign-off fails, and the target fails if any does.
+# SIGNOFF_ARGS=--record also renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_OUTLINES ?= base compact
 signoff:
-	$(MAKE) LEVEL=rop_blend finish views
-	status=0; signoff run signoff/rop_blend.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) LEVEL=rop_slice finish || exit 1; \
-	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	status=0; for outline in $(SIGNOFF_OUTLINES); do \
+		suffix=$$([ $$outline = base ] || echo _compact); \
+		$(MAKE) LEVEL=rop_blend OUTLINE=$$outline finish views || exit 1; \
+		signoff run signoff/rop_blend$$suffix.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) LEVEL=rop_slice OUTLINE=$$outline finish || exit 1; \
+		signoff run signoff/rop_slice$$suffix.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) OUTLINE=$$outline own-checks || status=1; \
+	done; exit $$status
 
 FORCE:
 .PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
 	early bench checks cell-origins report-vt-stages report-stage-paths test unit-mask fault-campaign model signoff report-gates report-scan-enable
 
 # Own checks: what sign-off does not measure, on the final layouts of both
-# levels. Each input can be given on the command line, and a check whose
-# input is missing fails.
-CHECKS_DIR := build/checks
-FINAL_BLOCK ?= build/rop_blend/final.v
-FINAL_TOP ?= build/rop_slice/final.v
+# levels of one outline. Each input can be given on the command line, and a
+# check whose input is missing fails.
+CHECKS_DIR := build/checks$(SUFFIX)
+TOP_BUILD := build/rop_slice$(SUFFIX)
+FINAL_BLOCK ?= $(BLOCK_BUILD)/final.v
+FINAL_TOP ?= $(TOP_BUILD)/final.v
 FLAT_OUT ?= $(CHECKS_DIR)/flat
-CLOCK_TABLE ?= doc/clock_latency.rst
-CONGESTION_DB ?= build/rop_slice/place.odb
+CLOCK_TABLE ?= doc/clock_latency$(SUFFIX).rst
+CONGESTION_DB ?= $(TOP_BUILD)/place.odb
+SIGNOFF_TOP ?= build/signoff/rop_slice$(SUFFIX)
+SIGNOFF_BLOCK ?= build/signoff/rop_blend$(SUFFIX)
+export FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
+export FLAT_BLOCK_NETLIST ?= $(SIGNOFF_BLOCK)/layout/final.v
+export FLAT_TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+export FLAT_BLOCK_SPEF ?= $(SIGNOFF_BLOCK)/parasitics/CORNER.spef
 SCAN_LEVELS ?= rop_blend rop_slice
 FOUR_STATE_RTL ?= $(RTL_rop_slice) sim/ICGx1_ASAP7_75t_R.v
 FOUR_STATE_NETLISTS ?= $(FINAL_BLOCK) $(FINAL_TOP)
@@ -360,21 +405,21 @@ check-budgets:
 # The floorplan check on both placed levels: outline, pins, macros, scan,
 # spares and the top's port registers
 check-floorplan:
-	@status=0; for level in rop_blend rop_slice; do \
+	@status=0; for level in rop_blend$(SUFFIX) rop_slice$(SUFFIX); do \
 		python3 checks/floorplan_check.py $$level --def build/$$level/place.def | grep -v "^PASS" || status=1; \
 	done; exit $$status
 
 check-vt:
-	python3 checks/vt_share.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)
+	python3 checks/vt_share.py --outline $(OUTLINE) --block $(FINAL_BLOCK) --top $(FINAL_TOP)
 
 check-hold:
-	python3 checks/hold_buffers.py --block $(FINAL_BLOCK) --top $(FINAL_TOP)
+	python3 checks/hold_buffers.py --outline $(OUTLINE) --block $(FINAL_BLOCK) --top $(FINAL_TOP)
 
 # Power by SRAM group, from the power reports of a partition run and a top run
-POWER_BLOCK ?= build/signoff/rop_blend
-POWER_TOP ?= build/signoff/rop_slice
-POWER_BLOCK_LIMITS ?= signoff/rop_blend.limits.toml
-POWER_TOP_LIMITS ?= signoff/rop_slice.limits.toml
+POWER_BLOCK ?= $(SIGNOFF_BLOCK)
+POWER_TOP ?= $(SIGNOFF_TOP)
+POWER_BLOCK_LIMITS ?= signoff/rop_blend$(SUFFIX).limits.toml
+POWER_TOP_LIMITS ?= signoff/rop_slice$(SUFFIX).limits.toml
 check-power-groups:
 	python3 checks/power_groups.py --block $(POWER_BLOCK) --top $(POWER_TOP) \
 		--block-limits $(POWER_BLOCK_LIMITS) --top-limits $(POWER_TOP_LIMITS)

@@ -2,8 +2,14 @@
 
 source checks/flat_load.tcl
 
-set max_insertion 600.0
-set max_skew 100.0
+# Limits from the top's settings of the outline
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set settings [interp create]
+$settings eval {source flow/platform.tcl}
+$settings eval [list source [expr {$outline eq "base" ? "flow/rop_slice.tcl" : "flow/rop_slice_$outline.tcl"}]]
+set max_insertion [$settings eval {set max_insertion_ps}]
+set max_skew [$settings eval {set max_skew_ps}]
+interp delete $settings
 
 # Arrivals count from the clk port, so the port's driver is not part of them
 lassign [clock_arrival [get_ports clk]] port_late port_middle

@@ -5,13 +5,11 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 from collections import defaultdict
 
-UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE_PCT = 3.0
-MAX_CHAIN_FLOPS = 1100
+from settings import read_settings
+
 CLOCK_PIN_TOLERANCE = 0.10
 EDGE_TOLERANCE_UM = 0.5
 STRIP_REACH_UM = 3.0
@@ -28,7 +26,10 @@ SPARE_SAMPLE_UM = 1.0
 
 PARTITIONS = ["u_blend_sw", "u_blend_nw", "u_blend_ne", "u_blend_se"]
 
-# The partition is drawn as its SW copy (R0), with the spine to the east
+# The partition is drawn as its SW copy (R0), with the spine to the east. The
+# compact outline's levels (LEVEL_compact) follow the same rules, with targets
+# from their own settings.
+OUTLINES = {"": "base", "_compact": "compact"}
 LEVELS = {
     "rop_blend": {
         "top_layer": "M5",
@@ -37,7 +38,6 @@ LEVELS = {
             ("*", "E", "any"),
         ],
         "clock_side": "E",
-        "spare_clusters": (30, 45),
     },
     "rop_slice": {
         "top_layer": "M7",
@@ -52,7 +52,6 @@ LEVELS = {
             ("rsv_", "E", "middle"),
         ],
         "clock_side": "W",
-        "spare_clusters": (45, 65),
     },
 }
 
@@ -246,24 +245,6 @@ def read_statement(design, section, words):
 
 # Settings
 
-def read_settings(level, names):
-    """The flow's settings for the level, evaluated by Tcl as the flow reads them."""
-    script = (
-        "source flow/platform.tcl\n"
-        f"source flow/{level}.tcl\n"
-        "foreach name $argv {\n"
-        "  if {[info exists $name]} { puts \"$name\\t[regsub -all {\\s+} [string trim [set $name]] { }]\" }\n"
-        "}\n"
-    )
-    result = subprocess.run(["tclsh", "/dev/stdin", *names], input=script, text=True,
-                            capture_output=True, check=True)
-    values = {}
-    for line in result.stdout.splitlines():
-        name, _, value = line.partition("\t")
-        values[name] = value
-    return values
-
-
 # Checks
 
 class Report:
@@ -319,16 +300,14 @@ def check_utilization(report, design, masters, level, core, settings):
     # without them and the figure with them is only reported.
     functional = 100.0 * (cells + srams) / own
     with_spares = 100.0 * (cells + spares + srams) / own
-    ok = abs(functional - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    target = float(settings["core_utilization"])
+    target = target * 100.0 if target <= 1.0 else target
+    band = float(settings["utilization_band"])
+    ok = abs(functional - target) <= band
     report.item("utilization", ok,
                 f"{functional:.1f}% functional cells (judged), {with_spares:.1f}% with spares"
                 f" ({cells:.0f} um2 cells, {spares:.1f} um2 spares, {srams:.0f} um2 SRAMs, {own:.0f} um2 own core)"
-                f", target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
-    setting = settings.get("core_utilization")
-    if setting is not None:
-        value = float(setting)
-        value = value * 100.0 if value <= 1.0 else value
-        report.item("utilization_set", abs(value - UTILIZATION_PCT) < 0.01, f"settings give {value:g}%")
+                f", target {target:g} +/- {band:g}")
 
 
 def check_keepouts(report, design, masters, settings):
@@ -557,14 +536,13 @@ def check_scan(report, design, masters, level, settings):
     if loose:
         problems.append(f"{loose} scan flops on no chain")
     longest = max(lengths, default=0)
-    if longest > MAX_CHAIN_FLOPS:
+    limit = int(settings["scan_max_flops"])
+    if longest > limit:
         problems.append(f"a chain of {longest} flops")
     if settings.get("scan_chains") not in (None, str(own)):
         problems.append(f"the settings ask for {settings['scan_chains']} chains")
-    if settings.get("scan_max_flops") is not None and int(settings["scan_max_flops"]) > MAX_CHAIN_FLOPS:
-        problems.append(f"the settings allow {settings['scan_max_flops']} flops a chain")
     report.item("scan_chains", not problems,
-                f"{len(lengths)} own chains of {', '.join(map(str, lengths))} flops (at most {MAX_CHAIN_FLOPS})"
+                f"{len(lengths)} own chains of {', '.join(map(str, lengths))} flops (at most {limit})"
                 + (": " + "; ".join(problems[:4]) if problems else ""))
 
 
@@ -637,8 +615,8 @@ def tie_net_of(design, masters, nets, number, roles):
     return f"spare_c{number}_low"
 
 
-def check_spare_clusters(report, design, masters, level, clusters):
-    low, high = LEVELS[level]["spare_clusters"]
+def check_spare_clusters(report, design, masters, settings, clusters):
+    low, high = (int(value) for value in settings["spare_cluster_range"].split())
     nets = pin_nets(design)
     problems = []
     cells = 0
@@ -862,7 +840,7 @@ def check_layers(report, design, level, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level", choices=sorted(level + suffix for level in LEVELS for suffix in OUTLINES))
     parser.add_argument("--def", dest="def_file", help="default build/LEVEL/place.def")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a partition's abstract")
     parser.add_argument("--settings", help="JSON of settings to use in place of the flow's Tcl")
@@ -875,21 +853,29 @@ def main():
     for name in sorted(os.listdir(lef_dir)):
         if name.endswith(".lef") and (name.startswith(("asap7sc7p5t_28", "fake"))):
             read_lef(os.path.join(lef_dir, name), masters)
+    name = args.level
+    suffix = next(s for s in sorted(OUTLINES, key=len, reverse=True) if name.endswith(s))
+    args.level = name[:len(name) - len(suffix)] if suffix else name
     lefs = list(args.lef)
     if args.level == "rop_slice" and not lefs:
-        lefs.append("build/rop_blend/rop_blend.lef")
+        lefs.append(f"build/rop_blend{suffix}/rop_blend.lef")
     for path in lefs:
         read_lef(path, masters)
 
-    names = ["core_utilization", "macro_halo", "min_routing_layer", "max_routing_layer", "row_height",
-             "scan_chains", "scan_max_flops", "strip_registers", "west_strip"]
+    names = ["core_utilization", "utilization_band", "spare_cluster_range", "macro_halo", "min_routing_layer",
+             "max_routing_layer", "row_height", "scan_chains", "scan_max_flops", "strip_registers", "west_strip"]
     if args.settings:
         with open(args.settings) as handle:
             settings = {k: str(v) for k, v in json.load(handle).items()}
     else:
-        settings = read_settings(args.level, names)
+        settings = read_settings(name, names)
+    missing = [key for key in ("core_utilization", "utilization_band", "spare_cluster_range", "scan_max_flops")
+               if key not in settings]
+    if missing:
+        print(f"FAIL  settings       {name} sets no {' '.join(missing)}")
+        return 1
 
-    design = read_def(args.def_file or f"build/{args.level}/place.def")
+    design = read_def(args.def_file or f"build/{name}/place.def")
     missing = sorted({c["master"] for c in design.components.values() if c["master"] not in masters})
     if missing:
         print(f"FAIL  masters        no LEF for {' '.join(missing[:5])}")
@@ -905,10 +891,10 @@ def main():
     check_layers(report, design, args.level, settings)
     check_port_registers(report, design, masters, core, settings)
     clusters = spare_clusters(design)
-    check_spare_clusters(report, design, masters, args.level, clusters)
+    check_spare_clusters(report, design, masters, settings, clusters)
     check_spare_reach(report, design, masters, clusters, settings)
     check_spare_nets(report, design, masters, clusters, args.used_spares)
-    print(f"{'FLOORPLAN CHECK PASS' if not report.failed else 'FLOORPLAN CHECK FAIL'} {args.level}")
+    print(f"{'FLOORPLAN CHECK PASS' if not report.failed else 'FLOORPLAN CHECK FAIL'} {name}")
     return 1 if report.failed else 0
 
 

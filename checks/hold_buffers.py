@@ -7,9 +7,9 @@ import os
 import re
 import sys
 
+from settings import level_target
 from netlist import read_instances, read_lef_sizes
 
-LIMIT_PCT = 10.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -39,9 +39,15 @@ def areas(instances, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--outline", default="base", choices=["base", "compact"])
     parser.add_argument("--block", default="build/rop_blend/final.v", help="partition netlist or DEF")
     parser.add_argument("--top", default="build/rop_slice/final.v", help="top netlist or DEF")
     args = parser.parse_args()
+    try:
+        limit = level_target(args.outline, "hold_buffer_percent")
+    except KeyError as error:
+        print(f"FAIL  {error.args[0]}")
+        return 2
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     sizes = read_lef_sizes(sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef"))))
@@ -71,12 +77,12 @@ def main():
         weight = copies if level == "rop_blend" else 1
         totals = [totals[0] + weight * cells, totals[1] + weight * hold, totals[2] + weight * count]
         percent = 100.0 * hold / cells if cells else 100.0
-        failed |= percent >= LIMIT_PCT
+        failed |= percent >= limit
         print(f"{level:24s} {cells:10.1f} {hold:10.1f} {count:8d} {percent:7.2f}")
     percent = 100.0 * totals[1] / totals[0] if totals[0] else 100.0
-    failed |= percent >= LIMIT_PCT or copies != 4
+    failed |= percent >= limit or copies != 4
     print(f"{f'slice ({copies} partitions)':24s} {totals[0]:10.1f} {totals[1]:10.1f} {totals[2]:8d} {percent:7.2f}")
-    print(f"HOLD CHECK {'FAIL' if failed else 'PASS'} (hold buffers under {LIMIT_PCT:.0f}% of cell area)")
+    print(f"HOLD CHECK {'FAIL' if failed else 'PASS'} (hold buffers under {limit:.0f}% of cell area)")
     return 1 if failed else 0
 
 

@@ -6,9 +6,9 @@ import re
 import sys
 from collections import Counter
 
+from settings import level_target
 from netlist import read_instances
 
-LIMIT_PCT = 32.0
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -30,9 +30,15 @@ def share(flavors):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--outline", default="base", choices=["base", "compact"])
     parser.add_argument("--block", default="build/rop_blend/final.v", help="partition netlist or DEF")
     parser.add_argument("--top", default="build/rop_slice/final.v", help="top netlist or DEF")
     args = parser.parse_args()
+    try:
+        limit = level_target(args.outline, "slvt_percent_cap")
+    except KeyError as error:
+        print(f"FAIL  {error.args[0]}")
+        return 2
 
     try:
         block = read_instances(args.block, "rop_blend")
@@ -54,11 +60,11 @@ def main():
     print(f"{'level':24s} {'cells':>7s} {'RVT':>7s} {'LVT':>7s} {'SLVT':>7s} {'SLVT %':>7s}")
     for name, flavors in rows:
         percent = share(flavors)
-        failed |= percent > LIMIT_PCT or not flavors
+        failed |= percent > limit or not flavors
         print(f"{name:24s} {sum(flavors.values()):7d} {flavors['R']:7d} {flavors['L']:7d} {flavors['SL']:7d} {percent:7.1f}")
     if copies != 4:
         print(f"FAULT the top holds {copies} partitions, expected 4")
-    print(f"VT CHECK {'FAIL' if failed else 'PASS'} (SLVT at most {LIMIT_PCT:.0f}% of cells)")
+    print(f"VT CHECK {'FAIL' if failed else 'PASS'} (SLVT at most {limit:.0f}% of cells)")
     return 1 if failed else 0
 
 

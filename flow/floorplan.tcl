@@ -14,7 +14,7 @@ source $tracks_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Macros and pins by level
-source flow/floorplan_$level.tcl
+source [expr {[info exists floorplan_script] ? $floorplan_script : "flow/floorplan_$level.tcl"}]
 
 # Taps, then the grid over them
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \

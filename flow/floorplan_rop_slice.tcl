@@ -21,7 +21,10 @@ set partition_height [macro_height [lindex $partitions 0]]
 set west_x [expr {$core_left + $west_strip}]
 set east_x [expr {$core_right - $partition_width}]
 set south_y $core_bottom
-set north_y [expr {$core_top - $partition_height}]
+# Rows that the outline leaves over stay at the north edge, above the north
+# partitions
+set north_rows [expr {[info exists north_spare_rows] ? $north_spare_rows * $row_height : 0.0}]
+set north_y [expr {$core_top - $north_rows - $partition_height}]
 set channel [expr {$north_y - $south_y - $partition_height}]
 if {$channel > $max_channel} {
     error "channel of $channel um between partitions, over $max_channel"

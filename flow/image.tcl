@@ -1,8 +1,7 @@
 # Floorplan picture from a DEF: named blocks and pin groups over the placed cells
 
 source flow/platform.tcl
-set level $::env(LEVEL)
-source flow/$level.tcl
+source flow/settings.tcl
 
 read_lef $tech_lef
 foreach file [concat $cell_lefs $sram_lefs $block_lefs] {
@@ -114,7 +113,7 @@ dict for {edge pins} $edge_pins {
 
 # Legend lines under the die
 set size [format "%g x %g um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
-set legend [list "$level, $size, placed standard cells in gray" [dict get $names legend]]
+set legend [list "$level_name, $size, placed standard cells in gray" [dict get $names legend]]
 
 # Margins hold the bars with their labels and the legend, at about 11 pixels
 # a character

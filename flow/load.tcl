@@ -1,9 +1,8 @@
 # Open a level at a stage: views, netlist or checkpoint, constraints and wire values
 
 source flow/platform.tcl
-set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
-source flow/$level.tcl
+source flow/settings.tcl
 
 proc load_design {from} {
     global tech_lef cell_lefs sram_lefs sram_libs block_lefs block_libs level rc_script

@@ -1,5 +1,10 @@
 # Blend partition settings, by stage
 
+# Targets of the own checks: the utilization band around core_utilization,
+# and the number of spare clusters that the 15 um grid gives
+set utilization_band 3
+set spare_cluster_range {30 45}
+
 # Views of hardened blocks inside this level
 set block_lefs {}
 set block_libs {}

@@ -1,5 +1,16 @@
 # Slice top settings, by stage
 
+# Targets of the own checks: the utilization band around core_utilization,
+# and the number of spare clusters that the 15 um grid gives
+set utilization_band 3
+set spare_cluster_range {45 65}
+
+# Targets of the own checks for the whole slice: the SLVT share and the clock
+# tree at both corners
+set slvt_percent_cap 32
+set max_insertion_ps 600
+set max_skew_ps 100
+
 # Views of hardened blocks inside this level (CORNER becomes slow, typical or fast)
 set block_lefs {build/rop_blend/rop_blend.lef}
 set block_libs {build/rop_blend/rop_blend_CORNER.lib}

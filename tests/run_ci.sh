@@ -12,6 +12,7 @@ steps=(
   "place:make ci-place"
   "equiv:make ci-equiv"
   "floorplan:make checks"
+  "compact:make ci-compact"
 )
 
 passed=0

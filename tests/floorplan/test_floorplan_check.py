@@ -17,7 +17,8 @@ INPUTS = [("rst_n", 1), ("scan_en", 1), ("scan_in", 4), ("slot", 2), ("disp_vali
 OUTPUTS = [("scan_out", 4), ("tile_wr_valid", 1), ("tile_wr_row", 8), ("tile_wr_data", 64),
            ("done_valid", 1), ("done_tag", 6)]
 
-SETTINGS = {"core_utilization": 54, "macro_halo": 2.0, "min_routing_layer": "M2",
+SETTINGS = {"core_utilization": 54, "utilization_band": 3, "spare_cluster_range": "30 45",
+            "scan_max_flops": 1100, "macro_halo": 2.0, "min_routing_layer": "M2",
             "max_routing_layer": "M5", "row_height": 0.27}
 
 
@@ -367,3 +368,46 @@ def test_port_register_in_strip(tmp_path, register_x, status, result):
                             capture_output=True, text=True, cwd=ROOT).stdout
     lines = [line for line in output.splitlines() if line.split()[1:2] == ["port_regs"]]
     assert len(lines) == 1 and lines[0].startswith(result), output
+
+
+def run_with_settings(tmp_path, settings):
+    def_file = tmp_path / "rop_blend.def"
+    def_file.write_text(spare_layout())
+    settings_file = tmp_path / "settings.json"
+    settings_file.write_text(json.dumps(settings))
+    result = subprocess.run([sys.executable, CHECK, "rop_blend_compact", "--def", str(def_file),
+                             "--lef", os.path.join(CASES, "standin.lef"), "--settings", str(settings_file)],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_target_follows_settings(tmp_path):
+    # The same layout passes at 54% and fails against the compact outline's 66%
+    with open(os.path.join(CASES, "settings.json")) as handle:
+        settings = json.load(handle)
+    code, output = run_with_settings(tmp_path, settings)
+    assert code == 0, output
+    code, output = run_with_settings(tmp_path, {**settings, "core_utilization": 66})
+    assert code == 1, output
+    assert failed_items(output) == {"utilization"}, output
+    assert "target 66 +/- 3" in figure(output, "utilization"), output
+
+
+@pytest.mark.parametrize("key", ["core_utilization", "utilization_band", "spare_cluster_range", "scan_max_flops"])
+def test_missing_target_fails(tmp_path, key):
+    with open(os.path.join(CASES, "settings.json")) as handle:
+        settings = json.load(handle)
+    del settings[key]
+    code, output = run_with_settings(tmp_path, settings)
+    assert code == 1, output
+    assert f"sets no {key}" in output, output
+
+
+def test_compact_settings_give_their_targets():
+    # The compact partition's own band, read from the flow's Tcl
+    output = subprocess.run([sys.executable, "-c",
+                             "import sys; sys.path.insert(0, 'checks'); import floorplan_check as c; "
+                             "print(c.read_settings('rop_blend_compact', ['core_utilization', 'utilization_band', "
+                             "'die_size']))"], capture_output=True, text=True, cwd=ROOT, check=True).stdout
+    assert "'core_utilization': '66'" in output and "'utilization_band': '3'" in output, output
+    assert "104.544 79.92" in output, output
