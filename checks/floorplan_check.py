@@ -548,6 +548,49 @@ def check_scan(report, design, masters, level, settings):
 
 # Spare cells
 
+def outline_faults(die, partitions, settings):
+    """Aspect ratio, channel and spine width of a top, from the die and the four partition boxes."""
+    faults = []
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = float(settings["aspect_ratio"])
+    if abs(width / height - aspect) > 0.001:
+        faults.append(f"aspect {width / height:.4f}, not {aspect:g}")
+    if len(partitions) != 4:
+        return faults + [f"{len(partitions)} partitions"]
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    west = [box for box in partitions if box[2] <= middle_x]
+    east = [box for box in partitions if box[0] >= middle_x]
+    south = [box for box in partitions if box[3] <= middle_y]
+    north = [box for box in partitions if box[1] >= middle_y]
+    if not (len(west) == len(east) == len(south) == len(north) == 2):
+        return faults + ["partitions not two by two"]
+    channel = min(box[1] for box in north) - max(box[3] for box in south)
+    if channel > float(settings["max_channel"]) + 1e-6:
+        faults.append(f"channel {channel:.3f} um over {float(settings['max_channel']):g}")
+    spine = min(box[0] for box in east) - max(box[2] for box in west)
+    if abs(spine - float(settings["spine_width"])) > 0.001:
+        faults.append(f"spine {spine:.3f} um, not {float(settings['spine_width']):g}")
+    return faults, width / height, channel, spine
+
+
+def check_top_outline(report, design, masters, settings):
+    missing = [key for key in ("aspect_ratio", "max_channel", "spine_width") if key not in settings]
+    if missing:
+        report.item("outline", False, f"settings give no {' '.join(missing)}")
+        return
+    die = [v / design.dbu for v in design.die]
+    partitions = [outline(c, masters[c["master"]]) for c in design.components.values() if c["master"] == "rop_blend"]
+    result = outline_faults(die, partitions, settings)
+    if isinstance(result, list):
+        report.item("outline", False, "; ".join(result))
+        return
+    faults, aspect, channel, spine = result
+    report.item("outline", not faults,
+                f"{die[2] - die[0]:g} x {die[3] - die[1]:g} um, aspect {aspect:.4f}, channel {channel:.3f} um, "
+                f"spine {spine:.3f} um" + (": " + "; ".join(faults) if faults else ""))
+
+
 def check_port_registers(report, design, masters, core, settings):
     pairs = settings.get("strip_registers", "").split()
     if not pairs:
@@ -863,7 +906,8 @@ def main():
         read_lef(path, masters)
 
     names = ["core_utilization", "utilization_band", "spare_cluster_range", "macro_halo", "min_routing_layer",
-             "max_routing_layer", "row_height", "scan_chains", "scan_max_flops", "strip_registers", "west_strip"]
+             "max_routing_layer", "row_height", "scan_chains", "scan_max_flops", "strip_registers", "west_strip",
+             "aspect_ratio", "max_channel", "spine_width"]
     if args.settings:
         with open(args.settings) as handle:
             settings = {k: str(v) for k, v in json.load(handle).items()}
@@ -890,6 +934,8 @@ def main():
     check_scan(report, design, masters, args.level, settings)
     check_layers(report, design, args.level, settings)
     check_port_registers(report, design, masters, core, settings)
+    if args.level == "rop_slice":
+        check_top_outline(report, design, masters, settings)
     clusters = spare_clusters(design)
     check_spare_clusters(report, design, masters, settings, clusters)
     check_spare_reach(report, design, masters, clusters, settings)

@@ -4,6 +4,8 @@
 # and the number of spare clusters that the 15 um grid gives
 set utilization_band 3
 set spare_cluster_range {45 65}
+set aspect_ratio 1.5
+set spine_width 45.468
 
 # Targets of the own checks for the whole slice: the SLVT share and the clock
 # tree at both corners

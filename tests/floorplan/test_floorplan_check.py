@@ -411,3 +411,37 @@ def test_compact_settings_give_their_targets():
                              "'die_size']))"], capture_output=True, text=True, cwd=ROOT, check=True).stdout
     assert "'core_utilization': '66'" in output and "'utilization_band': '3'" in output, output
     assert "104.544 79.92" in output, output
+
+
+# The top's outline: aspect ratio, channel and spine
+
+TOP_SETTINGS = {"aspect_ratio": 1.5, "max_channel": 12.0, "spine_width": 45.468}
+
+
+def compact_partitions(channel=11.88, spine=45.468):
+    west, width, height = 1.08 + 5.724, 104.544, 79.92
+    east = west + width + spine
+    north = 1.08 + height + channel
+    return [(west, 1.08, west + width, 1.08 + height), (east, 1.08, east + width, 1.08 + height),
+            (west, north, west + width, north + height), (east, north, east + width, north + height)]
+
+
+def outline_faults(*args):
+    sys.path.insert(0, os.path.join(ROOT, "checks"))
+    import floorplan_check
+    return floorplan_check.outline_faults(*args)
+
+
+def test_compact_outline_passes():
+    faults, aspect, channel, spine = outline_faults((0, 0, 262.44, 174.96), compact_partitions(), TOP_SETTINGS)
+    assert not faults and abs(channel - 11.88) < 1e-6 and abs(spine - 45.468) < 1e-6
+
+
+@pytest.mark.parametrize("die, partitions, fault", [
+    ((0, 0, 262.116, 173.88), compact_partitions(channel=10.8), "aspect"),
+    ((0, 0, 262.44, 174.96), compact_partitions(channel=12.96), "channel"),
+    ((0, 0, 262.44, 174.96), compact_partitions(spine=45.036), "spine"),
+])
+def test_outline_fault_fails(die, partitions, fault):
+    faults = outline_faults(die, partitions, TOP_SETTINGS)[0]
+    assert any(item.startswith(fault) for item in faults), faults
