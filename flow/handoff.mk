@@ -1,9 +1,10 @@
-# Hand-off views of the slice for chip integration, from the routed top
+# Hand-off views of the slice for chip integration, from the routed top of
+# one outline (OUTLINE)
 
-HANDOFF_TOP := build/rop_slice
+HANDOFF_TOP := build/rop_slice$(SUFFIX)
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR := build/handoff$(SUFFIX)
+HANDOFF_WORK := build/handoff_work$(SUFFIX)
 HANDOFF_NEW := $(HANDOFF_DIR).new
 HANDOFF_RUN ?=
 HANDOFF_MODES := func shift
@@ -18,15 +19,15 @@ HANDOFF_COPIES := \
 	lib/rop_slice_shift_tt.lib=$(HANDOFF_TOP)/shift/rop_slice_shift_typical.lib \
 	lib/rop_slice_shift_ff.lib=$(HANDOFF_TOP)/shift/rop_slice_shift_fast.lib \
 	netlist/rop_slice.v=$(HANDOFF_TOP)/final.v \
-	netlist/rop_blend.v=build/rop_blend/final.v \
+	netlist/rop_blend.v=$(BLOCK_BUILD)/final.v \
 	spef/rop_slice.spef=$(HANDOFF_TOP)/final.spef \
-	spef/rop_blend.spef=build/rop_blend/final.spef \
-	models/rop_blend.lef=build/rop_blend/rop_blend.lef \
-	models/rop_blend_ss.lib=build/rop_blend/rop_blend_slow.lib \
-	models/rop_blend_tt.lib=build/rop_blend/rop_blend_typical.lib \
-	models/rop_blend_ff.lib=build/rop_blend/rop_blend_fast.lib \
+	spef/rop_blend.spef=$(BLOCK_BUILD)/final.spef \
+	models/rop_blend.lef=$(BLOCK_BUILD)/rop_blend.lef \
+	models/rop_blend_ss.lib=$(BLOCK_BUILD)/rop_blend_slow.lib \
+	models/rop_blend_tt.lib=$(BLOCK_BUILD)/rop_blend_typical.lib \
+	models/rop_blend_ff.lib=$(BLOCK_BUILD)/rop_blend_fast.lib \
 	spares/rop_slice.txt=$(HANDOFF_TOP)/spares.rpt \
-	spares/rop_blend.txt=build/rop_blend/spares.rpt
+	spares/rop_blend.txt=$(BLOCK_BUILD)/spares.rpt
 # Files made from build files or sources
 HANDOFF_MADE := \
 	lef/rop_slice.lef=$(HANDOFF_TOP)/rop_slice.lef \
@@ -51,8 +52,8 @@ HANDOFF_SHIFT_MODELS := $(foreach role,slow typical fast,$(HANDOFF_TOP)/shift/ro
 
 # The folder is written beside the old one and replaces it only when whole
 handoff:
-	$(MAKE) --no-print-directory LEVEL=rop_blend finish views
-	$(MAKE) --no-print-directory LEVEL=rop_slice finish views
+	$(MAKE) --no-print-directory LEVEL=rop_blend OUTLINE=$(OUTLINE) finish views
+	$(MAKE) --no-print-directory LEVEL=rop_slice OUTLINE=$(OUTLINE) finish views
 	$(MAKE) --no-print-directory $(HANDOFF_SHIFT_MODELS)
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_NEW)/,gds lef lib netlist spef sdc models spares)
@@ -90,12 +91,13 @@ handoff:
 	$(PYTHON_EXE) flow/handoff_clocks.py $(HANDOFF_NEW)/clock_latency.rst --out $(HANDOFF_NEW)/clock_latency.tsv
 
 # Scan chains
-	$(PYTHON_EXE) flow/handoff_scan.py --top $(HANDOFF_TOP)/final.v --block build/rop_blend/final.v \
-		--top-chains $(HANDOFF_TOP)/scan_chains.txt --block-chains build/rop_blend/scan_chains.txt \
+	$(PYTHON_EXE) flow/handoff_scan.py --top $(HANDOFF_TOP)/final.v --block $(BLOCK_BUILD)/final.v \
+		--top-chains $(HANDOFF_TOP)/scan_chains.txt --block-chains $(BLOCK_BUILD)/scan_chains.txt \
 		--out $(HANDOFF_NEW)/scan_chains.tsv
 
 # Checksums, origin and sign-off coverage
-	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" --builds rop_blend rop_slice \
+	$(PYTHON_EXE) flow/handoff_manifest.py $(HANDOFF_NEW) --run "$(HANDOFF_RUN)" --builds rop_blend$(SUFFIX) rop_slice$(SUFFIX) \
+		--reports build/signoff/rop_blend$(SUFFIX)/report.json build/signoff/rop_slice$(SUFFIX)/report.json \
 		--source $(HANDOFF_COPIES) $(HANDOFF_MADE)
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
@@ -105,16 +107,21 @@ handoff:
 # and the layout against the abstract. A model may differ from flat timing by
 # the tolerance at any port.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
-HANDOFF_CHECK_WORK ?= build/handoff_check
+HANDOFF_CHECK_WORK ?= build/handoff_check$(SUFFIX)
 HANDOFF_TOLERANCE_PS ?= 5
 
 # Release 2.0 is a drop-in for release 1.4, so the abstract must equal 1.4's
 # in every statement: the library lines, outline, class, foreign, origin,
 # symmetry and site, each pin in file order with its direction, use and
 # shapes, and the obstructions. Its pins are also held to the 1.3 digest.
+# The compact outline's abstract is its own, held to the record of its first
+# release (make handoff-lef-record OUTLINE=compact HANDOFF_RUN=run).
 HANDOFF_LEF ?= $(HANDOFF_CHECK_DIR)/lef/rop_slice.lef
-HANDOFF_LEF_RECORD ?= handoff/rop_slice_1.4.lef.json
-HANDOFF_PIN_DIGEST ?= eco/rop_slice_1.3.digest.json
+HANDOFF_LEF_RECORD_base := handoff/rop_slice_1.4.lef.json
+HANDOFF_LEF_RECORD_compact := handoff/rop_slice_compact_2.1.lef.json
+HANDOFF_LEF_RECORD ?= $(HANDOFF_LEF_RECORD_$(OUTLINE))
+HANDOFF_PIN_DIGEST_base := eco/rop_slice_1.3.digest.json
+HANDOFF_PIN_DIGEST ?= $(HANDOFF_PIN_DIGEST_$(OUTLINE))
 HANDOFF_LEF_CHECK = $(PYTHON_EXE) flow/lef_record.py compare $(HANDOFF_LEF) --record $(HANDOFF_LEF_RECORD) \
 	$(if $(HANDOFF_PIN_DIGEST),--digest $(HANDOFF_PIN_DIGEST))
 
@@ -130,6 +137,11 @@ handoff-check:
 handoff-lef-check:
 	$(HANDOFF_LEF_CHECK)
 
+handoff-lef-record:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "name the run and commit that made the abstract: HANDOFF_RUN=..."; exit 1; }
+	$(PYTHON_EXE) flow/lef_record.py record $(HANDOFF_DIR)/lef/rop_slice.lef --run "$(HANDOFF_RUN)" \
+		$(if $(HANDOFF_PIN_DIGEST),--digest $(HANDOFF_PIN_DIGEST)) --out $(HANDOFF_LEF_RECORD)
+
 # The abstract check must fail on a copy of the abstract with frag_valid one
 # M4 track higher, and the record must not be made from that copy
 HANDOFF_MOVED := $(HANDOFF_WORK)/lef_moved
@@ -142,11 +154,13 @@ handoff-lef-selftest:
 		echo "FAIL  the abstract check passed a moved pin"; exit 1; fi
 	@grep -h "^FAULT\|^LEF CHECK" $(HANDOFF_MOVED)/check.log
 	@grep -q "^FAULT pin frag_valid shapes" $(HANDOFF_MOVED)/check.log
+ifneq ($(HANDOFF_PIN_DIGEST),)
 	@grep -q "^FAULT digest: pin frag_valid" $(HANDOFF_MOVED)/check.log
 	if $(PYTHON_EXE) flow/lef_record.py record $(HANDOFF_MOVED)/rop_slice.lef --digest $(HANDOFF_PIN_DIGEST) \
 		--run selftest --out $(HANDOFF_MOVED)/record.json > $(HANDOFF_MOVED)/record.log 2>&1; then \
 		echo "FAIL  a record was made from a moved pin"; exit 1; fi
 	@grep -h "^LEF RECORD FAIL" $(HANDOFF_MOVED)/record.log
+endif
 
 # The check must fail on a folder whose fast model is the slow one
 handoff-check-selftest: handoff-lef-selftest
@@ -160,4 +174,4 @@ handoff-check-selftest: handoff-lef-selftest
 	@grep -h "^FAULT.*rop_slice_ff.lib\|^HANDOFF CHECK" $(HANDOFF_WORK)/bad_check.log | head -5
 	@grep -q "^FAULT.*rop_slice_ff.lib" $(HANDOFF_WORK)/bad_check.log
 
-.PHONY: handoff handoff-check handoff-check-selftest handoff-lef-check handoff-lef-selftest
+.PHONY: handoff handoff-check handoff-check-selftest handoff-lef-check handoff-lef-record handoff-lef-selftest

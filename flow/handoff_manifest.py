@@ -84,7 +84,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--source", nargs="+", default=[], metavar="FILE=SOURCE",
                         help="hand-off file and the build file it was copied or made from")
-    parser.add_argument("--reports", default="build/signoff/*/report.json")
+    parser.add_argument("--reports", nargs="+", default=["build/signoff/*/report.json"])
     parser.add_argument("--run", default="", help="run name of this hand-off")
     parser.add_argument("--builds", nargs="+", default=["rop_blend", "rop_slice"],
                         help="build folders whose final databases the files come from")
@@ -135,9 +135,9 @@ def main():
 
     # Sign-off runs and whether they cover exactly these files
     lines += ["", "# sign-off reports"]
-    reports = sorted(glob.glob(args.reports))
+    reports = sorted({path for pattern in args.reports for path in glob.glob(pattern)})
     if not reports:
-        lines.append(f"none found at {args.reports}")
+        lines.append(f"none found at {' '.join(args.reports)}")
     for path in reports:
         try:
             with open(path) as handle:

@@ -3,11 +3,12 @@
 # slacks they give
 
 source flow/platform.tcl
-source flow/rop_slice.tcl
+set ::env(LEVEL) rop_slice
+source flow/settings.tcl
 
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
-set build [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "build/rop_slice"}]
+set build $::env(HANDOFF_TOP)
 set out $::env(HANDOFF_SDC_OUT)
 
 read_lef $tech_lef
