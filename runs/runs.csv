@@ -238,3 +238,15 @@ slice-drc-16,rop_slice,signoff,,,,,0,,,095de30
 slice-drc-17,rop_slice,signoff,,,,,0,,,095de30
 blend-release-8,rop_blend,signoff,0.0066,0,0.0075,,0,,,143639a
 slice-release-8,rop_slice,signoff,0.0144,0,0.0083,,0,,,143639a
+blend-seed2-2,rop_blend,mutants,,,,,,,,666bc16
+slice-seed2-2,rop_slice,mutants,,,,,,,,666bc16
+pair-none-1,rop_blend,mutants,,,,,,,,58e6699
+pair-14-1,rop_blend,mutants,,,,,,,,58e6699
+pair-92-1,rop_blend,mutants,,,,,,,,58e6699
+pair-23-1,rop_blend,mutants,,,,,,,,58e6699
+pair-27-1,rop_blend,mutants,,,,,,,,58e6699
+mutequiv-box-23,rop_blend,mutants,,,,,,,,666bc16
+mutequiv-none-1,rop_blend,mutants,,,,,,,,c06e901
+mutequiv-23-1,rop_blend,mutants,,,,,,,,c06e901
+mutequiv-14-1,rop_blend,mutants,,,,,,,,c06e901
+mutequiv-92-1,rop_blend,mutants,,,,,,,,c06e901
