@@ -1369,6 +1369,125 @@ Dynamic power scales with the clock, to about 13.8 mW a partition and
 118.9 mW for the slice against 15 and 130 mW, and the worst static drop to
 about 0.18% in a partition and 1.07% at the top, against 0.5% and 2.0%.
 
+Release 2.1
+-----------
+
+Release 2.1 is a derivative of 2.0 for a chip whose slice row is shorter.
+The RTL, testbench, function, ports, pin order and 900 MHz grade are those
+of 2.0, and the chip's site for the slice is 263 x 175 um. The compact part
+has two levels of its own, ``rop_blend_compact`` and ``rop_slice_compact``.
+They are the same modules with the same instance names and the same
+synthesized netlists, with their own settings (``flow/rop_blend_compact.tcl``
+and ``flow/rop_slice_compact.tcl``, each read on top of the base settings),
+build folders, sign-off configurations and hand-off. ``make ... OUTLINE=compact``
+picks them, and 2.0 builds unchanged with the default ``OUTLINE=base``. Their
+locked limits are those of 2.0 with die-area goals of 8,400 um2 for the
+partition and 46,025 um2 for the top.
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells and SRAMs over the core, and for the top
+over its own area (the core less the four partitions), with the spares
+reported apart. The floorplan check on the 2.0 layouts rebuilt from commit
+432af7a (run ``rebuild21-1``) gives the areas that the derivation starts from:
+
+===================================== ============ ============
+figure (placement, spares apart)      partition    top
+===================================== ============ ============
+cells and SRAMs                       5,271 um2    6,278 um2
+core (own area at the top)            9,389 um2    12,094 um2
+utilization                           56.1%        51.9%
+===================================== ============ ============
+
+The partition's width must be a whole number of 0.432 um steps (sites, M3
+and M5) and its height of 2.16 um steps (rows and M4), and its core has a
+1.08 um margin. With 66% as the aim, 242 steps by 37 give 104.544 x 79.92 um
+(8,355 um2), a core of 102.384 x 77.76 um and 5,271 / 7,961 = 66.2%. One
+more width step (8,390 um2) still fits the goal but not the site at 1.5:1,
+and one more row step makes the top taller than the site, so the locked
+goals leave no looser outline.
+
+The top is built from the west edge: a 1.08 um margin, the west strip, two
+partitions, the spine, which keeps 2.0's 45.468 um, and the margin again.
+Its height is two margins, two partitions and the channel. At 1.5:1 the
+height 174.96 um (648 rows) gives the width 262.44 um (4,860 sites), and
+
+* the west strip is 262.44 - 2.16 - 2 x 104.544 - 45.468 = 5.724 um, up from
+  5.4 um,
+* the core is 172.8 um tall, and two partitions and a channel of at most
+  12 um take 171.72 um at 11.88 um (44 rows), so four rows (1.08 um) are
+  left, and they stay at the north edge above the north partitions,
+* the top's own area is 11,556 um2, which its cells and SRAMs fill to 54.1%
+  on the compact top's placement (``trial21-1``), inside the 54 +/- 3% band.
+
+The tile banks stand in pairs against the core's north and south edges, as
+in 2.0. Each stack is 2 x 33.6 + 0.54 um tall with a 1 um halo, so the
+middle band of the spine, which holds the dispatcher, the ingress and
+resolve logic and the crossbar's turns, is 172.8 - 2 x 68.74 = 35.32 um
+tall (2.0: 47.2 um). That leaves 45.468 x 35.32 = 1,606 um2 for the top's
+cells there, against 2,146 um2 in 2.0.
+
+The pin groups keep their order, sides, layers and pitch. The top's
+groups stay centred on their edges (the fragment, clock, reset and scan
+pins over 100 um about the middle of the west edge, now at 87.48 um), and
+the kill and retire pins keep their 20 um from the south end. The
+partition's 245 pins spread over the halves of its east edge as in 2.0. On
+the 79.92 um edge the tile pins stand 0.272 um apart (2.0: 0.296 um) and
+the dispatch, done and scan pins 0.349 um apart (0.379 um), still more than
+five M4 tracks a pin. The compact abstract is a new one, not a drop-in for
+2.0, and the chip team routes to the same pattern moved with the edges.
+
+The three partition SRAMs no longer stack in the west column: the microcode
+RAM (16.72 x 42 um) and one register-file copy (8.36 x 33.6 um) with their
+halos need 78.6 um against the core's 77.76 um. On the 2.0 placement the
+read data of both copies (464 loads each) goes to operand select around
+(43, 40) um, and the microcode RAM's address comes from the scheduler
+around (68, 53) um. So the two copies now stand in the west column, one in
+each corner, with their pins east towards operand select and 10.56 um of
+full-width rows between them, and the microcode RAM stands on the north
+edge 18 um east of the column, pins east towards fetch and the scheduler.
+The strip between it and the column carries the reads of the copy that it
+faces.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power stays about 14.0 mW a partition, because the logic and its activity
+do not change. The partition's current density rises by the core ratio
+(9,389 / 7,961 = 1.18), so clean-8's 0.14% drop would rise to about 0.17%.
+Sign-off measured 0.112% on the compact partition (``blend-compact-1``),
+since its straps are shorter from the supply pins. The top's bumps keep the
+16 um pads at a 50 um pitch for each rail in four rows centred on the die
+(y = 12.48 to 162.48 um), but the narrower die holds five VSS columns in
+place of six, so VSS has 20 bumps in place of 24 and VDD keeps 20.
+Sign-off measured 1.25% at the compact top (``slice-compact-1``) against
+clean-8's 1.08%, as estimated, against the limit of 2.0%.
+
+Budgets and closure
+~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are the requirements' figures and do not change.
+The partition's budgets are derived from the top's side of each path, whose
+wires only get shorter (each partition is 9.1 um narrower and 6.5 um lower),
+so the compact part keeps 2.0's partition budgets and constraints, and the
+budget check holds the flat paths to them. The hand-off's SDC numbers, models
+and latency table are measured on the compact layouts and are its own.
+
+The compact levels use the 2.0 flow and its levers as they stand: the 20 ps
+closure margin, the Vt plan, the west-strip port registers, the 555.5 ps
+half-cycle budgets, the coupling hold margin on the ingress paths and the
+hold trim on the kill inputs. The partition's placement density goes from
+0.62 to 0.72, since its cells fill 66% of the core. Both levels routed with
+no overflow and no router violation on the first trial (``trial21-1``), and
+sign-off passed every timing check on it. The compact partition read +29.9
+ps of setup at SS (``scan_in[3]``), against +6.6 ps in 2.0 on
+``tile_rd_data[42]``. The hold trim on the partition's port inputs was
+therefore not applied, and the partition keeps 2.0's finish stage. The
+compact top read +9.2 ps on ``kill_tag[5]``, one of the kill inputs that the
+trim leaves alone for lack of hold room (2.0: +14.4 ps on ``kill_tag[4]``).
+No RTL change was needed.
+
 Verification
 ------------
 

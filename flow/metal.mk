@@ -9,13 +9,16 @@
 # in that release's commit.
 
 # Digest of the routed top's base layers, placements and pins, and a rebuild
-# compared with it. A later metal fix starts from the build it records.
-DIGEST ?= eco/rop_slice_2.0.digest.json
-digest: build/rop_slice/final.gds
-	$(PYTHON_EXE) flow/base_digest.py record --gds build/rop_slice/final.gds --def build/rop_slice/final.def --out $(DIGEST)
+# compared with it, for each outline. A later metal fix starts from the build
+# it records.
+DIGEST_base := eco/rop_slice_2.0.digest.json
+DIGEST_compact := eco/rop_slice_compact_2.1.digest.json
+DIGEST ?= $(DIGEST_$(OUTLINE))
+digest: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) flow/base_digest.py record --gds $(TOP_BUILD)/final.gds --def $(TOP_BUILD)/final.def --out $(DIGEST)
 
-digest-check: build/rop_slice/final.gds
-	$(PYTHON_EXE) flow/base_digest.py compare --gds build/rop_slice/final.gds --def build/rop_slice/final.def --digest $(DIGEST)
+digest-check: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) flow/base_digest.py compare --gds $(TOP_BUILD)/final.gds --def $(TOP_BUILD)/final.def --digest $(DIGEST)
 
 .PHONY: digest digest-check
 
