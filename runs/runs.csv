@@ -250,3 +250,14 @@ mutequiv-none-1,rop_blend,mutants,,,,,,,,c06e901
 mutequiv-23-1,rop_blend,mutants,,,,,,,,c06e901
 mutequiv-14-1,rop_blend,mutants,,,,,,,,c06e901
 mutequiv-92-1,rop_blend,mutants,,,,,,,,c06e901
+trace-finish-7,rop_slice,finish,0.0082,0,0.0084,,0,3342.7,,666bc16
+trace-digest-7,rop_slice,digest,,,,,,,,666bc16
+trace-blend-par,rop_blend,signoff,,,,,,,,666bc16
+trace-slice-par-7,rop_slice,signoff,,,,,,,,666bc16
+trace-slice-par-8,rop_slice,signoff,,,,,,,,666bc16
+trace-coupling-7,both,flat,-0.0226,,0.0038,,,,,666bc16
+trace-coupling-8,both,flat,-0.0226,,0.0038,,,,,666bc16
+trace-paths-7,both,flat,,,,,,,,666bc16
+trace-paths-8,both,flat,,,,,,,,666bc16
+trace-coupling-8-ref7,both,flat,-0.0226,,,,,,,666bc16
+trace-coupling-7-ref8,both,flat,-0.0226,,,,,,,666bc16
