@@ -214,6 +214,15 @@ IMAGE_RESOLUTION_rop_blend := 0.25
 IMAGE_RESOLUTION_rop_slice := 0.26
 image: $(IMAGE_PNG)
 
+# Global-route congestion of the placed level as a heat map
+MAP_PNG := doc/images/congestion_$(LEVEL_NAME).png
+MAP_RESOLUTION_rop_blend := 0.15
+MAP_RESOLUTION_rop_slice := 0.35
+congestion-map: $(BUILD)/place.odb flow/congestion_map.tcl
+	@mkdir -p $(dir $(MAP_PNG))
+	MAP_DEF=$(BUILD)/place.def MAP_PNG=$(abspath $(MAP_PNG)) MAP_RESOLUTION=$(MAP_RESOLUTION_$(LEVEL)) \
+		$(RUN_PICTURE) flow/congestion_map.tcl $(call PNR_LOG,congestion_map)
+
 # SLVT share of one level at every stage, and the cells that change only
 # their Vt between stages
 report-vt-stages:
@@ -306,7 +315,7 @@ signoff:
 	done; exit $$status
 
 FORCE:
-.PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion image equiv ci-place ci-equiv \
+.PHONY: FORCE synth floorplan global_place place cts route finish views ir congestion congestion-map image equiv ci-place ci-equiv \
 	early bench checks cell-origins report-vt-stages report-stage-paths test unit-mask fault-campaign model signoff report-gates report-scan-enable
 
 # Own checks: what sign-off does not measure, on the final layouts of both

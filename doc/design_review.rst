@@ -14,7 +14,9 @@ and E2 came from the review of the release 1.2 ECO, and rows D14 to D17
 from its runs. Rows S1 to S4 came from the review of the plan for release
 1.3, the base-layer re-spin, and rows M1 to M5 from the review of the plan
 for release 1.4, the masked clear made in metal alone. Rows F1 to F6 came
-from the review of the plan for release 2.0, the 900 MHz grade. Bench
+from the review of the plan for release 2.0, the 900 MHz grade, and rows
+C1 to C4 from the review of the plan for release 2.1, the compact outline.
+Bench
 runs are named by their plusargs. A test or run that does not exist yet is
 marked so.
 
@@ -669,6 +671,56 @@ marked so.
      - The check is retired. It cannot be kept for the free indexes 5 to
        14, because ``masked_clear`` sends 24 words there as well.
      - CI on the first 2.0 landing (``ci-dry-13``)
+     - fixed
+   * - C1
+     - The compact partition's 66% departs from the requirements' 54%:
+       5,271 um2 of cells and SRAMs over a 7,961 um2 core is 66.2%, while
+       2.0 held the partition to 57% at most.
+     - high
+     - Not changed, with a written reason. The requirements' 54% is the base
+       outline's and stays so. The compact part is a derivative whose
+       requirement is the chip's 263 x 175 um site, and its outline follows
+       from that site (specification, section Release 2.1). Its partition
+       is held to its own band of 66 +/- 3%, and the top's own area stays
+       inside 54 +/- 3%.
+     - the floorplan check on the compact levels against their settings'
+       bands (66.1% and 54.1%, ``trial21-1``); pytest case
+       ``test_target_follows_settings``; the README's compact column
+     - fixed
+   * - C2
+     - An outline of 262.116 x 173.88 um is 1.507:1, not the requirements'
+       1.5:1.
+     - medium
+     - The top is 262.44 x 174.96 um (4,860 sites by 648 rows, exactly
+       1.5:1) with the same partitions, the 11.88 um channel and the
+       45.468 um spine. The four rows left over stay at the north edge and
+       the west strip widens to 5.724 um.
+     - the floorplan check's ``outline`` item on the compact top (aspect
+       1.5000, channel 11.880 um, spine 45.468 um, ``trial21-1``), which
+       fails the 1.507:1 outline in a pytest case; sign-off's die-area goal
+       (45,917 um2 against 46,025, ``slice-compact-1``)
+     - fixed
+   * - C3
+     - The locked goals leave no looser outline: under 8,400 um2 only 242
+       or 243 steps by 37 fit, one more row step makes the top taller than
+       the site, and a shorter channel puts the top at 59%.
+     - medium
+     - The site is the requirement and fixes the outline. The floorplan was
+       tried through global routing before closure, and a miss after three
+       attempts would have been listed with its figures, 2.0 staying the
+       released part.
+     - ``trial21-1``: no overflow at either level, the first trial closed
+       at sign-off (+29.9 and +9.2 ps setup, ``blend-compact-1`` and
+       ``slice-compact-1``)
+     - fixed
+   * - C4
+     - The partition's drop estimate did not follow the plan's own figures,
+       and the top's loss of VSS bumps was not counted.
+     - low
+     - The estimates start from clean-8's measured 0.14% and 1.08%: about
+       0.17% in the partition and 1.25% at the top, against 0.5% and 2.0%.
+     - sign-off ``ir``: 0.112% in the partition (``blend-compact-1``) and
+       1.25% at the top (``slice-compact-1``)
      - fixed
 
 One point was raised and not taken. It held that ``retire_credit`` misses

@@ -31,6 +31,62 @@ hold at FF             +7.5 ps   +8.3 ps   +7.4 ps
 The partition and top columns come from sign-off, and the flat column from
 ``make check-flat``, which times both levels as one netlist.
 
+The compact part (release 2.1)
+------------------------------
+
+Release 2.1 is a second part built from the same RTL, for a chip whose
+slice row is shorter: ``rop_slice`` in an outline of 262.44 x 174.96 um, at
+the same 900 MHz grade, with the same function, ports, pin order, pin sides
+and layers. Its partition is 104.544 x 79.92 um and stands four times in the
+same 2x2 arrangement around the same 45.468 um spine. It is built with
+``make ... OUTLINE=compact`` into ``build/rop_slice_compact`` and handed off
+with ``make handoff OUTLINE=compact`` into ``build/handoff_compact``.
+
+The compact part is not a drop-in for 2.0. Its abstract is its own, and
+``make handoff-check OUTLINE=compact`` compares it with its own record
+(``handoff/rop_slice_compact_2.1.lef.json``, from ``handoff21-1``). Every
+group keeps its edge, layer and pitch. The groups that 2.0 centres on the
+west and east edges are centred on the compact part's edges, so they sit
+about 5.9 um lower, and the kill and retire pins keep their heights from the
+south edge:
+
+============================================ ==== ========== ================== =====
+pins (``handoff21-1``)                       dir  edge       y (um)             layer
+============================================ ==== ========== ================== =====
+``clk``                                      in   west       87.47              M4
+``rst_n``                                    in   west       73.26              M4
+``scan_en``                                  in   west       73.55              M4
+``scan_out[21:0]``                           out  west       73.88 to 80.03     M4
+``scan_in[21:0]``                            in   west       80.32 to 86.46     M4
+``frag_valid``, ``frag_data[287:0]``         in   west       37.50 to 137.48    M4
+``frag_ready``                               out  west       72.68              M4
+``kill_valid``, ``kill_tag[5:0]``            in   west       2.99 to 7.98       M4
+``kill_mask[15:0]``                          in   west       8.84 to 21.32      M4
+``retire_credit``, ``retire_restart``        out  west       22.19 and 23.00    M4
+``rsv_valid``, ``rsv_last``, ``rsv_restart`` out  east       37.46 to 38.61     M6
+``rsv_data[255:0]``                          out  east       39.06 to 137.49    M6
+``rsv_ready``                                in   east       38.22              M6
+============================================ ==== ========== ================== =====
+
+The port budgets in ps are those of 2.0 (see Pins). The hand-off SDC's
+numbers, the timing models and the latency table are measured on the
+compact layouts and must not be taken from 2.0. In ``handoff21-1`` the
+reference registers are ``u_dispatch.g_partition[3].pixel_data[15]`` at SS
+(late 531.2 ps, early 465.1 ps) and ``u_ingress.port_data[75]`` at FF (late
+294.5 ps, early 259.7 ps). With these numbers ``kill_tag`` reads +5.6 ps at
+SS in flat timing and +7.8 ps on the model, and every port of the model is
+within 5 ps of flat timing. The mean clock arrival is 494 ps at SS and
+278 ps at FF, about 56 ps later than 2.0's, and the worst insertion delay
+is 554.3 ps against the 600 ps limit (``doc/clock_latency_compact.rst``).
+
+The bumps keep the 16 um pads and the 50 um pitch of each rail, in four rows
+centred on the die's height (y = 12.48 to 162.48 um), with five VSS columns
+at x = 13.556 + 50.08k um and five VDD columns 25.04 um east of them. The
+slice draws 119.51 mW and a partition 13.96 mW on the workload at TT, and
+the worst static drop is 1.25% at the top and 0.112% in a partition
+(``slice-compact-1``, ``blend-compact-1``). The scan chains are those of
+2.0 in count and length (22 chains, 673 to 1,094 flops).
+
 Changes in release 2.0
 ----------------------
 

@@ -12,9 +12,9 @@ release 2.0, with the run that measured each figure. Run names are those of
 ``runs/runs.csv``.
 
 The compact outline of release 2.1 (``rop_blend_compact`` and
-``rop_slice_compact``) has not been built. It has no figure, no sign-off,
-no digest, no hand-off, no DRC draw and no coupling bound yet, and nothing
-below applies to it.
+``rop_slice_compact``) is signed off in ``clean-9`` with the same flow and
+the same checks, and every point below holds for it as well. Its own
+points are under Compact outline.
 
 Models and estimates
 --------------------
@@ -158,7 +158,16 @@ a gate, and it is under 0. Its worst paths in ``clean-8`` are:
      - -10.1 ps
 
 The two resolve outputs were not among the ten worst of ``clean-7``,
-although their routes are unchanged, and the cause was not traced. The kill
+although their routes are unchanged. ``runs/coupling-trace-1.rst`` traces
+it to the reference register of the budgets, the clock pin nearest the mean
+arrival of all 21,581 sinks. The hold trim took 0.0127 fF off one clock
+leaf of the kill registers, and the choice passed from
+``u_kill_table.kill_tag_q[1]`` to ``u_blend_se/stage2_e[25]``, which shares
+less of the tree with the resolve registers and gets less clock pessimism
+back. With the reference held, each layout gives the other's ten worst
+paths exactly (``trace-coupling-8-ref7``, ``trace-coupling-7-ref8``), so
+the bound follows the layout on the paths themselves, and a comparison of
+two layouts must hold the reference register. The kill
 inputs read +28.9 ps nominal and +33.3 ps at factor 2 flat. The record of
 ``clean-7`` (``runs/clean-7.rst``) names the kill inputs and the partition's
 tile reads as the setup bound's worst paths. They were its worst nominal
@@ -278,6 +287,16 @@ one quad. Exact credit edges in every partition (quads sent in pairs and
 fours) do not separate mutant 27 from the RTL, so no test was added and it
 stays a survivor.
 
+``runs/mutants-5.rst`` took the four again. The specification fixes none of
+the behaviour they change, so no test from it can kill them. A bench that
+runs the partition beside a patched copy on the same random stream tells
+each of them apart at the partition's ports: 27 on ordinary quads, 14 only
+with one-pixel quads, 92 with quads of fewer than four pixels and 23 when a
+state word arrives while quads are in flight (``pair-*-1``). The top never
+sends 14, 23 or 92 those streams. Equivalence runs at the partition's ports
+gave no answer for 14, 23 and 92 within their budgets (``mutequiv-*-1``),
+so all four stay survivors.
+
 Bench coverage
 ~~~~~~~~~~~~~~
 
@@ -343,6 +362,35 @@ that commit (``r14-rebuild-1``). Rebuilt from 6d19b0d, the last commit of
    M1 to M4 of the 1.4 fix's window: metal added by the fix in red, removed
    in blue.
 
+Compact outline
+---------------
+
+The compact part keeps 2.0's models, checks and limits, so the points above
+hold for it too. Its own figures are in ``runs/clean-9.rst``, and these are
+the places where it is thinner than 2.0:
+
+* Setup at the top is +9.2 ps on ``kill_tag[5]``, one of the kill inputs
+  that the hold trim leaves alone, and +5.6 ps flat against the hand-off's
+  numbers (``handoff21-1``).
+* The worst insertion delay is 554.3 ps at SS against the 600 ps limit,
+  about 60 ps more than 2.0's, and the cause was not traced.
+* Hold with the coupling left out is +2.0 ps (2.0: +3.8 ps), and the setup
+  bound is -54.8 ps (2.0: -22.6 ps). Neither was traced path by path.
+* The partition keeps 2.0's port budgets. They were derived from the top's
+  wires in 2.0, which are shorter in the compact top, and the budget check
+  passes on them, but they were not derived again.
+* The hold trim on the partition's port inputs was not applied, since the
+  compact partition closed with +29.9 ps of setup.
+* The congestion map of the compact top was not drawn: OpenROAD's global
+  router had not finished on it after 40 minutes, and the router that the
+  flow uses draws no picture. Its figures come from ``make congestion``
+  (``trial21-1``). The partition's map is in
+  ``doc/images/congestion_rop_blend_compact.png``.
+* The partition's drop, 0.112%, is below 2.0's 0.14% although its current
+  density is higher. The sign-off drop is fed at the partition's supply
+  pins, and the compact partition's straps are shorter. This was not
+  checked further.
+
 Not run
 -------
 
@@ -352,5 +400,4 @@ and ``levels`` in the partition. The configurations freeze nothing and list
 no rebuilt view or planted fault, and ``antenna`` is covered under Layout
 checks. The closing run writes the record without comparing it, and the
 release runs ``blend-release-8`` and ``slice-release-8`` compared their
-figures with it. The setup coupling bound is reported and not gated, and
-the compact outline of release 2.1 has not been built.
+figures with it. The setup coupling bound is reported and not gated.

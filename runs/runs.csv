@@ -261,3 +261,17 @@ trace-paths-7,both,flat,,,,,,,,666bc16
 trace-paths-8,both,flat,,,,,,,,666bc16
 trace-coupling-8-ref7,both,flat,-0.0226,,,,,,,666bc16
 trace-coupling-7-ref8,both,flat,-0.0226,,,,,,,666bc16
+rebuild20-3,both,digest,,,,,,,,666bc16
+rebuild21-1,both,digest,,,,,,,,432af7a
+ci-dry-16,both,ci,,,,,,,,432af7a
+blend-compact-trial-1,rop_blend_compact,final,0.0071,0,0.0059,0,0,5513,30159,432af7a
+slice-compact-trial-1,rop_slice_compact,final,0.0097,0,0.0071,0,0,40027,22724,432af7a
+blend-compact-1,rop_blend_compact,signoff,0.0299,0,0.0081,,0,,,432af7a
+slice-compact-1,rop_slice_compact,signoff,0.0092,0,0.0072,,0,,,432af7a
+own21-1,both,own-checks,0.0154,0,0.0072,,,,,432af7a
+handoff21-1,rop_slice_compact,handoff,,,,,,,,432af7a
+blend-compact-drc-1,rop_blend_compact,signoff,,,,,0,,,432af7a
+blend-compact-drc-2,rop_blend_compact,signoff,,,,,0,,,432af7a
+blend-compact-drc-3,rop_blend_compact,signoff,,,,,0,,,432af7a
+blend-compact-drc-4,rop_blend_compact,signoff,,,,,0,,,432af7a
+blend-compact-drc-5,rop_blend_compact,signoff,,,,,0,,,432af7a
