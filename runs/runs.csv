@@ -275,3 +275,10 @@ blend-compact-drc-2,rop_blend_compact,signoff,,,,,0,,,432af7a
 blend-compact-drc-3,rop_blend_compact,signoff,,,,,0,,,432af7a
 blend-compact-drc-4,rop_blend_compact,signoff,,,,,0,,,432af7a
 blend-compact-drc-5,rop_blend_compact,signoff,,,,,0,,,432af7a
+clean-9,both outlines,signoff,0.0092,0,0.0072,,0,,,5377ca7
+slice-compact-drc-1,rop_slice_compact,signoff,,,,,0,,,432af7a
+slice-compact-drc-2,rop_slice_compact,signoff,,,,,0,,,432af7a
+slice-compact-drc-3,rop_slice_compact,signoff,,,,,0,,,432af7a
+slice-compact-drc-4,rop_slice_compact,signoff,,,,,0,,,432af7a
+slice-compact-drc-5,rop_slice_compact,signoff,,,,,0,,,432af7a
+rebuild21-2,rop_slice_compact,digest,,,,,,,,5f81aac

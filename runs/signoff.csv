@@ -16,6 +16,23 @@ rop_blend,setup_slack_ns,0.006602
 rop_blend,synth_cells,25141
 rop_blend,timed_endpoints,18222
 rop_blend,wire_length_um,184900
+rop_blend_compact,bench_cycles,3631
+rop_blend_compact,bench_quad_latency_cycles,13
+rop_blend_compact,bench_quad_rate_pct,100
+rop_blend_compact,bench_rate_n2_pct,99.88
+rop_blend_compact,bench_rate_n3_pct,99.53
+rop_blend_compact,cell_area_um2,4211.94
+rop_blend_compact,core_area_um2,7961.38
+rop_blend_compact,die_area_um2,8355.16
+rop_blend_compact,excepted_endpoints,0
+rop_blend_compact,exceptions,2
+rop_blend_compact,hold_slack_ns,0.008075
+rop_blend_compact,period_ns,1.111
+rop_blend_compact,power_mw,13.9603
+rop_blend_compact,setup_slack_ns,0.029934
+rop_blend_compact,synth_cells,25141
+rop_blend_compact,timed_endpoints,18214
+rop_blend_compact,wire_length_um,176884
 rop_slice,bench_cycles,3631
 rop_slice,bench_quad_latency_cycles,13
 rop_slice,bench_quad_rate_pct,100
@@ -67,3 +84,20 @@ rop_slice-metal,setup_slack_ns,0.090155
 rop_slice-metal,synth_cells,14485
 rop_slice-metal,timed_endpoints,21194
 rop_slice-metal,wire_length_um,374798
+rop_slice_compact,bench_cycles,3631
+rop_slice_compact,bench_quad_latency_cycles,13
+rop_slice_compact,bench_quad_rate_pct,100
+rop_slice_compact,bench_rate_n2_pct,99.88
+rop_slice_compact,bench_rate_n3_pct,99.53
+rop_slice_compact,cell_area_um2,3318.17
+rop_slice_compact,core_area_um2,44976.4
+rop_slice_compact,die_area_um2,45916.5
+rop_slice_compact,excepted_endpoints,0
+rop_slice_compact,exceptions,2
+rop_slice_compact,hold_slack_ns,0.007238
+rop_slice_compact,period_ns,1.111
+rop_slice_compact,power_mw,119.514
+rop_slice_compact,setup_slack_ns,0.009162
+rop_slice_compact,synth_cells,14197
+rop_slice_compact,timed_endpoints,21182
+rop_slice_compact,wire_length_um,366054
