@@ -13,11 +13,14 @@ import subprocess
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from handoff_clocks import over_budget, read_table  # noqa: E402
+
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 PARTITIONS = ["u_blend_sw", "u_blend_nw", "u_blend_ne", "u_blend_se"]
 FILES = ["gds/rop_slice.gds", "lef/rop_slice.lef", "netlist/rop_slice.v", "netlist/rop_blend.v",
          "spef/rop_slice.spef", "spef/rop_blend.spef", "sdc/rop_slice.func.sdc", "sdc/rop_slice.shift.sdc",
-         "models/rop_blend.lef", "clock_latency.tsv", "scan_chains.tsv", "MANIFEST"]
+         "models/rop_blend.lef", "clock_latency.rst", "clock_latency.tsv", "scan_chains.tsv", "MANIFEST"]
 FILES += [f"lib/rop_slice_{corner}.lib" for corner in CORNERS] + [f"models/rop_blend_{corner}.lib" for corner in CORNERS]
 FILES += [f"lib/rop_slice_shift_{corner}.lib" for corner in CORNERS]
 # The top's model of each mode; the partition's models are functional only
@@ -253,6 +256,25 @@ def compare(model, flat, corner, tolerance, faults):
     return rows
 
 
+def check_clock_budget(folder, faults):
+    """Rows of the shipped latency table and of its TSV, each row held to the budget."""
+    try:
+        shipped = read_table(os.path.join(folder, "clock_latency.rst"))
+    except (OSError, ValueError) as error:
+        faults.add(f"clock_latency.rst cannot be read: {error}")
+        shipped = []
+    with open(os.path.join(folder, "clock_latency.tsv")) as handle:
+        converted = list(csv.DictReader(handle, delimiter="\t"))
+    for name, rows in (("clock_latency.rst", shipped), ("clock_latency.tsv", converted)):
+        if not rows:
+            faults.add(f"{name} holds no rows")
+        for problem in over_budget(rows):
+            faults.add(f"{name} {problem}")
+    if shipped and converted and shipped != converted:
+        faults.add("clock_latency.tsv differs from clock_latency.rst")
+    return converted
+
+
 def sha256(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -366,7 +388,7 @@ def main():
                 rows += [(mode, *row) for row in compare(results["model"], results["flat"], corner,
                                                           args.tolerance_ps, faults)]
 
-    # Scan and clock tables against the abstract and the netlists
+    # Scan and clock tables against the abstract, the netlists and the clock budget
     with open(os.path.join(args.dir, "scan_chains.tsv")) as handle:
         chains = list(csv.DictReader(handle, delimiter="\t"))
     scan_ports = {name for name in signals if name.startswith(("scan_in[", "scan_out["))}
@@ -381,8 +403,7 @@ def main():
         with open(os.path.join(args.dir, netlist)) as handle:
             for master, instance in re.findall(r"^\s*(fake\w+)\s+(\\?\S+)\s*\(", handle.read(), re.M):
                 srams |= {prefix + instance.lstrip("\\") for prefix in prefixes}
-    with open(os.path.join(args.dir, "clock_latency.tsv")) as handle:
-        clock_rows = list(csv.DictReader(handle, delimiter="\t"))
+    clock_rows = check_clock_budget(args.dir, faults)
     tabled = {row["name"].rsplit("/", 1)[0] for row in clock_rows if row["kind"] == "sram"}
     if tabled != srams:
         faults.add(f"clock table has {len(tabled)} SRAMs, the netlists {len(srams)}: {sorted(tabled ^ srams)[:3]}")

@@ -82,12 +82,15 @@ handoff:
 		done; \
 	done
 
-# Clock latency on exactly these netlists and parasitics
+# Clock latency on exactly these netlists and parasitics. Any row over
+# budget fails the hand-off, because the reference registers picked on this
+# extraction can differ from sign-off's.
 	FLAT_TOP_NETLIST=$(HANDOFF_NEW)/netlist/rop_slice.v FLAT_BLOCK_NETLIST=$(HANDOFF_NEW)/netlist/rop_blend.v \
 	FLAT_TOP_SPEF=$(HANDOFF_NEW)/spef/rop_slice.spef FLAT_BLOCK_SPEF=$(HANDOFF_NEW)/spef/rop_blend.spef \
 		$(MAKE) --no-print-directory check-clocks FLAT_OUT=$(HANDOFF_WORK)/flat \
-		CLOCK_TABLE=$(HANDOFF_NEW)/clock_latency.rst > $(HANDOFF_WORK)/clocks.log 2>&1 || true
-	@grep -h "^CLOCK TABLE" $(HANDOFF_WORK)/clocks.log || { tail -20 $(HANDOFF_WORK)/clocks.log; exit 1; }
+		CLOCK_TABLE=$(HANDOFF_NEW)/clock_latency.rst > $(HANDOFF_WORK)/clocks.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/clocks.log; exit 1; }
+	@grep -h "^CLOCK TABLE PASS" $(HANDOFF_WORK)/clocks.log || { tail -20 $(HANDOFF_WORK)/clocks.log; exit 1; }
 	$(PYTHON_EXE) flow/handoff_clocks.py $(HANDOFF_NEW)/clock_latency.rst --out $(HANDOFF_NEW)/clock_latency.tsv
 
 # Scan chains
@@ -162,8 +165,13 @@ ifneq ($(HANDOFF_PIN_DIGEST),)
 	@grep -h "^LEF RECORD FAIL" $(HANDOFF_MOVED)/record.log
 endif
 
+# The clock budget in the converter, the read-back and the hand-off's clock
+# step, on hand-made tables and with check-clocks stood in for
+handoff-clocks-selftest:
+	python3 -m pytest -q -p no:cacheprovider tests/checks/test_handoff_clocks.py
+
 # The check must fail on a folder whose fast model is the slow one
-handoff-check-selftest: handoff-lef-selftest
+handoff-check-selftest: handoff-lef-selftest handoff-clocks-selftest
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
 	cp -r $(HANDOFF_DIR)/. $(HANDOFF_WORK)/bad/
 	cp $(HANDOFF_DIR)/lib/rop_slice_ss.lib $(HANDOFF_WORK)/bad/lib/rop_slice_ff.lib
@@ -174,4 +182,5 @@ handoff-check-selftest: handoff-lef-selftest
 	@grep -h "^FAULT.*rop_slice_ff.lib\|^HANDOFF CHECK" $(HANDOFF_WORK)/bad_check.log | head -5
 	@grep -q "^FAULT.*rop_slice_ff.lib" $(HANDOFF_WORK)/bad_check.log
 
-.PHONY: handoff handoff-check handoff-check-selftest handoff-lef-check handoff-lef-record handoff-lef-selftest
+.PHONY: handoff handoff-check handoff-check-selftest handoff-clocks-selftest handoff-lef-check handoff-lef-record \
+	handoff-lef-selftest

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(
-  "model:python3 -m pytest -q model/tests tests/floorplan"
+  "model:python3 -m pytest -q model/tests tests/floorplan tests/checks/test_handoff_clocks.py"
   "bench:make bench"
   "unit-mask:make unit-mask"
   "early:make early"
