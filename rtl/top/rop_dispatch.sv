@@ -68,6 +68,7 @@ module rop_dispatch
   logic                 broadcast;
 
   logic [3:0][3:0]      flight_valid;
+  logic [3:0][3:0]      flight_live;
   logic [3:0][3:0][5:0] flight_tag;
   logic [3:0][3:0][7:0] flight_pos;
   logic [3:0][3:0]      flight_empty;
@@ -99,12 +100,16 @@ module rop_dispatch
   assign head_killed = (head_mask == 16'd0);
   assign head_staged = stage_valid & (stage_tag == head_tag);
 
+  // An entry that the done register releases in this cycle is already free for the issue at
+  // the coming edge, both as a credit and for the position hazard.
+  assign flight_live = flight_valid & ~flight_release;
+
   // Position hazard against every quad in flight
   always_comb begin
     conflict = 1'b0;
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 4; k++) begin
-        conflict = conflict | (flight_valid[p][k] & (flight_pos[p][k] == head_pos));
+        conflict = conflict | (flight_live[p][k] & (flight_pos[p][k] == head_pos));
       end
     end
   end
@@ -113,7 +118,7 @@ module rop_dispatch
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       idle[p]   = (left[p] == 2'd0);
-      credit[p] = !(&flight_valid[p]);
+      credit[p] = !(&flight_live[p]);
       free[p]   = idle[p] & credit[p];
     end
   end
@@ -143,7 +148,7 @@ module rop_dispatch
   // In-flight table, four entries per partition, which are also its quad credits
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      flight_empty[p] = ~flight_valid[p] & (flight_valid[p] + 4'd1);
+      flight_empty[p] = ~flight_live[p] & (flight_live[p] + 4'd1);
       for (int k = 0; k < 4; k++) begin
         flight_alloc[p][k]   = start[p] & flight_empty[p][k];
         flight_release[p][k] = done_valid[p] & flight_valid[p][k] & (flight_tag[p][k] == done_tag[p]);
@@ -155,7 +160,7 @@ module rop_dispatch
     if (reset)
       flight_valid <= '0;
     else
-      flight_valid <= flight_alloc | (flight_valid & ~flight_release);
+      flight_valid <= flight_alloc | flight_live;
   end
 
   // Tag and position load on the early partition choice; only the valid bit waits for the issue

@@ -51,7 +51,9 @@ module rop_reset (
     end
   end
 
-  assign frag_open = cleared & (wake_count >= 3'd4);
+  // rst_q1 shuts the fragment port one edge ahead of the reset, so no quad is taken at the edge
+  // that resets the logic behind it
+  assign frag_open = rst_q1 & cleared & (wake_count >= 3'd4);
   assign kill_open = cleared & (wake_count == 3'd6);
 
 endmodule

@@ -8,6 +8,7 @@
 module rop_resolve (
   input  logic             clk,
   input  logic             reset,
+  input  logic             rst_q1,
   input  logic             scan_en,
 
   input  logic             tile_apply,
@@ -157,7 +158,9 @@ module rop_resolve (
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
     end else begin
-      if (out_free)
+      if (!rst_q1)
+        rsv_valid <= 1'b0;
+      else if (out_free)
         rsv_valid <= (skid_count != 2'd0) | arrive;
       skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
       skid_read  <= skid_read ^ skid_pop;

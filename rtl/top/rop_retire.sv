@@ -2,6 +2,7 @@
 module rop_retire (
   input  logic            clk,
   input  logic            reset,
+  input  logic            rst_q1,
 
   input  logic [3:0]      part_done_valid,
   input  logic [3:0][5:0] part_done_tag,
@@ -62,7 +63,7 @@ module rop_retire (
     end else begin
       done_bits     <= (done_bits | done_set) & ~retire_clear;
       retire_ptr    <= retire_ptr + {6'd0, retire_fire};
-      retire_credit <= retire_fire;
+      retire_credit <= retire_fire & rst_q1;
     end
   end
 

@@ -231,6 +231,7 @@ module rop_slice (
   rop_retire u_retire (
     .clk             (clk),
     .reset           (reset),
+    .rst_q1          (rst_q1),
     .part_done_valid (part_done_valid),
     .part_done_tag   (part_done_tag),
     .done_valid      (done_valid),
@@ -290,6 +291,7 @@ module rop_slice (
   rop_resolve u_resolve (
     .clk             (clk),
     .reset           (reset),
+    .rst_q1          (rst_q1),
     .scan_en         (scan_en),
     .tile_apply      (tile_apply),
     .tile_clear_only (tile_clear_only),
