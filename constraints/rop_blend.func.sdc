@@ -68,12 +68,13 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # 220 ps of buffered wire for up to 200 um from the far bank. A write takes
 # about 375 ps: the same wire, about 100 ps in the 4:1 owner mux and the
 # fanout to both macros of the pair, and 55 ps of derated SRAM setup. Our
-# side is one port register by the pin (about 100 ps), so of the 1210 ps
+# side is one port register by the pin (about 100 ps), so of the 1071 ps
 # after uncertainty the top gets 810 ps each way. What it does not use is
 # room for skew between the bank clock pins and our registers. The first
 # flat run of the routed levels measured reads of up to 820 ps at the top,
-# since the bank clock pins come early, so reads get 840 ps and our port
-# registers the remaining 370 ps.
+# since the bank clock pins come early, so reads get 840 ps. Our port
+# registers keep the remaining 231 ps behind tile_rd_data and 261 ps behind
+# tile_wr_*.
 set_input_delay {*}$outside -max 840 [get_ports tile_rd_data]
 set_input_delay {*}$outside -min 0 [get_ports tile_rd_data]
 set_output_delay {*}$outside -max 810 [get_ports tile_wr_*]
