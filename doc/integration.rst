@@ -268,7 +268,9 @@ its interface's budget. ``rst_n``, ``scan_in`` and ``scan_out`` get half a
 cycle, 555.5 ps at 1.111 ns. In shift mode every port gets half of the 10 ns period each way
 (5,000 ps). Every output is driven straight from a register. Every input is
 captured in a port register before any logic uses it, except ``rsv_ready``,
-which also steers the output skid buffer.
+which also steers the output skid buffer, and ``frag_valid`` and
+``frag_data[287:286]``, which clear ``frag_ready`` at the edge that accepts
+an in-band packet.
 
 Budgets count from the mean clock arrival at the slice's registers, so the
 slice's clock tree does not come out of them. An input budget of 560 ps
@@ -356,9 +358,11 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``, and one cycle low is
-enough. The slice's outputs follow it from the third edge after it is first
-sampled low. From then until the restart the slice holds ``frag_ready``,
-``rsv_valid`` and ``retire_credit`` low and drops every kill. After reset it
+enough. With ``rst_n`` first sampled low at edge *L*, the slice's registers
+take their reset values at edge *L* + 2, and ``frag_ready``, ``rsv_valid``
+and ``retire_credit`` are already 0 at that edge, so no transfer takes place
+there. From *L* + 2 until the restart the slice holds these three outputs
+low and drops every kill. After reset it
 clears the tile (128 cycles) and then raises ``retire_restart`` and
 ``rsv_restart`` together for one cycle, which ends at edge *R*. Both senders
 must stop old traffic by edge *R* + 4, and the first quad or kill can be
@@ -553,7 +557,8 @@ are unique across the partition, the top and the SRAM abstracts.
      - ``clock_latency.tsv``, ``clock_latency.rst``
      - arrival at each partition's clock pin and leaves and at every SRAM
        clock pin, at SS and FF, against the budget
-     - ``make check-clocks`` on exactly the handed-off netlists and SPEF
+     - ``make check-clocks`` on exactly the handed-off netlists and SPEF.
+       The hand-off and its read-back fail if any row is over budget
    * - scan chains
      - ``scan_chains.tsv``
      - the 22 chains with ports, lengths and polarity

@@ -14,12 +14,14 @@ Slice ports
 
 Every output is driven straight from a register. Every input is captured in
 a port register before any decision uses it, except ``rsv_ready``, which
-also steers the output skid buffer.
+also steers the output skid buffer, and ``frag_valid`` and
+``frag_data[287:286]``, which clear ``frag_ready`` at the edge that accepts
+an in-band packet.
 
 ============== === ===== ==================================================
 port           dir bits  meaning
 ============== === ===== ==================================================
-clk            in  1     core clock, 800 MHz
+clk            in  1     core clock, 900 MHz
 rst_n          in  1     reset, active low, synchronous to ``clk``
 scan_en        in  1     scan shift enable, 0 in functional mode
 scan_in        in  22    scan chain inputs
@@ -40,6 +42,8 @@ rsv_restart    out 1     a reset ended the current resolve, see `Reset`_
 ============== === ===== ==================================================
 
 A transfer on a valid/ready port happens at an edge where both are 1.
+The slice reads ``frag_data`` only at a transfer, so the source may lower
+``frag_valid`` or change ``frag_data`` at any edge without one.
 ``kill_valid`` has no ready: a kill is accepted at every edge where it is 1,
 except while the slice drops kills (`Reset`_).
 
@@ -111,6 +115,13 @@ would only wait in the queue, and every quad behind them would inherit the
 wait, so we hold them at the port instead. This costs no rate, because the
 dispatcher could not issue them any earlier.
 
+A packet is applied at edge *P*, the edge after its accept or after the last
+earlier quad's credit, whichever is later. ``frag_ready`` is 1 again at
+*P* + 4 after a microcode or state word, at *P* + 1 after a tile command 2
+or 3, at *P* + 130 after a clear, and two edges after a resolve's clear
+write of row 255. That is two edges after its last beat when the consumer
+takes every beat as it comes.
+
 Kills
 -----
 
@@ -145,7 +156,10 @@ and a pixel whose write is suppressed counts at the edge where it would
 have been written. For a
 one-instruction program without contention, the credit of a quad accepted
 at edge 0 rises at edge 13 (the latency limit is 14). The edges of longer
-programs are given in `Programs of more than one instruction`_.
+programs are given in `Programs of more than one instruction`_. When the
+kill arrives after its quad, these edges count from the edge that accepts
+the kill (a one-instruction quad's credit rises 13 edges after it).
+Contention can only delay these edges.
 
 Resolve
 -------
@@ -178,11 +192,14 @@ program start address is 0 and the format is FP16. The microcode SRAM is
 not cleared, so the source must load the program again after every reset
 before it sends a quad.
 
-Because ``rst_n`` passes two registers at the top, the outputs follow it
-from the third edge after it is first sampled low. From then on, and until
-the restart, the slice holds
-``frag_ready``, ``rsv_valid`` and ``retire_credit`` low and drops every
-kill. After reset the slice first writes zero to all 256 rows of the four
+With ``rst_n`` first sampled low at edge *L*, it has passed the two reset
+registers at the top and the slice's registers take their reset values at
+edge *L* + 2. ``frag_ready``, ``rsv_valid`` and ``retire_credit`` are
+already 0 at that edge, because the first reset register clears them, so no
+transfer takes place at the edge that resets the logic behind a port. A
+transfer at *L* + 1 still meets running logic and is lost with the rest of
+the traffic. From *L* + 2 until the restart, the slice holds these three
+outputs low and drops every kill. After reset the slice first writes zero to all 256 rows of the four
 bank pairs (the tile is cleared to transparent black, 128 cycles). It
 then raises ``retire_restart`` and ``rsv_restart`` together for exactly
 one cycle.
@@ -190,8 +207,9 @@ one cycle.
 The senders see the restart at the edge that ends that cycle (edge *R*).
 The slice keeps ``frag_ready`` low and drops kills up to and including edge
 *R* + 4, so the first quad or kill can be accepted at edge *R* + 5, where
-``frag_ready`` is 1. The restart comes at least 128 cycles after ``rst_n``
-is released. The depth unit drives its first new kill no earlier than the
+``frag_ready`` is 1. With *H* the first edge at which ``rst_n`` is sampled
+high, *R* is *H* + 130 and the first transfer can be at *H* + 135.
+The depth unit drives its first new kill no earlier than the
 cycle that ends at edge *R* + 5, since a kill sampled at *R* + 4 or before
 is dropped and its tag would never retire. Both
 senders must stop old traffic by edge *R* + 4. The depth unit takes all 64
@@ -445,7 +463,8 @@ An operand field holds a select in ``[3:0]`` and modifiers in ``[6:4]``.
 select name   value
 ====== ====== ========================================================
 0      SRC    source color
-1      DST    destination, unpacked from the stored format to FP16
+1      DST    destination, unpacked to FP16 under the ``CTRL.format``
+              that the pixel reads, whatever format the word was written in
 2      ZERO   0.0 on every channel
 3      ONE    1.0
 4      HALF   0.5

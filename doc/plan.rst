@@ -9,7 +9,7 @@ a small VLIW processor that runs the blend program one pixel per instruction
 per cycle, takes the destination pixel from the tile buffer and writes the
 result back. At the end of a tile the resolve engine streams the 32x32 tile
 out to the east and clears it. The slice is delivered to the chip as one hard
-macro in ASAP7 at 800 MHz.
+macro in ASAP7 at 900 MHz.
 
 Everything that can be seen at the ports is specified in *Maroua-ROP
 interface*: the port tables, packet formats, instruction set, FP16 arithmetic
@@ -278,7 +278,9 @@ measured yet.
    * - microcode or state word
      - the last earlier quad's credit, 13 edges after it was accepted, then
        four quiet cycles
-     - about 17 for the first word, about one more for each further word
+     - about 17 for the first word, about five more for each further word,
+       because ``frag_ready`` is low for three cycles after each word is
+       applied
    * - tile command 0 (resolve)
      - the drain, 256 beats, and the clear of row 255 one edge after its read
      - about 13 + 256 + 2 = 271
@@ -295,17 +297,18 @@ back is longer by each cycle that a beat waits. A longer program writes its
 pixels later than the eight edges after the read of a one-instruction
 program, always by a multiple of four, and its drain grows with it.
 
-The port accepts again once the tile command is applied. Up to 64 quads of
-the next tile can queue during the resolve before the source sees
-back-pressure. For example, a tile that is drawn four times over takes 1,024
-issue cycles, and its resolve adds about 271, which leaves the stream about
-79% of the peak rate.
+The port stays closed until the resolve or clear has made its last write,
+so the quads of the next tile wait at the source. For example, a tile that
+is drawn four times over takes 1,024 issue cycles, and its resolve adds
+about 271, which leaves the stream about 79% of the peak rate.
 
 Reset and restart
 -----------------
 
 The top registers ``rst_n`` twice (``rst_q1``, then ``rst_q2``, which resets
-the top's logic). Each partition's ``rst_n`` port is driven from ``rst_q1`` and
+the top's logic). ``rst_q1`` already clears ``frag_ready``, ``rsv_valid`` and
+``retire_credit``, one edge ahead of the logic behind them, so no transfer
+takes place at the edge that resets that logic. Each partition's ``rst_n`` port is driven from ``rst_q1`` and
 registered once at the port, and that register resets the partition's logic.
 Both levels thus leave reset at the same edge.
 
@@ -318,17 +321,19 @@ sends a quad.
 ================== ========================== =========================================
 step               cycles                     ports
 ================== ========================== =========================================
-``rst_n`` low      one or more                ``frag_ready``, ``rsv_valid`` and
-                                              ``retire_credit`` low, kills dropped
-reset registers    2                          as above
+``rst_n`` low      one or more, from edge *L* ``frag_ready``, ``rsv_valid`` and
+                                              ``retire_credit`` 0 from edge *L* + 2,
+                                              kills dropped
+reset registers    2, logic reset at *L* + 2  as above
 tile clear to zero 128                        as above, two rows of each pair a cycle
 restart            1, ending at edge *R*      ``retire_restart`` and ``rsv_restart`` high
 quiet window       edges *R* + 1 to *R* + 4   ``frag_ready`` low, kills dropped
 first transfer     edge *R* + 5               first quad or kill accepted
 ================== ========================== =========================================
 
-The first quad can be accepted about 136 edges after the first edge at which
-``rst_n`` is sampled high. The senders see the restart at edge *R* and have
+*Maroua-ROP interface*, section Reset, gives the edges of *R* and of the
+first transfer, counted from the first edge at which ``rst_n`` is sampled
+high. The senders see the restart at edge *R* and have
 four cycles to stop the traffic that is already in their pipelines. The
 slice ignores everything up to *R* + 4, so no old quad or kill can land in the
 new tag sequence. A reset while ``rst_n`` is already low, or during the clear,
