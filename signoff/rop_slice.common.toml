@@ -74,3 +74,11 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # The structure check finds no constant output, unread input or undriven
 # net among them, and an [[allow]] entry that matches no finding fails, so
 # they have none.
+
+# Quads at one tile position with their exact credit edges, a run beyond the
+# bench's twelve. It counts for coverage and mutants, whose runs must all pass
+# with no mutant on.
+[[extra_bench]]
+top = "rop_slice_tb"
+files = ["tb/rop_slice_tb.sv"]
+plusargs = ["+test=same_position"]

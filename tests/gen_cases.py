@@ -295,8 +295,9 @@ class Vectors:
     def emit(self, code, **fields):
         self.ops.append(op_word(code, **fields))
 
-    def quad(self, pixels, coverage, qx, qy, mask=0, when="with", gap=0, latency=0, carry=None):
-        """One quad. when: with, before, after (kill held in late_kills), early (sent already)."""
+    def quad(self, pixels, coverage, qx, qy, mask=0, when="with", gap=0, latency=0, carry=None, credit=None):
+        """One quad. when: with, before, after (kill held in late_kills), early (sent already).
+        credit: the edge of an exact credit from the quad's accepting edge, where it is not isolated."""
         use = self.next_use
         self.next_use += 1
         if when != "early" and self.late_kills and min(self.late_kills) + TAGS <= use:
@@ -317,7 +318,8 @@ class Vectors:
             kill_use, kill_mask = carry
             self.use_window(kill_use)
             flags |= FLAG_KILL_WITH
-        credit = self.isolated_credit() if latency & FLAG_LATENCY_EXACT else 0
+        if credit is None:
+            credit = self.isolated_credit() if latency & FLAG_LATENCY_EXACT else 0
         self.emit(OP_FRAG, packet=packet, kill_use=kill_use, kill_mask=kill_mask, gap=gap, flags=flags,
                   arg=credit)
         self.model.fragment(packet)
@@ -770,6 +772,62 @@ def run_latency(programs):
             qx, qy = vectors.position(200 + 2 * index + repeat)
             vectors.quad(vectors.pixels(), FULL, qx, qy, gap=(index + repeat) % 4, latency=FLAG_LATENCY_EXACT)
             vectors.idle((index + 2 * repeat) % 3)
+    vectors.tile(0)
+    vectors.finish()
+    return vectors
+
+
+def serialized(vectors, spots, gaps=None, kills_first=False):
+    """Quads at the given positions, each accepted gaps[n] cycles after the one before and each
+    checked at the model's credit edge. The group must start with nothing in flight."""
+    assert not vectors.model.outstanding and not vectors.model.waiting
+    gaps = gaps or [0] * len(spots)
+    start = isa.ctrl_fields(vectors.model.ctrl)["program_start"]
+    words = timing.program_words(vectors.model.ucode, start)
+
+    # The port takes one quad a cycle here, so each accept follows the last by its gap and one edge
+    accepts = [0]
+    for gap in gaps[1:]:
+        accepts.append(accepts[-1] + 1 + gap)
+    credits = timing.serialized_quads(words, list(zip(accepts, spots)))
+
+    first = vectors.next_use
+    if kills_first:
+        for use in range(first, first + len(spots)):
+            vectors.kill(use, 0)
+    for (qx, qy), gap, accept, credit in zip(spots, gaps, accepts, credits):
+        if kills_first:
+            vectors.quad(vectors.pixels(), FULL, qx, qy, when="early", gap=gap, latency=FLAG_LATENCY_EXACT,
+                         credit=credit - accept)
+            continue
+        mask = vectors.random_mask(0.1)
+        assert mask != FULL
+        vectors.quad(vectors.pixels(), FULL, qx, qy, mask, gap=gap, latency=FLAG_LATENCY_EXACT,
+                     credit=credit - accept)
+
+
+def run_same_position(programs):
+    vectors = Vectors("same_position", 11, programs)
+    stem = pick(programs, "additive", "add", length=1)
+    vectors.load(stem, 0)
+    vectors.idle(20)
+
+    # three quads at one position on consecutive edges, their kills first
+    serialized(vectors, [(5, 9)] * 3, kills_first=True)
+    vectors.idle(2)
+
+    # Accepted 11 edges behind the first, the second quad is held for one edge. It goes to the
+    # same partition, where an issue one edge earlier would read a row as the first quad writes
+    # it. The third is accepted just as the hold ends, and the fourth waits the full 12 edges.
+    serialized(vectors, [(10, 3)] * 4, gaps=[0, 10, 12, 0])
+    vectors.idle(2)
+
+    # twelve positions in rotation, each quad issuing as the one twelve back leaves
+    serialized(vectors, [vectors.position(index % 12) for index in range(36)])
+    vectors.idle(2)
+
+    # six positions, so every sixth quad is held and the quads behind it wait
+    serialized(vectors, [vectors.position(40 + index % 6) for index in range(18)])
     vectors.tile(0)
     vectors.finish()
     return vectors
@@ -1566,6 +1624,7 @@ RUNS = {
     "rate_n2": lambda programs: run_rate(programs, 2, "rate_n2"),
     "rate_n3": lambda programs: run_rate(programs, 3, "rate_n3"),
     "latency": run_latency,
+    "same_position": run_same_position,
     "reset": run_reset,
     "drain": run_drain,
     "hazards": run_hazards,

@@ -12,6 +12,7 @@ runs=(
   "+test=rate_n2"
   "+test=rate_n3"
   "+test=latency"
+  "+test=same_position"
   "+test=reset"
   "+test=drain"
   "+test=hazards"

@@ -1,4 +1,4 @@
-"""Edges of an isolated quad's tile writes and retire credit, from its accepting edge."""
+"""Edges of tile writes and retire credits, counted from the edge that accepts the quad."""
 
 from . import isa
 
@@ -70,3 +70,38 @@ def isolated_quad(words):
     writes = [last_issue + ISSUE_TO_WRITE + pixel for pixel in range(4)]
     credit = writes[-1] if len(words) == 1 else writes[-1] + 1
     return writes, credit
+
+
+def serialized_quads(words, quads):
+    """Credit edges of quads that run one program, given in tag order as (accepting edge,
+    position). Each quad's kill is in by its accepting edge and leaves it some coverage.
+
+    A quad issues one edge after it is accepted, at most one quad an edge in tag order, and
+    not while an older quad at its position is in flight. The older quad leaves the in-flight
+    table at the edge where the top's done register loads, one edge before its credit, so the
+    younger issues (credit - 1) edges after it at the earliest: 12 for a one-instruction
+    program. Credits come one an edge at most, in tag order.
+
+    With one instruction a partition is always free, because each takes a quad for four edges
+    and a credit for twelve. Longer programs are timed only while each quad is alone in the
+    partitions, since their contention for threads is not modelled here.
+    """
+    latency = isolated_quad(words)[1]
+    hold = latency - 1
+    credits = []
+    held = {}
+    issue = None
+    credit = None
+    clear = None
+    for accept, position in quads:
+        earliest = accept + 1
+        if issue is not None:
+            earliest = max(earliest, issue + 1)
+        issue = max(earliest, held.get(position, earliest))
+        if len(words) > 1 and clear is not None and issue < clear:
+            raise ValueError(f"quad accepted at edge {accept} meets an older quad in the partitions")
+        credit = issue - 1 + latency if credit is None else max(issue - 1 + latency, credit + 1)
+        credits.append(credit)
+        held[position] = issue + hold
+        clear = issue + hold
+    return credits

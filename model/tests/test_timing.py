@@ -71,6 +71,39 @@ def test_no_write_means_no_dependence():
     assert timing.issue_edges([first, second]) == [4, 8]
 
 
+# position hold: the younger quad issues at the older one's done register edge + 1
+
+def test_one_position_goes_every_twelve_edges():
+    quads = [(0, (5, 9)), (1, (5, 9)), (2, (5, 9))]
+    assert timing.serialized_quads(file_words("additive"), quads) == [13, 25, 37]
+
+
+def test_hold_ends_at_the_done_register():
+    words = file_words("additive")
+    assert timing.serialized_quads(words, [(0, (3, 3)), (11, (3, 3))]) == [13, 25]
+    assert timing.serialized_quads(words, [(0, (3, 3)), (12, (3, 3))]) == [13, 25]
+    assert timing.serialized_quads(words, [(0, (3, 3)), (13, (3, 3))]) == [13, 26]
+
+
+def test_twelve_positions_in_rotation_keep_full_rate():
+    quads = [(index, (index % 12, 0)) for index in range(48)]
+    credits = timing.serialized_quads(file_words("additive"), quads)
+    assert [credit - accept for credit, (accept, _) in zip(credits, quads)] == [13] * 48
+
+
+def test_quads_behind_a_held_head_wait_too():
+    quads = [(index, (index % 6, 7)) for index in range(18)]
+    credits = timing.serialized_quads(file_words("additive"), quads)
+    assert credits == [13 + 12 * (index // 6) + index % 6 for index in range(18)]
+
+
+def test_longer_program_holds_until_its_done_register():
+    words = file_words("alpha_blend")
+    assert timing.serialized_quads(words, [(0, (1, 2)), (1, (1, 2))]) == [22, 43]
+    with pytest.raises(ValueError):
+        timing.serialized_quads(words, [(0, (1, 2)), (1, (2, 2))])
+
+
 # slot rule: pixel i is read at bank edge 2 + i
 
 def test_writes_keep_the_slot_rule():
