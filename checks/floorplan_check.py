@@ -434,7 +434,8 @@ def check_orientation(report, design, masters, core):
 
 
 def is_buffer(master):
-    return master.name.startswith(("BUF", "INV", "HB"))
+    # Repair also rebuffers with clock inverters (CKINVDC)
+    return master.name.startswith(("BUF", "INV", "HB", "CKINV"))
 
 
 def check_scan(report, design, masters, level, settings):

@@ -26,7 +26,8 @@ def bits(name, width):
     return [name] if width == 1 else [f"{name}[{i}]" for i in range(width)]
 
 
-def layout(move_pin=None, flip_macro=False, cell_in_halo=False, long_chain=False, lift_pin=False):
+def layout(move_pin=None, flip_macro=False, cell_in_halo=False, long_chain=False, lift_pin=False,
+           chain_buffer="BUFx2_ASAP7_75t_R"):
     """A partition-like DEF: one register-file macro on the west edge, four
     scan chains and enough buffers for 54% utilization."""
     width, rows = 30.0, 134
@@ -55,7 +56,7 @@ def layout(move_pin=None, flip_macro=False, cell_in_halo=False, long_chain=False
                 x, row = halo_edge + 0.5, row + 1
             if flop == 1:
                 buffer = f"u_chain{chain}_buf"
-                components.append((buffer, "BUFx2_ASAP7_75t_R", x, core[1] + row * 0.27, "N"))
+                components.append((buffer, chain_buffer, x, core[1] + row * 0.27, "N"))
                 nets.append((f"n_{buffer}", [previous, (buffer, "A")]))
                 previous = (buffer, "Y")
                 x += 0.27
@@ -145,6 +146,18 @@ def test_fault_fails(tmp_path, fault, item):
     code, output = run_check(tmp_path, **fault)
     assert code == 1, output
     assert item in failed_items(output), output
+
+
+# Repair may rebuffer a scan hop with a clock inverter, which is still a hop
+def test_chain_through_clock_inverter_passes(tmp_path):
+    code, output = run_check(tmp_path, chain_buffer="CKINVDCx20_ASAP7_75t_R")
+    assert failed_items(output) == {"spare_clusters", "spare_reach"}, output
+
+
+def test_chain_through_logic_fails(tmp_path):
+    code, output = run_check(tmp_path, chain_buffer="AND2x2_ASAP7_75t_R")
+    assert code == 1, output
+    assert "scan_chains" in failed_items(output), output
 
 
 # Spare cells
