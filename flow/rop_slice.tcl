@@ -192,12 +192,14 @@ set repair_max_fanout 24
 # the cells of met paths to a slower Vt until they were near 0, and left the
 # partition's operand select at +3.5 ps after global routing.
 set closure_margin 20
-# Hold repair pads only the ends under the margin, which is the partition's.
-# The input ports count from the register nearest the mean, and that register
-# moves against the inputs' own registers between the estimate and extraction
-# (9 ps in sign-off and 2 ps more flat), so the inputs get input_hold_extra on
-# top of the margin.
-set hold_margin 10
+# Hold repair pads only the ends under the margin. Scan hops between the
+# top's registers lost up to 10 ps of hold under the coupling bound (clean-10
+# and the trial layouts after it), so the margin is 5 ps above the
+# partition's. The input ports count from the register nearest the mean, and
+# that register moves against the inputs' own registers between the estimate
+# and extraction (9 ps in sign-off and 2 ps more flat), so the inputs get
+# input_hold_extra on top of the margin.
+set hold_margin 15
 set input_hold_extra 10
 set hold_repair_missed_only 1
 # The partitions' port budgets, less 10 ps for the estimate of their flops'
@@ -208,12 +210,15 @@ set hold_buffer_percent 10
 # The fragment inputs run side by side from their pins to the ingress
 # registers, and the ingress registers drive a 288-bit bus into the spine.
 # With the neighbours' coupling left out for hold (the coupling bound), paths
-# on these nets lost up to 42 ps of hold at FF, so repair holds them 20 ps
-# longer: paths into the ingress registers and the color queues' write data,
-# and every path from the ingress registers, scan hops included.
-set coupling_hold_pins {u_color_queue.u_queue_*.u_macro/wdata_in* u_ingress.port_data*/D}
+# on these nets lost up to 36.4 ps of hold at FF (clean-10 and the trial
+# layouts after it), so repair holds them 30 ps longer: paths into the
+# ingress registers, the fragment port's valid, ready and clock-gate enable
+# and the color queues' write data, and every path from the ingress
+# registers, scan hops included.
+set coupling_hold_pins {u_color_queue.u_queue_*.u_macro/wdata_in* u_ingress.port_data*/D u_ingress.port_valid*/D
+    u_ingress.frag_ready*/D u_ingress.u_port_gate.u_icg/ENA}
 set coupling_hold_sources {u_ingress.port_data*}
-set coupling_hold_margin 20
+set coupling_hold_margin 30
 
 # Routing: signals on M2 to M7, over the partitions on M6 and M7
 set min_clock_layer M2
