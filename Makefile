@@ -302,7 +302,8 @@ model:
 # first, then the own checks on that outline's slice. Each step runs even when
 # an earlier sign-off fails, and the target fails if any does.
 # SIGNOFF_ARGS=--record also renews runs/signoff.csv. The flat checks' inputs
-# are exported, so each outline's own checks start without the first one's.
+# and their output folder are exported, so each outline's own checks start
+# without the first one's.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUTLINES ?= base compact
 signoff:
@@ -312,7 +313,7 @@ signoff:
 		signoff run signoff/rop_blend$$suffix.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) LEVEL=rop_slice OUTLINE=$$outline finish || exit 1; \
 		signoff run signoff/rop_slice$$suffix.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-		env -u FLAT_TOP_NETLIST -u FLAT_BLOCK_NETLIST -u FLAT_TOP_SPEF -u FLAT_BLOCK_SPEF \
+		env -u FLAT_TOP_NETLIST -u FLAT_BLOCK_NETLIST -u FLAT_TOP_SPEF -u FLAT_BLOCK_SPEF -u FLAT_OUT \
 			$(MAKE) OUTLINE=$$outline own-checks || status=1; \
 	done; exit $$status
 
