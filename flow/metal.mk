@@ -10,9 +10,10 @@
 
 # Digest of the routed top's base layers, placements and pins, and a rebuild
 # compared with it, for each outline. A later metal fix starts from the build
-# it records.
-DIGEST_base := eco/rop_slice_2.0.digest.json
-DIGEST_compact := eco/rop_slice_compact_2.1.digest.json
+# it records. The digests of 2.0 and of the compact build of 2.1 are kept for
+# the checkout of 8671c63, whose RTL builds them.
+DIGEST_base := eco/rop_slice_2.2.digest.json
+DIGEST_compact := eco/rop_slice_compact_2.2.digest.json
 DIGEST ?= $(DIGEST_$(OUTLINE))
 digest: $(TOP_BUILD)/final.gds
 	$(PYTHON_EXE) flow/base_digest.py record --gds $(TOP_BUILD)/final.gds --def $(TOP_BUILD)/final.def --out $(DIGEST)

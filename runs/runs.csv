@@ -282,3 +282,19 @@ slice-compact-drc-3,rop_slice_compact,signoff,,,,,0,,,432af7a
 slice-compact-drc-4,rop_slice_compact,signoff,,,,,0,,,432af7a
 slice-compact-drc-5,rop_slice_compact,signoff,,,,,0,,,432af7a
 rebuild21-2,rop_slice_compact,digest,,,,,,,,5f81aac
+bench1,rop_slice,bench,,,,,,,,3554013
+bench-old-reset-1,rop_slice,bench,,,,,,,,8671c63
+bench-same-position-1,rop_slice,bench,,,,,,,,b83fa06
+bench2,rop_slice,mutants,,,,,,,,b83fa06
+mutants6,rop_slice,mutants,,,,,,,,b83fa06
+ports22-1,rop_slice,final,,,,,,,,3554013
+ports22-1,rop_slice_compact,final,,,,,,,,3554013
+ports22-2,rop_slice,final,,,,,,,,d334cbb
+ports22-2,rop_slice_compact,final,,,,,,,,d334cbb
+ports22-3,rop_slice,final,,,,,,,,ec40c9f
+ports22-3,rop_slice_compact,final,,,,,,,,ec40c9f
+clean-10,all,signoff,,,,,,,,b83fa06
+clean-11,all,signoff,,,,,,,,ec40c9f
+rebuild22-1,rop_slice,digest,,,,,,,,ec40c9f
+rebuild22-1,rop_slice_compact,digest,,,,,,,,ec40c9f
+ci-dry-17,all,ci,,,,,,,,ec40c9f

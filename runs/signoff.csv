@@ -2,8 +2,8 @@ name,figure,value
 rop_blend,bench_cycles,3631
 rop_blend,bench_quad_latency_cycles,13
 rop_blend,bench_quad_rate_pct,100
-rop_blend,bench_rate_n2_pct,99.88
-rop_blend,bench_rate_n3_pct,99.53
+rop_blend,bench_rate_n2_pct,99.81
+rop_blend,bench_rate_n3_pct,99.71
 rop_blend,cell_area_um2,4191.82
 rop_blend,core_area_um2,9389.05
 rop_blend,die_area_um2,9816.42
@@ -19,8 +19,8 @@ rop_blend,wire_length_um,184900
 rop_blend_compact,bench_cycles,3631
 rop_blend_compact,bench_quad_latency_cycles,13
 rop_blend_compact,bench_quad_rate_pct,100
-rop_blend_compact,bench_rate_n2_pct,99.88
-rop_blend_compact,bench_rate_n3_pct,99.53
+rop_blend_compact,bench_rate_n2_pct,99.81
+rop_blend_compact,bench_rate_n3_pct,99.71
 rop_blend_compact,cell_area_um2,4211.94
 rop_blend_compact,core_area_um2,7961.38
 rop_blend_compact,die_area_um2,8355.16
@@ -36,20 +36,20 @@ rop_blend_compact,wire_length_um,176884
 rop_slice,bench_cycles,3631
 rop_slice,bench_quad_latency_cycles,13
 rop_slice,bench_quad_rate_pct,100
-rop_slice,bench_rate_n2_pct,99.88
-rop_slice,bench_rate_n3_pct,99.53
-rop_slice,cell_area_um2,3341.39
+rop_slice,bench_rate_n2_pct,99.81
+rop_slice,bench_rate_n3_pct,99.71
+rop_slice,cell_area_um2,3435.92
 rop_slice,core_area_um2,51359.5
 rop_slice,die_area_um2,52363.8
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.008331
+rop_slice,hold_slack_ns,0.012502
 rop_slice,period_ns,1.111
-rop_slice,power_mw,119.676
-rop_slice,setup_slack_ns,0.014447
-rop_slice,synth_cells,14197
+rop_slice,power_mw,120.012
+rop_slice,setup_slack_ns,0.0005
+rop_slice,synth_cells,14338
 rop_slice,timed_endpoints,21196
-rop_slice,wire_length_um,373578
+rop_slice,wire_length_um,375151
 rop_slice-eco,bench_cycles,3631
 rop_slice-eco,bench_quad_latency_cycles,13
 rop_slice-eco,bench_quad_rate_pct,100
@@ -87,17 +87,17 @@ rop_slice-metal,wire_length_um,374798
 rop_slice_compact,bench_cycles,3631
 rop_slice_compact,bench_quad_latency_cycles,13
 rop_slice_compact,bench_quad_rate_pct,100
-rop_slice_compact,bench_rate_n2_pct,99.88
-rop_slice_compact,bench_rate_n3_pct,99.53
-rop_slice_compact,cell_area_um2,3318.17
+rop_slice_compact,bench_rate_n2_pct,99.81
+rop_slice_compact,bench_rate_n3_pct,99.71
+rop_slice_compact,cell_area_um2,3403.29
 rop_slice_compact,core_area_um2,44976.4
 rop_slice_compact,die_area_um2,45916.5
 rop_slice_compact,excepted_endpoints,0
 rop_slice_compact,exceptions,2
-rop_slice_compact,hold_slack_ns,0.007238
+rop_slice_compact,hold_slack_ns,0.009686
 rop_slice_compact,period_ns,1.111
-rop_slice_compact,power_mw,119.514
-rop_slice_compact,setup_slack_ns,0.009162
-rop_slice_compact,synth_cells,14197
+rop_slice_compact,power_mw,120.035
+rop_slice_compact,setup_slack_ns,0.011514
+rop_slice_compact,synth_cells,14338
 rop_slice_compact,timed_endpoints,21182
-rop_slice_compact,wire_length_um,366054
+rop_slice_compact,wire_length_um,377768
