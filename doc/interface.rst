@@ -119,7 +119,7 @@ A packet is applied at edge *P*, the edge after its accept or after the last
 earlier quad's credit, whichever is later. ``frag_ready`` is 1 again at
 *P* + 4 after a microcode or state word, at *P* + 1 after a tile command 2
 or 3, at *P* + 130 after a clear, and two edges after a resolve's clear
-write of row 255. That is two edges after its last beat when the consumer
+write of row 255. That is one edge after its last beat when the consumer
 takes every beat as it comes.
 
 Kills
