@@ -1517,9 +1517,9 @@ and skew across the levels, hold-buffer area, utilization).
 The Murphi models ran with no error: the tag protocol in 959,624 states and
 the dispatcher's issue cycle in 2,678,088 (``model/murphi/README.rst`` gives
 their sizes, what they leave out and each counterexample found while the
-rules above were being settled). The testbench has twelve runs, which reach
-100% of the RTL's lines and branches at both levels and catch 26 and 28 of 30
-drawn mutants and 20 of 20 in control logic (``make bench``).
+rules above were being settled). The testbench has thirteen runs, which reach
+100% of the RTL's lines and branches at both levels (``make bench``). Its
+mutant scores are given in the README, section Targets.
 
 RTL freeze
 ----------
